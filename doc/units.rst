@@ -3,7 +3,11 @@ Windhover-BHA unit interfaces
 
 The block is built from eight units and a handful of wrappers. This page
 gives the signals between them, so that each unit can be built and tested
-on its own. All signals are in the clk_core domain unless the table says
+on its own. Every module name carries the prefix ``whb_``: instance
+``u_correlator`` is module ``whb_correlator`` in rtl/whb_correlator.sv, and
+the wrapper ``clock_gate`` is module ``whb_clock_gate``. Every unit has
+``clk`` (clk_core) and ``rst_n`` (``core_rst_n``), and every unit with a clock
+gate has ``test_scan_en``. All signals are in the clk_core domain unless the table says
 otherwise, all resets are active low, and a "pulse" is high for exactly one
 cycle.
 
