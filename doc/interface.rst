@@ -60,9 +60,10 @@ are 40 bits wide and wrap after 2\ :sup:`40` symbols (about 2.6 hours at
 Resets
 ------
 
-Both resets are asserted asynchronously at the ports and are taken into
-their clock domains by synchronizers, so that both the assertion and the
-release act on a clock edge.
+Both resets are asserted asynchronously at the ports. The core takes both
+the assertion and the release of ``rst_core_n`` through a synchronizer, so
+that the event bus changes only on a clock edge. The APB side is reset
+asynchronously by ``presetn`` and released through a synchronizer.
 
 ============ ================================================ =========================================
 Reset        Minimum length                                   Effect
@@ -134,7 +135,8 @@ Address         Name    Access Fields
 0x0028          RDCOUNT RO     [9:0] records in the read bank
 0x002C          WRCOUNT RO     [9:0] records in the write bank
 0x0030          DROPS   RW     [23:0] dropped records, saturating; any write clears it
-0x0034          EVTLOST RO     [15:0] events lost to a full queue, saturating
+0x0034          EVTLOST RO     [15:0] events lost to a full queue, saturating; cleared
+                               only by a core reset
 0x0038          BISTCFG RW     [15:0] retention pause in units of 1,024 cycles, reset 1
 0x003C          BISTST  RO     [9:0] FAIL per macro, [18:10] FIRST_ADDR,
                                [22:19] FIRST_MACRO, [30] DONE, [31] BUSY

@@ -12,7 +12,111 @@ go to the demodulator on a 64-bit event bus and to software over APB.
 The ports, registers, events and formats are given in the interface
 document, and the signals between units in the unit interface document.
 This page defines how every result is computed, closely enough to build a
-bit-exact model from it.
+bit-exact model from it. It also gives the units, clocks, resets and test
+modes of the block, and derives the sizes and lengths that the interface
+document quotes.
+
+Units and data flow
+-------------------
+
+The block is one flat level, ``windhover_bha``, built from eight units. The
+samples are registered at the west pins and go to the detector and the
+correlator in parallel. The detector marks dwell boundaries. The correlator
+finds headers and, once a dwell has closed, estimates the frequency of its
+strongest peak. The logger joins both into a record and a signature, and the
+search unit keeps the signatures and searches them for the hopping period.
+The event unit puts the events of every unit on the event bus. The APB
+interface carries register accesses into the control unit, which holds the
+register map. The BIST controller tests the ten memories through their
+wrappers. The signals between units are listed in Windhover-BHA unit
+interfaces.
+
+=============== ====================================================== =============
+Unit            Function                                               Planned cells
+=============== ====================================================== =============
+u_correlator    delay line of 270 taps of 3-bit I and Q in ten         14,500
+                segments of 27, reference of 540 sign bits, segment
+                sums, squared magnitudes, noncoherent sum, threshold,
+                peak tracking and the frequency estimator
+u_search        L lanes over the signature history, schedule copy      5,600
+u_detector      power, short and long averages, boundary decision,     2,000
+                dwell length and mean power
+u_logger        record assembly, record banks, record window           1,200
+u_apb, u_bist   APB3 slave with its clock crossing, March BIST         3,500
+u_ctrl,         register map, interrupt, sample counter, event         5,000
+u_events        arbiter and queue, clock gate enables
+=============== ====================================================== =============
+
+The arithmetic pipeline of the correlator advances on every clk_core edge
+and carries a valid bit. Only the delay line waits for ``s_axis_tvalid``,
+so a gap in the input never delays a detection event.
+
+Memories
+~~~~~~~~
+
+All ten memories are 512 words deep, so one address sequence serves them
+all during BIST.
+
+============================ =============================== ===== ============================================
+Use                          Macro                           Count Contents
+============================ =============================== ===== ============================================
+Record bank 0, words 0 to 3  RM_IHPSG13_1P_512x32_c2_bm_bist 4     word k of records 0 to 511 in macro k
+Record bank 1, words 0 to 3  RM_IHPSG13_1P_512x32_c2_bm_bist 4     the same for bank 1
+Signature history            RM_IHPSG13_1P_512x16_c2_bm_bist 1     ring of 512 signatures
+Schedule                     RM_IHPSG13_1P_512x16_c2_bm_bist 1     newest signatures of the winning period
+============================ =============================== ===== ============================================
+
+Every macro sits behind a wrapper that registers its inputs, and its read
+data is registered at the macro. The slow-corner clock-to-DOUT of the
+macros is 6.4 to 6.6 ns of the 8.695 ns period, which leaves no room for
+logic after a macro pin. Address and data hold at the macro pins is 0.85 ns
+at the slow corner and 0.34 ns at the fast one, so you should expect hold
+buffers on every macro input.
+
+Clocks
+------
+
+============ ========= ======== ====================================================
+Clock        Frequency Period   Contents
+============ ========= ======== ====================================================
+``clk_core`` 115 MHz   8.695 ns every unit, about 5,500 flip-flops (planned) and the
+                                20 macro clock pins (A_CLK and A_BIST_CLK)
+``pclk``     50 MHz    20 ns    the APB side of u_apb and the ``irq`` register
+============ ========= ======== ====================================================
+
+The two clocks are asynchronous. Three kinds of signal enter a clock
+domain asynchronously, each through a two-flop synchronizer:
+
+* the request and acknowledge of the four-phase APB handshake, with the
+  address, write data, direction and read data held stable while the
+  request is up,
+* ``irq_core`` and the core reset state, into pclk,
+* ``test_bist_start``, into clk_core.
+
+In scan shift the tester drives both clock ports at 25 MHz (40 ns).
+
+clk_core enters at the west edge and reaches every sink through one tree.
+Its insertion delay must be at most 3.0 ns and its skew at most 0.6 ns at
+every corner, because the demodulator shares the clock and balances its own
+tree against this figure.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are sg13g2_slgcp_1 cells in the clock_gate wrapper, one per
+unit enable and per register bank. The gated units are:
+
+==================== =========================================
+Gate                 Clock runs while
+==================== =========================================
+search lanes         a search is running
+BIST controller      a BIST run is in progress
+frequency estimator  an estimate is in progress
+each register bank   an APB write to that bank is in progress
+==================== =========================================
+
+The test enable of every gate is ``test_scan_en``, so every gated flip-flop
+shifts in scan.
 
 Dwell detection
 ---------------
@@ -39,7 +143,7 @@ boundary is marked at a symbol when, after the update of that symbol,
 * ``s > G + (G >> k)`` or ``s < G − (G >> k)``.
 
 The symbol at which the boundary is marked is the first symbol of the new
-dwell, and its timestamp is ``bnd_time``. For the first 64 symbols of every
+dwell, and its timestamp is ``bnd_time``. For the first 192 symbols of every
 dwell, the symbol that opens it included, the long average follows the
 short one: ``G ← s`` after the update. This lets the long average settle at
 the new level instead of trailing the step, which would mark a second
@@ -55,6 +159,40 @@ from its first symbol up to but not including the boundary symbol, 24 bits,
 saturating) and its mean power, the 12-bit floating value of ``G >> 8`` as
 it stood before the update of the boundary symbol. The DWELL event carries
 the floating value of ``S >> 4`` after the update of the boundary symbol.
+
+Minimum dwell
+~~~~~~~~~~~~~
+
+No boundary is marked within 320 symbols of the last one. The figure is
+chosen to cover each of the following needs.
+
+==================================================================== ===========
+Need                                                                 Length
+==================================================================== ===========
+start sequence, first symbol to last                                 270 symbols
+short average covering 95% of a power step (three time constants)    48 symbols
+header that starts while the short average is still moving           318 symbols
+(sum of the two)
+follow phase of the long average                                     192 symbols
+frequency estimate of the closed dwell's peak                        200 cycles
+==================================================================== ===========
+
+A dwell must hold the whole start sequence, because its peak is the metric
+of the last header symbol. When the beam ramps in, the boundary can be
+marked before the header begins, by up to the time that the short average
+takes to cover the step. A dwell of 320 symbols still holds a header that
+starts within its first 50 symbols.
+
+The follow phase ends inside the same 320 symbols. After 192 symbols the
+short average is within 0.001% of a step (15/16 to the power 192), and the
+long average starts from that level. A follow phase of 64 symbols leaves
+1.6% of the step, which is enough to mark a second boundary 320 symbols
+after a falling step of 21 dB (32,768 to 256) at the reset threshold.
+
+The frequency estimate of a closed dwell takes at most 200 cycles, and the
+record is written only after it. Every symbol takes at least one cycle, so
+the next dwell cannot close before the estimate has finished. One working
+set for the copied peak is therefore enough.
 
 Correlator
 ----------
@@ -109,6 +247,29 @@ within ±4 of the exact value. The record then takes the metric, the index
 dwell without a peak has metric 0, index 0 and frequency 0, and its header
 flag is set only if a DETECT event was sent for one of its symbols.
 
+Detection latency
+~~~~~~~~~~~~~~~~~
+
+A DETECT event must leave within 12 cycles of the edge that samples the
+last header symbol. The pipeline uses 11, which leaves one cycle spare.
+
+====== ====================================================
+Edge   Stage
+====== ====================================================
+0      input register at the west pins
+1      quantized symbol enters tap 0
+2 to 4 tap signs and segment adder trees, ``z[k]`` registered
+5      ``Re z[k]²`` and ``Im z[k]²``
+6      ``|z[k]|²``
+7, 8   noncoherent sum of the ten segments
+9      threshold compare and DETECT decision (``det_valid``)
+10     detection slot of the event arbiter
+11     ``evt_valid`` and ``evt_data`` registers
+====== ====================================================
+
+The detection slot always wins the bus, so no queued event can add to this
+latency.
+
 Period search
 -------------
 
@@ -145,6 +306,132 @@ copied to schedule slots 0 to ``P − 1``, and a PERIOD event is sent with the
 period, its mismatches and its pairs. Without a qualifying period the
 schedule is left invalid and a NO_PERIOD event is sent.
 
+Signature FIFO
+~~~~~~~~~~~~~~
+
+The signature memory is single-ported and a search reads it in every cycle
+of a pass. A pass reads two entries per slot, so it takes 2 × 512 cycles,
+plus L cycles to fill the lane shift register and a few cycles of pipeline.
+At L = 32 that is about 1,060 cycles. Signatures that arrive during a pass
+wait in a FIFO of flip-flops and are written to the ring between passes.
+
+A signature follows its dwell's boundary by up to 200 cycles (the frequency
+estimate), and boundaries are at least 320 cycles apart. At most
+``ceil((pass + 200) / 320)`` signatures, 4 at 1,060 cycles, can therefore
+arrive during one pass. One more entry covers a signature that arrives
+while the FIFO drains between passes, so the FIFO holds
+``ceil(pass / 320) + 1`` = 5 entries at L = 32. The two bounds agree for
+every pass length from 961 to 1,080 cycles.
+
+Search time
+~~~~~~~~~~~
+
+The lane count L is set after trial synthesis, as a power of two from 16
+to 64. The figures below are for L = 32.
+
+================================== ==========================================
+Item                               Cycles at L = 32
+================================== ==========================================
+passes                             512 / L = 16
+pass length                        about 1,060 (planned; the exact figure is
+                                   set by the search unit's RTL)
+FIFO drain between passes          at most 5 per pass
+schedule copy after the last pass  at most 512 plus the memory latency
+whole search                       about 17,000 (148 µs), planned
+================================== ==========================================
+
+A read of the signature or schedule window waits for at most one pass,
+about 9.2 µs at L = 32.
+
+Event queue
+-----------
+
+DETECT events take the bus directly. Every other event waits in a queue of
+eight entries, which sends one entry in each cycle that carries no DETECT
+event. The queued sources and their worst rates are:
+
+============= ========================================================
+Event         Worst rate
+============= ========================================================
+DWELL         one per 320 symbols (the minimum dwell)
+DROP          one per closed dwell, up to 200 cycles after its boundary
+PERIOD or     one per search, about 17,000 cycles at L = 32
+NO_PERIOD
+OVERFLOW      one after each loss, when the queue has room again
+============= ========================================================
+
+Under the DETECT rule every event sent within 270 symbols of an earlier one
+has a larger metric. A run of DETECT events in consecutive cycles is
+therefore a strictly rising run of metrics. The queue gets no slot during
+such a run, so it must hold every event that arrives while the run lasts.
+
+In a run of B cycles at most ``ceil(B / 320)`` DWELL events arrive, at most
+``ceil((B + 200) / 320)`` DROP events, and at most one PERIOD or NO_PERIOD
+event, because searches are far longer than any run. Starting from an
+empty queue, the eight entries hold every arrival for runs of up to
+960 cycles (3 + 4 + 1 events), which is three minimum dwells. The strictly
+metric of one header rises only while the header enters the delay line,
+which takes 270 symbols, so one header leaves a margin of more than three
+to one.
+
+A longer run, or a run that starts while the queue is still full, loses
+events. Every lost event is counted in EVTLOST, and an OVERFLOW event with
+the number lost since the previous OVERFLOW event is queued as soon as an
+entry is free. The queue drains at one entry per free cycle, so it is empty
+eight free cycles after a run ends.
+
+Number formats
+--------------
+
+Widths
+~~~~~~
+
+The widths below follow from the input format and the definitions above.
+Each product ``x[n]·conj(c[n])`` has a magnitude of at most 8, so
+``|z[k]|`` is at most 216.
+
+=============================== ======== ==================================
+Quantity                        Width    Range
+=============================== ======== ==================================
+power ``p``                     16 bits  0 to 32,768
+short average ``S``             20 bits  0 to 524,288
+long average ``G``              24 bits  0 to 8,388,608
+``Re z[k]``, ``Im z[k]``        9 bits   -216 to 216, signed
+``Re z[k]² + Im z[k]²``         16 bits  0 to 46,656
+metric ``M``                    20 bits  0 to 466,560
+``Re w``, ``Im w``              20 bits  -419,904 to 419,904, signed
+``peak_freq``                   16 bits  signed fraction of π
+timestamps                      40 bits  wrap after 2\ :sup:`40` symbols
+length, peak index              24 bits  saturating
+mean power, metric in a record  12 bits  floating, see below
+=============================== ======== ==================================
+
+The squared segment magnitude is bounded by 216² although each square alone
+could reach that value, so the adder of the two needs no carry bit.
+
+Floating format
+~~~~~~~~~~~~~~~
+
+Mean power and metric are stored as 12-bit floating values, defined in the
+Windhover-BHA interface, section Floating format. The exponent is the smallest shift
+that brings the value below 256, and the mantissa is truncated.
+
+============ ===== ===== ====== ==============
+Value        e     m     Code   Read back
+============ ===== ===== ====== ==============
+200          0     200   0x0C8  200
+256          1     128   0x180  256
+1,000        2     250   0x2FA  1,000
+32,768       8     128   0x880  32,768
+466,560      11    227   0xBE3  464,896
+2\ :sup:`23` 15    255   0xFFF  8,355,840
+============ ===== ===== ====== ==============
+
+The largest metric (466,560) and the largest power (32,768) are both well
+below 2\ :sup:`23`, so neither saturates. Only a dwell length of
+2\ :sup:`23` symbols or more reads back as 0xFFF in the signature. A
+truncated value is low by less than 1/128 of itself (0.8%).
+
 Memory BIST
 -----------
 
@@ -158,3 +445,191 @@ each data background ``D`` of 0x00000000, 0x55555555, 0x33333333,
 with ⇑ from address 0 to 511 and ⇓ from 511 to 0. A retention test follows:
 ``⇑(w 0x00000000)``, a pause, ``⇑(r 0x00000000, w 0xFFFFFFFF)``, a pause,
 ``⇑(r 0xFFFFFFFF)``. The pause is BISTCFG × 1,024 cycles.
+
+The six March C- elements are called M0 to M5 below, in the order written
+above. Each element applies its operations at one address before it moves
+to the next, and every operation takes one clk_core cycle, so the test
+runs at speed through the macros' own BIST port (A_BIST_CLK is on the
+clk_core leaf of A_CLK).
+
+Run length
+~~~~~~~~~~
+
+A background takes 10 × 512 operations and the retention test 4 × 512
+plus two pauses. With the reset value of BISTCFG (one unit of 1,024 cycles)
+a run takes 6 × 5,120 + 2,048 + 2,048 = 34,816 cycles, about 303 µs, plus
+a few cycles for entry and exit. This figure is planned and assumes one
+operation per cycle.
+
+Entry and exit
+~~~~~~~~~~~~~~
+
+The macros forbid any access in the cycle before and the cycle after
+A_BIST_EN changes. The controller therefore enters and leaves the test in
+this order:
+
+#. Raise ``bist_stop``. The logger and the search unit issue no new access,
+   a running search is abandoned, and reads of the memory windows answer
+   with ``apb_pslverr``.
+#. Wait until every ``busy`` (the registered A_MEN) has been low for one
+   cycle.
+#. Raise ``bist_en`` (A_BIST_EN), then leave one idle cycle.
+#. Run March C- for the six backgrounds, then the retention test.
+#. Wait for the compare of the last read, then leave one idle cycle.
+#. Lower ``bist_en``, then leave one idle cycle.
+#. Pulse ``bist_clear`` and lower ``bist_stop``. Both banks and the
+   signature history are empty, the schedule is invalid,
+   STATUS.CONTENTS_LOST is set, and the dwells that ended during the run
+   are added to DROPS.
+
+The results are then latched in BISTST, ``test_bist_done`` rises,
+``test_bist_fail`` shows whether any macro failed, and IRQ_ST.BIST_DONE is
+set. FIRST_ADDR and FIRST_MACRO hold the first failing compare in time. If
+several macros fail in that cycle, the lowest macro index is kept.
+
+Backgrounds
+~~~~~~~~~~~
+
+A fault between two bits of one word can only show when the two bits hold
+different values. Solid and checkerboard backgrounds alone never give two
+bits an even distance apart different values (240 of the 496 bit pairs of a
+32-bit word). In background ``b`` of the five patterned ones, bit ``i`` is
+the inverse of bit ``b`` of the index ``i`` (0x55555555 for ``b`` = 0, up to
+0x0000FFFF for ``b`` = 4). Two different bit indices differ in at least one
+of their five index bits, so every pair of bits takes different values in
+at least one background. The 16-bit memories need only the first four
+patterned backgrounds for the same result, and their fifth is the inverse
+of the solid one.
+
+Fault coverage
+~~~~~~~~~~~~~~
+
+The table gives, for each fault model, the element and background that
+detect it. The memory fault models are those of Fault Modeling and ATPG
+Basics, section 2, part 2 (memory fault models). Bridging and delay faults
+follow Fault Models and Failure Mechanisms, sections 3.3 and 3.4.
+
+=============================== =============================================== ================== ==================================
+Fault model                     Detected by                                     Background         Reference
+=============================== =============================================== ================== ==================================
+stuck-at                        M1 reads every cell as D and M2 as ~D, so       any, first solid   Fault Modeling and ATPG Basics,
+                                every bit is read both as 0 and as 1                               section 2, part 2, item 1
+transition                      M1 writes ~D and M2 reads it (0 to 1 for a bit  any, first solid   same, item 2
+                                of D at 0). M2 writes D and M3 reads it
+                                (1 to 0)
+coupling, inversion and         M1 to M4. Each element changes an aggressor     all six            same, item 3
+idempotent, between words       before it reads the victim, in both address
+                                orders and both directions of change
+coupling, state, between words  M1 to M5 read every victim with the aggressor   all six            same, item 3
+                                in both states
+coupling within one word        every element, in each background in which the  the five           same, item 3
+                                two bits differ                                 patterned ones
+address decoder                 M1 and M2 in ascending order and M3 and M4 in   any, first solid   same, item 5
+                                descending order, each reading x and writing ~x
+data retention                  retention test, a pause after all 0 and a pause 0x00000000, then   same, item 6
+                                after all 1                                     0xFFFFFFFF
+bridging between bits of one    every read, in each background in which the     the five           Fault Models and Failure
+word (wired AND or wired OR)    two bits are driven to opposite values          patterned ones     Mechanisms, section 3.3
+delay faults                    every element at 115 MHz. M1 to M4 read and     all six            Fault Models and Failure
+                                then write one address in consecutive cycles,                      Mechanisms, section 3.4
+                                and the read data is registered at the macro
+                                within the functional clock period
+=============================== =============================================== ================== ==================================
+
+Neighbourhood pattern sensitive faults (item 4 of the same part) are not
+targeted. March C- does not cover them in general, and the macros' row and
+column order is not used by the controller.
+
+Resets
+------
+
+Each reset port is sampled by a synchronizer in its own domain. The effect
+of a reset of one domain alone, and of a transfer that a reset cuts, is
+given in the Windhover-BHA interface, section Resets. This section derives
+the minimum lengths quoted there.
+
+Core reset
+~~~~~~~~~~
+
+``rst_core_n`` passes the two flip-flops of core_reset on both assertion
+and release. ``early_rst_n`` is their output and clears the event registers
+synchronously. ``core_rst_n`` follows one edge later and resets the rest
+of the core asynchronously, so the event bus is idle before any register
+that feeds it changes. ``core_rst_n`` is therefore a copy of the port pulse,
+three edges late and up to one cycle shorter, because the port is sampled.
+
+The pclk side must see the core in reset and drop a pending request before
+the core leaves reset. Otherwise the core would take an old request for a
+new one. The pclk side needs three pclk edges for this: the first samples
+the core reset state, the second is the second synchronizer stage, and the
+third registers the dropped request.
+
+====================================================== ==================
+Step                                                   Length
+====================================================== ==================
+pclk side samples the core reset, two stages, drops    3 pclk = 60 ns
+its request
+the same in clk_core cycles, rounded up                7 clk_core = 60.9 ns
+sampling of the port pulse by the core synchronizer    1 clk_core
+minimum length of ``rst_core_n``                       8 clk_core and
+                                                       3 pclk
+====================================================== ==================
+
+The request synchronizer in the core is reset with the core. After the
+release it needs two more clk_core edges to pass a request, which gives
+the dropped request another 17 ns of margin. Both figures must be met. At
+the rated frequencies the eight clk_core cycles (69.6 ns) are the longer.
+
+APB reset
+~~~~~~~~~
+
+``presetn`` is asserted asynchronously in the APB interface and released
+after two pclk edges. It clears the request, so the core sees the request
+fall after two clk_core stages. The core then drops an access that is
+still waiting (a window read held off by a search pass), or it finishes an
+access that it has already started and lowers the acknowledge.
+
+====================================================== ==================
+Step                                                   Length
+====================================================== ==================
+core samples the falling request, two stages, drops    3 clk_core
+or finishes the access
+pclk side synchronizers of the acknowledge and the     3 pclk
+core reset state show the core's present levels
+minimum length of ``presetn``                          3 pclk and
+                                                       3 clk_core
+====================================================== ==================
+
+These pclk synchronizers must keep sampling while ``presetn`` is low. After
+the release ``apb_pready`` stays low for a new transfer until the
+synchronized acknowledge is low. A new transfer is therefore never answered
+by an old one.
+
+Test modes and scan
+-------------------
+
+======= ============= ================ =======================================
+Mode    ``test_mode`` ``test_scan_en`` Clocks
+======= ============= ================ =======================================
+func    0             0                clk_core 115 MHz, pclk 50 MHz
+shift   1             1                both 25 MHz (40 ns) from the tester
+======= ============= ================ =======================================
+
+With ``test_mode`` high both resets follow their ports directly, which
+gives the tester control of every flip-flop. ``test_mode`` and
+``test_scan_en`` are static within each mode and are set by case analysis
+in timing.
+
+The block has full scan in eight chains, with one scan input and one scan
+output per chain on the north edge. Every chain holds flip-flops of one
+clock domain only, and no chain ends on the first stage of a synchronizer.
+Flip-flops are replaced by scan flip-flops after the floorplan and are
+stitched by location after the first global placement. Chain lengths and
+order are added here with scan insertion.
+
+Floorplan
+---------
+
+The floorplan is fixed at RTL freeze, from the synthesized area with every
+flip-flop counted as its scan flip-flop. Its derivation is added here
+when the outline is fixed.

@@ -1,0 +1,73 @@
+Windhover-BHA design review
+===========================
+
+The plan was reviewed before design work by working concrete cases through
+it, and the architecture changes that followed were reviewed the same way.
+Every finding below has a failing case that can be shown. The table gives
+the fix now in the specification, or the reason for none, and the test or
+run that must cover it. Runs are named as in the top-level testbench.
+
+======= ============================================= ======== ============================================== =========================
+ID      Failing case                                  Severity Fix                                            Covered by
+======= ============================================= ======== ============================================== =========================
+R1      A search reads the single-port signature      high     Signatures wait in a FIFO of                   runs "search" and
+        memory in every cycle. A dwell that ends               ``ceil(pass / 320) + 1`` entries that drains   "workload"
+        during a pass has no cycle to write its                between passes. The search latches the write
+        signature, window reads collide too, and               pointer and count at its start and skips
+        writes that land overwrite entries that                every pair whose older entry was overwritten.
+        later passes still read.                               Window reads are served between passes.
+R2      With a full history of period 200, a pass     high     The history is walked in age order from the    run "search" with
+        pairs slots across the wrap of the ring, and           latched pointer, and a pair counts only if     T = 3, 24 and 200
+        lag 512 pairs each slot with itself, gets no           both entries lie inside the history. Lag 512
+        mismatch and wins.                                     has no pairs.
+R3      The banks swap between two words of one       medium   Software owns the read bank until it writes    run "records"
+        record that software is reading, so the                COMMAND.RELEASE. Records that find both banks
+        record mixes two dwells.                               held are dropped and counted.
+R4      BIST is entered in the cycle of a record      high     Entry and exit sequence with every A_MEN low   run "bist"
+        write, which the macro forbids, and after the          for one cycle around each A_BIST_EN change.
+        run the logger and the search resume on                Exit empties the banks and the history, marks
+        March data.                                            the contents lost, and the windows answer with
+                                                               ``apb_pslverr`` during the run.
+R5      A 16-bit peak index wraps in a dwell longer   medium   Peak index of 24 bits. Metric and power are    run "records"
+        than 65,536 symbols.                                   12-bit floating values to keep the record at
+                                                               128 bits.
+R6      A reset of one side corrupts an APB transfer  high     The crossing's data registers take no reset.   run "resets"
+        in flight: ``presetn`` just after the core             ``apb_pready`` stays low after ``presetn``
+        sampled a request makes a phantom access, and          until the acknowledge falls. Minimum reset
+        ``rst_core_n`` during a read clears the data           lengths are derived in the specification.
+        that pclk is loading.
+R7      The correlator is disabled with half a        medium   A fill counter holds detection off until 270   run "acquire"
+        header in its delay line and enabled later.            valid symbols have entered.
+        The stale half gives a phantom detection.
+R8      An asynchronous reset clears ``evt_valid``    medium   The event registers take no asynchronous       run "resets" and the
+        and ``evt_data`` inside the demodulator's              reset and clear on a clk_core edge.            four-state reset check
+        setup window.
+R9      A north row of four macros leaves about       high     Three macros in the north row, word 3 of bank  floorplan check in CI
+        43 µm for 109 north pins.                              0 on the east edge, a pin window of at least
+                                                               400 µm west of the row.
+R10     The outline is sized from plain flip-flops    medium   The outline is sized with every flip-flop      floorplan derivation and
+        before the scan swap, so it comes out                  counted as its scan flip-flop, and accepted    floorplan check in CI
+        0.080 mm² small and the north row no longer            only if the north row and pin window fit.
+        fits.
+N1      ``rst_core_n`` asserted just before an edge   medium   The assertion passes the synchronizer too.     run "resets"
+        clears the event arbiter asynchronously and            ``early_rst_n`` clears the event registers
+        changes the event registers' inputs inside             synchronously one cycle before ``core_rst_n``
+        their setup window, so a corrupt event can             resets the rest of the core.
+        reach the bus.
+N2      After ``presetn``, an old access still        high     The core drops a waiting access when its       run "resets"
+        waiting in the core answers a new transfer.            synchronized request falls, and the minimum
+                                                               length of ``presetn`` lets it see the fall.
+N3      No rule says which metrics above the          high     A DETECT event is sent only for a metric above run "acquire" and
+        threshold send a DETECT event. Every one               the threshold and above every DETECT metric    run "events"
+        floods the bus and the queue, and the first            of the previous 269 symbols. A later event
+        one alone lets a false crossing hide the               replaces earlier ones, and the queue depth is
+        header.                                                derived for such runs.
+N4      A second peak or a dwell end during the       medium   The dwell maximum's segment values are held,   run "acquire"
+        frequency estimate gives a record the wrong            copied with the record fields to a working set
+        frequency.                                             at the boundary, estimated, then written. The
+                                                               minimum dwell outlasts the estimate.
+N5      Solid and checkerboard backgrounds never      medium   Six backgrounds, in which every pair of bits   BIST fault-injection test
+        give bits an even distance apart different             of a word takes different values.              (tests/bist)
+        values, so coupling and bridging inside a
+        word escape.
+======= ============================================= ======== ============================================== =========================

@@ -1,0 +1,174 @@
+Windhover-BHA integration notes
+===============================
+
+Windhover-BHA is delivered as one flat hard block, ``windhover_bha``, with
+its pins on the west and north edges. The west edge faces the demodulator
+(samples, event bus, ``clk_core`` and ``rst_core_n``), and the north edge
+carries APB, the interrupt and the test port. The ports and registers are
+defined in the Windhover-BHA interface. These notes give what you need to place
+the block in the chip and to bring it up.
+
+Clocks
+------
+
+========= ========= ============================ ===================================
+Clock     Frequency Source                       Requirement at the block pin
+========= ========= ============================ ===================================
+clk_core  115 MHz   the demodulator's symbol     shared with the demodulator, see
+                    clock                        below
+pclk      50 MHz    the APB bus clock            asynchronous to clk_core, no phase
+                                                 relation needed
+========= ========= ============================ ===================================
+
+The demodulator and the block share clk_core, and the sample and event
+budgets assume that both trees are balanced. The block's own tree, from
+the ``clk_core`` pin to every flip-flop and macro clock pin, has an
+insertion delay of at most 3.0 ns and a skew of at most 0.6 ns at every
+corner. You should balance the demodulator's tree against the insertion
+delay in the block's timing model. The measured figures are planned and
+will be given with the hand-off views.
+
+In scan shift both clock ports take the tester clock at 25 MHz (40 ns).
+
+Resets
+------
+
+Both resets are active low and may be asserted and released at any time
+relative to either clock. Each is synchronized inside the block.
+
+============ =========================== =========================================
+Reset        Minimum length              Note
+============ =========================== =========================================
+rst_core_n   8 clk_core and 3 pclk       hold it for both counts, which is
+             cycles                      69.6 ns at the rated clocks
+presetn      3 pclk and 3 clk_core       60 ns at the rated clocks
+             cycles
+============ =========================== =========================================
+
+At power-up assert both resets while both clocks run, for at least their
+minimum lengths. They can be released in either order. An APB transfer
+that needs the core while ``rst_core_n`` is low ends with ``apb_pslverr``.
+The core ignores samples in the first three clk_core cycles after its
+reset ends, and the timestamp counts from the first symbol after that.
+
+Either reset can later be asserted alone. A reset of the APB side leaves
+the core and the event bus running. A reset of the core sets the event bus
+idle from the second clk_core edge after ``rst_core_n`` falls, and the bus
+never changes between clk_core edges.
+
+Port budgets
+------------
+
+The budgets below are the delays outside the block, relative to the clock
+at the block pin, that the block is built to meet.
+
+==================== ====== =================================== ===========
+Ports                Mode   External delay                      Clock
+==================== ====== =================================== ===========
+``s_axis_*``         func   input arrives 0 to 3.5 ns after     clk_core
+                            the edge
+``evt_*``            func   output needs 4.3 ns before the      clk_core
+                            next edge
+``apb_*``, ``irq``   func   9 ns each way                       pclk
+``test_*``           func   40% of the period each way          clk_core
+every port           shift  40% of the 40 ns period each way    tester
+==================== ====== =================================== ===========
+
+Every input is modelled as driven by sg13g2_buf_4, and every output drives
+10 fF. If your driver is weaker or the load is larger, the budgets above
+shrink by the difference.
+
+Event bus
+---------
+
+The event bus is valid-only and has no ready signal. ``evt_valid`` is high
+for one clk_core cycle for each event, and ``evt_data`` holds the whole
+event in that cycle only. Events can arrive in consecutive cycles, so the
+demodulator must take one in every cycle. Only complete events appear on
+the bus, including around a reset. A DETECT event leaves at most 12
+clk_core cycles after the edge that sampled the last header symbol at the
+``s_axis_tdata`` pins. Other events can wait behind DETECT events. The
+event types are listed in the Windhover-BHA interface, section Events.
+
+Power
+-----
+
+The block is fed only through ten TopMetal2 taps, which are centered on
+its horizontal center line at x = (i + 0.5)·W/10, with W the block width
+and i from 0 to 9. Taps with even i are VDD and taps with odd i are VSS.
+Each tap spans at least two TopMetal1 straps of its net inside the block.
+Connect every tap to the chip grid, because the grid inside the block is
+designed for the current to enter at all ten.
+
+The block's static IR drop target is 2% per rail at 1.25 times the power
+of its power-virus workload, which is 1.6% at the workload's own power.
+The chip grid down to the taps adds its own drop, so your budget for the
+chip grid is the chip's allowance less this 2%. The workload power is
+planned and will be given with the IR report.
+
+Test
+----
+
+======= ============= ================ ===================================
+Mode    ``test_mode`` ``test_scan_en`` Use
+======= ============= ================ ===================================
+func    0             0                operation
+shift   1             1                scan shift through eight chains
+======= ============= ================ ===================================
+
+With ``test_mode`` high both resets follow their ports, and the clock
+gates are open while ``test_scan_en`` is high. Each of the eight chains
+holds one clock domain and has its own ``test_scan_in`` and
+``test_scan_out`` bit.
+
+The memory BIST can be started from the test port without APB. Raise
+``test_bist_start`` and hold it until ``test_bist_done`` falls, which marks
+the start of the run. The run ends when ``test_bist_done`` rises, and
+``test_bist_fail`` then holds its result. With BISTCFG at its reset value
+a run is planned at about 34,800 clk_core cycles (303 µs). The run destroys
+every memory's contents.
+
+Hand-off views
+--------------
+
+========= ===================================================================
+View      Contents
+========= ===================================================================
+GDS       layout with the standard cells and the ten macros merged
+LEF       abstract with pins, the TopMetal2 taps and routing obstructions
+Liberty   timing model at the slow and fast corners
+Netlist   final Verilog netlist with the scan chains stitched
+SPEF      extracted parasitics of the final layout
+SDC       constraints for the func and shift modes
+========= ===================================================================
+
+The Makefile builds these views. The folder in which it places them is
+given here once the hand-off target is in place.
+
+Software
+--------
+
+At start-up software must:
+
+#. Read ID, which returns 0x57480001.
+#. Write the start sequence to REF words 0 to 16.
+#. Set THRESH, DETCFG, SRCHCFG and IRQ_EN.
+#. Set CTRL.ENABLE and CTRL.CORR_ENABLE. Detection starts 270 symbols after
+   the later of the last REF write and the rise of CORR_ENABLE.
+
+Records are handed over by bank. On IRQ_ST.BANK_READY, read RDCOUNT
+records from the record window, write COMMAND.RELEASE, and clear the
+interrupt bit by writing 1 to it. The next bank can be ready as soon as
+512 more dwells have closed, which at the minimum dwell of 320 symbols is
+1.42 ms. A bank that is not released by then causes dropped records, each
+counted in DROPS and reported by a DROP event and IRQ_ST.DROP. Write
+COMMAND.FLUSH to hand over a bank that is not yet full.
+
+To find the hopping period, write COMMAND.SEARCH_START and wait for
+IRQ_ST.SEARCH_DONE. RESULT then holds the period, and the schedule window
+holds its newest signatures when RESULT.FOUND is set.
+
+A BIST run started from APB (COMMAND.BIST_START) stops logging and the
+search and empties every memory. After IRQ_ST.BIST_DONE, read BISTST and
+write COMMAND.CLEAR_LOST before you rely on the record and search results
+again.
