@@ -77,7 +77,7 @@ presetn      3 pclk cycles and 3 clk_core cycles              the APB interface 
 A reset of the core alone clears the configuration (every register returns
 to its reset value), empties both record banks and the signature history,
 marks the schedule invalid and restarts the timestamp at 0. The event bus is
-idle (``evt_valid`` low and ``evt_data`` zero) from the second clk_core edge
+idle (``evt_valid`` low and ``evt_data`` zero) from the third clk_core edge
 after ``rst_core_n`` falls. Neither ``evt_valid`` nor ``evt_data`` changes
 at any other time than a clk_core edge, so the demodulator never sees a
 partial event. Samples that arrive while the core is in reset, and in the

@@ -1,0 +1,143 @@
+// Event bus arbiter
+
+module whb_events (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        early_rst_n,
+  input  logic        det_valid,
+  input  logic [63:0] det_data,
+  input  logic        evt_dwell_valid,
+  input  logic [63:0] evt_dwell_data,
+  input  logic        evt_drop_valid,
+  input  logic [63:0] evt_drop_data,
+  input  logic        evt_period_valid,
+  input  logic [63:0] evt_period_data,
+  output logic        evt_valid,
+  output logic [63:0] evt_data,
+  output logic [15:0] lost_count,
+  output logic        overflow_pulse
+);
+
+  localparam int DEPTH = 8;
+
+  // Detection slot
+  logic        slot_valid;
+  logic [63:0] slot_data;
+
+  always_ff @(posedge clk) begin
+    if (!early_rst_n) begin
+      slot_valid <= 1'b0;
+    end else begin
+      slot_valid <= det_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_data <= det_data;
+  end
+
+  // Queue state
+  logic [63:0] entry [DEPTH];
+  logic [2:0]  read_ptr;
+  logic [2:0]  write_ptr;
+  logic [3:0]  count;
+  logic [15:0] lost_since;
+
+  // Offer the sources in their fixed order
+  logic [3:0]  offer;
+  logic [63:0] offer_data [4];
+
+  assign offer[0]      = evt_dwell_valid;
+  assign offer[1]      = evt_drop_valid;
+  assign offer[2]      = evt_period_valid;
+  assign offer[3]      = lost_since != 16'd0;
+  assign offer_data[0] = evt_dwell_data;
+  assign offer_data[1] = evt_drop_data;
+  assign offer_data[2] = evt_period_data;
+  assign offer_data[3] = {4'h6, 44'd0, lost_since};
+
+  // Accept in order while room is left
+  logic [3:0] room;
+  logic [3:0] accept;
+  logic [2:0] slot_index [4];
+  logic [2:0] accepted;
+  logic [1:0] lost_now;
+
+  assign room = 4'(DEPTH) - count;
+
+  always_comb begin
+    accepted = '0;
+    lost_now = '0;
+    for (int source = 0; source < 4; source++) begin
+      slot_index[source] = write_ptr + accepted;
+      accept[source]     = 1'b0;
+      if (offer[source]) begin
+        if ({1'b0, accepted} < room) begin
+          accept[source] = 1'b1;
+          accepted       = accepted + 3'd1;
+        end else if (source < 3) begin
+          lost_now = lost_now + 2'd1;
+        end
+      end
+    end
+  end
+
+  // Release the head when the slot is free
+  logic pop;
+
+  assign pop = !slot_valid && count != 4'd0;
+
+  // Store accepted events
+  always_ff @(posedge clk) begin
+    for (int source = 0; source < 4; source++) begin
+      if (accept[source]) begin
+        entry[slot_index[source]] <= offer_data[source];
+      end
+    end
+  end
+
+  // Update pointers and loss counts
+  logic [16:0] lost_count_sum;
+  logic [16:0] lost_since_sum;
+  logic [15:0] lost_since_base;
+
+  assign lost_since_base = accept[3] ? 16'd0 : lost_since;
+  assign lost_count_sum  = {1'b0, lost_count} + 17'(lost_now);
+  assign lost_since_sum  = {1'b0, lost_since_base} + 17'(lost_now);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_ptr       <= '0;
+      write_ptr      <= '0;
+      count          <= '0;
+      lost_count     <= '0;
+      lost_since     <= '0;
+      overflow_pulse <= 1'b0;
+    end else begin
+      write_ptr      <= write_ptr + accepted;
+      read_ptr       <= read_ptr + 3'(pop);
+      count          <= count + 4'(accepted) - 4'(pop);
+      lost_count     <= lost_count_sum[16] ? 16'hFFFF : lost_count_sum[15:0];
+      lost_since     <= lost_since_sum[16] ? 16'hFFFF : lost_since_sum[15:0];
+      overflow_pulse <= lost_now != 2'd0;
+    end
+  end
+
+  // Launch one event per cycle, the detection first
+  always_ff @(posedge clk) begin
+    if (!early_rst_n) begin
+      evt_valid <= 1'b0;
+      evt_data  <= '0;
+    end else if (slot_valid) begin
+      evt_valid <= 1'b1;
+      evt_data  <= slot_data;
+    end else if (count != 4'd0) begin
+      evt_valid <= 1'b1;
+      evt_data  <= entry[read_ptr];
+    end else begin
+      evt_valid <= 1'b0;
+      evt_data  <= '0;
+    end
+  end
+
+endmodule
