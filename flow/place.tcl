@@ -1,0 +1,59 @@
+# Placement
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+load_libraries
+read_db $::env(IN_DB)
+read_constraints
+require_constrained_endpoints
+require_legal_macros
+require_supply_connections
+set_routing_layers -signal $min_global_route_layer-$max_signal_layer
+foreach {layer adjustment} $global_route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Spread the cells. Timing-driven placement gained 0.2 to 0.4 ns but left over
+# 800 tracks of routing overflow on three of six netlists, so it stays off.
+set placement_options [list -density $place_density]
+if {$timing_driven_placement} {
+  lappend placement_options -timing_driven
+}
+global_placement {*}$placement_options
+
+# Stitch the scan chains by location
+source [file join $flow_dir scan_stitch.tcl]
+require_constrained_endpoints
+
+# Repair slew, load and setup on placement wires
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# Join the supply pins of new cells and recheck the grid
+global_connect
+require_supply_connections
+foreach net [list $power_net $ground_net] {
+  check_power_grid -net $net
+}
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : [file dirname $::env(OUT_DB)]}]
+set worst [sta::worst_slack -max -corner $report_corner]
+set tns [sta::total_negative_slack -max -corner $report_corner]
+set report [open [file join $report_dir place_timing.rpt] w]
+puts $report [format "worst setup slack, %s corner (ns) %10.3f" $report_corner $worst]
+puts $report [format "setup TNS, %s corner (ns)         %10.3f" $report_corner $tns]
+close $report
+puts [format "worst setup slack %.3f ns, TNS %.3f ns at the %s corner" $worst $tns $report_corner]
+report_checks -path_delay max -corner $report_corner -fields {slew cap fanout} -digits 3 > [file join $report_dir place_setup.rpt]
+report_design_area
+
+write_stage
+
+# Estimate routing overflow on the saved placement
+global_route -allow_congestion -congestion_report_file [file join $report_dir place_congestion.rpt]

@@ -1,0 +1,42 @@
+# Layout picture
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
+
+set def_file $::env(DEF)
+set image_file $::env(IMAGE)
+set image_width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 800}]
+if {![file exists $def_file]} {
+  error "no layout at $def_file"
+}
+
+# Read the layout without timing views
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+read_def $def_file
+
+# Draw cells, macros, pins and the upper grid, without signal wires, tracks and rails
+set display_options {
+  {Tracks/Pref false}
+  {{Tracks/Non Pref} false}
+  {Nets/Signal false}
+  {Nets/Clock false}
+  {Layers/Metal1 false}
+  {Layers/Metal2 false}
+  {Layers/Metal3 false}
+  {Layers/Metal4 false}
+  {Misc/Instances/Names false}
+}
+file mkdir [file dirname $image_file]
+file delete -force $image_file
+set option_words {}
+foreach option $display_options {
+  lappend option_words -display_option $option
+}
+save_image -width $image_width {*}$option_words $image_file
+if {![file exists $image_file] || [file size $image_file] == 0} {
+  error "no picture was written to $image_file"
+}
+puts "wrote $image_file"
