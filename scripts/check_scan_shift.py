@@ -1,0 +1,125 @@
+#!/usr/bin/env python3
+"""Scan shift check."""
+
+import argparse
+import re
+import sys
+
+CHAINS = 8
+START = re.compile(r"^scan_shift: start chains=(\d+) cycles=(\d+) period=([\d.]+)$")
+CYCLE = re.compile(r"^scan_shift: cycle (\d+) in ([01xz]{%d}) out ([01xzXZ]{%d})$" % (CHAINS, CHAINS))
+DONE = re.compile(r"^scan_shift: done cycles=(\d+)$")
+
+
+def read_chains(path):
+    chains = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) != 7 or not fields[0].isdigit() or not fields[2].isdigit():
+                raise ValueError(f"{path}:{number}: unreadable chain line: {line.rstrip()}")
+            chains[int(fields[0])] = {"domain": fields[1], "length": int(fields[2]),
+                                      "first": fields[5], "last": fields[6]}
+    if sorted(chains) != list(range(CHAINS)):
+        raise ValueError(f"{path}: expected chains 0 to {CHAINS - 1}, found {sorted(chains)}")
+    return chains
+
+
+def read_log(path):
+    started = None
+    finished = None
+    inputs = []
+    outputs = []
+    with open(path, errors="replace") as stream:
+        for number, line in enumerate(stream, 1):
+            line = line.rstrip("\n")
+            if not line.startswith("scan_shift:"):
+                continue
+            if match := START.match(line):
+                if started is not None:
+                    raise ValueError(f"{path}:{number}: a second start line")
+                started = int(match.group(2))
+                if int(match.group(1)) != CHAINS:
+                    raise ValueError(f"{path}:{number}: bench drives {match.group(1)} chains")
+            elif match := CYCLE.match(line):
+                if started is None or finished is not None:
+                    raise ValueError(f"{path}:{number}: cycle line outside the run")
+                if int(match.group(1)) != len(inputs):
+                    raise ValueError(f"{path}:{number}: cycle {match.group(1)} out of order")
+                # The bench prints bit 7 first
+                inputs.append(match.group(2)[::-1])
+                outputs.append(match.group(3).lower()[::-1])
+            elif match := DONE.match(line):
+                finished = int(match.group(1))
+            else:
+                raise ValueError(f"{path}:{number}: unparsed bench line: {line}")
+    if started is None:
+        raise ValueError(f"{path}: the bench never started")
+    if finished is None:
+        raise ValueError(f"{path}: the bench did not finish")
+    if finished != started or len(inputs) != started:
+        raise ValueError(f"{path}: {len(inputs)} cycles logged, {started} announced, {finished} finished")
+    return inputs, outputs
+
+
+def matches(sent, seen, lag):
+    return all(seen[cycle] == sent[cycle - lag] for cycle in range(lag, len(seen)))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Judge a scan shift simulation log.")
+    parser.add_argument("log", help="simulation log")
+    parser.add_argument("chains", help="chain report of the stitched layout")
+    parser.add_argument("--compared", type=int, default=64,
+                        help="bits that must be compared after each chain has filled")
+    arguments = parser.parse_args()
+
+    try:
+        chains = read_chains(arguments.chains)
+        inputs, outputs = read_log(arguments.log)
+    except (OSError, ValueError) as problem:
+        print(f"scan shift: FAIL: {problem}")
+        return 1
+
+    cycles = len(inputs)
+    print(f"scan shift: {cycles} cycles logged, {CHAINS} chains")
+    print(f"{'chain':>5} {'domain':<8} {'length':>6} {'seen':>6} {'compared':>8}  result")
+    failures = 0
+    for index in range(CHAINS):
+        length = chains[index]["length"]
+        sent = [bits[index] for bits in inputs]
+        seen = [bits[index] for bits in outputs]
+        compared = cycles - length
+        seen_length = "-"
+        if compared < arguments.compared:
+            result = f"too few cycles: needs {length + arguments.compared}"
+        elif any(bit not in "01" for bit in seen[length:]):
+            first = next(cycle for cycle in range(length, cycles) if seen[cycle] not in "01")
+            result = f"{seen[first]} at cycle {first}"
+        elif matches(sent, seen, length):
+            seen_length = str(length)
+            result = "ok"
+        else:
+            lags = [lag for lag in range(cycles - arguments.compared + 1)
+                    if all(bit in "01" for bit in seen[lag:]) and matches(sent, seen, lag)]
+            if lags:
+                seen_length = str(lags[0])
+                result = "wrong length"
+            else:
+                result = "broken: the input never comes out"
+        if result != "ok":
+            failures += 1
+        print(f"{index:>5} {chains[index]['domain']:<8} {length:>6} {seen_length:>6} "
+              f"{max(compared, 0):>8}  {result}")
+
+    if failures:
+        print(f"scan shift: FAIL: {failures} of {CHAINS} chains")
+        return 1
+    print(f"scan shift: PASS: all {CHAINS} chains shift at their stitched length")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
