@@ -1,0 +1,70 @@
+// Correlator segment
+
+module whb_correlator_segment (
+  input  logic              clk,
+  input  logic              tap_clk,
+  input  logic [2:0]        in_i,
+  input  logic [2:0]        in_q,
+  input  logic [53:0]       reference,
+  input  logic [4:0]        negative_i,
+  input  logic [4:0]        negative_q,
+  output logic [2:0]        out_i,
+  output logic [2:0]        out_q,
+  output logic signed [7:0] sum_s,
+  output logic signed [7:0] sum_t
+);
+
+  localparam int TAPS = 27;
+
+  logic [2:0] tap_i [TAPS];
+  logic [2:0] tap_q [TAPS];
+  logic [2:0] pick_s [TAPS];
+  logic [2:0] pick_t [TAPS];
+  logic signed [7:0] s_total;
+  logic signed [7:0] t_total;
+
+  // Shift toward tap 0, oldest symbol last
+  always_ff @(posedge tap_clk) begin
+    tap_i[TAPS-1] <= in_i;
+    tap_q[TAPS-1] <= in_q;
+    for (int m = 0; m < TAPS - 1; m++) begin
+      tap_i[m] <= tap_i[m+1];
+      tap_q[m] <= tap_q[m+1];
+    end
+  end
+
+  assign out_i = tap_i[0];
+  assign out_q = tap_q[0];
+
+  // Taps whose reference parts agree feed Q to S and I to T, the others
+  // I to S and Q to T. S then takes the sign of the I part and T that of
+  // the Q part, and z = (S + T) + j(S - T).
+  always_comb begin
+    for (int m = 0; m < TAPS; m++) begin
+      if (reference[2*m] == reference[2*m+1]) begin
+        pick_s[m] = tap_q[m] ^ {3{reference[2*m]}};
+        pick_t[m] = tap_i[m] ^ {3{reference[2*m+1]}};
+      end else begin
+        pick_s[m] = tap_i[m] ^ {3{reference[2*m]}};
+        pick_t[m] = tap_q[m] ^ {3{reference[2*m+1]}};
+      end
+    end
+  end
+
+  // Negating by inversion leaves each negated part one short, so the sums
+  // start from the number of negative reference parts.
+  always_comb begin
+    s_total = 8'(negative_i);
+    t_total = 8'(negative_q);
+    for (int m = 0; m < TAPS; m++) begin
+      s_total = s_total + 8'($signed(pick_s[m]));
+      t_total = t_total + 8'($signed(pick_t[m]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_s <= s_total;
+    sum_t <= t_total;
+  end
+
+endmodule
