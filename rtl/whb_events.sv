@@ -96,14 +96,24 @@ module whb_events (
     end
   end
 
-  // Update pointers and loss counts
-  logic [16:0] lost_count_sum;
-  logic [16:0] lost_since_sum;
-  logic [15:0] lost_since_base;
+  // Form every saturated loss count ahead of the accept chain
+  // The sums for one to three losses are built from the registers alone and
+  // only selected by the loss count, which arrives late from the accept chain.
+  // An accepted OVERFLOW event and a loss never fall in one cycle, since the
+  // sources before it take the room first.
+  logic [16:0] lost_count_sum [4];
+  logic [16:0] lost_since_sum [4];
+  logic [15:0] lost_count_next [4];
+  logic [15:0] lost_since_next [4];
 
-  assign lost_since_base = accept[3] ? 16'd0 : lost_since;
-  assign lost_count_sum  = {1'b0, lost_count} + 17'(lost_now);
-  assign lost_since_sum  = {1'b0, lost_since_base} + 17'(lost_now);
+  always_comb begin
+    for (int losses = 0; losses < 4; losses++) begin
+      lost_count_sum[losses]  = {1'b0, lost_count} + 17'(losses);
+      lost_since_sum[losses]  = {1'b0, lost_since} + 17'(losses);
+      lost_count_next[losses] = lost_count_sum[losses][16] ? 16'hFFFF : lost_count_sum[losses][15:0];
+      lost_since_next[losses] = lost_since_sum[losses][16] ? 16'hFFFF : lost_since_sum[losses][15:0];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -117,8 +127,8 @@ module whb_events (
       write_ptr      <= write_ptr + accepted;
       read_ptr       <= read_ptr + 3'(pop);
       count          <= count + 4'(accepted) - 4'(pop);
-      lost_count     <= lost_count_sum[16] ? 16'hFFFF : lost_count_sum[15:0];
-      lost_since     <= lost_since_sum[16] ? 16'hFFFF : lost_since_sum[15:0];
+      lost_count     <= lost_count_next[lost_now];
+      lost_since     <= accept[3] ? 16'd0 : lost_since_next[lost_now];
       overflow_pulse <= lost_now != 2'd0;
     end
   end

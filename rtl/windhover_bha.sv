@@ -349,7 +349,7 @@ module windhover_bha (
   );
 
   whb_search #(
-    .LANES (32)
+    .LANES (16)
   ) u_search (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
