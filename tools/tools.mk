@@ -1,0 +1,57 @@
+# Tool commands
+
+# version
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+
+# synthesis
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = gatesyn $(SYNTH_SCRIPT)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@echo "synth: $(words $(RTL_FILES)) RTL files, $(FLOW_SDC)"
+	@rm -rf $(SYNTH_DIR)/stages
+	THREADS=$(THREADS) $(SYNTH_RUN) $(SYNTH_DIR) $(FLOW_SDC) $(TOP) $(RTL_FILES) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep '^synth:' $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/cells_by_unit.txt
+
+# place and route; the layout rules call $(PNR_RUN) SCRIPT with IN_DB and OUT_DB set
+PNR_RUN = laypnr -exit -no_init -no_splash -threads $(THREADS)
+
+# equivalence of the placed, stitched netlist with the RTL
+REAL_BUILD = $(realpath $(BUILD))
+EQUIV_DIR = $(REAL_BUILD)/equivalence
+EQUIV_INPUTS = $(EQUIV_DIR)/in
+EQUIV_NETLIST ?= $(LAYOUT_DIR)/3_place.odb
+EQUIV_WALL_S ?= 1800
+EQUIV_LIBS = $(STDCELL_LIB) $(MACRO_LIBS)
+
+.PHONY: eqcheck
+
+equivalence: eqcheck
+
+eqcheck: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+	@test -n "$(REAL_BUILD)" || { echo "eqcheck: $(BUILD) is no folder"; exit 1; }
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_INPUTS)
+	@echo "eqcheck: reference from $(words $(RTL_FILES)) RTL files"
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port test_scan_out \
+	  --findings $(EQUIV_INPUTS)/ref.findings -o $(EQUIV_INPUTS)/ref.v $(RTL_FILES) \
+	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	@echo "eqcheck: netlist from $(EQUIV_NETLIST)"
+ifeq ($(suffix $(EQUIV_NETLIST)),.odb)
+	IN_DB=$(abspath $(EQUIV_NETLIST)) OUT_NETLIST=$(EQUIV_INPUTS)/full.v \
+	  $(PNR_RUN) tools/write_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/netlist.log; exit 1; }
+else
+	cp $(EQUIV_NETLIST) $(EQUIV_INPUTS)/full.v
+endif
+	python3 tools/remove_ports.py $(EQUIV_INPUTS)/full.v $(EQUIV_INPUTS)/net.v test_scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_INPUTS)/stages
+	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(EQUIV_LIBS))|' \
+	  -e 's|@TOP@|$(TOP)|g' -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(THREADS)|' \
+	  tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
+	@echo "eqcheck: proving, at most $(EQUIV_WALL_S) s"
+	cd $(EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -5 eqcheck.log; \
+	  if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved"; exit 1; fi
+	@echo "eqcheck: proved"
