@@ -1,0 +1,76 @@
+# Windhover-BHA build
+
+TOP := windhover_bha
+BUILD := build
+THREADS ?= 4
+export THREADS
+
+# design sources
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SDC := constraints/flow.sdc
+SDC_FILES := $(FLOW_SDC) constraints/func.sdc constraints/shift.sdc
+SIGNOFF_CONFIG := signoff/windhover_bha.toml
+
+# kit views at the slow corner
+KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+STDCELL_LIB := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACRO_LIBS := $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+# stage outputs
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+LAYOUT_DIR := $(BUILD)/layout
+export SDC_FILE := $(abspath $(FLOW_SDC))
+
+comma := ,
+space := $(subst ,, )
+
+# Rewrite the hash file $(1) of the files $(2) and the words $(3) only when
+# it changes, so that a stage reruns on new content and never on a new date.
+define update_hash
+	@mkdir -p $(dir $(1))
+	@{ echo '$(3)'; sha256sum $(2); } > $(1).tmp
+	@if cmp -s $(1).tmp $(1); then rm -f $(1).tmp; \
+	 else mv -f $(1).tmp $(1); echo "make: inputs of $(1) changed"; fi
+endef
+
+include tools/tools.mk
+include flow/layout.mk
+
+.PHONY: all synth floorplan pdn place equivalence early early-synth bench check test clean FORCE
+
+all: place
+
+.DELETE_ON_ERROR:
+
+# synthesis
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call update_hash,$@,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_VERSION))
+
+synth: $(SYNTH_NETLIST)
+
+# layout
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+pdn: $(LAYOUT_DIR)/2_pdn.odb
+place: $(LAYOUT_DIR)/3_place.odb
+
+# sign-off checks before routing
+early: $(LAYOUT_DIR)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def -j $(THREADS)
+
+early-synth: $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/early_synth -j $(THREADS)
+
+BENCH_CHECKS := lock,design,bench
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) -j $(THREADS)
+
+check: layout-check
+
+# continuous integration
+test: bench place equivalence early check
+
+clean:
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/equivalence $(BUILD)/early_synth $(BUILD)/signoff
