@@ -51,3 +51,72 @@ LAYOUT_PICTURE_DEF ?= $(LAYOUT_DIR)/3_place.def
 layout-picture: $(LAYOUT_PICTURE_DEF)
 	QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) IMAGE=$(abspath $(LAYOUT_DIR)/layout.png) \
 	  $(OPENROAD) scripts/layout_picture.tcl
+
+# clock trees and timing repair
+$(LAYOUT_DIR)/cts.sha256: $(LAYOUT_DIR)/3_place.odb FORCE
+	$(call update_hash,$@,$(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC) $(LAYOUT_SCRIPTS) flow/cts.tcl $(LAYOUT_HOOK),$(PNR_RUN))
+
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/cts.sha256
+	$(call run_stage,flow/cts.tcl,clock trees,IN_DB=$(abspath $(LAYOUT_DIR)/3_place.odb))
+	@cat $(LAYOUT_DIR)/cts_timing.rpt
+
+# global route, repair on its wires and antenna diodes
+$(LAYOUT_DIR)/groute.sha256: $(LAYOUT_DIR)/4_cts.odb FORCE
+	$(call update_hash,$@,$(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC) $(LAYOUT_SCRIPTS) flow/route.tcl $(LAYOUT_HOOK),$(PNR_RUN))
+
+$(LAYOUT_DIR)/5_groute.odb: $(LAYOUT_DIR)/groute.sha256
+	$(call run_stage,flow/route.tcl,global route,IN_DB=$(abspath $(LAYOUT_DIR)/4_cts.odb) ROUTE_STEP=global)
+	@cat $(LAYOUT_DIR)/groute_timing.rpt
+
+# detailed route
+$(LAYOUT_DIR)/route.sha256: $(LAYOUT_DIR)/5_groute.odb FORCE
+	$(call update_hash,$@,$(LAYOUT_DIR)/5_groute.odb $(LAYOUT_SDC) $(LAYOUT_SCRIPTS) flow/route.tcl $(LAYOUT_HOOK),$(PNR_RUN))
+
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/route.sha256
+	$(call run_stage,flow/route.tcl,detailed route,IN_DB=$(abspath $(LAYOUT_DIR)/5_groute.odb) ROUTE_STEP=detailed)
+	@cat $(LAYOUT_DIR)/route_timing.rpt
+
+# repair of the last violations on the routed layout
+$(LAYOUT_DIR)/eco.sha256: $(LAYOUT_DIR)/5_route.odb FORCE
+	$(call update_hash,$@,$(LAYOUT_DIR)/5_route.odb $(LAYOUT_SDC) $(LAYOUT_SCRIPTS) flow/eco.tcl $(LAYOUT_HOOK),$(PNR_RUN))
+
+$(LAYOUT_DIR)/5_eco.odb: $(LAYOUT_DIR)/eco.sha256
+	$(call run_stage,flow/eco.tcl,routed repair,IN_DB=$(abspath $(LAYOUT_DIR)/5_route.odb))
+	@cat $(LAYOUT_DIR)/eco_timing.rpt
+
+# fill, final database, DEF and netlist
+$(LAYOUT_DIR)/final.sha256: $(LAYOUT_DIR)/5_eco.odb FORCE
+	$(call update_hash,$@,$(LAYOUT_DIR)/5_eco.odb $(LAYOUT_SDC) $(LAYOUT_SCRIPTS) flow/finish.tcl $(LAYOUT_HOOK),$(PNR_RUN))
+
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/final.sha256
+	$(call run_stage,flow/finish.tcl,final,IN_DB=$(abspath $(LAYOUT_DIR)/5_eco.odb))
+	@cat $(LAYOUT_DIR)/final_timing.rpt
+
+$(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb ;
+
+# GDS from the final DEF and the kit's cell and SRAM layouts
+GDS_MERGE ?= klayout -zz -r
+
+$(LAYOUT_DIR)/gds.sha256: $(LAYOUT_DIR)/6_final.def FORCE
+	$(call update_hash,$@,$(LAYOUT_DIR)/6_final.def flow/gds.py,$(GDS_MERGE))
+
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/gds.sha256
+	@echo "layout: GDS"
+	$(GDS_MERGE) flow/gds.py -rd def_file=$(abspath $(LAYOUT_DIR)/6_final.def) -rd gds_file=$(abspath $@) \
+	  > $(LAYOUT_DIR)/6_final_gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/6_final_gds.log; exit 1; }
+	@grep '^gds:' $(LAYOUT_DIR)/6_final_gds.log
+
+.PHONY: cts groute route eco final gds clock-check
+
+cts: $(LAYOUT_DIR)/4_cts.odb
+groute: $(LAYOUT_DIR)/5_groute.odb
+route: $(LAYOUT_DIR)/5_route.odb
+eco: $(LAYOUT_DIR)/5_eco.odb
+final: $(LAYOUT_DIR)/6_final.odb
+gds: $(LAYOUT_DIR)/6_final.gds
+
+# clk_core insertion delay and skew at every corner
+CLOCK_CHECK_DEF ?= $(LAYOUT_DIR)/6_final.def
+
+clock-check: $(CLOCK_CHECK_DEF)
+	DEF=$(abspath $<) $(OPENROAD) scripts/check_clock_tree.tcl
