@@ -18,6 +18,9 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # place and route; the layout rules call $(PNR_RUN) SCRIPT with IN_DB and OUT_DB set
 PNR_RUN = laypnr -exit -no_init -no_splash -threads $(THREADS)
 
+# router options beyond OpenROAD's, sourced by the layout stages
+export LAYOUT_HOOK := $(abspath tools/layout_hook.tcl)
+
 # equivalence of the placed, stitched netlist with the RTL
 REAL_BUILD = $(realpath $(BUILD))
 EQUIV_DIR = $(REAL_BUILD)/equivalence
