@@ -38,7 +38,7 @@ proc report_slack {stage} {
 
 if {$route_step eq "global"} {
   # Route globally and stop on any overflow
-  global_route -congestion_report_file [file join $report_dir groute_congestion.rpt] -verbose
+  global_route -congestion_iterations 100 -congestion_report_file [file join $report_dir groute_congestion.rpt] -verbose
   estimate_parasitics -global_routing
   report_slack groute_before_repair
 

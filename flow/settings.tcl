@@ -68,7 +68,10 @@ set north_pin_order {test_* pclk presetn apb_* irq}
 set min_signal_layer Metal1
 set max_signal_layer Metal5
 set min_global_route_layer Metal2
-set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Keep a third of Metal2 and Metal3 for pin access and vias. Reserves of 0.65
+# and 0.5 overflowed the global route by about 400 gcell edges while detailed
+# routing found room on the real tracks.
+set global_route_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.1 Metal5 0.15}
 
 # Power grid
 set power_net VDD
@@ -87,7 +90,8 @@ set tap_length 150.0
 set tap_width 10.0
 
 # Placement
-set place_density 0.65
+set place_density 0.55
+set hub_padding_sites 3
 set timing_driven_placement 0
 set scan_chain_count 8
 
