@@ -2,3 +2,4 @@ run,record,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 synth-l32,01_synthesis_lanes,synthesis,,,,,,1426499,40164
 synth-l16,01_synthesis_lanes,synthesis,0.48,,,,,1396438,39175
 place-l16,02_placement,placement,0.625,0.000,-0.576,494,,1537136,
+route-l16,03_routing_congestion,routed,0.662,0.000,0.066,0,,1627638,
