@@ -310,38 +310,47 @@ Signature FIFO
 ~~~~~~~~~~~~~~
 
 The signature memory is single-ported and a search reads it in every cycle
-of a pass. A pass reads two entries per slot, so it takes 2 × 512 cycles,
-plus L cycles to fill the lane shift register and a few cycles of pipeline.
-At L = 32 that is about 1,060 cycles. Signatures that arrive during a pass
-wait in a FIFO of flip-flops and are written to the ring between passes.
+of a pass. A pass with first lag ``P0`` over ``V = N − o`` valid entries
+walks the ages from ``V − 1 − P0`` down to 0 and reads two entries per age,
+so it takes ``2·(V − P0) + 8`` cycles: one of set-up, three of read
+latency, three of evaluation and at least one between passes. The walk
+starts with every lane cleared, so it needs no fill cycles. The longest
+pass is 1,030 cycles (V = 512, P0 = 1). Signatures that arrive during a
+pass wait in a FIFO of flip-flops and are written to the ring between
+passes.
 
 A signature follows its dwell's boundary by up to 200 cycles (the frequency
 estimate), and boundaries are at least 320 cycles apart. At most
-``ceil((pass + 200) / 320)`` signatures, 4 at 1,060 cycles, can therefore
+``ceil((pass + 200) / 320)`` signatures, 4 at 1,030 cycles, can therefore
 arrive during one pass. One more entry covers a signature that arrives
 while the FIFO drains between passes, so the FIFO holds
-``ceil(pass / 320) + 1`` = 5 entries at L = 32. The two bounds agree for
-every pass length from 961 to 1,080 cycles.
+``ceil(pass / 320) + 1`` = 5 entries. The two bounds agree for every pass
+length from 961 to 1,080 cycles.
 
 Search time
 ~~~~~~~~~~~
 
-The lane count L is set after trial synthesis, as a power of two from 16
-to 64. The figures below are for L = 32.
+The lane count L is set after the first full synthesis, as the power of two
+from 16 to 64 that brings the block nearest the planned 32,000 cells. The
+synthesis gave 38,364 cells at L = 16, 40,164 at L = 32 and 43,920 at
+L = 64, so L = 16.
 
 ================================== ==========================================
-Item                               Cycles at L = 32
+Item                               Cycles at L = 16
 ================================== ==========================================
-passes                             512 / L = 16
-pass length                        about 1,060 (planned; the exact figure is
-                                   set by the search unit's RTL)
+passes                             at most 512 / L = 32
+pass length                        ``2·(V − P0) + 8``, at most 1,030
 FIFO drain between passes          at most 5 per pass
 schedule copy after the last pass  at most 512 plus the memory latency
-whole search                       about 17,000 (148 µs), planned
+whole search                       at most about 17,700 (154 µs)
 ================================== ==========================================
 
-A read of the signature or schedule window waits for at most one pass,
-about 9.2 µs at L = 32.
+Pass ``i`` starts at lag ``P0 = 1 + 16·i``, so the passes shorten by 32
+cycles each, and their sum over 32 passes at V = 512 is 17,088
+cycles. The search ends after the first pass that holds a qualifying
+period, or as soon as no longer lag can have a pair. A read of the
+signature or schedule window waits for at most one pass, 1,030 cycles
+(9.0 µs).
 
 Event queue
 -----------
@@ -355,7 +364,7 @@ Event         Worst rate
 ============= ========================================================
 DWELL         one per 320 symbols (the minimum dwell)
 DROP          one per closed dwell, up to 200 cycles after its boundary
-PERIOD or     one per search, about 17,000 cycles at L = 32
+PERIOD or     one per search, at least several hundred cycles apart
 NO_PERIOD
 OVERFLOW      one after each loss, when the queue has room again
 ============= ========================================================
