@@ -58,3 +58,27 @@ endif
 	  status=$$?; tail -5 eqcheck.log; \
 	  if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved"; exit 1; fi
 	@echo "eqcheck: proved"
+
+# simulation
+SIM_RUN = poppy sim --seed 1 --threads 1 -nospecify
+
+.PHONY: bist-faults xcheck scan-shift
+
+bist-faults:
+	python3 scripts/run_cases.py tests/bist/cases.txt --out $(BUILD)/bist_faults --jobs $(THREADS) -- \
+	  $(SIM_RUN) -f tests/bist/bist.f $(RTL_FILES) --top bist_fault_tb
+
+xcheck:
+	python3 scripts/run_cases.py tests/xcheck/cases.txt --out $(BUILD)/xcheck --jobs 2 -- \
+	  $(SIM_RUN) -f tests/xcheck/xcheck.f $(RTL_FILES) --top xcheck_tb
+
+# scan shift through every chain of the placed, stitched netlist
+SCAN_DIR = $(BUILD)/scan
+
+scan-shift: $(LAYOUT_DIR)/3_place.odb
+	@mkdir -p $(SCAN_DIR)
+	IN_DB=$(abspath $(LAYOUT_DIR)/3_place.odb) OUT_NETLIST=$(abspath $(SCAN_DIR))/windhover_bha.v \
+	  $(PNR_RUN) tools/write_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 || { tail -20 $(SCAN_DIR)/netlist.log; exit 1; }
+	$(SIM_RUN) tests/scan/scan_shift_tb.sv $(SCAN_DIR)/windhover_bha.v -f tests/scan/kit.f --top tb \
+	  > $(SCAN_DIR)/shift.log 2>&1; echo "simulator exit $$?" >> $(SCAN_DIR)/shift.log
+	python3 scripts/check_scan_shift.py $(SCAN_DIR)/shift.log $(LAYOUT_DIR)/scan_chains.txt
