@@ -38,7 +38,7 @@ endef
 include tools/tools.mk
 include flow/layout.mk
 
-.PHONY: all synth floorplan pdn place equivalence early early-synth bench check test clean FORCE
+.PHONY: all synth floorplan pdn place equivalence early early-synth bench check test signoff own-checks clean FORCE
 
 all: place
 
@@ -70,7 +70,15 @@ bench:
 check: layout-check
 
 # continuous integration
-test: bench place equivalence early check
+test: bench place equivalence early check bist-faults xcheck
+
+# full sign-off: the layout to GDS, the sign-off command, then the project's
+# own checks of what the command does not measure
+own-checks: check clock-check xcheck scan-shift bist-faults
+
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) own-checks
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/equivalence $(BUILD)/early_synth $(BUILD)/signoff
