@@ -2,7 +2,9 @@
 
 TOP := windhover_bha
 BUILD := build
-THREADS ?= 4
+# Pin the thread count: placement and routing repeat exactly only at one
+# count, and every stage's input hash holds it.
+override THREADS := 8
 export THREADS
 
 # design sources
@@ -81,4 +83,4 @@ signoff: gds
 	$(MAKE) own-checks
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/equivalence $(BUILD)/early_synth $(BUILD)/signoff
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/views $(BUILD)/equivalence $(BUILD)/early_synth $(BUILD)/signoff

@@ -120,3 +120,58 @@ CLOCK_CHECK_DEF ?= $(LAYOUT_DIR)/6_final.def
 
 clock-check: $(CLOCK_CHECK_DEF)
 	DEF=$(abspath $<) $(OPENROAD) scripts/check_clock_tree.tcl
+
+# hand-off views for chip integration
+VIEW_DIR := $(BUILD)/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_SDC := constraints/func.sdc constraints/shift.sdc
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).spef)
+VIEW_LIBS := $(VIEW_SPEFS:.spef=.lib)
+VIEW_FILES := $(addprefix $(VIEW_DIR)/$(TOP).,gds lef v) $(VIEW_SPEFS) $(VIEW_LIBS) \
+  $(addprefix $(VIEW_DIR)/,$(notdir $(VIEW_SDC)))
+MODEL_SDC := $(VIEW_DIR)/work/func_model.sdc
+
+.PHONY: views
+
+# abstract, netlist and parasitics of every corner
+$(VIEW_DIR)/views.sha256: $(LAYOUT_DIR)/6_final.odb FORCE
+	$(call update_hash,$@,$(LAYOUT_DIR)/6_final.odb $(LAYOUT_SCRIPTS) flow/views.tcl,$(PNR_RUN) $(VIEW_CORNERS))
+
+$(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_SPEFS) &: $(VIEW_DIR)/views.sha256
+	@echo "views: abstract, netlist and parasitics"
+	IN_DB=$(abspath $(LAYOUT_DIR)/6_final.odb) VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_CORNERS="$(VIEW_CORNERS)" \
+	  $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/views.log 2>&1 \
+	  || { tail -30 $(VIEW_DIR)/views.log; echo "views: abstract, netlist and parasitics failed"; exit 1; }
+	@grep '^views:' $(VIEW_DIR)/views.log
+
+# Take the input drivers out of the constraints for the timing models,
+# because a model would count the driving cell into every arc from an input
+$(MODEL_SDC): constraints/func.sdc
+	@mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+	@if grep -q set_driving_cell $@; then echo "views: $@ still sets a driving cell"; exit 1; fi
+
+$(VIEW_DIR)/model.sha256: $(LAYOUT_DIR)/6_final.odb $(MODEL_SDC) FORCE
+	$(call update_hash,$@,$(LAYOUT_DIR)/6_final.odb $(MODEL_SDC) $(LAYOUT_SCRIPTS) flow/views_corner.tcl,$(PNR_RUN))
+
+# timing model, one corner a session
+$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/$(TOP)_%.spef $(VIEW_DIR)/model.sha256
+	@echo "views: timing model $*"
+	CORNER=$* IN_DB=$(abspath $(LAYOUT_DIR)/6_final.odb) SPEF=$(abspath $<) SDC_FILE=$(abspath $(MODEL_SDC)) \
+	  OUT_LIB=$(abspath $@) $(PNR_RUN) flow/views_corner.tcl > $(basename $@).log 2>&1 \
+	  || { tail -30 $(basename $@).log; echo "views: timing model $* failed"; exit 1; }
+	@grep '^views:' $(basename $@).log
+
+$(VIEW_DIR)/$(TOP).gds: $(LAYOUT_DIR)/6_final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(addprefix $(VIEW_DIR)/,$(notdir $(VIEW_SDC))): $(VIEW_DIR)/%: constraints/%
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+views: $(VIEW_FILES)
+	@for view in $(VIEW_FILES); do \
+	  test -s $$view || { echo "views: $$view is missing or empty"; exit 1; }; \
+	  printf 'views: %12d bytes  %s\n' $$(wc -c < $$view) $$view; \
+	done
