@@ -1020,6 +1020,30 @@ module windhover_bha_tb;
     end
   endtask
 
+  // A periodic history with one dwell of another level
+  task automatic put_history_with_odd_dwell(int period, int count, int odd_index);
+    int pattern[];
+    int odd;
+    pattern = new[period];
+    for (int j = 0; j < period; j++) begin
+      do pattern[j] = $urandom % 4;
+      while ((j > 0 && pattern[j] == pattern[j - 1]) || (j == 0 && pattern[j] == last_level) ||
+             (j == period - 1 && period > 1 && pattern[j] == pattern[0]));
+    end
+    for (int d = 0; d < count; d++) begin
+      if (d == odd_index) begin
+        do odd = $urandom % 4;
+        while (odd == pattern[d % period] || odd == pattern[(d + period - 1) % period] ||
+               odd == pattern[(d + 1) % period]);
+        put_level(330, search_levels[odd]);
+        last_level = odd;
+      end else begin
+        put_level(330, search_levels[pattern[d % period]]);
+        last_level = pattern[d % period];
+      end
+    end
+  endtask
+
   // Minimum-length dwells until the search ends
   task automatic put_minimum_dwells_during_search();
     int d;
@@ -1099,6 +1123,22 @@ module windhover_bha_tb;
     scenario(model.last_period == 1, "period 1 with any tolerance");
     read_search_result();
     config_write(A_SRCHCFG, {16'd0, 16'd40});
+    quiet_command(CMD_SEARCH);
+    wait_search_done(400000);
+    read_search_result();
+
+    // Spend part of the mismatch allowance: one odd dwell gives lag 24 two
+    // mismatches, which a tolerance of 2 must still accept
+    note("one odd dwell in a history of period 24, tolerance 2");
+    stream_hold = 1'b0;
+    put_history_with_odd_dwell(24, HISTORY_SLOTS + 2, 250);
+    stream_hold = 1'b1;
+    config_write(A_SRCHCFG, {16'd16, 16'd2});
+    quiet_command(CMD_SEARCH);
+    wait_search_done(400000);
+    scenario(model.last_period == 24, "period 24 found with two mismatches allowed");
+    read_search_result();
+    config_write(A_SRCHCFG, {16'd16, 16'd1});
     quiet_command(CMD_SEARCH);
     wait_search_done(400000);
     read_search_result();
@@ -1383,6 +1423,21 @@ module windhover_bha_tb;
       fail($sformatf("BISTCFG 3 run took %0d cycles against %0d with BISTCFG 1", bist_length, first_length));
     reads_after_bist();
     stream_hold = 1'b0;
+
+    // A start pin held high through a core reset starts nothing
+    note("test_bist_start held high through a core reset");
+    test_bist_start = 1'b1;
+    core_reset_pulse();
+    while (core_reset_state != 0) @(negedge pclk);
+    core_cycles(200);
+    if (test_bist_done !== 1'b0) fail("test_bist_done high after a core reset with the start pin held");
+    begin
+      bit [31:0] status;
+      reg_read(A_STATUS, status);
+      if (status[4]) fail("memory test started by a start pin held high through the core reset");
+    end
+    test_bist_start = 1'b0;
+    core_cycles(20);
   endtask
 
   // resets: core and APB resets alone, together, across transfers and events
