@@ -16,8 +16,9 @@ pdn       ``2_pdn``         rails, straps, macro grid, supply taps
 place     ``3_place``       placed cells, scan chains, repairs
 ========= ================= ===============================================
 
-The figures on this page come from one run of ``make place`` on the
-synthesized netlist with 41,624 cells and 7,606 flops.
+The figures on this page come from the run of ``make gds`` recorded in the
+routing record of runs/, on the synthesized netlist with 39,175 cells and
+7,262 flops (16 search lanes).
 
 Outline
 -------
@@ -33,13 +34,13 @@ core corner lies on the row grid and the tracks of every layer.
 =================================== ============
 Figure                              Value
 =================================== ============
-Cell area as synthesized            708,966 µm²
-Cell area with scan flops           819,369 µm²
+Cell area as synthesized            668,296 µm²
+Cell area with scan flops           773,706 µm²
 Macro area (8 × 512x32, 2 × 512x16) 728,378 µm²
-Core (400 rows of 4,095 sites)      1,965.60 × 1,512.00 µm
-Die                                 1,985.76 × 1,534.68 µm
-Starting utilization                52.08%
-North pin window                    615.7 µm
+Core (394 rows of 4,034 sites)      1,936.32 × 1,489.32 µm
+Die                                 1,956.48 × 1,512.00 µm
+Starting utilization                52.09%
+North pin window                    586.4 µm
 =================================== ============
 
 The outline is accepted only if two rows of macros still fit. The north row
@@ -119,32 +120,34 @@ The Metal5 straps lie on row centers, never over a rail. A strap over a rail
 of the other net blocks the via stack from that rail to TopMetal1 and leaves
 the rail unconnected. Their pitch is 28 rows, so every strap finds the same
 free band. The doubled TopMetal1 straps cover the west 65% of the core, out
-to x = 1,278 µm. In the run above the correlator, the hot spot of the virus
+to x = 1,278 µm in a trial placement at 32 lanes; the straps follow the
+core width. In that trial the correlator, the hot spot of the virus
 workload, was placed between x = 405 µm and 1,303 µm (10th to 90th
 percentile of its cells).
 
-A static estimate after placement, at the slow corner with a toggle rate of
-0.2 on every net and 0.5 on the inputs (70 mW), gave a worst drop of 16.7 mV
-on VDD (1.55%) and 7.2 mV on VSS. The worst points are the clock gates of
-the correlator delay line and the search lanes, which drive their whole
-clock nets alone until the clock tree is built. More than 30 µm from any
-clock gate the drop stays below 4.2 mV (0.39%). This estimate rests on guessed activity and is no substitute
-for the sign-off figure, which uses the workload's activity.
+On the routed layout the sign-off command measured a worst static drop of
+2.93 mV on VDD (0.24%) and 3.70 mV on VSS (0.31%) at the workload's 73.3 mW,
+with the worst spots at the correlator's north-west corner, farthest from
+the taps. The power and IR record in runs/ has the maps.
 
 Placement
 ---------
 
-Global placement is wirelength-driven at a target density of 0.65. The scan
-chains are then stitched by location, and the design is repaired for slew,
-load and setup on placement wires before legalization. No region guides are
-used. The placer puts the correlator between y = 779 µm and 1,240 µm, just
-above the center line, with its segment tiles in a cluster rather than a
-serpentine. The event logic sits next to the event pins and the search
+Global placement is wirelength-driven at a target density of 0.55. The
+cells of the hub beside the register file (the correlator's logic outside
+its ten segments, and the register file itself) are padded by three sites
+on each side, because that spot overflowed the global route. The scan
+chains are then stitched by location, every signal port is buffered, and
+the design is repaired for slew, load and setup on placement wires before
+legalization. No region guides are used. In the trial placements the placer
+put the correlator just above the center line, with its segment tiles in a
+cluster rather than a serpentine. The event logic sits next to the event pins and the search
 logic south of its macros. The APB interface lies in the x range of the
 north pin window but about 500 µm below it, and its paths still meet
 timing.
 
-Two alternatives were run on the same floorplan and grid and rejected:
+On the trial netlists at 32 lanes, two alternatives were run on the same
+floorplan and grid and rejected:
 
 ================================ ========= ========== ======================
 Placement                        WNS (ns)  TNS (ns)   Routing overflow

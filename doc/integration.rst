@@ -131,19 +131,29 @@ every memory's contents.
 Hand-off views
 --------------
 
-========= ===================================================================
-View      Contents
-========= ===================================================================
-GDS       layout with the standard cells and the ten macros merged
-LEF       abstract with pins, the TopMetal2 taps and routing obstructions
-Liberty   timing model at the slow and fast corners
-Netlist   final Verilog netlist with the scan chains stitched
-SPEF      extracted parasitics of the final layout
-SDC       constraints for the func and shift modes
-========= ===================================================================
+======================================== =================================================
+File in build/views                      Contents
+======================================== =================================================
+windhover_bha.gds                        layout with the standard cells and the ten macros merged
+windhover_bha.lef                        abstract with the signal pins, the ten TopMetal2
+                                         taps and obstructions on every layer it uses
+windhover_bha_<corner>.lib               timing model of the functional mode, one for each
+                                         of slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
+windhover_bha.v                          final Verilog netlist with the scan chains stitched
+windhover_bha_<corner>.spef              extracted parasitics at each corner
+func.sdc, shift.sdc                      constraints for the two modes
+======================================== =================================================
 
-The Makefile builds these views. The folder in which it places them is
-given here once the hand-off target is in place.
+``make views`` writes them from the final layout and fails if one is
+missing or empty. Each Liberty model is written in a session with only its
+own corner loaded, from a copy of the functional constraints without the
+driving cells, so that the fast model carries fast delays. The models keep
+the 5% derates, so the top level should not derate the block again. They
+leave out the bounds on the crossings between clk_core and pclk, so the
+models are tighter than the block there. The abstract's TopMetal2
+obstruction also covers the gaps between the taps, so the top-level grid
+must join the taps on their own shapes. The views document gives the
+details.
 
 Software
 --------

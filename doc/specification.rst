@@ -633,12 +633,50 @@ The block has full scan in eight chains, with one scan input and one scan
 output per chain on the north edge. Every chain holds flip-flops of one
 clock domain only, and no chain ends on the first stage of a synchronizer.
 Flip-flops are replaced by scan flip-flops after the floorplan and are
-stitched by location after the first global placement. Chain lengths and
-order are added here with scan insertion.
+stitched by location after the first global placement. Seven chains hold
+the 7,169 clk_core flip-flops (1,024 or 1,025 each) and one holds the 93
+pclk flip-flops, so a full load takes 1,025 shift cycles (41 µs at 25 MHz).
+Within a chain the flip-flops behind each clock gate come first, so that
+the one step from a gated branch to a free one goes from a late launch to
+an early capture. The scan document gives the swap, the stitching rules and
+the shift simulation.
 
 Floorplan
 ---------
 
 The floorplan is fixed at RTL freeze, from the synthesized area with every
-flip-flop counted as its scan flip-flop. Its derivation is added here
-when the outline is fixed.
+flip-flop counted as its scan flip-flop, because the flip-flops become scan
+flip-flops only after the floorplan. The floorplan and power grid document
+gives the macro rows, pins, grid and placement.
+
+==================================================== ==========================
+Step                                                 Value
+==================================================== ==========================
+cell area as synthesized (16 lanes)                  668,296 µm²
+with the 7,262 flip-flops counted as scan flip-flops 773,706 µm²
+macros (8 of 416.64 × 191.34, 2 of 236.8 × 191.34)   728,378 µm²
+cells and macros                                     1,502,083 µm²
+core at 52%                                          2,888,622 µm²
+core width × height at 1.3 : 1                       1,937.8 × 1,490.6 µm
+on whole sites and rows (4,034 sites, 394 rows)      1,936.32 × 1,489.32 µm
+core area                                            2,883,800 µm²
+die (10.08 µm margin at the sides, 11.34 µm at the   1,956.48 × 1,512.00 µm
+top and bottom)
+die area                                             2,958,198 µm²
+starting utilization                                 52.09%
+==================================================== ==========================
+
+The plan's estimate was a core of about 1,850 × 1,423 µm for 5,500
+flip-flops and 32,000 cells. The block has 7,262 flip-flops and 39,175
+cells, so the core is 4.7% wider and taller. The outline is accepted
+because the north row of three macros (1,329.9 µm with its channels) and a
+pin window of at least 400 µm still fit: the window is 586.4 µm.
+
+RTL freeze
+----------
+
+The RTL is frozen from this revision on. Every unit is in at full size
+with 16 search lanes, the testbench passes, and its runs cover at least 90%
+of the RTL's lines and branches. A later change of the RTL needs a reason
+from a report, a review finding or a failing test, and is recorded with
+that reason in runs/.
