@@ -51,6 +51,6 @@ What was not checked
 The DRC ran without the density rules, and the macros are black boxes to
 DRC and LVS. The rtl check rests on random cycles for 711 compare points in
 the correlator segments. The mutants check passed its bars with six
-survivors, listed in signoff/pending with the reason each is still open;
+survivors, listed in the README with the reason each is still open;
 one of them (the lanes' mismatch allowance) survived the test added for it,
 which catches the same fault when it is planted by hand in every lane.
