@@ -64,7 +64,7 @@ early: $(LAYOUT_DIR)/3_place.odb
 early-synth: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/early_synth -j $(THREADS)
 
-BENCH_CHECKS := lock,design,bench
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) -j $(THREADS)
