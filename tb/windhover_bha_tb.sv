@@ -1641,13 +1641,22 @@ module windhover_bha_tb;
       stream_hold = 1'b0;
       put_level(300, 100);
       put_header(100, 0.0);
-      drain_stream();
+
+      // Look just after each falling edge, once the driver has handed the symbol to the model
+      while (model.detect_queue.size() == 0 && (stream.size() > 0 || s_axis_tvalid)) begin
+        @(negedge clk_core);
+        #0.1;
+      end
       scenario(model.detect_queue.size() > 0, "detection in flight");
       if (model.detect_queue.size() == 0) continue;
       due = model.detect_queue[model.detect_queue.size() - 1].edge_index;
+      scenario(edge_count <= due - d - 1, "reset edge still ahead");
       note($sformatf("rst_core_n %0d edges before the launch edge", d));
-      wait_edges_until(due - d - 1);
-      #(core_period / 2.0 - 0.5);
+      while (edge_count < due - d - 1) begin
+        @(negedge clk_core);
+        #0.1;
+      end
+      #(core_period / 2.0 - 0.6);
       core_reset_pulse();
       reconfigure();
     end
