@@ -82,3 +82,9 @@ min = 115.0
 [[goal]]
 figure = "bench_max_detect_latency_cycles"
 max = 12
+
+# Outline at RTL freeze: die 1,956.48 x 1,512.00 um, core 1,936.32 x 1,489.32 um,
+# 52% starting utilization at 1.3 : 1
+[[goal]]
+figure = "die_area_um2"
+max = 2958200
