@@ -63,7 +63,12 @@ module whb_correlator (
   logic [4:0] negative_i [SEGMENTS];
   logic [4:0] negative_q [SEGMENTS];
 
-  assign count_bits = ref_bits[54*count_segment +: 54];
+  // Read zeros past the last segment, which the count never reaches, so
+  // that no index runs off the end of the reference
+  assign count_bits = (count_segment < 4'(SEGMENTS)) ? ref_bits[54*count_segment +: 54] : '0;
+
+  count_range : assert property (@(posedge clk) disable iff (!rst_n)
+                                 count_segment < 4'(SEGMENTS));
 
   always_comb begin
     count_i = '0;

@@ -87,7 +87,8 @@ module whb_freq_estimator (
   assign later_s = (segment < 4'(SEGMENTS - 1)) ? work_s[segment + 4'd1] : work_s[SEGMENTS-1];
   assign later_t = (segment < 4'(SEGMENTS - 1)) ? work_t[segment + 4'd1] : work_t[SEGMENTS-1];
   assign factor_a = (phase[1] ^ phase[0]) ? later_t : later_s;
-  assign factor_b = phase[0] ? work_t[segment] : work_s[segment];
+  // Steps past the last product read zeros, since their products are dropped
+  assign factor_b = (segment >= 4'(SEGMENTS)) ? 8'sd0 : phase[0] ? work_t[segment] : work_s[segment];
 
   always_ff @(posedge estimator_clk) begin
     product <= factor_a * factor_b;
