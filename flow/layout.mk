@@ -175,3 +175,4 @@ views: $(VIEW_FILES)
 	  test -s $$view || { echo "views: $$view is missing or empty"; exit 1; }; \
 	  printf 'views: %12d bytes  %s\n' $$(wc -c < $$view) $$view; \
 	done
+	python3 scripts/check_abstract_pins.py $(VIEW_DIR)/$(TOP).lef
