@@ -130,6 +130,8 @@ VIEW_LIBS := $(VIEW_SPEFS:.spef=.lib)
 VIEW_FILES := $(addprefix $(VIEW_DIR)/$(TOP).,gds lef v) $(VIEW_SPEFS) $(VIEW_LIBS) \
   $(addprefix $(VIEW_DIR)/,$(notdir $(VIEW_SDC)))
 MODEL_SDC := $(VIEW_DIR)/work/func_model.sdc
+CLOSED_LEF := $(VIEW_DIR)/work/$(TOP)_closed.lef
+TECH_LEF := $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef
 
 .PHONY: views
 
@@ -137,12 +139,16 @@ MODEL_SDC := $(VIEW_DIR)/work/func_model.sdc
 $(VIEW_DIR)/views.sha256: $(LAYOUT_DIR)/6_final.odb FORCE
 	$(call update_hash,$@,$(LAYOUT_DIR)/6_final.odb $(LAYOUT_SCRIPTS) flow/views.tcl,$(PNR_RUN) $(VIEW_CORNERS))
 
-$(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_SPEFS) &: $(VIEW_DIR)/views.sha256
+$(CLOSED_LEF) $(VIEW_DIR)/$(TOP).v $(VIEW_SPEFS) &: $(VIEW_DIR)/views.sha256
 	@echo "views: abstract, netlist and parasitics"
 	IN_DB=$(abspath $(LAYOUT_DIR)/6_final.odb) VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_CORNERS="$(VIEW_CORNERS)" \
 	  $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/views.log 2>&1 \
 	  || { tail -30 $(VIEW_DIR)/views.log; echo "views: abstract, netlist and parasitics failed"; exit 1; }
 	@grep '^views:' $(VIEW_DIR)/views.log
+
+# abstract with the pin layers' obstructions cut back around the pins
+$(VIEW_DIR)/$(TOP).lef: $(CLOSED_LEF) $(TECH_LEF) scripts/cut_abstract_obstructions.py scripts/check_abstract_pins.py
+	python3 scripts/cut_abstract_obstructions.py $(TECH_LEF) $< $@
 
 # Take the input drivers out of the constraints for the timing models,
 # because a model would count the driving cell into every arc from an input
@@ -176,3 +182,4 @@ views: $(VIEW_FILES)
 	  printf 'views: %12d bytes  %s\n' $$(wc -c < $$view) $$view; \
 	done
 	python3 scripts/check_abstract_pins.py $(VIEW_DIR)/$(TOP).lef
+

@@ -8,9 +8,13 @@ set view_dir $::env(VIEW_DIR)
 set view_root [file join $view_dir $top_module]
 file mkdir $view_dir
 
-# Write the abstract with every used layer closed over the block
-write_abstract_lef -bloat_occupied_layers $view_root.lef
-puts "views: wrote $view_root.lef"
+# Write the abstract with every used layer closed over the block. The writer
+# closes the pin layers over the pins as well and has no option to leave
+# them open, so the views rule cuts these obstructions back afterwards.
+set closed_lef [file join $view_dir work ${top_module}_closed.lef]
+file mkdir [file dirname $closed_lef]
+write_abstract_lef -bloat_occupied_layers $closed_lef
+puts "views: wrote $closed_lef"
 
 # Write the netlist without fillers
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

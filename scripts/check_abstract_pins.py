@@ -49,7 +49,7 @@ def parse_abstract(path):
     def to_dbu(values, number):
         if dbu is None:
             raise AbstractError(f"line {number}: coordinates before DATABASE MICRONS")
-        return tuple(int(Decimal(value) * dbu) for value in values)
+        return tuple(int((Decimal(value) * dbu).to_integral_value()) for value in values)
 
     with open(path) as lef:
         for number, raw in enumerate(lef, 1):
