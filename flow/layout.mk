@@ -133,7 +133,7 @@ MODEL_SDC := $(VIEW_DIR)/work/func_model.sdc
 CLOSED_LEF := $(VIEW_DIR)/work/$(TOP)_closed.lef
 TECH_LEF := $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef
 
-.PHONY: views
+.PHONY: views views-readback
 
 # abstract, netlist and parasitics of every corner
 $(VIEW_DIR)/views.sha256: $(LAYOUT_DIR)/6_final.odb FORCE
@@ -183,3 +183,9 @@ views: $(VIEW_FILES)
 	done
 	python3 scripts/check_abstract_pins.py $(VIEW_DIR)/$(TOP).lef
 
+# abstract read back by the router, pins and obstructions by layer
+views-readback: $(VIEW_DIR)/$(TOP).lef
+	ABSTRACT_LEF=$(abspath $<) $(PNR_RUN) scripts/report_abstract.tcl > $(VIEW_DIR)/readback.log 2>&1 \
+	  || { tail -30 $(VIEW_DIR)/readback.log; echo "views: abstract readback failed"; exit 1; }
+	@grep '^abstract readback:' $(VIEW_DIR)/readback.log
+	@if grep -q 'FAIL' $(VIEW_DIR)/readback.log; then exit 1; fi
