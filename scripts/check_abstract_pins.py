@@ -145,7 +145,8 @@ def parse_abstract(path):
 
 
 def microns(box, dbu):
-    return " ".join(f"{value / dbu:g}" for value in box)
+    places = len(str(dbu)) - 1
+    return " ".join(f"{Decimal(value) / dbu:.{places}f}".rstrip("0").rstrip(".") for value in box)
 
 
 def overlaps(first, second):
