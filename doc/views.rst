@@ -32,9 +32,34 @@ carries a shape closed over the whole block. Metal1 to TopMetal2 are
 therefore obstructed from edge to edge, so you cannot route over the block.
 The signal pins lie on Metal3 (west edge) and Metal2 (north edge), and the
 supply pins are the five VDD and five VSS taps on TopMetal2 along the
-horizontal center line. Note that the TopMetal2 obstruction also covers the
-taps. Your grid must join them where they are and must not be cut back by
-that obstruction.
+horizontal center line.
+
+The writer closes the pin layers over the pins as well, and none of its
+options leaves them open. The views rule therefore cuts the obstruction of
+each pin layer back around every pin shape by the layer's minimum spacing
+in the kit's technology LEF:
+
+========== =============== ================================================
+Layer      Spacing         Pins
+========== =============== ================================================
+Metal2     0.21 µm         109 signal pins on the north edge
+Metal3     0.21 µm         84 signal pins on the west edge
+TopMetal2  2 µm            5 VDD and 5 VSS taps
+========== =============== ================================================
+
+Each pin then lies in a window of its own, which is open to the block edge
+for the signal pins. The obstruction stays everywhere else, including the
+gaps between the taps, so your grid must join each tap on its own shape.
+``make views`` stops if a pin shape of the abstract still overlaps an
+obstruction on its layer, and ``make views-readback`` reads the abstract
+into the router and lists its pins and obstructions by layer.
+
+Note that the TopMetal2 spacing table asks for 5 µm next to shapes 5 µm or
+wider over a parallel run of 50 µm or more, and the taps are 10 µm wide. A
+router that applies this rule between a wide strap on a tap and the
+obstruction will find the 2 µm window too narrow. The block has no
+TopMetal2 metal besides the taps, so such a report does not come from real
+metal.
 
 Parasitics
 ----------
@@ -90,16 +115,20 @@ clk_core insertion delay        1.299 ns 0.810 ns 0.537 ns
 View                            Size (bytes)
 =============================== ==============
 GDS                             75,646,384
-LEF                             74,329
+LEF                             85,692
 Netlist                         9,972,248
 SPEF, slow and fast             75,973,307
 SPEF, typ                       75,973,304
 Liberty, slow / typ / fast      568,225 / 572,705 / 580,066
 =============================== ==============
 
-The abstract was read back with OpenROAD and showed 195 pins (84 on Metal3,
-109 on Metal2, and the ten TopMetal2 taps). The netlist, the slow SPEF and
-the functional constraints were read into OpenSTA together. Every driver was
-annotated, and the worst slack matched the model session's (0.652 ns setup,
-0.243 ns hold). The GDS has the single top cell ``windhover_bha`` with the
-same outline as the abstract.
+The LEF size is that of the abstract with the cut obstructions. It comes
+from a later run of ``make views`` on the same database, in which every
+other view came out byte for byte as before. That run and its readback are
+described in the run record Abstract pins clear of the obstructions. The
+abstract read back into the router with 195 pins (84 on Metal3, 109 on
+Metal2, and the ten TopMetal2 taps), and no pin shape overlaps an
+obstruction. In the earlier run, the netlist, the slow SPEF and the
+functional constraints were read into OpenSTA together. Every driver was annotated, and the worst slack
+matched the model session's (0.652 ns setup, 0.243 ns hold). The GDS has the
+single top cell ``windhover_bha`` with the same outline as the abstract.
