@@ -10,7 +10,11 @@ from check_abstract_pins import AbstractError, overlaps, parse_abstract
 
 
 def read_spacings(path):
-    """Smallest spacing of every routing layer, from SPACING and SPACINGTABLE."""
+    """Largest spacing of every routing layer, from SPACING and SPACINGTABLE.
+
+    An obstruction stands for metal of any width and run length, so a pin
+    needs the widest spacing that the layer's table asks for.
+    """
     spacings = {}
     layer = None
     in_table = False
@@ -27,13 +31,13 @@ def read_spacings(path):
             elif layer is None:
                 continue
             elif words[0] == "SPACING" and len(words) >= 2:
-                spacings[layer] = min(spacings.get(layer, Decimal(words[1])), Decimal(words[1]))
+                spacings[layer] = max(spacings.get(layer, Decimal(words[1])), Decimal(words[1]))
             elif words[0] == "SPACINGTABLE":
                 in_table = True
             elif in_table and words[0] == "WIDTH":
                 values = [Decimal(value) for value in words[2:] if re.fullmatch(r"\d+(\.\d+)?", value)]
                 if values:
-                    spacings[layer] = min([spacings.get(layer, values[0])] + values)
+                    spacings[layer] = max([spacings.get(layer, values[0])] + values)
             if in_table and line.endswith(";"):
                 in_table = False
     return spacings
@@ -82,7 +86,7 @@ def main():
     def microns(value):
         return f"{Decimal(value) / dbu:.{places}f}".rstrip("0").rstrip(".")
 
-    # Grow every pin shape by its layer's minimum spacing
+    # Grow every pin shape by its layer's widest spacing
     cuts = defaultdict(list)
     for shapes in pins.values():
         for layer, box in shapes:
