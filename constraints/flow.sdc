@@ -4,3 +4,11 @@
 # repair in layout. Sign-off holds them by case analysis in each mode.
 set test_pins_free 1
 source [file join [file dirname [info script]] func.sdc]
+
+# Sign-off holds test_mode and test_scan_en by case analysis in both modes,
+# so no sign-off check times a path from them. Give them the 40 ns tester
+# period less the 16 ns port budget of shift mode here, so that repair
+# neither rebuilds the scan enable for the 115 MHz budget nor pads it for
+# hold.
+set_max_delay 24.0 -from [get_ports {test_mode test_scan_en}]
+set_false_path -hold -from [get_ports {test_mode test_scan_en}]

@@ -83,6 +83,14 @@ foreach gate [$block getInsts] {
   }
 }
 puts "cts: $gate_copies clock gate copies, [llength $gated_nets] gated nets"
+
+# Plan the scan enable tree again with the copies' scan enables on it, and
+# the trees of the gate enables that the copies widened
+source [file join $flow_dir buffer_tree.tcl]
+set scan_enable_root [port_tree_root test_scan_en]
+puts "cts: [strip_buffer_tree $scan_enable_root] scan enable buffers taken out"
+lassign [plan_high_fanout_trees $tree_min_loads $tree_fanout $tree_leaf_span] tree_nets tree_buffers
+puts "cts: planned trees, $tree_buffers buffers on $tree_nets nets"
 detailed_placement
 
 # Tree settings. The Liberty fanout limit of 8 holds on clock nets too, so
@@ -120,7 +128,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair slew and load on nets that the tree moved, then setup
-repair_design
+repair_design_where_needed
 repair_timing -setup -setup_margin 0.05
 
 # Repair hold at both corners. The SRAM inputs need 0.85 ns of hold at the

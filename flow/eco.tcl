@@ -64,7 +64,7 @@ if {$misses} {
   # Repair setup first, then hold, and legalize only the changed cells
   set before [net_shapes $block]
   global_route -start_incremental
-  repair_design
+  repair_design_where_needed
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement

@@ -1,6 +1,6 @@
 # Layout stages
 
-LAYOUT_SCRIPTS := flow/settings.tcl
+LAYOUT_SCRIPTS := flow/settings.tcl flow/buffer_tree.tcl
 LAYOUT_SDC := $(wildcard constraints/*.sdc)
 OPENROAD ?= openroad -no_init -exit
 
@@ -32,7 +32,7 @@ $(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/pdn.sha256
 
 # placement and scan stitching
 $(LAYOUT_DIR)/place.sha256: $(LAYOUT_DIR)/2_pdn.odb FORCE
-	$(call update_hash,$@,$(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_SDC) $(LAYOUT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl,$(PNR_RUN))
+	$(call update_hash,$@,$(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_SDC) $(LAYOUT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_HOOK_FILE),$(PNR_RUN))
 
 $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/place.sha256
 	$(call run_stage,flow/place.tcl,placement,IN_DB=$(abspath $(LAYOUT_DIR)/2_pdn.odb))
@@ -54,7 +54,7 @@ layout-picture: $(LAYOUT_PICTURE_DEF)
 
 # clock trees and timing repair
 $(LAYOUT_DIR)/cts.sha256: $(LAYOUT_DIR)/3_place.odb FORCE
-	$(call update_hash,$@,$(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC) $(LAYOUT_SCRIPTS) flow/cts.tcl $(LAYOUT_HOOK),$(PNR_RUN))
+	$(call update_hash,$@,$(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC) $(LAYOUT_SCRIPTS) flow/cts.tcl $(LAYOUT_HOOK_FILE),$(PNR_RUN))
 
 $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/cts.sha256
 	$(call run_stage,flow/cts.tcl,clock trees,IN_DB=$(abspath $(LAYOUT_DIR)/3_place.odb))
@@ -62,7 +62,7 @@ $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/cts.sha256
 
 # global route, repair on its wires and antenna diodes
 $(LAYOUT_DIR)/groute.sha256: $(LAYOUT_DIR)/4_cts.odb FORCE
-	$(call update_hash,$@,$(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC) $(LAYOUT_SCRIPTS) flow/route.tcl $(LAYOUT_HOOK),$(PNR_RUN))
+	$(call update_hash,$@,$(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC) $(LAYOUT_SCRIPTS) flow/route.tcl $(LAYOUT_HOOK_FILE),$(PNR_RUN))
 
 $(LAYOUT_DIR)/5_groute.odb: $(LAYOUT_DIR)/groute.sha256
 	$(call run_stage,flow/route.tcl,global route,IN_DB=$(abspath $(LAYOUT_DIR)/4_cts.odb) ROUTE_STEP=global)
@@ -70,7 +70,7 @@ $(LAYOUT_DIR)/5_groute.odb: $(LAYOUT_DIR)/groute.sha256
 
 # detailed route
 $(LAYOUT_DIR)/route.sha256: $(LAYOUT_DIR)/5_groute.odb FORCE
-	$(call update_hash,$@,$(LAYOUT_DIR)/5_groute.odb $(LAYOUT_SDC) $(LAYOUT_SCRIPTS) flow/route.tcl $(LAYOUT_HOOK),$(PNR_RUN))
+	$(call update_hash,$@,$(LAYOUT_DIR)/5_groute.odb $(LAYOUT_SDC) $(LAYOUT_SCRIPTS) flow/route.tcl $(LAYOUT_HOOK_FILE),$(PNR_RUN))
 
 $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/route.sha256
 	$(call run_stage,flow/route.tcl,detailed route,IN_DB=$(abspath $(LAYOUT_DIR)/5_groute.odb) ROUTE_STEP=detailed)
@@ -78,7 +78,7 @@ $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/route.sha256
 
 # repair of the last violations on the routed layout
 $(LAYOUT_DIR)/eco.sha256: $(LAYOUT_DIR)/5_route.odb FORCE
-	$(call update_hash,$@,$(LAYOUT_DIR)/5_route.odb $(LAYOUT_SDC) $(LAYOUT_SCRIPTS) flow/eco.tcl $(LAYOUT_HOOK),$(PNR_RUN))
+	$(call update_hash,$@,$(LAYOUT_DIR)/5_route.odb $(LAYOUT_SDC) $(LAYOUT_SCRIPTS) flow/eco.tcl $(LAYOUT_HOOK_FILE),$(PNR_RUN))
 
 $(LAYOUT_DIR)/5_eco.odb: $(LAYOUT_DIR)/eco.sha256
 	$(call run_stage,flow/eco.tcl,routed repair,IN_DB=$(abspath $(LAYOUT_DIR)/5_route.odb))
@@ -86,7 +86,7 @@ $(LAYOUT_DIR)/5_eco.odb: $(LAYOUT_DIR)/eco.sha256
 
 # fill, final database, DEF and netlist
 $(LAYOUT_DIR)/final.sha256: $(LAYOUT_DIR)/5_eco.odb FORCE
-	$(call update_hash,$@,$(LAYOUT_DIR)/5_eco.odb $(LAYOUT_SDC) $(LAYOUT_SCRIPTS) flow/finish.tcl $(LAYOUT_HOOK),$(PNR_RUN))
+	$(call update_hash,$@,$(LAYOUT_DIR)/5_eco.odb $(LAYOUT_SDC) $(LAYOUT_SCRIPTS) flow/finish.tcl $(LAYOUT_HOOK_FILE),$(PNR_RUN))
 
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/final.sha256
 	$(call run_stage,flow/finish.tcl,final,IN_DB=$(abspath $(LAYOUT_DIR)/5_eco.odb))

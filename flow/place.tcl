@@ -14,6 +14,12 @@ foreach {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Let the router add its own options to this stage
+set layout_stage place
+if {[info exists ::env(LAYOUT_HOOK)]} {
+  source $::env(LAYOUT_HOOK)
+}
+
 # Spread the cells. Timing-driven placement gained 0.2 to 0.4 ns but left over
 # 800 tracks of routing overflow on three of six netlists, so it stays off.
 set placement_options [list -density $place_density]
@@ -43,9 +49,19 @@ require_constrained_endpoints
 # Buffer every signal port so that no outside load reaches an inner net
 buffer_ports -inputs -outputs
 
+# Share tie cells among nearby pins, and plan the trees of the scan enable,
+# the resets and other wide nets. Repair splits tie cells down to four pins
+# or so each, and builds wide nets for slew from the smallest buffer, with
+# about twice the cells of a tree planned for the fanout limit.
+source [file join $flow_dir buffer_tree.tcl]
+lassign [share_tie_cells $tree_fanout $tie_span] ties_before ties_after
+puts "tie cells: $ties_after in place of $ties_before"
+lassign [plan_high_fanout_trees $tree_min_loads $tree_fanout $tree_leaf_span] tree_nets tree_buffers
+puts "planned trees: $tree_buffers buffers on $tree_nets nets"
+
 # Repair slew, load and setup on placement wires
 estimate_parasitics -placement
-repair_design
+repair_design_where_needed
 repair_timing -setup
 detailed_placement
 check_placement -verbose

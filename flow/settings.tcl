@@ -94,6 +94,10 @@ set place_density 0.55
 set hub_padding_sites 3
 set timing_driven_placement 0
 set scan_chain_count 8
+set tree_fanout 8
+set tree_min_loads 64
+set tree_leaf_span 100.0
+set tie_span 100.0
 
 # Order the logger macros by bank, then word
 proc macro_sort_key {name} {
@@ -210,6 +214,19 @@ proc require_supply_connections {} {
   if {$floating} {
     error "$floating supply pins are not connected"
   }
+}
+
+# Repair slew, load and fanout only where a limit is broken, because the
+# repair otherwise still splits nets that meet every limit
+proc repair_design_where_needed {} {
+  set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+  if {$violations == 0} {
+    puts "no slew, load or fanout violations, design repair skipped"
+    return
+  }
+  puts "$violations slew, load or fanout violations"
+  repair_design
 }
 
 # Write the database and a DEF beside it
