@@ -19,7 +19,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 PNR_RUN = laypnr -exit -no_init -no_splash -threads $(THREADS)
 
 # router options beyond OpenROAD's, sourced by the layout stages
-export LAYOUT_HOOK := $(abspath tools/layout_hook.tcl)
+LAYOUT_HOOK_FILE := tools/layout_hook.tcl
+export LAYOUT_HOOK := $(abspath $(LAYOUT_HOOK_FILE))
 
 # equivalence of the placed, stitched netlist with the RTL
 REAL_BUILD = $(realpath $(BUILD))
