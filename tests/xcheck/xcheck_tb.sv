@@ -46,6 +46,7 @@ module xcheck_tb;
 
   string case_name = "unnamed";
   string x_input = "";
+  bit    netlist;
   string failures[$];
   bit    checking;
   bit    stream;
@@ -60,6 +61,7 @@ module xcheck_tb;
   endfunction
 
   task automatic finish();
+    if (netlist) $display("xcheck: test_scan_out not checked, %b at the end", test_scan_out);
     $display("xcheck: %0d register reads, %0d unknown samples", reads, unknowns);
     if (failures.size() == 0) begin
       $display("xcheck: RESULT PASS case=%s", case_name);
@@ -76,17 +78,19 @@ module xcheck_tb;
     if (unknowns <= 10) begin
       $display("xcheck: %s is %h at %0.3f ns", name, value, $realtime);
     end
-    if (unknowns == 1) fail($sformatf("unknown_output %s", name));
+    if (unknowns == 1) fail($sformatf("unknown_output_%s", name));
   endfunction
 
-  // Check the outputs on every edge of their own clock
+  // Check the outputs on every edge of their own clock. In the netlist each
+  // test_scan_out bit is the Q of the last flop of its chain, which may have
+  // no reset, so a netlist run (+netlist) leaves test_scan_out unchecked.
   always @(posedge clk_core) begin
     core_edges++;
     sample("evt_valid", 64'(evt_valid), $isunknown(evt_valid));
     sample("evt_data", evt_data, $isunknown(evt_data));
     sample("test_bist_done", 64'(test_bist_done), $isunknown(test_bist_done));
     sample("test_bist_fail", 64'(test_bist_fail), $isunknown(test_bist_fail));
-    sample("test_scan_out", 64'(test_scan_out), $isunknown(test_scan_out));
+    if (!netlist) sample("test_scan_out", 64'(test_scan_out), $isunknown(test_scan_out));
   end
 
   always @(posedge pclk) begin
@@ -237,6 +241,7 @@ module xcheck_tb;
 
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("x_input=%s", x_input));
+    netlist = $test$plusargs("netlist");
     if (x_input != "" && x_input != "apb_pwdata" && x_input != "s_axis_tdata") begin
       $fatal(1, "xcheck: +x_input takes apb_pwdata or s_axis_tdata");
     end
