@@ -62,23 +62,39 @@ endif
 # simulation
 SIM_RUN = poppy sim --seed 1 --threads 1 -nospecify
 
-.PHONY: bist-faults xcheck scan-shift
+.PHONY: bist-faults xcheck xcheck-netlist scan-shift
 
 bist-faults:
 	python3 scripts/run_cases.py tests/bist/cases.txt --out $(BUILD)/bist_faults --jobs $(THREADS) -- \
 	  $(SIM_RUN) -f tests/bist/bist.f $(RTL_FILES) --top bist_fault_tb
 
+XCHECK_DIR ?= $(BUILD)/xcheck
+
 xcheck:
-	python3 scripts/run_cases.py tests/xcheck/cases.txt --out $(BUILD)/xcheck --jobs 2 -- \
+	python3 scripts/run_cases.py tests/xcheck/cases.txt --out $(XCHECK_DIR) --jobs 2 -- \
 	  $(SIM_RUN) -f tests/xcheck/xcheck.f $(RTL_FILES) --top xcheck_tb
 
-# scan shift through every chain of the placed, stitched netlist
-SCAN_DIR = $(BUILD)/scan
+# four-state reset check of the final netlist
+XCHECK_NETLIST ?= $(LAYOUT_DIR)/6_final.v
 
-scan-shift: $(LAYOUT_DIR)/3_place.odb
+xcheck-netlist: $(XCHECK_NETLIST)
+	python3 scripts/run_cases.py tests/xcheck/netlist_cases.txt --out $(BUILD)/xcheck_netlist --jobs 2 -- \
+	  $(SIM_RUN) -f tests/xcheck/xcheck.f $(XCHECK_NETLIST) --top xcheck_tb
+
+# scan shift through every chain of the final netlist; give SCAN_NETLIST a
+# database (.odb) to write and shift an earlier stage instead
+SCAN_DIR = $(BUILD)/scan
+SCAN_NETLIST ?= $(LAYOUT_DIR)/6_final.v
+
+scan-shift: $(SCAN_NETLIST)
 	@mkdir -p $(SCAN_DIR)
-	IN_DB=$(abspath $(LAYOUT_DIR)/3_place.odb) OUT_NETLIST=$(abspath $(SCAN_DIR))/windhover_bha.v \
+ifeq ($(suffix $(SCAN_NETLIST)),.odb)
+	IN_DB=$(abspath $(SCAN_NETLIST)) OUT_NETLIST=$(abspath $(SCAN_DIR))/windhover_bha.v \
 	  $(PNR_RUN) tools/write_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 || { tail -20 $(SCAN_DIR)/netlist.log; exit 1; }
+else
+	cp $(SCAN_NETLIST) $(SCAN_DIR)/windhover_bha.v
+endif
+	@echo "scan-shift: $(SCAN_NETLIST), $$(grep -c sg13g2_sdf $(SCAN_DIR)/windhover_bha.v) scan flops"
 	$(SIM_RUN) tests/scan/scan_shift_tb.sv $(SCAN_DIR)/windhover_bha.v -f tests/scan/kit.f --top tb \
 	  > $(SCAN_DIR)/shift.log 2>&1; echo "simulator exit $$?" >> $(SCAN_DIR)/shift.log
 	python3 scripts/check_scan_shift.py $(SCAN_DIR)/shift.log $(LAYOUT_DIR)/scan_chains.txt
