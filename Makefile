@@ -76,7 +76,7 @@ test: bench place equivalence early check bist-faults xcheck
 
 # full sign-off: the layout to GDS, the sign-off command, then the project's
 # own checks of what the command does not measure
-own-checks: check clock-check xcheck scan-shift bist-faults
+own-checks: check clock-check xcheck xcheck-netlist scan-shift bist-faults
 
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)

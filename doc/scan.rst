@@ -150,9 +150,12 @@ last      flop next to the scan output
 Shift simulation
 ----------------
 
-The shift test runs the stitched netlist, written from the placed
-database, with the kit's cell and SRAM models (``tests/scan/kit.f``) and
-without timing. The bench ``tests/scan/scan_shift_tb.sv``
+The shift test (``make scan-shift``) runs the final netlist
+(``build/layout/6_final.v``), so the clock gate copies, the clock trees, the
+hold buffers and the routed repair are all on the chains it shifts. It uses
+the kit's cell and SRAM models (``tests/scan/kit.f``) and no timing. To
+shift the placed netlist instead, give the placed database as
+``SCAN_NETLIST`` (tool notes, section Simulation). The bench ``tests/scan/scan_shift_tb.sv``
 holds the shift mode, runs ``pclk`` a quarter period behind ``clk_core`` and
 shifts a different 16-bit LFSR sequence into each chain for 4,096 cycles
 (``+shift_cycles=N`` changes that). It prints one line a cycle with the
@@ -175,9 +178,11 @@ other way shifts normally in this bench, so only the stitch rules keep it
 out.
 
 ========================================== ================================
-Run on the current layout                  Result
+Run                                        Result
 ========================================== ================================
-stitched netlist                           8 chains pass, 3,022 to 4,003
+final netlist                              8 chains pass, 3,071 to 4,003
+                                           bits compared each
+placed netlist, earlier layout             8 chains pass, 3,022 to 4,003
                                            bits compared each
 one SCD pin left open (chain 2)            fail, X at cycle 1,073
 one ``pclk`` flop of chain 7 on clk_core   fail, 92 flops seen for 93

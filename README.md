@@ -57,9 +57,10 @@ and the four-state reset check.
 builds the layout to GDS, runs the whole sign-off
 (`signoff run signoff/windhover_bha.toml`) and then the project's own checks
 of what the command does not measure: the clock tree's insertion delay and
-skew, the floorplan and TopMetal2 taps, the four-state reset check, the scan
-shift through all eight chains and the BIST fault cases. `make views` writes
-the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) to `build/views`.
+skew, the floorplan and TopMetal2 taps, the four-state reset check on the
+RTL and on the final netlist, the scan shift of the final netlist through
+all eight chains and the BIST fault cases. `make views` writes the hand-off
+views (GDS, LEF, Liberty, netlist, SPEF, SDC) to `build/views`.
 
 ## Documents
 
