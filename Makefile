@@ -40,7 +40,7 @@ endef
 include tools/tools.mk
 include flow/layout.mk
 
-.PHONY: all synth floorplan pdn place equivalence early early-synth bench check test signoff own-checks clean FORCE
+.PHONY: all synth floorplan pdn place equivalence early early-synth bench check test signoff own-checks own-checks-fail clean FORCE
 
 all: place
 
@@ -77,6 +77,12 @@ test: bench place equivalence early check bist-faults xcheck
 # full sign-off: the layout to GDS, the sign-off command, then the project's
 # own checks of what the command does not measure
 own-checks: check clock-check xcheck xcheck-netlist scan-shift bist-faults
+
+# each own check on a bad input, which it must fail
+own-checks-fail: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/3_place.def $(CLOCK_CHECK_DEF)
+	OPENROAD="$(OPENROAD)" MAKE="$(MAKE)" python3 scripts/own_checks_fail.py --out $(BUILD)/own_checks_fail \
+	  --floorplan-def $(LAYOUT_DIR)/1_floorplan.def --place-def $(LAYOUT_DIR)/3_place.def \
+	  --final-def $(CLOCK_CHECK_DEF) $(RTL_FILES)
 
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)

@@ -1,0 +1,204 @@
+#!/usr/bin/env python3
+"""Own checks on bad inputs."""
+
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+MACRO = r"u_logger.g_memory\[0\].u_sram.u_macro"
+MACRO_SHIFT_UM = -10.0
+PIN = "apb_paddr[0]"
+PIN_SHIFT_UM = -5.0
+SKEW_LIMIT_NS = "0.4"
+RESET_FILE = "rtl/whb_ctrl.sv"
+RESET_LINE = "      irq_enable      <= '0;\n"
+
+
+def def_units(lines):
+    for line in lines:
+        if match := re.match(r"UNITS DISTANCE MICRONS (\d+) ;", line):
+            return int(match.group(1))
+    raise ValueError("no UNITS line")
+
+
+def move_macro(source, target, name, dx_um):
+    lines = source.read_text().splitlines(keepends=True)
+    dbu = def_units(lines)
+    place = re.compile(r"^(\s*- (\S+) \S+ \+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)( \).*)$", re.S)
+    moved = 0
+    for index, line in enumerate(lines):
+        match = place.match(line)
+        if match and match.group(2) == name:
+            x = int(match.group(3)) + round(dx_um * dbu)
+            lines[index] = f"{match.group(1)}{x} {match.group(4)}{match.group(5)}"
+            moved += 1
+    if moved != 1:
+        raise ValueError(f"{name} placed {moved} times in {source}")
+    target.write_text("".join(lines))
+
+
+def move_pin(source, target, name, dy_um):
+    lines = source.read_text().splitlines(keepends=True)
+    dbu = def_units(lines)
+    place = re.compile(r"^(\s*\+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)( \).*)$", re.S)
+    in_pins = False
+    in_pin = False
+    moved = 0
+    for index, line in enumerate(lines):
+        if line.startswith("PINS "):
+            in_pins = True
+        elif line.startswith("END PINS"):
+            in_pins = in_pin = False
+        elif in_pins and line.lstrip().startswith("- "):
+            in_pin = line.split()[1] == name
+        elif in_pins and in_pin and (match := place.match(line)):
+            y = int(match.group(3)) + round(dy_um * dbu)
+            lines[index] = f"{match.group(1)}{match.group(2)} {y}{match.group(4)}"
+            moved += 1
+    if moved != 1:
+        raise ValueError(f"pin {name} placed {moved} times in {source}")
+    target.write_text("".join(lines))
+
+
+def drop_reset(source, target, line):
+    text = source.read_text()
+    if text.count(line) != 1:
+        raise ValueError(f"{source}: the reset line {line.strip()!r} occurs {text.count(line)} times")
+    target.parent.mkdir(parents=True, exist_ok=True)
+    target.write_text(text.replace(line, ""))
+
+
+def show(lines, pattern, most=5):
+    picked = [line for line in lines if re.search(pattern, line)]
+    details = 0
+    for line in picked:
+        if line.startswith("  "):
+            details += 1
+            if details > most:
+                continue
+        print(f"    {line}")
+    if details > most:
+        print(f"    ({details - most} more indented lines in the log)")
+
+
+def run(name, command, environment, log, shown):
+    print(f"own-checks-fail: {name}: {shlex.join(command)}", flush=True)
+    with open(log, "w") as stream:
+        status = subprocess.run(command, cwd=ROOT, env={**os.environ, **environment},
+                                stdout=stream, stderr=subprocess.STDOUT).returncode
+    lines = log.read_text(errors="replace").splitlines()
+    show(lines, shown)
+    print(f"own-checks-fail: {name}: exit {status}, log {relative(log)}", flush=True)
+    return status, lines
+
+
+def relative(path):
+    return os.path.relpath(path, ROOT)
+
+
+def judge(name, status, lines, wanted):
+    missing = [pattern for pattern in wanted if not any(re.search(pattern, line) for line in lines)]
+    if status != 0 and not missing:
+        print(f"own-checks-fail: {name}: failed as it must")
+        return True
+    if status == 0:
+        print(f"own-checks-fail: {name}: DID NOT FAIL (exit 0)")
+    else:
+        print(f"own-checks-fail: {name}: failed with exit {status}, but no line matches {missing}")
+    return False
+
+
+def run_checks():
+    parser = argparse.ArgumentParser(description="Run each own check on a bad input and require a failure.")
+    parser.add_argument("--out", required=True, help="folder for the bad inputs and the logs")
+    parser.add_argument("--floorplan-def", required=True)
+    parser.add_argument("--place-def", required=True)
+    parser.add_argument("--final-def", required=True)
+    parser.add_argument("--only", nargs="*", choices=["macro", "pin", "skew", "reset"])
+    parser.add_argument("rtl", nargs="+", help="RTL files of the design")
+    arguments = parser.parse_args()
+
+    out = Path(os.path.abspath(arguments.out))
+    out.mkdir(parents=True, exist_ok=True)
+    openroad = shlex.split(os.environ.get("OPENROAD", "openroad -no_init -exit"))
+    make = shlex.split(os.environ.get("MAKE", "make"))
+    chosen = arguments.only or ["macro", "pin", "skew", "reset"]
+    results = {}
+
+    # Macro moved west out of its row
+    if "macro" in chosen:
+        bad_def = out / "3_place_macro_moved.def"
+        move_macro(Path(arguments.place_def), bad_def, MACRO, MACRO_SHIFT_UM)
+        print(f"own-checks-fail: macro: {MACRO} moved {MACRO_SHIFT_UM:+.1f} um in x in {relative(bad_def)}")
+        status, lines = run("macro", openroad + ["scripts/check_floorplan.tcl"],
+                            {"FLOORPLAN_DEF": os.path.abspath(arguments.floorplan_def),
+                             "PLACE_DEF": str(bad_def)},
+                            out / "macro.log", r"^FAIL:|^  (?!chain )\S|^floorplan check:")
+        results["macro"] = judge("macro", status, lines,
+                                 [r"^FAIL: bank 0 words 0 to 2 form a row flush east", r"^floorplan check: \d+ failed"])
+
+    # Pin moved off the north edge
+    if "pin" in chosen:
+        bad_def = out / "3_place_pin_moved.def"
+        move_pin(Path(arguments.place_def), bad_def, PIN, PIN_SHIFT_UM)
+        print(f"own-checks-fail: pin: {PIN} moved {PIN_SHIFT_UM:+.1f} um in y in {relative(bad_def)}")
+        status, lines = run("pin", openroad + ["scripts/check_floorplan.tcl"],
+                            {"FLOORPLAN_DEF": os.path.abspath(arguments.floorplan_def),
+                             "PLACE_DEF": str(bad_def)},
+                            out / "pin.log", r"^FAIL:|^  (?!chain )\S|^floorplan check:")
+        results["pin"] = judge("pin", status, lines,
+                               [re.escape(f"  {PIN} is not on the north edge"), r"^FAIL: signal pins on their edges",
+                                r"^floorplan check: \d+ failed"])
+
+    # Skew limit below the measured skew
+    if "skew" in chosen:
+        print(f"own-checks-fail: skew: limit {SKEW_LIMIT_NS} ns on {arguments.final_def}")
+        status, lines = run("skew", openroad + ["scripts/check_clock_tree.tcl"],
+                            {"DEF": os.path.abspath(arguments.final_def), "MAX_SKEW": SKEW_LIMIT_NS},
+                            out / "skew.log", r"^clock check:|^corner |^(slow|typ|fast) |^(earliest|latest) ")
+        results["skew"] = judge("skew", status, lines,
+                                [r"^slow .* FAIL$", f"^clock check: FAIL: .*skew over {re.escape(SKEW_LIMIT_NS)} ns"])
+
+    # Register without reset in the RTL
+    if "reset" in chosen:
+        bad_file = out / RESET_FILE
+        drop_reset(ROOT / RESET_FILE, bad_file, RESET_LINE)
+        rtl = [relative(bad_file) if file == RESET_FILE else file for file in arguments.rtl]
+        if relative(bad_file) not in rtl:
+            raise ValueError(f"{RESET_FILE} is not among the RTL files")
+        print(f"own-checks-fail: reset: {relative(bad_file)} without the line '{RESET_LINE.strip()}'")
+        xcheck_dir = out / "xcheck"
+        (xcheck_dir / "reset.log").unlink(missing_ok=True)
+        status, lines = run("reset", make + ["--no-print-directory", "xcheck", f"XCHECK_DIR={relative(xcheck_dir)}",
+                                             "RTL_FILES=" + " ".join(rtl)],
+                            {}, out / "reset.log", r"^run_cases:")
+        case_log = xcheck_dir / "reset.log"
+        case_lines = case_log.read_text(errors="replace").splitlines() if case_log.exists() else []
+        show(case_lines, r"^xcheck: (check failed|apb_prdata is|\d+ register reads)|FATAL")
+        results["reset"] = judge("reset", status, lines + case_lines,
+                                 [r"^run_cases: BAD reset ", r"RESULT FAIL case=reset .*reason=unknown_output_apb_prdata"])
+
+    return results
+
+
+def main():
+    try:
+        results = run_checks()
+    except (OSError, ValueError) as problem:
+        print(f"own-checks-fail: cannot plant the fault: {problem}")
+        return 1
+    failed = [name for name, ok in results.items() if not ok]
+    if failed:
+        print(f"own-checks-fail: {len(failed)} of {len(results)} checks did not fail: {' '.join(failed)}")
+        return 1
+    print(f"own-checks-fail: all {len(results)} checks failed on their bad inputs")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
