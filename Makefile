@@ -79,10 +79,10 @@ test: bench place equivalence early check bist-faults xcheck
 own-checks: check clock-check xcheck xcheck-netlist scan-shift bist-faults
 
 # each own check on a bad input, which it must fail
-own-checks-fail: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/3_place.def $(CLOCK_CHECK_DEF)
+own-checks-fail: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/3_place.def $(CLOCK_CHECK_DEF) $(LAYOUT_DIR)/6_final.v
 	OPENROAD="$(OPENROAD)" MAKE="$(MAKE)" python3 scripts/own_checks_fail.py --out $(BUILD)/own_checks_fail \
 	  --floorplan-def $(LAYOUT_DIR)/1_floorplan.def --place-def $(LAYOUT_DIR)/3_place.def \
-	  --final-def $(CLOCK_CHECK_DEF) $(RTL_FILES)
+	  --final-def $(CLOCK_CHECK_DEF) --final-netlist $(LAYOUT_DIR)/6_final.v $(RTL_FILES)
 
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)

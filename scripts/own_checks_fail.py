@@ -15,6 +15,7 @@ MACRO_SHIFT_UM = -10.0
 PIN = "apb_paddr[0]"
 PIN_SHIFT_UM = -5.0
 SKEW_LIMIT_NS = "0.4"
+SCAN_FLOP = r"\u_apb.apb_prdata[0]$_DFFE_PP_ "
 RESET_FILE = "rtl/whb_ctrl.sv"
 RESET_LINE = "      irq_enable      <= '0;\n"
 
@@ -65,6 +66,19 @@ def move_pin(source, target, name, dy_um):
     target.write_text("".join(lines))
 
 
+def tie_scan_input(source, target, instance):
+    text = source.read_text()
+    start = text.find(f" {instance} (")
+    if start < 0 or text.find(f" {instance} (", start + 1) >= 0:
+        raise ValueError(f"{source}: instance {instance.strip()} not found exactly once")
+    end = text.index(";", start)
+    cell = text[start:end]
+    tied, count = re.subn(r"\.SCD\([^()]*\)", ".SCD(1'b0)", cell)
+    if count != 1:
+        raise ValueError(f"{source}: {instance.strip()} has {count} SCD pins")
+    target.write_text(text[:start] + tied + text[end:])
+
+
 def drop_reset(source, target, line):
     text = source.read_text()
     if text.count(line) != 1:
@@ -86,13 +100,13 @@ def show(lines, pattern, most=5):
         print(f"    ({details - most} more indented lines in the log)")
 
 
-def run(name, command, environment, log, shown):
+def run(name, command, environment, log, shown, most=5):
     print(f"own-checks-fail: {name}: {shlex.join(command)}", flush=True)
     with open(log, "w") as stream:
         status = subprocess.run(command, cwd=ROOT, env={**os.environ, **environment},
                                 stdout=stream, stderr=subprocess.STDOUT).returncode
     lines = log.read_text(errors="replace").splitlines()
-    show(lines, shown)
+    show(lines, shown, most)
     print(f"own-checks-fail: {name}: exit {status}, log {relative(log)}", flush=True)
     return status, lines
 
@@ -119,7 +133,8 @@ def run_checks():
     parser.add_argument("--floorplan-def", required=True)
     parser.add_argument("--place-def", required=True)
     parser.add_argument("--final-def", required=True)
-    parser.add_argument("--only", nargs="*", choices=["macro", "pin", "skew", "reset"])
+    parser.add_argument("--final-netlist", required=True)
+    parser.add_argument("--only", nargs="*", choices=["macro", "pin", "skew", "scan", "reset"])
     parser.add_argument("rtl", nargs="+", help="RTL files of the design")
     arguments = parser.parse_args()
 
@@ -127,7 +142,7 @@ def run_checks():
     out.mkdir(parents=True, exist_ok=True)
     openroad = shlex.split(os.environ.get("OPENROAD", "openroad -no_init -exit"))
     make = shlex.split(os.environ.get("MAKE", "make"))
-    chosen = arguments.only or ["macro", "pin", "skew", "reset"]
+    chosen = arguments.only or ["macro", "pin", "skew", "scan", "reset"]
     results = {}
 
     # Macro moved west out of its row
@@ -163,6 +178,17 @@ def run_checks():
                             out / "skew.log", r"^clock check:|^corner |^(slow|typ|fast) |^(earliest|latest) ")
         results["skew"] = judge("skew", status, lines,
                                 [r"^slow .* FAIL$", f"^clock check: FAIL: .*skew over {re.escape(SKEW_LIMIT_NS)} ns"])
+
+    # Scan input of one chain 7 flop tied low in the final netlist
+    if "scan" in chosen:
+        bad_netlist = out / "6_final_scd_tied.v"
+        tie_scan_input(Path(arguments.final_netlist), bad_netlist, SCAN_FLOP)
+        print(f"own-checks-fail: scan: SCD of {SCAN_FLOP.strip()} tied low in {relative(bad_netlist)}")
+        status, lines = run("scan", make + ["--no-print-directory", "scan-shift", f"SCAN_NETLIST={relative(bad_netlist)}",
+                                            f"SCAN_DIR={relative(out / 'scan')}"],
+                            {}, out / "scan.log", r"^scan shift:|^chain |^ +\d+ (clk_core|pclk) ", most=8)
+        results["scan"] = judge("scan", status, lines,
+                                [r"^ +7 pclk .* broken", r"^scan shift: FAIL: 1 of 8 chains"])
 
     # Register without reset in the RTL
     if "reset" in chosen:
