@@ -62,6 +62,13 @@ RTL and on the final netlist, the scan shift of the final netlist through
 all eight chains and the BIST fault cases. `make views` writes the hand-off
 views (GDS, LEF, Liberty, netlist, SPEF, SDC) to `build/views`.
 
+    make own-checks-fail
+
+plants one fault for each own check (a moved macro, a moved pin, a skew
+limit below the measured skew, a tied scan input in the final netlist and a
+register without reset in the RTL) and fails if a check does not catch it
+([runs/06_own_checks_fail.rst](runs/06_own_checks_fail.rst)).
+
 ## Documents
 
 - [doc/specification.rst](doc/specification.rst): the specification, with
@@ -99,6 +106,11 @@ Open points, none of which the sign-off bars count as a failure:
   not yet found.
 - The DRC ran without the density rules; the SRAM macros are black boxes to
   DRC and LVS.
+- In functional operation each `test_scan_out` bit of the final netlist is
+  the last flop of its chain, and several of those flops take no reset, so
+  the port is unknown in simulation until they are written. The RTL ties
+  it low. The four-state reset check of the netlist leaves `test_scan_out`
+  unchecked ([runs/06_own_checks_fail.rst](runs/06_own_checks_fail.rst)).
 - The Liberty models of the hand-off views leave out the crossing bounds,
   and the abstract's TopMetal2 obstruction covers the gaps between the taps.
 
