@@ -32,9 +32,13 @@ def read_log(path):
     finished = None
     inputs = []
     outputs = []
+    exit_status = None
     with open(path, errors="replace") as stream:
         for number, line in enumerate(stream, 1):
             line = line.rstrip("\n")
+            if line.startswith("simulator exit "):
+                exit_status = line.split()[-1]
+                continue
             if not line.startswith("scan_shift:"):
                 continue
             if match := START.match(line):
@@ -55,6 +59,10 @@ def read_log(path):
                 finished = int(match.group(1))
             else:
                 raise ValueError(f"{path}:{number}: unparsed bench line: {line}")
+    if exit_status is None:
+        raise ValueError(f"{path}: no simulator exit status")
+    if exit_status != "0":
+        raise ValueError(f"{path}: the simulator exited with {exit_status}")
     if started is None:
         raise ValueError(f"{path}: the bench never started")
     if finished is None:
