@@ -84,9 +84,11 @@ own-checks-fail: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/3_place.def $(CLOCK
 	  --floorplan-def $(LAYOUT_DIR)/1_floorplan.def --place-def $(LAYOUT_DIR)/3_place.def \
 	  --final-def $(CLOCK_CHECK_DEF) --final-netlist $(LAYOUT_DIR)/6_final.v $(RTL_FILES)
 
+# The own checks and the cell count run whatever the sign-off command
+# decides, and either failure fails the target
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) own-checks
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record; status=$$?; \
+	  $(MAKE) own-checks cell-count || status=1; exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/views $(BUILD)/equivalence $(BUILD)/early_synth $(BUILD)/signoff

@@ -189,3 +189,10 @@ views-readback: $(VIEW_DIR)/$(TOP).lef
 	  || { tail -30 $(VIEW_DIR)/readback.log; echo "views: abstract readback failed"; exit 1; }
 	@grep '^abstract readback:' $(VIEW_DIR)/readback.log
 	@if grep -q 'FAIL' $(VIEW_DIR)/readback.log; then exit 1; fi
+
+# placed cells by origin
+.PHONY: cell-count
+
+cell-count: $(LAYOUT_DIR)/6_final.odb $(SYNTH_NETLIST)
+	IN_DB=$(abspath $(LAYOUT_DIR)/6_final.odb) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
+	  REPORT=$(abspath $(LAYOUT_DIR)/cell_origins.rpt) $(PNR_RUN) scripts/count_cells.tcl
