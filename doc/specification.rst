@@ -680,3 +680,20 @@ with 16 search lanes, the testbench passes, and its runs cover at least 90%
 of the RTL's lines and branches. A later change of the RTL needs a reason
 from a report, a review finding or a failing test, and is recorded with
 that reason in runs/.
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The equivalence check had taken every unknown value of its reference as
+free, because two reads ran past the end of their arrays on cycles whose
+values are dropped. The negative-part count of the correlator selected past
+the reference bits for a segment index above 9, and the frequency estimator
+read its segment values for steps past its last product. Both reads now give
+zeros there, and an assertion in the correlator states that the count never
+reaches such an index. The equivalence check now runs without that allowance
+(runs/08_clean_signoff.rst). The signature FIFO of the search already read
+zeros for a head pointer past its depth, so it was left as it is.
+
+Neither change alters a value that reaches a port. With the two reads and the
+test-pin budget of the flow constraints, the synthesized count moved from
+39,175 to 38,709 cells, although no unit gained or lost a function.

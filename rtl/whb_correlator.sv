@@ -67,7 +67,7 @@ module whb_correlator (
   // that no index runs off the end of the reference
   assign count_bits = (count_segment < 4'(SEGMENTS)) ? ref_bits[54*count_segment +: 54] : '0;
 
-  count_range : assert property (@(posedge clk) disable iff (!rst_n)
+  count_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                  count_segment < 4'(SEGMENTS));
 
   always_comb begin
