@@ -89,3 +89,13 @@ scheme = "qualified"
 from = ["u_apb.held_rdata", "u_apb.held_error"]
 modes = ["func"]
 reason = "read data and error are loaded before the acknowledge rises and held until the request falls, and the pclk side reads them only after its synchronized acknowledge"
+
+# Workload power
+[power]
+# The analysis takes the duty of a macro's when condition as the product of
+# its enables' duties, which are strongly correlated, so most reads and writes
+# of the record banks are lost. Each value is the mean shortfall per instance,
+# from the workload's counted accesses and the kit's typical clock-pin energies
+# (scripts/macro_power.py on the power run's activity and instance table).
+macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 0.011
+macro_mw.RM_IHPSG13_1P_512x16_c2_bm_bist = 0.0007
