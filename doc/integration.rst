@@ -22,11 +22,34 @@ pclk      50 MHz    the APB bus clock            asynchronous to clk_core, no ph
 
 The demodulator and the block share clk_core, and the sample and event
 budgets assume that both trees are balanced. The block's own tree, from
-the ``clk_core`` pin to every flip-flop and macro clock pin, has an
-insertion delay of at most 3.0 ns and a skew of at most 0.6 ns at every
-corner. You should balance the demodulator's tree against the insertion
-delay in the block's timing model. The measured figures are planned and
-will be given with the hand-off views.
+the ``clk_core`` pin to every flip-flop, clock gate and macro clock pin,
+must have an insertion delay of at most 3.0 ns and a skew of at most 0.6 ns
+at every corner. You should balance the demodulator's tree against the
+insertion delay of the block's timing model, because that is the figure
+your timer uses for the block.
+
+=============================== ======== ======== ========
+Figure (ns)                     slow     typ      fast
+=============================== ======== ======== ========
+clk_core insertion, model       1.293    0.809    0.535
+clk_core earliest sink, model   1.057    0.664    0.445
+pclk insertion, model           0.561    0.354    0.243
+clk_core insertion, measured    1.410    0.924    0.644
+clk_core skew, measured         0.436    0.275    0.188
+pclk insertion, measured        0.682    0.445    0.312
+pclk skew, measured             0.012    0.007    0.008
+=============================== ======== ======== ========
+
+The figures come from the final layout of commit d5ff682. The model rows
+are the ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of the
+clock pins in each corner's Liberty model, at zero input slew. The measured
+rows come from ``make clock-check`` on the final DEF with extracted wires
+and the 5% late derate. Insertion there is the latest arrival at any sink,
+and skew is the latest less the earliest. The clock check measures
+clk_core only, so the pclk rows were read with the same measurement run
+once by hand for pclk, which has no limit of its own. At the slow corner the
+earliest clk_core sink is a copy of a clock gate of the search lanes and the
+latest a delay-line register of the correlator.
 
 In scan shift both clock ports take the tester clock at 25 MHz (40 ns).
 
@@ -53,26 +76,43 @@ reset ends, and the timestamp counts from the first symbol after that.
 
 Either reset can later be asserted alone. A reset of the APB side leaves
 the core and the event bus running. A reset of the core sets the event bus
-idle from the second clk_core edge after ``rst_core_n`` falls, and the bus
-never changes between clk_core edges.
+idle (``evt_valid`` low and ``evt_data`` zero) from the third clk_core edge
+after ``rst_core_n`` falls. The first two edges either complete an event or
+leave the bus idle, and the bus never changes between clk_core edges.
 
 Port budgets
 ------------
 
-The budgets below are the delays outside the block, relative to the clock
-at the block pin, that the block is built to meet.
+The budgets below are the delays outside the block that the block is built
+to meet. The constraints count them from the mean clock arrival of the
+block's own tree, which is the edge at the demodulator's registers when the
+two trees are balanced.
 
-==================== ====== =================================== ===========
-Ports                Mode   External delay                      Clock
-==================== ====== =================================== ===========
-``s_axis_*``         func   input arrives 0 to 3.5 ns after     clk_core
-                            the edge
-``evt_*``            func   output needs 4.3 ns before the      clk_core
-                            next edge
-``apb_*``, ``irq``   func   9 ns each way                       pclk
-``test_*``           func   40% of the period each way          clk_core
-every port           shift  40% of the 40 ns period each way    tester
-==================== ====== =================================== ===========
+=================================== ====== ====================================== ========
+Ports                               Mode   External delay                         Clock
+=================================== ====== ====================================== ========
+``s_axis_*``                        func   input arrives 0 to 3.5 ns after the    clk_core
+                                           edge
+``evt_*``                           func   output needs 4.3 ns before the next    clk_core
+                                           edge
+``apb_*``, ``irq``                  func   9 ns each way                          pclk
+``test_mode``, ``test_scan_en``,    func   3.478 ns (40% of the period) each way  clk_core
+``test_bist_*``, chains 0 to 6
+``test_scan_in[7]``,                func   8 ns (40% of the period) each way      pclk
+``test_scan_out[7]``
+``rst_core_n``, ``presetn``         func   none, asynchronous                     none
+every port but the clocks           shift  16 ns (40% of the 40 ns period) each   clk_core
+                                           way                                    or pclk
+=================================== ====== ====================================== ========
+
+The minimum delay of every budget is 0 ns. An input may change right
+after the edge, and a register of yours that takes an output is assumed to
+need no hold time. In shift
+mode the APB ports, ``presetn``, ``irq`` and chain 7 are timed on pclk and
+every other port on clk_core. ``test_bist_start`` is synchronized inside
+the block like the resets, and the path from each of the three
+asynchronous inputs to its first synchronizer stage is bounded to one
+clk_core period.
 
 Every input is modelled as driven by sg13g2_buf_4, and every output drives
 10 fF. If your driver is weaker or the load is larger, the budgets above
@@ -85,10 +125,12 @@ The event bus is valid-only and has no ready signal. ``evt_valid`` is high
 for one clk_core cycle for each event, and ``evt_data`` holds the whole
 event in that cycle only. Events can arrive in consecutive cycles, so the
 demodulator must take one in every cycle. Only complete events appear on
-the bus, including around a reset. A DETECT event leaves at most 12
-clk_core cycles after the edge that sampled the last header symbol at the
-``s_axis_tdata`` pins. Other events can wait behind DETECT events. The
-event types are listed in the Windhover-BHA interface, section Events.
+the bus, including around a reset. A DETECT event is launched at the
+eleventh clk_core edge after the edge that sampled the last header symbol
+at the ``s_axis_tdata`` pins, one cycle inside the bound of 12 cycles that
+the interface gives. No other event delays it, but other events can wait
+behind DETECT events. The event types are listed in the Windhover-BHA
+interface, section Events.
 
 Power
 -----
@@ -100,11 +142,33 @@ Each tap spans at least two TopMetal1 straps of its net inside the block.
 Connect every tap to the chip grid, because the grid inside the block is
 designed for the current to enter at all ten.
 
+Every tap is 10 µm wide, from y = 751 to 761 µm, and at least 150 µm long.
+A tap is stretched at both ends where it would cut a TopMetal1 strap of its
+own net. The shapes of the final layout are:
+
+=== ==== ============ ====================== ========
+Tap Net  Center x     x range                Length
+=== ==== ============ ====================== ========
+0   VDD  97.825       18.07 to 177.58        159.51
+1   VSS  293.47       217.58 to 369.36       151.78
+2   VDD  489.12       412.58 to 565.66       153.08
+3   VSS  684.77       606.96 to 762.58       155.62
+4   VDD  880.415      803.25 to 957.58       154.33
+5   VSS  1,076.065    997.58 to 1,154.55     156.97
+6   VDD  1,271.71     1,192.58 to 1,350.84   158.26
+7   VSS  1,467.36     1,392.36 to 1,542.36   150.00
+8   VDD  1,663.01     1,588.01 to 1,738.01   150.00
+9   VSS  1,858.655    1,783.655 to 1,933.655 150.00
+=== ==== ============ ====================== ========
+
+Coordinates are in µm from the lower left corner of the block
+(1,956.48 × 1,512.00 µm), as in the final DEF and the abstract.
+
 The block's static IR drop target is 2% per rail at 1.25 times the power
 of its power-virus workload, which is 1.6% at the workload's own power.
 The chip grid down to the taps adds its own drop, so your budget for the
-chip grid is the chip's allowance less this 2%. The workload power is
-planned and will be given with the IR report.
+chip grid is the chip's allowance less this 2%. The workload's power and
+the block's measured drop are given in the IR report.
 
 Test
 ----
@@ -125,8 +189,10 @@ The memory BIST can be started from the test port without APB. Raise
 ``test_bist_start`` and hold it until ``test_bist_done`` falls, which marks
 the start of the run. The run ends when ``test_bist_done`` rises, and
 ``test_bist_fail`` then holds its result. With BISTCFG at its reset value
-a run is planned at about 34,800 clk_core cycles (303 µs). The run destroys
-every memory's contents.
+a run takes 34,816 clk_core cycles plus a few for entry and exit (about
+303 µs), and each further unit of BISTCFG adds 2,048 cycles. A pin that is
+held high through a core reset starts no run, so lower it and raise it
+again after the reset. The run destroys every memory's contents.
 
 Hand-off views
 --------------
@@ -150,10 +216,11 @@ own corner loaded, from a copy of the functional constraints without the
 driving cells, so that the fast model carries fast delays. The models keep
 the 5% derates, so the top level should not derate the block again. They
 leave out the bounds on the crossings between clk_core and pclk, so the
-models are tighter than the block there. The abstract's TopMetal2
-obstruction also covers the gaps between the taps, so the top-level grid
-must join the taps on their own shapes. The views document gives the
-details.
+models are tighter than the block there. Each pin of the abstract lies in
+a window of its layer's widest spacing (0.6 µm on Metal2 and Metal3, 5 µm
+on TopMetal2). The TopMetal2 obstruction also covers the gaps between the
+taps, so the top-level grid must join the taps on their own shapes. The
+Hand-off views document gives the details.
 
 Software
 --------
