@@ -36,15 +36,18 @@ horizontal center line.
 
 The writer closes the pin layers over the pins as well, and none of its
 options leaves them open. The views rule therefore cuts the obstruction of
-each pin layer back around every pin shape by the layer's minimum spacing
-in the kit's technology LEF:
+each pin layer back around every pin shape by the layer's widest spacing
+in the kit's technology LEF (the largest ``SPACING`` or ``SPACINGTABLE``
+entry). An obstruction stands for metal of any width and run length, so
+the window must satisfy the wide-metal row of the spacing table. The
+windows have used these spacings since commit a764a97:
 
 ========== =============== ================================================
 Layer      Spacing         Pins
 ========== =============== ================================================
-Metal2     0.21 µm         109 signal pins on the north edge
-Metal3     0.21 µm         84 signal pins on the west edge
-TopMetal2  2 µm            5 VDD and 5 VSS taps
+Metal2     0.6 µm          109 signal pins on the north edge
+Metal3     0.6 µm          84 signal pins on the west edge
+TopMetal2  5 µm            5 VDD and 5 VSS taps
 ========== =============== ================================================
 
 Each pin then lies in a window of its own, which is open to the block edge
@@ -54,12 +57,9 @@ gaps between the taps, so your grid must join each tap on its own shape.
 obstruction on its layer, and ``make views-readback`` reads the abstract
 into the router and lists its pins and obstructions by layer.
 
-Note that the TopMetal2 spacing table asks for 5 µm next to shapes 5 µm or
-wider over a parallel run of 50 µm or more, and the taps are 10 µm wide. A
-router that applies this rule between a wide strap on a tap and the
-obstruction will find the 2 µm window too narrow. The block has no
-TopMetal2 metal besides the taps, so such a report does not come from real
-metal.
+Note that the block has no TopMetal2 metal besides the taps. The
+obstruction between the windows still keeps your TopMetal2 wires off the
+block.
 
 Parasitics
 ----------
@@ -94,41 +94,49 @@ be tighter than the block.
 Results
 -------
 
-These figures come from one run of ``make views`` on the routed layout in
-``build/layout/6_final.odb`` (die 1,956.48 × 1,512.00 µm). The slack is that
-of the block in the session that wrote the model. The clock-to-output delay
-and the setup arc were read back by linking the model as a block in a
-one-instance netlist with propagated clocks, an unloaded output and no
-input slew. The insertion delay is the model's ``max_clock_tree_path`` at
-zero slew on ``clk_core``.
+These figures come from one run of ``make views`` and
+``make views-readback`` on the final layout of commit d5ff682 (die
+1,956.48 × 1,512.00 µm). The slack is that of the block in the session that wrote the
+model. The clock-to-output delay was read back by linking the model as a
+block in a one-instance netlist with propagated clocks, an unloaded output
+and no input slew. The insertion delays are the model's
+``max_clock_tree_path`` at zero slew on the clock pin.
 
 =============================== ======== ======== ========
 Figure                          slow     typ      fast
 =============================== ======== ======== ========
-Worst setup slack               0.652 ns 3.414 ns 3.794 ns
-Worst hold slack                0.243 ns 0.146 ns 0.086 ns
-clk_core to evt_data[0], rise   1.770 ns 1.098 ns 0.719 ns
-clk_core insertion delay        1.299 ns 0.810 ns 0.537 ns
+Worst setup slack               0.716 ns 3.561 ns 3.784 ns
+Worst hold slack                0.234 ns 0.142 ns 0.082 ns
+clk_core to evt_data[0], rise   1.805 ns 1.120 ns 0.736 ns
+clk_core insertion delay        1.293 ns 0.809 ns 0.535 ns
+pclk insertion delay            0.561 ns 0.354 ns 0.243 ns
 =============================== ======== ======== ========
 
-=============================== ==============
+=============================== ===========================
 View                            Size (bytes)
-=============================== ==============
-GDS                             75,646,384
-LEF                             85,692
-Netlist                         9,972,248
-SPEF, slow and fast             75,973,307
-SPEF, typ                       75,973,304
-Liberty, slow / typ / fast      568,225 / 572,705 / 580,066
-=============================== ==============
+=============================== ===========================
+GDS                             74,653,060
+LEF                             84,915
+Netlist                         9,976,278
+SPEF, slow and fast             74,298,836
+SPEF, typ                       74,298,833
+Liberty, slow / typ / fast      570,833 / 571,832 / 576,488
+=============================== ===========================
 
-The LEF size is that of the abstract with the cut obstructions. It comes
-from a later run of ``make views`` on the same database, in which every
-other view came out byte for byte as before. That run and its readback are
-described in the run record Abstract pins clear of the obstructions. The
-abstract read back into the router with 195 pins (84 on Metal3, 109 on
-Metal2, and the ten TopMetal2 taps), and no pin shape overlaps an
-obstruction. In the earlier run, the netlist, the slow SPEF and the
-functional constraints were read into OpenSTA together. Every driver was annotated, and the worst slack
-matched the model session's (0.652 ns setup, 0.243 ns hold). The GDS has the
-single top cell ``windhover_bha`` with the same outline as the abstract.
+The abstract read back into the router with 195 pins (84 on Metal3, 109 on
+Metal2 and the ten TopMetal2 taps), and no pin shape overlaps an
+obstruction. Every window leaves exactly its layer's spacing (0.6 µm or
+5 µm) between a pin and the obstruction. This was measured once
+from the parsed abstract and is not part of ``make views``. The run record
+Abstract pins clear of the obstructions gives the readback by layer.
+
+The netlist, the slow SPEF and the model session's constraints (the
+functional ones without the driving cells) were also read into OpenSTA
+together. Every driver was annotated, and the worst slack
+matched the model session's (0.716 ns setup, 0.234 ns hold). The GDS has
+the single top cell ``windhover_bha``, and its bounding box is the outline
+of the abstract.
+
+Each model session warned again that exceptions given with ``-to`` are
+left out, so the Liberty models still lack the crossing bounds between
+``clk_core`` and ``pclk`` (see Timing models). This point is open.
