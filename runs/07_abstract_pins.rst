@@ -30,10 +30,12 @@ block. The ``-bloat_factor 1`` abstract was not measured in this way.
 The views rule therefore keeps the whole-layer abstract as
 ``build/views/work/windhover_bha_closed.lef`` and runs
 ``scripts/cut_abstract_obstructions.py`` on it. The script grows every pin
-shape by the minimum spacing of its layer in the kit's technology LEF
-(``SPACING`` and the smallest ``SPACINGTABLE`` entry) and cuts the grown
-shapes out of the obstructions of that layer. It rebuilds each cut
+shape by a spacing of its layer in the kit's technology LEF and cuts the
+grown shapes out of the obstructions of that layer. It rebuilds each cut
 obstruction from horizontal bands and leaves the other layers as written.
+The first version took the smallest spacing (``SPACING`` and the smallest
+``SPACINGTABLE`` entry). Since commit a764a97 it takes the widest, as
+described under Widest spacing below.
 
 Check
 -----
@@ -68,61 +70,101 @@ a tap written as ``POLYGON``            ``line 2457: cannot parse in port: POLYG
 ``END LIBRARY`` removed                 ``missing END LIBRARY``
 ======================================= ===================================================
 
-After the cut, ``make views`` printed::
+After the first cut, at the smallest spacing, ``make views`` printed::
 
     abstract cut: Metal2 spacing 0.21 um, 109 pin shapes, 1 obstruction rectangles cut into 111
     abstract cut: Metal3 spacing 0.21 um, 84 pin shapes, 1 obstruction rectangles cut into 169
     abstract cut: TopMetal2 spacing 2 um, 10 pin shapes, 1 obstruction rectangles cut into 13
     abstract check: PASS, no pin shape overlaps an obstruction
 
+Widest spacing
+--------------
+
+An obstruction stands for metal of any width and run length, so a window
+must hold the wide-metal row of its layer's spacing table and not the
+smallest entry. The 10 µm taps also run 150 µm or more along the TopMetal2
+obstruction, which is the case of the 5 µm row. Commit a764a97 therefore
+grows every pin by the largest ``SPACING`` or ``SPACINGTABLE`` entry of its
+layer:
+
+========== ======================================== ========== ==========
+Layer      Spacing table row                        Before     After
+========== ======================================== ========== ==========
+Metal2     width 10 µm, parallel run 10 µm          0.21 µm    0.6 µm
+Metal3     width 10 µm, parallel run 10 µm          0.21 µm    0.6 µm
+TopMetal2  width 5 µm, parallel run 50 µm           2 µm       5 µm
+========== ======================================== ========== ==========
+
+``make views`` then ran on the final layout of commit d5ff682, restricted
+to three cores, and printed::
+
+    abstract cut: Metal2 spacing 0.60 um, 109 pin shapes, 1 obstruction rectangles cut into 111
+    abstract cut: Metal3 spacing 0.60 um, 84 pin shapes, 1 obstruction rectangles cut into 169
+    abstract cut: TopMetal2 spacing 5.0 um, 10 pin shapes, 1 obstruction rectangles cut into 13
+    abstract check: windhover_bha 1956.48 x 1512 um, 195 pins
+    abstract check: PASS, no pin shape overlaps an obstruction
+
+The abstract grew from 73,932 bytes as written to 84,915 bytes after the
+cut. The run with the smallest spacing had given 74,329 and 85,692 bytes on
+an earlier layout.
+
 Readback
 --------
 
 ``make views-readback`` read the kit's technology LEF and the cut abstract
-into the router and gave:
+into the router. The macro has 195 pins, the signal pins on Metal2 and
+Metal3 and the VDD and VSS pins on TopMetal2 alone:
 
-=============== =========== ==================== ==================== =====================
-Layer           Pin shapes  Rectangles before    Rectangles after     Area after (µm²)
-=============== =========== ==================== ==================== =====================
-Metal1          0           1                    1                    2,958,197.76
-Metal2          109         1                    111                  2,958,134.9106
-Metal3          84          1                    169                  2,958,149.3256
-Metal4          0           1                    1                    2,958,197.76
-Metal5          0           1                    1                    2,958,197.76
-TopMetal1       0           1                    1                    2,958,197.76
-TopMetal2       10          1                    13                   2,936,084.06
-=============== =========== ==================== ==================== =====================
+=========== =========== =========== ===================== =====================
+Layer       Pin shapes  Rectangles  Area at 0.21 / 2 µm   Area at 0.6 / 5 µm
+                                    (µm²)                 (µm²)
+=========== =========== =========== ===================== =====================
+Metal1      0           1           2,958,197.76          2,958,197.76
+Metal2      109         111         2,958,134.9106        2,957,996.328
+Metal3      84          169         2,958,149.3256        2,958,042.528
+Metal4      0           1           2,958,197.76          2,958,197.76
+Metal5      0           1           2,958,197.76          2,958,197.76
+TopMetal1   0           1           2,958,197.76          2,958,197.76
+TopMetal2   10          13          2,936,084.06          2,925,406.76
+=========== =========== =========== ===================== =====================
 
-The macro has 195 pins. The signal pins lie on Metal2 and Metal3, and the
-VDD and VSS pins on TopMetal2 alone. Before the cut every obstruction had
-the die area of 2,958,197.76 µm². The areas after it are the die less the
-grown pins: 109 × 0.62 × 0.93 µm² on Metal2, 84 × 0.93 × 0.62 µm² on
-Metal3, and (1,539.55 + 10 × 4) × 14 µm² over the ten taps on TopMetal2.
+Before the cut every obstruction had the die area of 2,958,197.76 µm². The
+areas at the widest spacing are the die less the grown pins, clipped to
+the die: 109 × 1.4 × 1.32 µm² on Metal2, 84 × 1.32 × 1.4 µm² on Metal3, and
+(1,539.55 + 10 × 10) × 20 µm² over the ten taps on TopMetal2. The rectangle
+counts did not change, because no two grown pins touch at either spacing.
 
 The readback stops with ``FAIL, cannot read`` on a missing file and with
 ``FAIL, no obstruction`` on a copy of the abstract without its ``OBS``
 section, as was seen once each.
 
-The cut abstract was also read once by hand with KLayout's LEF reader. Its
-region operations found no overlap of a pin with an obstruction, a gap
-between the two of exactly the layer's spacing, and the die less the
-obstructions equal to the grown pins clipped to the die on all three
-layers. The abstract grew from 74,329 to 85,692 bytes.
+The gap between every pin shape and the nearest obstruction of its layer
+was measured once from the abstract as parsed by the check. It came out at
+exactly 0.6 µm for all 109 Metal2 and 84 Metal3 shapes and 5 µm for all ten
+taps, and at 0 for every pin of the uncut abstract. This measurement is not
+part of ``make views``. The earlier abstract at the smallest spacing was
+also read once by hand with KLayout's LEF reader, which found no overlap, a
+gap of exactly the layer's spacing, and the die less the obstructions equal
+to the grown pins on all three layers. That reading was not repeated for
+the widest spacing.
 
 Notes
 -----
 
-The layout stages from the clock trees to the final database were rerun in
-this build before the views, because their input hashes hold the absolute
-path of the router hook and this checkout lies in another folder. The rerun
-reproduced ``6_final.odb`` byte for byte, and the netlist, the SPEFs, the
-timing models and the GDS of the views came out identical to those of the
-earlier layout, with the same slacks (0.652, 3.414 and 3.794 ns setup at
-slow, typ and fast).
+For the run at the widest spacing the synthesis and layout outputs were
+those of the release layout of commit d5ff682. The input hash of every
+stage matched this checkout, so ``make views`` started from the
+final database without rerunning a layout stage. A ``make clock-check``
+started in the same build folder at the same time raced on the hash
+files' temporary copies and printed ``inputs ... changed`` with a failed
+``mv`` for every stage. No hash file was rewritten and no stage reran, but
+two make runs should not share a build folder.
+
+For the run at the smallest spacing, the layout stages from the clock trees
+to the final database had been rerun before the views, because their input
+hashes held the absolute path of the router hook and that checkout lay in
+another folder. That rerun reproduced ``6_final.odb`` byte for byte.
 
 No chip-level router or grid generator was run against the abstract, so
-pin access at the top is not shown. The check tests overlap only. The
-spacing of the windows was measured once with KLayout and is not part of
-``make views``. The wide-metal row of the TopMetal2 spacing table (5 µm at
-a width of 5 µm or more and a parallel run of 50 µm or more) is not
-applied to the windows around the 10 µm taps.
+pin access at the top is not shown. The check tests overlap only, and the
+window gap is not measured by ``make views``.
