@@ -1044,6 +1044,17 @@ module windhover_bha_tb;
     end
   endtask
 
+  // Eighteen distinct signatures in turn, from four levels and five lengths,
+  // so that every pair of dwells up to 17 apart mismatches
+  task automatic put_distinct_history(int count);
+    int slot;
+    for (int d = 0; d < count; d++) begin
+      slot = d % 18;
+      put_level(336 + 32 * (slot / 4), search_levels[slot % 4]);
+    end
+    last_level = -1;
+  endtask
+
   // Minimum-length dwells until the search ends
   task automatic put_minimum_dwells_during_search();
     int d;
@@ -1157,6 +1168,31 @@ module windhover_bha_tb;
       wait_search_done(400000);
       scenario(model.last_period == short_periods[n], $sformatf("period %0d found", short_periods[n]));
       read_search_result();
+    end
+
+    // Every lag up to 17 mismatches in all its pairs, so a tolerance of exactly
+    // that count makes it the winner and exceeds the lag before it by one.
+    // Lags 1 to 17 put the winner in every lane once.
+    note("allowance spent exactly in every lane");
+    core_reset_pulse();
+    while (core_reset_state != 0) @(negedge pclk);
+    config_write(A_IRQ_EN, 32'h1F);
+    config_write(A_CTRL, 32'h1);
+    stream_hold = 1'b0;
+    put_distinct_history(34);
+    stream_hold = 1'b1;
+    core_cycles(RECORD_WINDOW + 20);
+    scenario(model.history_count == 33, "33 signatures in the history");
+    for (int lag = 1; lag <= 17; lag++) begin
+      int allowance;
+      bit [31:0] data;
+      allowance = model.history_count - lag;
+      config_write(A_SRCHCFG, {16'd16, 16'(allowance)});
+      quiet_command(CMD_SEARCH);
+      wait_search_done(20000);
+      scenario(model.last_period == lag && model.last_mismatches == allowance,
+               $sformatf("lag %0d found with all %0d mismatches allowed", lag, allowance));
+      reg_read(A_RESULT, data);
     end
     stream_hold = 1'b0;
   endtask
