@@ -1595,6 +1595,102 @@ module windhover_bha_tb;
     end
   endtask
 
+  // Wait for a pclk falling edge from which apb_transfer's setup edge, one
+  // pclk cycle later, lies at least 1 ns clear of every clk_core edge
+  task automatic align_setup_edge();
+    realtime setup_time, margin;
+    forever begin
+      @(negedge pclk);
+      setup_time = $realtime + 1.5 * PCLK_PERIOD;
+      margin = core_period - (setup_time - last_core_edge - core_period * $floor((setup_time - last_core_edge) / core_period));
+      if (margin >= 1.0 && margin <= core_period - 1.0) break;
+    end
+  endtask
+
+  // A THRESH write cut by presetn 1 ns after the given number of clk_core
+  // edges have sampled its request. Seen for one cycle, the request falls
+  // before the core can answer and the write is dropped. Seen for two, the
+  // core answers it and the write takes effect.
+  task automatic cut_after_core_edges(int edges);
+    bit [31:0] data, value, unused;
+    bit error, cut;
+    int waits;
+    realtime setup_time;
+    value = 32'h0_6600 + edges;
+    stream_hold = 1'b1;
+    core_cycles(16);
+    align_setup_edge();
+    fork
+      apb_transfer(1'b1, A_THRESH, value, unused, error, waits, cut);
+      begin
+        wait (apb_psel === 1'b1);
+        @(posedge pclk);
+        setup_time = $realtime;
+        @(posedge clk_core);
+        scenario($realtime - setup_time >= 0.5, "clk_core edge clear of the setup edge");
+        repeat (edges - 1) @(posedge clk_core);
+        #1.0;
+        apb_reset_pulse();
+      end
+    join
+    scenario(cut, "write cut by presetn");
+    if (edges > 1) model.reg_write(A_THRESH, value, edge_count);
+    reg_read(A_THRESH, data);
+    note($sformatf("write seen by %0d clk_core edges before presetn: THRESH %h", edges, data));
+  endtask
+
+  // A read whose setup edge is the first pclk edge after presetn rises, with
+  // the core in reset so that the pclk side answers it alone
+  task automatic read_after_release(output int waits);
+    bit [31:0] data;
+    bit error, cut;
+    presetn = 1'b0;
+    fork
+      repeat (3) @(posedge clk_core);
+      repeat (3) @(posedge pclk);
+    join
+    @(negedge pclk);
+    fork
+      apb_transfer(1'b0, A_ID, 32'd0, data, error, waits, cut);
+      begin
+        @(negedge pclk);
+        #1.0 presetn = 1'b1;
+      end
+    join
+    if (cut || !error) fail($sformatf("read just after presetn with the core in reset: cut %b, pslverr %b", cut, error));
+  endtask
+
+  // presetn released through its synchronizer, and straight from the port in test mode
+  task automatic release_timing();
+    bit [31:0] data;
+    bit error, cut;
+    int base_waits, func_waits, test_waits;
+    stream_hold = 1'b1;
+    drain_events(4000);
+    assert_core_reset();
+    fork
+      repeat (8) @(posedge clk_core);
+      repeat (4) @(posedge pclk);
+    join
+    apb_transfer(1'b0, A_ID, 32'd0, data, error, base_waits, cut);
+    if (cut || !error) fail($sformatf("read with the core in reset: cut %b, pslverr %b", cut, error));
+    read_after_release(func_waits);
+    note($sformatf("core in reset: %0d wait states, %0d just after presetn", base_waits, func_waits));
+    if (func_waits != base_waits + 2)
+      fail($sformatf("read just after presetn had %0d wait states, expected %0d", func_waits, base_waits + 2));
+
+    // Scan controls: test mode on, shift off
+    test_mode = 1'b1;
+    read_after_release(test_waits);
+    note($sformatf("test mode: %0d wait states just after presetn", test_waits));
+    if (test_waits != base_waits)
+      fail($sformatf("read just after presetn in test mode had %0d wait states, expected %0d", test_waits, base_waits));
+    core_cycles(4);
+    test_mode = 1'b0;
+    #0.7;
+    release_core_reset();
+  endtask
+
   task automatic test_resets();
     bit [31:0] data;
     bit traffic_on;
@@ -1652,6 +1748,14 @@ module windhover_bha_tb;
           cut_case(side == 0, write, cycle);
           if (side == 0 && cycle == 9) reconfigure();
         end
+    reconfigure();
+
+    note("presetn after one and two clk_core edges of a write request");
+    cut_after_core_edges(1);
+    cut_after_core_edges(2);
+
+    note("presetn release, in operation and in test mode");
+    release_timing();
     reconfigure();
 
     note("presetn during a window read held by a search");
