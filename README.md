@@ -84,18 +84,17 @@ Open points, none of which the sign-off bars count as a failure:
 - The block has 39,175 cells against the planned 32,000, with the search at
   16 lanes, the smallest allowed. The correlator alone is 22,900 cells
   against a plan of 14,500.
-- Six mutants survive the bench. Three change nothing that a port can show
+- Three mutants survive the bench. They change nothing that a port can show
   under the specified reset protocol and operation: the correlator's pending
   boundary reloaded every cycle (u_detector holds bnd_time and bnd_close
   between boundaries), a write-through read of a logger macro that is never
   read back, and the BIST start-pin edge register without reset (its clock
-  runs through every reset, so it loads the synchronizer's reset value). One
-  moves a register write one cycle earlier within its APB transfer. One is
-  the APB reset bypass, which only test_mode reaches and the functional bench
-  never sets. The mismatch-allowance mutant of the search lanes survives the
-  test added for it (one odd dwell with a tolerance of 2), which catches the
-  same fault planted by hand in every lane; why the drawn mutant escapes is
-  not yet found.
+  runs through every reset, so it loads the synchronizer's reset value).
+  The mismatch-allowance mutant of the search lanes sat in lane 8 alone,
+  which the odd-dwell test never makes the winner (period 24 is in lane 7).
+  It is now caught by a tolerance sweep that makes every lane win once with
+  its whole allowance spent. The APB reset bypass and the register write one
+  cycle earlier in its APB transfer are caught by the resets run.
 - The DRC ran without the density rules; the SRAM macros are black boxes to
   DRC and LVS.
 - The Liberty models of the hand-off views leave out the crossing bounds,
