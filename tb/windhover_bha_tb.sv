@@ -1044,6 +1044,17 @@ module windhover_bha_tb;
     end
   endtask
 
+  // Eighteen distinct signatures in turn, from four levels and five lengths,
+  // so that every pair of dwells up to 17 apart mismatches
+  task automatic put_distinct_history(int count);
+    int slot;
+    for (int d = 0; d < count; d++) begin
+      slot = d % 18;
+      put_level(336 + 32 * (slot / 4), search_levels[slot % 4]);
+    end
+    last_level = -1;
+  endtask
+
   // Minimum-length dwells until the search ends
   task automatic put_minimum_dwells_during_search();
     int d;
@@ -1157,6 +1168,31 @@ module windhover_bha_tb;
       wait_search_done(400000);
       scenario(model.last_period == short_periods[n], $sformatf("period %0d found", short_periods[n]));
       read_search_result();
+    end
+
+    // Every lag up to 17 mismatches in all its pairs, so a tolerance of exactly
+    // that count makes it the winner and exceeds the lag before it by one.
+    // Lags 1 to 17 put the winner in every lane once.
+    note("allowance spent exactly in every lane");
+    core_reset_pulse();
+    while (core_reset_state != 0) @(negedge pclk);
+    config_write(A_IRQ_EN, 32'h1F);
+    config_write(A_CTRL, 32'h1);
+    stream_hold = 1'b0;
+    put_distinct_history(34);
+    stream_hold = 1'b1;
+    core_cycles(RECORD_WINDOW + 20);
+    scenario(model.history_count == 33, "33 signatures in the history");
+    for (int lag = 1; lag <= 17; lag++) begin
+      int allowance;
+      bit [31:0] data;
+      allowance = model.history_count - lag;
+      config_write(A_SRCHCFG, {16'd16, 16'(allowance)});
+      quiet_command(CMD_SEARCH);
+      wait_search_done(20000);
+      scenario(model.last_period == lag && model.last_mismatches == allowance,
+               $sformatf("lag %0d found with all %0d mismatches allowed", lag, allowance));
+      reg_read(A_RESULT, data);
     end
     stream_hold = 1'b0;
   endtask
@@ -1559,6 +1595,102 @@ module windhover_bha_tb;
     end
   endtask
 
+  // Wait for a pclk falling edge from which apb_transfer's setup edge, one
+  // pclk cycle later, lies at least 1 ns clear of every clk_core edge
+  task automatic align_setup_edge();
+    realtime setup_time, margin;
+    forever begin
+      @(negedge pclk);
+      setup_time = $realtime + 1.5 * PCLK_PERIOD;
+      margin = core_period - (setup_time - last_core_edge - core_period * $floor((setup_time - last_core_edge) / core_period));
+      if (margin >= 1.0 && margin <= core_period - 1.0) break;
+    end
+  endtask
+
+  // A THRESH write cut by presetn 1 ns after the given number of clk_core
+  // edges have sampled its request. Seen for one cycle, the request falls
+  // before the core can answer and the write is dropped. Seen for two, the
+  // core answers it and the write takes effect.
+  task automatic cut_after_core_edges(int edges);
+    bit [31:0] data, value, unused;
+    bit error, cut;
+    int waits;
+    realtime setup_time;
+    value = 32'h0_6600 + edges;
+    stream_hold = 1'b1;
+    core_cycles(16);
+    align_setup_edge();
+    fork
+      apb_transfer(1'b1, A_THRESH, value, unused, error, waits, cut);
+      begin
+        wait (apb_psel === 1'b1);
+        @(posedge pclk);
+        setup_time = $realtime;
+        @(posedge clk_core);
+        scenario($realtime - setup_time >= 0.5, "clk_core edge clear of the setup edge");
+        repeat (edges - 1) @(posedge clk_core);
+        #1.0;
+        apb_reset_pulse();
+      end
+    join
+    scenario(cut, "write cut by presetn");
+    if (edges > 1) model.reg_write(A_THRESH, value, edge_count);
+    reg_read(A_THRESH, data);
+    note($sformatf("write seen by %0d clk_core edges before presetn: THRESH %h", edges, data));
+  endtask
+
+  // A read whose setup edge is the first pclk edge after presetn rises, with
+  // the core in reset so that the pclk side answers it alone
+  task automatic read_after_release(output int waits);
+    bit [31:0] data;
+    bit error, cut;
+    presetn = 1'b0;
+    fork
+      repeat (3) @(posedge clk_core);
+      repeat (3) @(posedge pclk);
+    join
+    @(negedge pclk);
+    fork
+      apb_transfer(1'b0, A_ID, 32'd0, data, error, waits, cut);
+      begin
+        @(negedge pclk);
+        #1.0 presetn = 1'b1;
+      end
+    join
+    if (cut || !error) fail($sformatf("read just after presetn with the core in reset: cut %b, pslverr %b", cut, error));
+  endtask
+
+  // presetn released through its synchronizer, and straight from the port in test mode
+  task automatic release_timing();
+    bit [31:0] data;
+    bit error, cut;
+    int base_waits, func_waits, test_waits;
+    stream_hold = 1'b1;
+    drain_events(4000);
+    assert_core_reset();
+    fork
+      repeat (8) @(posedge clk_core);
+      repeat (4) @(posedge pclk);
+    join
+    apb_transfer(1'b0, A_ID, 32'd0, data, error, base_waits, cut);
+    if (cut || !error) fail($sformatf("read with the core in reset: cut %b, pslverr %b", cut, error));
+    read_after_release(func_waits);
+    note($sformatf("core in reset: %0d wait states, %0d just after presetn", base_waits, func_waits));
+    if (func_waits != base_waits + 2)
+      fail($sformatf("read just after presetn had %0d wait states, expected %0d", func_waits, base_waits + 2));
+
+    // Scan controls: test mode on, shift off
+    test_mode = 1'b1;
+    read_after_release(test_waits);
+    note($sformatf("test mode: %0d wait states just after presetn", test_waits));
+    if (test_waits != base_waits)
+      fail($sformatf("read just after presetn in test mode had %0d wait states, expected %0d", test_waits, base_waits));
+    core_cycles(4);
+    test_mode = 1'b0;
+    #0.7;
+    release_core_reset();
+  endtask
+
   task automatic test_resets();
     bit [31:0] data;
     bit traffic_on;
@@ -1616,6 +1748,14 @@ module windhover_bha_tb;
           cut_case(side == 0, write, cycle);
           if (side == 0 && cycle == 9) reconfigure();
         end
+    reconfigure();
+
+    note("presetn after one and two clk_core edges of a write request");
+    cut_after_core_edges(1);
+    cut_after_core_edges(2);
+
+    note("presetn release, in operation and in test mode");
+    release_timing();
     reconfigure();
 
     note("presetn during a window read held by a search");
