@@ -40,7 +40,8 @@ pclk insertion, measured        0.682    0.445    0.312
 pclk skew, measured             0.012    0.007    0.008
 =============================== ======== ======== ========
 
-The figures come from the final layout of commit d5ff682. The model rows
+The figures come from the final layout of the clean sign-off run of commit
+093c7e2 (runs/08_clean_signoff.rst). The model rows
 are the ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of the
 clock pins in each corner's Liberty model, at zero input slew. The measured
 rows come from ``make clock-check`` on the final DEF with extracted wires
@@ -167,8 +168,9 @@ Coordinates are in µm from the lower left corner of the block
 The block's static IR drop target is 2% per rail at 1.25 times the power
 of its power-virus workload, which is 1.6% at the workload's own power.
 The chip grid down to the taps adds its own drop, so your budget for the
-chip grid is the chip's allowance less this 2%. The workload's power and
-the block's measured drop are given in the IR report.
+chip grid is the chip's allowance less this 2%. The workload takes
+74.07 mW, and the block's worst static drop is 0.301% of 1.2 V at that power
+and 0.376% at 1.25 times it. The IR drop report gives the details.
 
 Test
 ----

@@ -94,9 +94,11 @@ be tighter than the block.
 Results
 -------
 
-These figures come from one run of ``make views`` and
-``make views-readback`` on the final layout of commit d5ff682 (die
-1,956.48 × 1,512.00 µm). The slack is that of the block in the session that wrote the
+These figures come from ``make views`` and ``make views-readback`` on the
+final layout of the clean sign-off run of commit 093c7e2
+(runs/08_clean_signoff.rst), die 1,956.48 × 1,512.00 µm. The abstract and
+the slow model are byte for byte those of an earlier run on the same layout
+in a working build of commit d5ff682. The slack is that of the block in the session that wrote the
 model. The clock-to-output delay was read back by linking the model as a
 block in a one-instance netlist with propagated clocks, an unloaded output
 and no input slew. The insertion delays are the model's

@@ -17,8 +17,9 @@ workload power                 73.29 mW
 worst drop at workload power   2.933 mV     3.703 mV
 as a share of 1.2 V            0.244%       0.309%
 at 1.25 times the power        0.305%       0.386%
-limit                          1.6% at the workload, 2% at 1.25 times
 ============================== ============ ============
+
+The limit is 1.6% at the workload and 2% at 1.25 times the power.
 
 Of the 73.29 mW, 44.3 mW is sequential and 16.5 mW is the clock tree; the
 macros take 0.09 mW and leakage 0.01 mW. Static drop scales with the

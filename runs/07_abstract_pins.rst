@@ -152,7 +152,8 @@ Notes
 -----
 
 For the run at the widest spacing the synthesis and layout outputs were
-those of the release layout of commit d5ff682. The input hash of every
+those of the working build of commit d5ff682, whose final DEF equals that of
+the clean sign-off run of commit 093c7e2 (runs/08_clean_signoff.rst). The input hash of every
 stage matched this checkout, so ``make views`` started from the
 final database without rerunning a layout stage. A ``make clock-check``
 started in the same build folder at the same time raced on the hash

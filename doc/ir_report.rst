@@ -1,0 +1,115 @@
+Windhover-BHA static IR drop report
+===================================
+
+Windhover-BHA takes its supply only through ten TopMetal2 taps on the
+block's horizontal center line, five for VDD and five for VSS (see the
+integration notes, section Power). This report gives the block's own static
+drop from those taps to every cell pin, at the power of its power-virus
+workload. The figures come from the clean sign-off run of commit 093c7e2
+(runs/08_clean_signoff.rst), on the final layout with its extracted wires.
+
+Workload
+--------
+
+The workload is the testbench run ``+test=workload``, simulated on the final
+netlist at the rated clocks (clk_core 8.695 ns, pclk 20 ns). Every
+correlator tap toggles in every cycle, dwells of 320 symbols follow each
+other at the full sample rate, the logger writes a record per dwell with
+bank swaps and reads records back over APB, and one period search runs.
+The power is the mean over the whole run, 347.86 µs or about 40,000
+clk_core cycles. The activity comes from a simulation without cell delays.
+
+Power
+-----
+
+=============================== ==========
+Group                           Power
+=============================== ==========
+sequential cells                44.47 mW
+clock network                   17.15 mW
+combinational cells             12.27 mW
+SRAM macros                      0.18 mW
+total                           74.07 mW
+=============================== ==========
+
+Of the total, 54.52 mW is internal power, 19.44 mW is switching power and
+0.013 mW is leakage.
+
+The power analysis evaluates an SRAM's conditional clock-pin energy as if
+its enables switched independently, and so loses most reads and writes of
+the record banks. From the workload's counted accesses and the kit's typical
+energies the ten macros take 0.177 mW against the analysis' 0.088 mW, and
+the difference is added to each macro instance (``macro_mw`` under
+``[power]`` in the sign-off configuration). The derivation is in
+runs/04_power_ir.rst, section Macro power.
+
+Drop
+----
+
+=================================== =========== =========== ==========
+Figure                              VDD         VSS         Limit
+=================================== =========== =========== ==========
+worst drop at the workload's power  2.960 mV    3.613 mV
+as a share of 1.2 V                 0.247%      0.301%      1.6%
+at 1.25 times the power             0.308%      0.376%      2%
+=================================== =========== =========== ==========
+
+The drop is static, and it scales with the current, so the figures at 1.25
+times the power are 1.25 times the measured ones. Each tap is held at its
+ideal voltage.
+
+.. image:: ir_vdd.png
+   :width: 45%
+.. image:: ir_vss.png
+   :width: 45%
+
+The maps show the worst drop in each 10 µm tile, red at the worst and blue
+at none, north up (VDD left, VSS right). White areas hold no cell pin: the
+macros and their halos. The five taps of each net show as the blue spots on
+the center line.
+
+Hot spots
+---------
+
+Both nets are worst in the north-west quarter, where the correlator's
+delay lines and their clock-gate copies switch in every cycle of the
+workload and lie farthest from the taps. The VDD spots sit above the first
+VSS tap, between the first two VDD taps, and the VSS spots at the west edge,
+west of the first VSS tap.
+
+======== ========= ============== ================================== =========
+Net      Drop (mV) Place (µm)     Cells there                        Margin
+                                                                     (% of
+                                                                     1.2 V)
+======== ========= ============== ================================== =========
+VDD      2.960     326, 1,467     correlator segment 1, top row      1.35%
+VDD      2.951     19, 1,043      correlator segment 7, west edge    1.35%
+VDD      2.902     282, 1,391     correlator segment 1               1.36%
+VSS      3.613     31, 1,001      a leaf clock buffer, west edge     1.30%
+VSS      3.590     57, 1,085      a tap-gate copy of the correlator  1.30%
+VSS      3.585     115, 1,281     correlator segment 0               1.30%
+======== ========= ============== ================================== =========
+
+The margin is the limit of 1.6% at the workload's power less the drop. Every
+spot is under a fifth of the limit, so no strap was added. The list comes
+from ``scripts/ir_map.py`` on the per-pin voltages of the run
+(``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` in the sign-off's output
+folder). To draw the maps again, run::
+
+    python3 scripts/ir_map.py build/signoff/windhover_bha/ir/VDD.voltage.csv VDD 1.2 doc/ir_vdd.png
+    python3 scripts/ir_map.py build/signoff/windhover_bha/ir/VSS.voltage.csv VSS 1.2 doc/ir_vss.png
+
+Not judged
+----------
+
+- Current density. The analysis wrote the current of every grid segment and
+  via, but no figure was compared with the technology LEF's limits.
+- Glitch power, because the activity comes from a run without cell delays.
+- Dynamic drop. Only the mean current of the run is analyzed.
+- A period search over a full signature history. The workload's search
+  covers 22 signatures, and a full one would read the signature memory in
+  nearly every cycle for about 17,100 cycles, about 2.25 mW more in that
+  macro while it runs, or 3% of the workload's power.
+
+The power, the wire parasitics and the drop all rest on the typical corner
+(1.2 V, 25 °C), which the sign-off's power check uses.

@@ -1,0 +1,68 @@
+Windhover-BHA release 1.0
+=========================
+
+Release 1.0 hands Windhover-BHA to chip integration as one flat hard block
+in IHP SG13G2, ``windhover_bha``, 1,956.48 × 1,512.00 µm, with clk_core at
+115 MHz and pclk at 50 MHz. Its layout and figures come from one
+``make signoff`` in a fresh clone of commit 093c7e2 with an empty build
+folder, which ended with ``SIGNOFF PASS windhover_bha: 29 passed``
+(runs/08_clean_signoff.rst). The release commit adds documents and run
+records to that commit. The result of
+``signoff run signoff/windhover_bha.toml --release`` on the release
+commit's build is recorded in runs/09_release.rst, which is added after the
+release commit.
+
+Contents
+--------
+
+``make views`` writes the hand-off views of the release layout to
+``build/views``.
+
+=============================== ==========================================
+File                            Contents
+=============================== ==========================================
+``windhover_bha.gds``           the layout with the kit's cells and SRAMs
+``windhover_bha.lef``           the abstract, with 195 pins and every
+                                pin-layer obstruction cut back around the
+                                pins
+``windhover_bha.v``             the final netlist without fill cells
+``windhover_bha_*.spef``        parasitics at the slow, typical and fast
+                                corners
+``windhover_bha_*.lib``         timing models at the three corners
+``func.sdc``, ``shift.sdc``     the constraints of both modes
+=============================== ==========================================
+
+Use the integration notes for placing the block, its clocks, resets,
+port budgets, taps and test modes, the views document for what each view
+holds, and the IR drop report for the block's own drop.
+
+Figures
+-------
+
+=================================== ======================================
+Figure                              Value
+=================================== ======================================
+setup slack, worst mode and corner  +0.960 ns
+hold slack, worst mode and corner   +0.046 ns (shift, fast)
+clk_core insertion and skew, slow   1.410 ns and 0.436 ns
+workload power                      74.07 mW
+worst static drop                   0.301% (VSS), 0.376% at 1.25 times
+detection latency, throughput       11 cycles, 115.01 Msym/s
+synthesized and placed cells        38,709 and 47,680 (without fill)
+=================================== ======================================
+
+Open
+----
+
+These are open in release 1.0, each with its reason in the README's status:
+
+- The cell count is above the planned 32,000.
+- Three mutants survive, each argued to be invisible at the ports.
+- The DRC ran without the density rules, the SRAM macros are black boxes to
+  DRC and LVS, and the grid's current density was not judged.
+- The timing models leave out the crossing bounds between the clocks, and
+  their slow-corner clk_core insertion is 0.12 ns below the measured one.
+- ``test_scan_out`` is unknown in a netlist simulation of functional
+  operation until the last flops of the chains are written.
+- The macro power correction holds for the present workload, whose period
+  search is short.
