@@ -143,3 +143,24 @@ chain is connected in order through the final netlist, not that it shifts
 at 25 MHz. Shift timing is left to the sign-off command's shift mode.
 ``test_scan_out`` being unknown in functional operation is listed as an
 open point in the README.
+
+Later checks
+------------
+
+Two checks came after this record, and each was seen to fail once by hand.
+The cell count (``scripts/count_cells.tcl``) was given an empty synthesized
+netlist with the final layout of the clean run, so that no cell had a known
+origin::
+
+    IN_DB=build/layout/6_final.odb SYNTH_NETLIST=/dev/null REPORT=/tmp/bad.rpt \
+      <router> scripts/count_cells.tcl
+    cell count: 0 cells in the synthesized netlist
+    cell count: FAIL, 37360 cells of no known origin, such as {_1734_ (sg13g2_inv_1)} ...
+
+It exited with 1. The scan shift check now also reads the simulator's exit
+status, which it had ignored. On a copy of a passing log with the status
+changed to 2 it printed::
+
+    scan shift: FAIL: /tmp/w/sc/exit2.log: the simulator exited with 2
+
+In the clean sign-off run (runs/08_clean_signoff.rst) both passed.
