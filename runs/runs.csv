@@ -5,3 +5,4 @@ place-l16,02_placement,placement,0.625,0.000,-0.576,494,,1537136,
 route-l16,03_routing_congestion,routed,0.662,0.000,0.066,0,,1627638,
 signoff,05_signoff,signoff,0.662,0.000,0.066,0,0,1627638,50125
 clean-signoff,08_clean_signoff,signoff,0.960,0.000,0.046,0,0,1610536,47680
+release,09_release,release,0.960,0.000,0.046,0,0,1610536,47680

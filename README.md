@@ -54,7 +54,11 @@ run gives both columns and the causes of the difference.
 
 ## Release 1.0
 
-Release 1.0 is the block as it is handed to chip integration. Its figures
+Release 1.0 (tag `v1.0`, commit a18273e) is the block as it is handed to
+chip integration. `signoff run signoff/windhover_bha.toml --release` on its
+build gave `SIGNOFF PASS windhover_bha: 30 passed` with nothing open, and
+`.ci/run` from a fresh clone with an empty HOME passed in 9 minutes
+([runs/09_release.rst](runs/09_release.rst)). Its figures
 come from one `make signoff` in a fresh clone of commit 093c7e2 with an
 empty build folder, which gave `SIGNOFF PASS windhover_bha: 29 passed`
 ([runs/08_clean_signoff.rst](runs/08_clean_signoff.rst)). Later commits
