@@ -145,7 +145,11 @@ router and DRC violations           0            0
 mutant survivors                    6            3
 =================================== ============ ============
 
-The worst hold slack is in shift mode at the fast corner. The power now
+The worst hold slack is the removal check from ``presetn`` to the APB reset
+synchronizer in shift mode at the fast corner, where ``test_mode`` takes the
+reset straight from the port. The flow constraints give the resets no hold
+check, as in operation, so this path gets no repair margin, and its slack
+moved with the new placement. The flow's hold margins were not changed. The power now
 holds the macros' missing clock-pin energy (runs/04_power_ir.rst, section
 Macro power), and the drop is broken down in the IR drop report
 (doc/ir_report.rst).
