@@ -172,6 +172,13 @@ chip grid is the chip's allowance less this 2%. The workload takes
 74.07 mW, and the block's worst static drop is 0.301% of 1.2 V at that power
 and 0.376% at 1.25 times it. The IR drop report gives the details.
 
+Metal fill
+----------
+
+The block's GDS holds filler cells in every free site but no metal fill,
+and its DRC was run without the density rules. You must fill the block's
+area together with the chip and check density at the chip level.
+
 Test
 ----
 
