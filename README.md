@@ -9,7 +9,7 @@ for the hopping period, and reports on a 64-bit event bus and over APB. It is
 one flat block in IHP SG13G2 with ten SRAM macros, full scan, clock gating
 and a March memory BIST.
 
-![Placed layout](doc/layout.png)
+![Final layout](doc/layout.png)
 
 ## Targets and results
 
