@@ -133,7 +133,7 @@ MODEL_SDC := $(VIEW_DIR)/work/func_model.sdc
 CLOSED_LEF := $(VIEW_DIR)/work/$(TOP)_closed.lef
 TECH_LEF := $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef
 
-.PHONY: views views-readback
+.PHONY: views views-readback views-clock
 
 # abstract, netlist and parasitics of every corner
 $(VIEW_DIR)/views.sha256: $(LAYOUT_DIR)/6_final.odb FORCE
@@ -176,12 +176,30 @@ $(addprefix $(VIEW_DIR)/,$(notdir $(VIEW_SDC))): $(VIEW_DIR)/%: constraints/%
 	@mkdir -p $(dir $@)
 	cp $< $@
 
+# Compare each model's clock tree paths with the block's own register
+# arrivals at that corner, and list the derated and driven arrivals beside them
+define check_model_clocks
+	@for corner in $(VIEW_CORNERS); do \
+	  log=$(VIEW_DIR)/$(TOP)_$${corner}_clock.log; \
+	  CORNER=$$corner IN_DB=$(abspath $(LAYOUT_DIR)/6_final.odb) SPEF=$(abspath $(VIEW_DIR)/$(TOP)_$$corner.spef) \
+	    SDC_FILE=$(abspath $(MODEL_SDC)) MODEL_LIB=$(abspath $(VIEW_DIR)/$(TOP)_$$corner.lib) \
+	    $(PNR_RUN) scripts/check_model_clock.tcl > $$log 2>&1; status=$$?; \
+	  grep '^model clock:' $$log || tail -20 $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^model clock: pass' $$log; then \
+	    echo "views: model clock check failed at $$corner"; exit 1; fi; \
+	done
+endef
+
 views: $(VIEW_FILES)
 	@for view in $(VIEW_FILES); do \
 	  test -s $$view || { echo "views: $$view is missing or empty"; exit 1; }; \
 	  printf 'views: %12d bytes  %s\n' $$(wc -c < $$view) $$view; \
 	done
 	python3 scripts/check_abstract_pins.py $(VIEW_DIR)/$(TOP).lef
+	$(check_model_clocks)
+
+views-clock: $(VIEW_LIBS)
+	$(check_model_clocks)
 
 # abstract read back by the router, pins and obstructions by layer
 views-readback: $(VIEW_DIR)/$(TOP).lef
