@@ -24,29 +24,49 @@ The demodulator and the block share clk_core, and the sample and event
 budgets assume that both trees are balanced. The block's own tree, from
 the ``clk_core`` pin to every flip-flop, clock gate and macro clock pin,
 must have an insertion delay of at most 3.0 ns and a skew of at most 0.6 ns
-at every corner. You should balance the demodulator's tree against the
-insertion delay of the block's timing model, because that is the figure
-your timer uses for the block.
+at every corner.
 
-=============================== ======== ======== ========
-Figure (ns)                     slow     typ      fast
-=============================== ======== ======== ========
-clk_core insertion, model       1.293    0.809    0.535
-clk_core earliest sink, model   1.057    0.664    0.445
-pclk insertion, model           0.561    0.354    0.243
-clk_core insertion, measured    1.410    0.924    0.644
-clk_core skew, measured         0.436    0.275    0.188
-pclk insertion, measured        0.682    0.445    0.312
-pclk skew, measured             0.012    0.007    0.008
-=============================== ======== ======== ========
+Balance the demodulator's tree against the clock tree paths of the block's
+timing model, ``max_clock_tree_path`` and ``min_clock_tree_path`` on
+``clk_core`` (1.293 ns and 1.057 ns at the slow corner and zero slew). Your
+tree builder and timer read them at the slew that your tree delivers at the
+pin. They give the latest and earliest arrival at a register of the block,
+counted from the ``clk_core`` pin without derates, which is the basis on
+which a tree builder balances. The model's arcs carry the block's derates,
+and your timer still checks the sample and event paths in full with them.
+
+Do not balance against the measured insertion in the table below (1.410 ns
+at slow). It is the block's own limit check and also counts the 5% late
+derate (0.065 ns at slow) and the sg13g2_buf_4 that the constraints put in
+front of the pin (0.061 ns), less 0.009 ns from the check's own extraction.
+Your tree takes the place of that driver. Note that the port budgets count
+from the mean register arrival, 1.207 ns at slow without derates, so a tree
+balanced to the latest register clocks the demodulator up to 0.086 ns after
+the edge that the budgets assume.
+
+=================================== ======== ======== ========
+Figure (ns)                         slow     typ      fast
+=================================== ======== ======== ========
+clk_core insertion, model           1.293    0.809    0.535
+clk_core earliest register, model   1.057    0.664    0.445
+pclk insertion, model               0.561    0.354    0.243
+clk_core insertion, measured        1.410    0.924    0.644
+clk_core skew, measured             0.436    0.275    0.188
+pclk insertion, measured            0.682    0.445    0.312
+pclk skew, measured                 0.012    0.007    0.008
+=================================== ======== ======== ========
 
 The figures come from the final layout of the clean sign-off run of commit
 093c7e2 (runs/08_clean_signoff.rst). The model rows
 are the ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of the
-clock pins in each corner's Liberty model, at zero input slew. The measured
-rows come from ``make clock-check`` on the final DEF with extracted wires
-and the 5% late derate. Insertion there is the latest arrival at any sink,
-and skew is the latest less the earliest. The clock check measures
+clock pins in each corner's Liberty model, at zero input slew. Registers
+there are the flip-flops and macro clock pins, and clock gates do not
+count. The measured rows come from ``make clock-check`` on the final DEF
+with its own extraction at nominal capacitance and the 5% late derate,
+timed from the clock source through the sg13g2_buf_4 driver of the
+constraints. Insertion there is the latest arrival at any sink, and skew
+is the latest less the earliest. The run record Model clock insertion
+splits the difference between the two by cause. The clock check measures
 clk_core only, so the pclk rows were read with the same measurement run
 once by hand for pclk, which has no limit of its own. At the slow corner the
 earliest clk_core sink is a copy of a clock gate of the search lanes and the
@@ -220,10 +240,12 @@ func.sdc, shift.sdc                      constraints for the two modes
 ======================================== =================================================
 
 ``make views`` writes them from the final layout and fails if one is
-missing or empty. Each Liberty model is written in a session with only its
+missing or empty, or if a model's clock tree paths differ from the block's
+own register arrivals. Each Liberty model is written in a session with only its
 own corner loaded, from a copy of the functional constraints without the
 driving cells, so that the fast model carries fast delays. The models keep
-the 5% derates, so the top level should not derate the block again. They
+the 5% derates in their arcs, so the top level should not derate the block
+again. Their clock tree paths hold the tree without derates (see Clocks). They
 leave out the bounds on the crossings between clk_core and pclk, so the
 models are tighter than the block there. Each pin of the abstract lies in
 a window of its layer's widest spacing (0.6 µm on Metal2 and Metal3, 5 µm

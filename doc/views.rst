@@ -4,8 +4,8 @@ Hand-off views
 Windhover-BHA is handed to chip integration as a hard block with the views
 below. You build them from the routed layout with ``make views``, which
 writes every view into ``build/views`` and stops if any of them is missing
-or empty. The layout stages up to the GDS are rebuilt first if their inputs
-have changed.
+or empty, or if a model's clock tree paths disagree with the block. The
+layout stages up to the GDS are rebuilt first if their inputs have changed.
 
 ======================================== ==========================================
 File                                     Content
@@ -86,6 +86,32 @@ not derate the block's arcs again at the top. ``test_mode`` and
 ``test_scan_en`` are held at 0, so the models have no scan-shift timing.
 Use the netlist, the SPEF and ``shift.sdc`` for flat timing in shift mode.
 
+The clock tree paths of each model (``max_clock_tree_path`` and
+``min_clock_tree_path`` on ``clk_core`` and ``pclk``) are written without
+the derates. They give the latest and earliest arrival at a register from
+the clock pin, as a table over the slew at the pin, and registers there
+are the flip-flops and macro clock pins but not the clock gates. ``make
+views`` times the block again at each corner, with that corner's Liberty
+and SPEF alone and the model's constraints without their derates, and
+stops if either ``clk_core`` path at zero slew differs from the block's
+latest or earliest register by more than 2 ps. It lists the arrivals with
+the derates and with the functional constraints' input driver beside them.
+On the final layout of the clean sign-off run it gave (run record Model
+clock insertion):
+
+==================================== ======== ======== ========
+clk_core latest register (ns)        slow     typ      fast
+==================================== ======== ======== ========
+model, ``max_clock_tree_path``       1.293    0.809    0.535
+block from the pin, no derates       1.293    0.809    0.535
+block from the pin, 5% derates       1.358    0.850    0.561
+block behind sg13g2_buf_4, derates   1.419    0.887    0.584
+==================================== ======== ======== ========
+
+The last row is what the clock check measures, apart from the check's
+own extraction and its session with all three corners loaded. The Integration notes (section Clocks) say which figure to
+balance against.
+
 The timer warns that exceptions given with ``-to`` are left out of the
 models. In ``func.sdc`` those are the bounds and hold exceptions between
 ``clk_core`` and ``pclk``, which lie inside the block, so the model can only
@@ -102,7 +128,7 @@ in a working build of commit d5ff682. The slack is that of the block in the sess
 model. The clock-to-output delay was read back by linking the model as a
 block in a one-instance netlist with propagated clocks, an unloaded output
 and no input slew. The insertion delays are the model's
-``max_clock_tree_path`` at zero slew on the clock pin.
+``max_clock_tree_path`` at zero slew on the clock pin, without derates.
 
 =============================== ======== ======== ========
 Figure                          slow     typ      fast
