@@ -62,7 +62,7 @@ build gave `SIGNOFF PASS windhover_bha: 30 passed` with nothing open, and
 come from one `make signoff` in a fresh clone of commit 093c7e2 with an
 empty build folder, which gave `SIGNOFF PASS windhover_bha: 29 passed`
 ([runs/08_clean_signoff.rst](runs/08_clean_signoff.rst)). Later commits
-change documents and run records only. The hand-off views, the integration notes and the
+change documents, run records and the checks of `make views` only. The hand-off views, the integration notes and the
 IR drop report come from that layout
 ([doc/views.rst](doc/views.rst), [doc/integration.rst](doc/integration.rst),
 [doc/ir_report.rst](doc/ir_report.rst)); the release notes are in
@@ -146,6 +146,11 @@ Closed since the earlier sign-off (runs/05):
 - The abstract's obstructions are cut back around every pin, and
   `make views` stops on a pin under an obstruction
   ([runs/07_abstract_pins.rst](runs/07_abstract_pins.rst)).
+- `make views` also stops if a timing model's clock tree paths differ from
+  the block's own register arrivals, and the integration notes say why the
+  model's 1.293 ns and the clock check's 1.410 ns differ and which one the
+  top's tree balances against
+  ([runs/10_model_clock.rst](runs/10_model_clock.rst)).
 
 Open points, none of which the sign-off bars count as a failure:
 
