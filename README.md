@@ -150,7 +150,7 @@ Closed since the earlier sign-off (runs/05):
   the block's own register arrivals, and the integration notes say why the
   model's 1.293 ns and the clock check's 1.410 ns differ and which one the
   top's tree balances against
-  ([runs/10_model_clock.rst](runs/10_model_clock.rst)).
+  ([runs/11_model_clock.rst](runs/11_model_clock.rst)).
 
 Open points, none of which the sign-off bars count as a failure:
 
