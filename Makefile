@@ -40,7 +40,7 @@ endef
 include tools/tools.mk
 include flow/layout.mk
 
-.PHONY: all synth floorplan pdn place equivalence early early-synth bench check test signoff own-checks own-checks-fail clean FORCE
+.PHONY: all synth area-breakdown floorplan pdn place equivalence early early-synth bench check test signoff own-checks own-checks-fail clean FORCE
 
 all: place
 
@@ -56,6 +56,17 @@ synth: $(SYNTH_NETLIST)
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
 place: $(LAYOUT_DIR)/3_place.odb
+
+# cells and area by unit and correlator sub-block, from whatever netlist
+# build/synth holds, so that a synthesis of other RTL can be measured as is
+AREA_UNITS := u_logger u_ctrl u_events
+
+area-breakdown:
+	@test -f $(SYNTH_NETLIST) || { echo "area-breakdown: no $(SYNTH_NETLIST), run make synth"; exit 1; }
+	python3 scripts/area_breakdown.py --netlist $(SYNTH_NETLIST) --registers $(SYNTH_DIR)/registers.tsv \
+	  $(addprefix --liberty ,$(STDCELL_LIB) $(MACRO_LIBS)) $(addprefix --unit ,$(AREA_UNITS)) \
+	  > $(SYNTH_DIR)/area_breakdown.txt
+	@cat $(SYNTH_DIR)/area_breakdown.txt
 
 # sign-off checks before routing
 early: $(LAYOUT_DIR)/3_place.odb
