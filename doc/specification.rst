@@ -696,4 +696,5 @@ zeros for a head pointer past its depth, so it was left as it is.
 
 Neither change alters a value that reaches a port. With the two reads and the
 test-pin budget of the flow constraints, the synthesized count moved from
-39,175 to 38,709 cells, although no unit gained or lost a function.
+39,165 to 38,699 standard cells (the ten SRAM macros not counted), although
+no unit gained or lost a function.

@@ -29,7 +29,7 @@ unless another record is named.
 | sustained sample rate | 115 Msym/s | 115.01 Msym/s | 08_clean_signoff |
 | memory BIST on the final netlist | passes | passes | 08_clean_signoff |
 | die area, the RTL-freeze outline | at most 2,958,200 um2 | 2,958,197.76 um2 (1,956.48 x 1,512.00 um) | 08_clean_signoff |
-| size | about 32,000 cells | 38,709 synthesized, 47,680 placed without fill | 08_clean_signoff |
+| size | about 32,000 cells | 38,699 synthesized (standard cells), 47,680 placed without fill | 08_clean_signoff |
 | starting utilization, outline 1.3 : 1 | 52% | 52.09%, core 1,936.32 x 1,489.32 um | 02_placement |
 
 ### Placed cells by origin
@@ -149,9 +149,12 @@ Closed since the earlier sign-off (runs/05):
 
 Open points, none of which the sign-off bars count as a failure:
 
-- The block has 38,709 synthesized and 47,680 placed cells against the
+- The block has 38,699 synthesized and 47,680 placed cells against the
   planned 32,000, with the search at 16 lanes, the smallest allowed. The
-  correlator alone is 22,919 cells against a plan of 14,500. Setup repair
+  correlator alone is 22,919 cells against a plan of 14,500. Both counts
+  leave out the ten SRAM macros, which the synthesis report's count of
+  38,709 includes. The area by unit and by correlator sub-block is in
+  [runs/10_area_breakdown.rst](runs/10_area_breakdown.rst) (`make area-breakdown`). Setup repair
   also rebuilt 469 cells of the planned scan enable tree into inverter
   pairs, although that net has 11 ns of slack in the flow.
 - Three mutants survive the bench, each changing nothing that a port can
