@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Output ports to wires in a netlist copy
+# Ports to wires in a netlist copy
 
 import re
 import sys
@@ -7,11 +7,15 @@ import sys
 
 def main():
     if len(sys.argv) < 4:
-        sys.exit("usage: remove_ports.py IN.v OUT.v PORT...")
+        sys.exit("usage: remove_ports.py IN.v OUT.v PORT[=0|1]...")
     source, target, ports = sys.argv[1], sys.argv[2], sys.argv[3:]
     text = open(source).read()
 
-    for port in ports:
+    for item in ports:
+        port, _, value = item.partition("=")
+        if value not in ("", "0", "1"):
+            sys.exit(f"remove_ports: {item} ties to neither 0 nor 1")
+
         # drop the name from the module's port list
         header, count = re.subn(r"(module\s+\S+\s*\()([^;]*)(\)\s*;)",
                                 lambda m: m.group(1) + drop_name(m.group(2), port) + m.group(3),
@@ -20,12 +24,14 @@ def main():
             sys.exit(f"remove_ports: no module header in {source}")
         text = header
 
-        # turn the output declaration into a wire
-        text, count = re.subn(rf"\boutput(\s+(?:wire\s+)?(?:\[[^\]]*\]\s*)?)\\?{re.escape(port)}\s*;",
-                              rf"wire\1{port};", text)
+        # turn an output into a wire, or an input into a wire tied to value
+        direction = "input" if value else "output"
+        replacement = rf"wire\1{port};" + (f"\n  assign {port} = 1'b{value};" if value else "")
+        text, count = re.subn(rf"\b{direction}(\s+(?:wire\s+)?(?:\[[^\]]*\]\s*)?)\\?{re.escape(port)}\s*;",
+                              replacement, text)
         if count != 1:
-            sys.exit(f"remove_ports: no output declaration of {port} in {source}")
-        print(f"remove_ports: {port} is a wire in {target}")
+            sys.exit(f"remove_ports: no {direction} declaration of {port} in {source}")
+        print(f"remove_ports: {port} is a wire in {target}" + (f", tied to {value}" if value else ""))
 
     open(target, "w").write(text)
 

@@ -60,6 +60,47 @@ endif
 	  if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved"; exit 1; fi
 	@echo "eqcheck: proved"
 
+# Equivalence of one unit with its form at an earlier commit, register by
+# register, for an RTL change that keeps every register. The unit is
+# synthesized alone from the present RTL, and each input that the earlier
+# form lacks is tied as UNIT_TIES says.
+UNIT ?= whb_events
+UNIT_BASE ?= a18273e
+UNIT_TIES ?= test_scan_en=0
+UNIT_THREADS ?= 4
+UNIT_DIR = $(REAL_BUILD)/eqcheck_unit/$(UNIT)
+
+.PHONY: eqcheck-unit
+
+equivalence-unit: eqcheck-unit
+
+eqcheck-unit:
+	@test -n "$(REAL_BUILD)" || { echo "eqcheck-unit: $(BUILD) is no folder"; exit 1; }
+	@rm -rf $(UNIT_DIR) && mkdir -p $(UNIT_DIR)/in $(UNIT_DIR)/base
+	@echo "eqcheck-unit: reference $(UNIT) from commit $(UNIT_BASE)"
+	git archive $(UNIT_BASE) rtl design.json | tar -x -C $(UNIT_DIR)/base
+	cd $(UNIT_DIR)/base && gatesyn ref --top $(UNIT) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	  --findings ../in/ref.findings -o ../in/ref.v \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  > ../ref.log 2>&1 || { tail -20 ../ref.log; exit 1; }
+	@echo "eqcheck-unit: $(UNIT) synthesized alone from the present RTL"
+	THREADS=$(UNIT_THREADS) $(SYNTH_RUN) $(UNIT_DIR)/synth constraints/unit.sdc $(UNIT) $(RTL_FILES) \
+	  > $(UNIT_DIR)/synth.log 2>&1 || { tail -20 $(UNIT_DIR)/synth.log; exit 1; }
+	@grep '^synth:' $(UNIT_DIR)/synth.log
+ifeq ($(strip $(UNIT_TIES)),)
+	cp $(UNIT_DIR)/synth/$(UNIT).v $(UNIT_DIR)/in/net.v
+else
+	python3 tools/remove_ports.py $(UNIT_DIR)/synth/$(UNIT).v $(UNIT_DIR)/in/net.v $(UNIT_TIES)
+endif
+	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(EQUIV_LIBS))|' \
+	  -e 's|@TOP@|$(UNIT)|g' -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(UNIT_THREADS)|' \
+	  tools/eqcheck_unit.yaml > $(UNIT_DIR)/job.yaml
+	@echo "eqcheck-unit: proving register by register, at most $(EQUIV_WALL_S) s"
+	cd $(UNIT_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; grep -h 'Verdict' eqcheck.log | sed 's/^.*\] //'; \
+	  if [ $$status -ne 0 ]; then echo "eqcheck-unit: exit $$status, not proved"; exit 1; fi
+	@echo "eqcheck-unit: $(UNIT) proved equal to its form at $(UNIT_BASE)"
+
 # simulation
 SIM_RUN = poppy sim --seed 1 --threads 1 -nospecify
 
