@@ -113,6 +113,8 @@ search lanes         a search is running
 BIST controller      a BIST run is in progress
 frequency estimator  an estimate is in progress
 each register bank   an APB write to that bank is in progress
+each event queue     an event is written to that entry
+entry
 ==================== =========================================
 
 The test enable of every gate is ``test_scan_en``, so every gated flip-flop
@@ -698,3 +700,10 @@ Neither change alters a value that reaches a port. With the two reads and the
 test-pin budget of the flow constraints, the synthesized count moved from
 39,165 to 38,699 standard cells (the ten SRAM macros not counted), although
 no unit gained or lost a function.
+
+Release 1.1 recovers area. The eight entries of the event queue are loaded
+on gated clocks, one gate for each entry, instead of through a hold
+multiplexer on each of their 512 bits, and the data of the accepted
+sources are ORed, because at most one source is written to an entry in a
+cycle. Every register and every value at the ports is as in release 1.0
+(Area breakdown of release 1.0, section Recovery outside the correlator).

@@ -4,6 +4,7 @@ module whb_events (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        early_rst_n,
+  input  logic        test_scan_en,
   input  logic        det_valid,
   input  logic [63:0] det_data,
   input  logic        evt_dwell_valid,
@@ -87,12 +88,37 @@ module whb_events (
 
   assign pop = !slot_valid && count != 4'd0;
 
-  // Store accepted events
-  always_ff @(posedge clk) begin
-    for (int source = 0; source < 4; source++) begin
-      if (accept[source]) begin
-        entry[slot_index[source]] <= offer_data[source];
+  // Store accepted events, each entry on its own gated clock. The accepted
+  // sources take consecutive slots, so at most one of them hits an entry and
+  // the data can be ORed instead of chained by priority.
+  logic [DEPTH-1:0] entry_write;
+  logic [63:0]      entry_data [DEPTH];
+
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      entry_write[k] = 1'b0;
+      entry_data[k]  = '0;
+      for (int source = 0; source < 4; source++) begin
+        if (accept[source] && slot_index[source] == 3'(k)) begin
+          entry_write[k] = 1'b1;
+          entry_data[k]  = entry_data[k] | offer_data[source];
+        end
       end
+    end
+  end
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic entry_clk;
+
+    whb_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_write[k]),
+      .test_enable (test_scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[k] <= entry_data[k];
     end
   end
 

@@ -390,6 +390,7 @@ module windhover_bha (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
     .early_rst_n      (early_rst_n),
+    .test_scan_en     (test_scan_en),
     .det_valid        (det_valid),
     .det_data         (det_data),
     .evt_dwell_valid  (evt_dwell_valid),
