@@ -115,6 +115,10 @@ frequency estimator  an estimate is in progress
 each register bank   an APB write to that bank is in progress
 each event queue     an event is written to that entry
 entry
+logger, closed dwell a dwell closes
+logger, DROP event   a record is dropped
+logger, signature    a peak summary arrives
+logger, record read  read data leaves the record banks
 ==================== =========================================
 
 The test enable of every gate is ``test_scan_en``, so every gated flip-flop
@@ -705,5 +709,7 @@ Release 1.1 recovers area. The eight entries of the event queue are loaded
 on gated clocks, one gate for each entry, instead of through a hold
 multiplexer on each of their 512 bits, and the data of the accepted
 sources are ORed, because at most one source is written to an entry in a
-cycle. Every register and every value at the ports is as in release 1.0
-(Area breakdown of release 1.0, section Recovery outside the correlator).
+cycle. The logger's held dwell fields, DROP event data, signature and
+record read data (188 bits) are loaded on gated clocks in the same way.
+Every register and every value at the ports is as in release 1.0 (Area
+breakdown of release 1.0, section Recovery outside the correlator).

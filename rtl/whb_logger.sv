@@ -3,6 +3,7 @@
 module whb_logger (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_scan_en,
 
   input  logic        bnd_valid,
   input  logic        bnd_close,
@@ -58,13 +59,19 @@ module whb_logger (
   logic [39:0] held_start;
   logic [23:0] held_length;
   logic [11:0] held_power;
+  logic        held_clk;
 
-  always_ff @(posedge clk) begin
-    if (bnd_valid && bnd_close) begin
-      held_start  <= dwell_start;
-      held_length <= dwell_length;
-      held_power  <= dwell_power;
-    end
+  whb_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (bnd_valid && bnd_close),
+    .test_enable (test_scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_start  <= dwell_start;
+    held_length <= dwell_length;
+    held_power  <= dwell_power;
   end
 
   // Record and signature
@@ -182,13 +189,29 @@ module whb_logger (
   end
 
   // capture event and signature fields
-  always_ff @(posedge clk) begin
-    if (drop) begin
-      evt_drop_data <= {4'd3, drops_next[19:0], held_start};
-    end
-    if (peak_valid) begin
-      sig_data <= signature;
-    end
+  logic drop_clk;
+  logic signature_clk;
+
+  whb_clock_gate u_drop_gate (
+    .clk         (clk),
+    .enable      (drop),
+    .test_enable (test_scan_en),
+    .gated_clk   (drop_clk)
+  );
+
+  whb_clock_gate u_signature_gate (
+    .clk         (clk),
+    .enable      (peak_valid),
+    .test_enable (test_scan_en),
+    .gated_clk   (signature_clk)
+  );
+
+  always_ff @(posedge drop_clk) begin
+    evt_drop_data <= {4'd3, drops_next[19:0], held_start};
+  end
+
+  always_ff @(posedge signature_clk) begin
+    sig_data <= signature;
   end
 
   // Record window reads
@@ -223,10 +246,17 @@ module whb_logger (
   end
 
   // select the answering macro
-  always_ff @(posedge clk) begin
-    if (read_stage[2]) begin
-      rec_rdata <= macro_rdata[read_macro];
-    end
+  logic answer_clk;
+
+  whb_clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (read_stage[2]),
+    .test_enable (test_scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    rec_rdata <= macro_rdata[read_macro];
   end
 
   // Record memories, word k of bank b in macro 4b + k

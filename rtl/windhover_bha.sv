@@ -305,6 +305,7 @@ module windhover_bha (
   whb_logger u_logger (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .test_scan_en     (test_scan_en),
     .bnd_valid        (bnd_valid),
     .bnd_close        (bnd_close),
     .dwell_start      (dwell_start),
