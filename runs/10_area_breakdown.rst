@@ -172,10 +172,108 @@ placed cells without fill                          47,680
 1,339 synthesized cells were removed or rebuilt by repair (38,699 less
 37,360).
 
+Recovery outside the correlator
+-------------------------------
+
+The logger and the event unit were read with the script's breakdown by
+register (``make area-breakdown`` lists u_logger, u_ctrl and u_events).
+Two causes stand out:
+
+- The kit has no flip-flop with a load enable, so every register that
+  holds its value between loads needs a hold multiplexer, about two logic
+  cells a bit. The eight event queue entries (512 bits) took 2,255 logic
+  cells, 4.4 a bit, because each entry can take any of the four sources
+  through a priority chain. The logger had 188 such bits in its held dwell
+  fields, DROP event data, signature and record read data.
+- The logger's excess over its 1,200 cells lies mostly in the eight SRAM
+  wrappers. Each registers every macro input, the BIST bus included, and
+  the read data (122 flip-flops), and compares its read data with the BIST
+  expectation (43 cells), so the wrappers hold 976 of the logger's 1,223
+  flip-flops. The estimate did not count them.
+
+Two changes keep every register and every port value and were made, each
+in its own commit. The event queue entries are loaded on eight gated
+clocks, one per entry, and the accepted sources' data are ORed, since at
+most one source is written to an entry in a cycle (commit 415d474). The
+logger's four groups of held registers get a clock gate each (commit
+b058259). Both units were proved equal to their release 1.0 form register
+by register, with clock gates taken as load enables::
+
+    make equivalence-unit UNIT=whb_events
+    make equivalence-unit UNIT=whb_logger
+
+Both proofs passed (exit code 0) with every register paired, the logger's
+eight macros compared at their pins. The check was seen to fail once: with
+the entry write taken from the offered instead of the accepted sources, it
+found the two forms unequal (exit code 1) at ``evt_data[13]``. The locked
+testbench passed after each change, in 83 and 94 seconds. The lines are
+those of the second run::
+
+    signoff run signoff/windhover_bha.toml --only design,bench --out build/so_bench -j 4
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        15 of 15 items passed, 94 s
+    figures: bench_throughput_msps=115.01 bench_detect_latency_cycles=11
+
+=========== =========== ============== ===============
+Group       Release 1.0 Entries gated  Logger gated too
+=========== =========== ============== ===============
+correlator  22,919      22,988         22,990
+search      3,749       3,745          3,674
+detector    2,199       2,235          2,182
+logger      2,979       3,016          2,549
+apb_bist    1,123       1,107          1,115
+ctrl_events 5,442       4,600          4,533
+other       288         306            290
+total       38,699      37,997         37,333
+area µm²    663,416.5   658,638.8      653,411.9
+=========== =========== ============== ===============
+
+Counts are standard cells from ``make synth`` and ``make area-breakdown``
+on each commit. Units whose RTL did not change move by up to 76 cells
+between runs, because synthesis optimizes across the unit borders, so only
+the changed units and the total are meaningful. In the run of each commit
+the event unit fell from 3,891 to 3,076 cells and the logger from 3,016 to
+2,549, and the block
+from 38,699 to 37,333 standard cells (1,366 fewer, 10,005 µm²). The layout
+copies each clock gate for every six of its flip-flops, which will add
+about 120 placed cells back.
+
+The synthesis estimate of the worst setup slack stayed in u_detector
+(-1.036 ns before, -1.165 ns after, against +0.960 ns placed and routed in
+the clean sign-off). With ideal clocks and no wires, the gate enables of
+the event queue have 4.38 ns of slack and those of the logger 6.96 ns.
+
+These candidates were found but not made, because registers would no
+longer map one to one, which needs a cycle-by-cycle compare bench:
+
+======================================== ========== ==================================
+Candidate                                Flip-flops Why not made
+======================================== ========== ==================================
+one BIST address, data and control       about 370  registers merged, and each macro
+register set for all ten wrappers                   input is registered beside its
+                                                    macro for timing and hold
+one write data register for the two      128        registers merged
+macros of each record word
+DROP event count from ``drops`` and      64         registers removed
+start from ``held_start`` as the event
+leaves
+no delayed copies of the sample time in  80         registers removed
+the detector (``square_time``,
+``average_time``)
+======================================== ========== ==================================
+
+Gating the other load-enabled groups keeps registers one to one and would
+pay in the same way: 277 bits in the detector, 278 in the search unit
+(80 of them in its signature FIFO), 117 in u_apb and 97 in u_ctrl. These
+were not tried.
+
 Not checked
 -----------
 
-The attribution is structural. A cell counts where synthesis put it, so
+No layout, timing sign-off or scan check ran on the changed RTL. The new
+clock gates are stitched and copied by the existing flow steps, but this
+was not tried, and the layout figures above are those of release 1.0. The
+attribution is structural. A cell counts where synthesis put it, so
 logic moved across a unit border (the readback above) counts in the unit
 that received it, and the rows of the correlator level depend on the
 optimizer's sharing. The areas are synthesized areas before the scan swap,
