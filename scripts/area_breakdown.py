@@ -534,7 +534,9 @@ def register_tables(design, unit, limit):
     rest = Tally()
     for _, tally in ordered[limit:]:
         rest.merge(tally)
-    kept += [(f"{len(ordered) - limit} further rows", rest), ("shared in all", shared), (unit, total)]
+    if len(ordered) > limit:
+        kept.append((f"{len(ordered) - limit} further rows", rest))
+    kept += [("shared in all", shared), (unit, total)]
     return table(f"{unit} by register, standard cells", kept)
 
 
