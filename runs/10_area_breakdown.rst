@@ -270,7 +270,9 @@ were not tried.
 Not checked
 -----------
 
-No layout, timing sign-off or scan check ran on the changed RTL. The new
+On the changed RTL the four-state reset check (``make xcheck``) behaved as
+expected in both of its cases. No layout, timing sign-off or scan check
+ran on it. The new
 clock gates are stitched and copied by the existing flow steps, but this
 was not tried, and the layout figures above are those of release 1.0. The
 attribution is structural. A cell counts where synthesis put it, so
