@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit a18273e, tagged ``v1.0``. It holds the RTL, bench,
+Release 1.0 is commit a18273e. It holds the RTL, bench,
 constraints and flow of commit 093c7e2 and adds documents and run records.
 The release check ran on the build of the clean sign-off run
 (runs/08_clean_signoff.rst), after that clone was brought to a18273e. No

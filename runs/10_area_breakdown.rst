@@ -3,7 +3,7 @@ Area breakdown of release 1.0
 
 Release 1.1 is to recover area, so the synthesized area of release 1.0 is
 measured here by unit and, inside the correlator, by sub-block. The RTL is
-that of commit a18273e (tag ``v1.0``); the branch starts from ffb4136, which
+that of commit a18273e (release 1.0); the measurement starts from ffb4136, which
 changes only documents after it. ``make synth`` ran into an empty build
 folder on 8 threads and took 24 seconds. Its input hashes equal those of
 the clean sign-off's build (runs/08_clean_signoff.rst), and it gave the same

@@ -52,20 +52,27 @@ unless another record is named.
 earlier sign-off (runs/05) had 50,125 placed cells; the record of the clean
 run gives both columns and the causes of the difference.
 
-## Release 1.0
+## Releases
 
-Release 1.0 (tag `v1.0`, commit a18273e) is the block as it is handed to
-chip integration. `signoff run signoff/windhover_bha.toml --release` on its
-build gave `SIGNOFF PASS windhover_bha: 30 passed` with nothing open, and
-`.ci/run` from a fresh clone with an empty HOME passed in 9 minutes
-([runs/09_release.rst](runs/09_release.rst)). Its figures
-come from one `make signoff` in a fresh clone of commit 093c7e2 with an
-empty build folder, which gave `SIGNOFF PASS windhover_bha: 29 passed`
-([runs/08_clean_signoff.rst](runs/08_clean_signoff.rst)). Later commits
-change documents, run records and the checks of `make views` only. The hand-off views, the integration notes and the
-IR drop report come from that layout
-([doc/views.rst](doc/views.rst), [doc/integration.rst](doc/integration.rst),
-[doc/ir_report.rst](doc/ir_report.rst)); the release notes are in
+A release is named by its commit. The repository carries no release tags.
+
+| Release | Commit | Signed-off layout from | Release check |
+|---|---|---|---|
+| 1.0 | a18273e | `make signoff` on a fresh clone of 093c7e2 ([runs/08](runs/08_clean_signoff.rst)) | `SIGNOFF PASS windhover_bha: 30 passed` ([runs/09](runs/09_release.rst)) |
+
+To rebuild a release, clone the repository, check out its commit, make
+`build/` empty (or a link to an empty folder) and run `make signoff`, then
+`make views` for the hand-off views. Every stage is rebuilt from the
+committed files of that commit.
+
+Release 1.0 is the block as it was first handed to chip integration.
+`signoff run signoff/windhover_bha.toml --release` on its build gave
+`SIGNOFF PASS windhover_bha: 30 passed` with nothing open, and `.ci/run`
+from a fresh clone with an empty HOME passed in 9 minutes. Its figures come
+from one `make signoff` in a fresh clone of commit 093c7e2 with an empty
+build folder, which gave `SIGNOFF PASS windhover_bha: 29 passed`. The
+hand-off views, the integration notes and the IR drop report of that
+release come from that layout; the release notes are in
 [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Using it
