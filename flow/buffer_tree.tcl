@@ -83,7 +83,9 @@ proc strip_buffer_tree {net} {
 
 # Buffer a net into a tree of at most fanout loads on each net, with the
 # leaves grouped within span um. The buffer grows with the spread of its
-# loads, so that repair finds little left to do.
+# loads, so that repair finds little left to do. The buffers and the nets
+# below them are marked dont_touch, and the root net is left to repair,
+# because a weak driver of the root may need a larger size.
 proc plan_buffer_tree {net prefix fanout span} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -91,6 +93,7 @@ proc plan_buffer_tree {net prefix fanout span} {
   set loads [net_loads $net]
   set level 0
   set buffers 0
+  set created {}
   while {[llength $loads] > $fanout} {
     set groups [split_loads $loads $fanout [expr {$level == 0 ? round($span * $dbu) : 0}]]
     set next {}
@@ -118,6 +121,7 @@ proc plan_buffer_tree {net prefix fanout span} {
       lassign [group_center $group] x y
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
+      lappend created $buffer $out_net
       lappend next [list $input $x $y]
       incr index
       incr buffers
@@ -125,7 +129,28 @@ proc plan_buffer_tree {net prefix fanout span} {
     set loads $next
     incr level
   }
+  foreach object $created {
+    $object setDoNotTouch 1
+  }
   return $buffers
+}
+
+# Mark or clear dont_touch on the planned tree buffers and the nets they
+# drive. Setup repair otherwise rebuilds these trees into inverter pairs for
+# area, on nets with many nanoseconds of slack, and the tree stages must
+# clear the marks before they edit the nets.
+proc mark_planned_trees {value} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match tree_* [$inst getName]]} continue
+    $inst setDoNotTouch $value
+    set net [[$inst findITerm X] getNet]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch $value
+    }
+    incr count
+  }
+  return $count
 }
 
 # Give every group of up to fanout tie pins within span um its own tie cell.

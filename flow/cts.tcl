@@ -13,6 +13,10 @@ foreach {layer adjustment} $global_route_adjustments {
 }
 set report_dir [file dirname $::env(OUT_DB)]
 
+# Free the planned trees for the gate copies and the new plan
+source [file join $flow_dir buffer_tree.tcl]
+puts "cts: [mark_planned_trees 0] planned tree buffers freed"
+
 # Copy every clock gate so that each copy drives a few nearby
 # registers with no tree below it. A gate's clock pin counts as a sink of
 # clk_core, so a gate with a deep branch behind it would eat the skew budget.
@@ -86,11 +90,11 @@ puts "cts: $gate_copies clock gate copies, [llength $gated_nets] gated nets"
 
 # Plan the scan enable tree again with the copies' scan enables on it, and
 # the trees of the gate enables that the copies widened
-source [file join $flow_dir buffer_tree.tcl]
 set scan_enable_root [port_tree_root test_scan_en]
 puts "cts: [strip_buffer_tree $scan_enable_root] scan enable buffers taken out"
 lassign [plan_high_fanout_trees $tree_min_loads $tree_fanout $tree_leaf_span] tree_nets tree_buffers
 puts "cts: planned trees, $tree_buffers buffers on $tree_nets nets"
+puts "cts: [mark_planned_trees 1] planned tree buffers kept from repair"
 detailed_placement
 
 # Tree settings. The Liberty fanout limit of 8 holds on clock nets too, so
