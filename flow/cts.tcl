@@ -133,7 +133,7 @@ estimate_parasitics -placement
 
 # Repair slew and load on nets that the tree moved, then setup
 repair_design_where_needed
-repair_timing -setup -setup_margin 0.05
+repair_setup_where_needed 0.05
 
 # Repair hold at both corners. The SRAM inputs need 0.85 ns of hold at the
 # slow corner, and 0.1 ns of margin covers the later wires on them.

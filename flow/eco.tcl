@@ -65,7 +65,7 @@ if {$misses} {
   set before [net_shapes $block]
   global_route -start_incremental
   repair_design_where_needed
-  repair_timing -setup -setup_margin $setup_margin
+  repair_setup_where_needed $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   check_placement -verbose

@@ -62,7 +62,7 @@ puts "planned trees: $tree_buffers buffers on $tree_nets nets"
 # Repair slew, load and setup on placement wires
 estimate_parasitics -placement
 repair_design_where_needed
-repair_timing -setup
+repair_setup_where_needed 0.0
 detailed_placement
 check_placement -verbose
 

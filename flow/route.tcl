@@ -45,7 +45,7 @@ if {$route_step eq "global"} {
   # Repair what the routed wires broke and update their routes
   global_route -start_incremental
   repair_design_where_needed
-  repair_timing -setup -setup_margin 0.0
+  repair_setup_where_needed 0.0
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_route -end_incremental -congestion_report_file [file join $report_dir groute_congestion.rpt]

@@ -216,8 +216,77 @@ proc require_supply_connections {} {
   }
 }
 
-# Repair slew, load and fanout only where a limit is broken, because the
-# repair otherwise still splits nets that meet every limit
+# Buffers, inverters and delay cells
+proc is_repeater {inst} {
+  return [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]
+}
+
+# Add to a dictionary of net names every net of the repeater trees that
+# those nets belong to, from the driver above the first repeater down to
+# the last loads
+proc add_repeater_trees {names} {
+  set block [ord::get_db_block]
+  set result [dict create]
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name"
+    }
+
+    # Climb to the root of the tree
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} break
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+      set net [$input getNet]
+    }
+
+    # Collect every net below it through repeaters
+    set pending [list $net]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if {[dict exists $result [$net getName]]} continue
+      dict set result [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ![is_repeater [$iterm getInst]]} continue
+        set output [[$iterm getInst] findITerm [expr {[string match sg13g2_inv* [[[$iterm getInst] getMaster] getName]] ? "Y" : "X"}]]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $result
+}
+
+# Mark dont_touch on every signal net outside the repeater trees of the
+# named nets that is not held already, and return the nets so marked. A
+# repair rebuilds the whole tree of a net and does nothing where any of it
+# is held.
+proc hold_other_nets {free} {
+  set free [add_repeater_trees $free]
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} continue
+    if {[dict exists $free [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  return $held
+}
+
+proc release_nets {held} {
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
+# Repair slew, load and fanout only on the nets that break a limit. The
+# repair otherwise also splits nets that meet every limit (at placement in
+# release 1.0, 2,089 buffers on 1,984 nets for 492 nets that broke one), so
+# every other net is held dont_touch while it runs.
 proc repair_design_where_needed {} {
   set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
     + [sta::max_fanout_violation_count]}]
@@ -225,8 +294,66 @@ proc repair_design_where_needed {} {
     puts "no slew, load or fanout violations, design repair skipped"
     return
   }
-  puts "$violations slew, load or fanout violations"
+
+  # Collect the nets of the violating pins
+  set report_file "[file rootname $::env(OUT_DB)]_design_violations.rpt"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_file
+  set broken [dict create]
+  set stream [open $report_file]
+  while {[gets $stream line] >= 0} {
+    if {![string match *VIOLATED* $line]} continue
+    set name [lindex [split [string trim $line]] 0]
+    set pin [sta::find_pin $name]
+    if {$pin ne "NULL" && $pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet -of_objects [get_ports -quiet $name]]
+    }
+    if {[llength $net] != 1} {
+      close $stream
+      error "design repair: no net found for the violating pin $name"
+    }
+    dict set broken [get_full_name $net] 1
+  }
+  close $stream
+  if {[dict size $broken] == 0} {
+    error "design repair: $violations violations counted, none read from $report_file"
+  }
+
+  puts "$violations slew, load or fanout violations on [dict size $broken] nets"
+  set held [hold_other_nets $broken]
   repair_design
+  release_nets $held
+}
+
+# Repair setup only on the nets of paths that miss the margin. Left free,
+# the repair rebuffers and rebuilds nets on paths that meet timing (at
+# placement in release 1.0, 2,093 buffers for 128 failing endpoints), so
+# every net whose driver has at least the margin of slack is held
+# dont_touch meanwhile. Sizing stays free on every path.
+proc repair_setup_where_needed {margin} {
+  set worst [sta::worst_slack -max]
+  if {$worst >= $margin} {
+    puts [format "worst setup slack %.3f ns meets the margin of %.3f ns, setup repair skipped" $worst $margin]
+    return
+  }
+  set failing [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $margin} {
+      dict set failing [$net getName] 1
+    }
+  }
+  puts [format "worst setup slack %.3f ns, %d nets on paths under the margin of %.3f ns" \
+    $worst [dict size $failing] $margin]
+  set held [hold_other_nets $failing]
+  repair_timing -setup -setup_margin $margin
+  release_nets $held
 }
 
 # Write the database and a DEF beside it
