@@ -107,6 +107,16 @@ set tree_options [list -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
   -sink_clustering_size $leaf_cluster_size -sink_clustering_max_diameter $leaf_cluster_diameter]
 set_cts_config -skip_nets $gated_nets
 
+# Clock the SRAMs ahead of the registers. Their inputs need 0.85 ns of hold
+# at the slow corner, which took two delay cells a pin with the SRAMs on the
+# registers' latency and takes one with this lead. The clock gates already
+# come about 0.3 ns before the last registers, so the SRAMs stay inside the
+# spread that the skew limit counts.
+set macro_clock_lead 0.3
+set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] \
+  -filter "name == A_CLK || name == A_BIST_CLK"]
+set_clock_latency [expr {-$macro_clock_lead}] $macro_clock_pins
+
 # Let the router add its own options to this stage
 set layout_stage cts
 if {[info exists ::env(LAYOUT_HOOK)]} {
@@ -116,6 +126,7 @@ if {[info exists ::env(LAYOUT_HOOK)]} {
 # Build the clk_core and pclk trees
 estimate_parasitics -placement
 clock_tree_synthesis {*}$tree_options
+unset_clock_latency $macro_clock_pins
 set_propagated_clock [all_clocks]
 report_cts -out_file [file join $report_dir cts_tree.rpt]
 
@@ -138,7 +149,7 @@ repair_setup_where_needed 0.05
 # Repair hold at both corners. The SRAM inputs need 0.85 ns of hold at the
 # slow corner, and 0.1 ns of margin covers the later wires on them.
 set hold_margin 0.1
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

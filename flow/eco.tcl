@@ -66,7 +66,7 @@ if {$misses} {
   global_route -start_incremental
   repair_design_where_needed
   repair_setup_where_needed $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $hold_margin
   detailed_placement
   check_placement -verbose
 

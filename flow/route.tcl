@@ -46,7 +46,7 @@ if {$route_step eq "global"} {
   global_route -start_incremental
   repair_design_where_needed
   repair_setup_where_needed 0.0
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $hold_margin
   detailed_placement
   global_route -end_incremental -congestion_report_file [file join $report_dir groute_congestion.rpt]
 
