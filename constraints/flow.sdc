@@ -12,3 +12,13 @@ source [file join [file dirname [info script]] func.sdc]
 # hold.
 set_max_delay 24.0 -from [get_ports {test_mode test_scan_en}]
 set_false_path -hold -from [get_ports {test_mode test_scan_en}]
+
+# Time the removal of both resets as shift mode does, where test_mode takes
+# them from the ports straight to the flops and the synchronizers. The
+# functional constraints drop these checks, so layout would never pad the
+# APB reset synchronizer. The ports arrive 50 ps early here, which keeps
+# the checks that much above the flow's hold margin for the sign-off
+# extraction.
+unset_path_exceptions -hold -from [get_ports {rst_core_n presetn}]
+set_input_delay {*}$core_clock -min -0.05 [get_ports rst_core_n]
+set_input_delay {*}$apb_clock -min -0.05 [get_ports presetn]
