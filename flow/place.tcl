@@ -26,20 +26,6 @@ set placement_options [list -density $place_density]
 if {$timing_driven_placement} {
   lappend placement_options -timing_driven
 }
-# Pad the hub around the register file
-# The reference store, its readback and sign-count muxes, the squares and the
-# register file pull about 9,000 cells into one spot near the center, where
-# vertical routing overflowed. The correlator's segments stay unpadded.
-set hub {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  set in_correlator [expr {[string match "u_correlator.*" $name] && ![string match "u_correlator.g_segment*" $name]}]
-  if {$in_correlator || [string match "u_ctrl.*" $name]} {
-    lappend hub $name
-  }
-}
-puts "padding [llength $hub] hub cells by $hub_padding_sites sites"
-set_placement_padding -instances [get_cells $hub] -left $hub_padding_sites -right $hub_padding_sites
 global_placement {*}$placement_options
 
 # Stitch the scan chains by location

@@ -91,7 +91,6 @@ set tap_width 10.0
 
 # Placement
 set place_density 0.55
-set hub_padding_sites 3
 set timing_driven_placement 0
 set scan_chain_count 8
 set tree_fanout 8
