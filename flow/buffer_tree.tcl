@@ -153,6 +153,32 @@ proc mark_planned_trees {value} {
   return $count
 }
 
+# Input pins that a constant net reaches through the buffers that synthesis
+# put on it, which are taken out. The router's timer skips constant nets,
+# but sign-off holds their slew to the limits: such a buffer of the smallest
+# size drove eight SRAM mask pins 400 um apart at 0.74 ns.
+proc constant_loads {net} {
+  set loads {}
+  foreach load [net_loads $net] {
+    set inst [[lindex $load 0] getInst]
+    set out_net NULL
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set out_net [[$inst findITerm X] getNet]
+    }
+    if {$out_net eq "NULL" || [llength [$out_net getBTerms]]} {
+      lappend loads $load
+      continue
+    }
+    set loads [concat $loads [constant_loads $out_net]]
+    foreach iterm [$out_net getITerms] {
+      $iterm disconnect
+    }
+    odb::dbNet_destroy $out_net
+    odb::dbInst_destroy $inst
+  }
+  return $loads
+}
+
 # Give every group of up to fanout tie pins within span um its own tie cell.
 # Keep them from repair, which would split them again for wire length.
 proc share_tie_cells {fanout span} {
@@ -175,7 +201,7 @@ proc share_tie_cells {fanout span} {
     set loads {}
     foreach tie $ties {
       lassign $tie inst net pin
-      set loads [concat $loads [net_loads $net]]
+      set loads [concat $loads [constant_loads $net]]
       foreach iterm [$net getITerms] {
         $iterm disconnect
       }
