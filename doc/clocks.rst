@@ -115,6 +115,22 @@ Note that the macro clock pins have a small load, so a leaf buffer that
 drives only macro pins is fast. Watch the macro column after a change of the
 floorplan: these pins set the lower bound when no gate is earlier.
 
+SRAM clock lead
+---------------
+
+The SRAM inputs need 0.85 ns of hold at the slow corner. With the SRAM
+clock pins on the registers' latency, most inputs took two delay cells.
+The tree stage therefore sets a latency of -0.3 ns on the 20 macro clock
+pins before the tree is built, and the tree builder turns it into skew, so
+the SRAMs are clocked about 0.3 ns ahead of the registers and most inputs
+take one delay cell. The clock gate copies already come about that much
+before the last registers, so the lead adds little to the skew. In the
+layout recovery record the macro pins are the earliest sinks at 1.053 ns
+against 1.103 ns for the earliest gate (slow corner), and the skew is
+0.430 ns. The lead also helps the SRAM read paths, which set the worst
+setup slack, and costs the write paths into the SRAMs, which have
+nanoseconds to spare.
+
 Timing after the tree
 ---------------------
 
@@ -123,8 +139,18 @@ Once the tree is built, the constraints are read again with
 arrival of the built tree. Setup and hold are then repaired with the slow
 and the fast corner loaded. Hold is repaired to a margin of 0.1 ns, which
 the SRAM inputs need because their hold is 0.85 ns at the slow corner and
-0.34 ns at the fast one. Repairs that buffer nets against crosstalk are
-turned off, because no limit asks for them.
+0.34 ns at the fast one. Hold repair takes the kit's delay cells
+(sg13g2_dlygate4sd1_1 to sd3_1) alone, which gave the fewest cells at the
+same margin. Repairs that buffer nets against crosstalk are turned off,
+because no limit asks for them. Setup repair works only on the nets of
+paths under its margin, and the planned trees of the scan enable, the
+resets and the gate enables are dont_touch.
+
+The flow constraints keep the hold and removal checks from ``rst_core_n``
+and ``presetn`` that shift mode times, where ``test_mode`` takes both
+resets straight to the flops, and let both ports arrive 50 ps early. The
+functional mode has no such check, since the resets pass synchronizers
+there.
 
 ============ ============ =========== ============ =========== ============
 Database     Setup, slow  Hold, slow  Setup, fast  Hold, fast  Hold buffers

@@ -133,13 +133,20 @@ the taps. The power and IR record in runs/ has the maps.
 Placement
 ---------
 
-Global placement is wirelength-driven at a target density of 0.55. The
-cells of the hub beside the register file (the correlator's logic outside
-its ten segments, and the register file itself) are padded by three sites
-on each side, because that spot overflowed the global route. The scan
-chains are then stitched by location, every signal port is buffered, and
-the design is repaired for slew, load and setup on placement wires before
-legalization. No region guides are used. In the trial placements the placer
+Global placement is wirelength-driven at a target density of 0.55, and no
+cells are padded. The scan chains are then stitched by location, every
+signal port is buffered, tie cells are shared and the wide nets get planned
+trees. The design is repaired for slew, load and setup on placement wires
+before legalization, on the nets that break a limit or lie on a failing
+path alone.
+
+The hub beside the register file (the correlator's logic outside its ten
+segments, and the register file itself) is the one crowded spot. On the
+release 1.0 netlist, global route ends 152 tracks over the adjusted
+capacity on 137 gcell edges there, mostly vertical on Metal2 and Metal4,
+with free tracks on every such edge, and detailed routing leaves no
+violation (the layout recovery record, section Global route without
+padding). No region guides are used. In the trial placements the placer
 put the correlator just above the center line, with its segment tiles in a
 cluster rather than a serpentine. The event logic sits next to the event pins and the search
 logic south of its macros. The APB interface lies in the x range of the
