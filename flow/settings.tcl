@@ -341,8 +341,11 @@ proc repair_setup_where_needed {margin} {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
-    set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-    if {$pin eq "NULL" || $pin eq ""} continue
+    set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "setup repair: the timer has no pin $name"
+    }
     set slack [get_property $pin slack_max]
     if {$slack ne "" && $slack < $margin} {
       dict set failing [$net getName] 1
