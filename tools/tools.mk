@@ -67,6 +67,8 @@ endif
 UNIT ?= whb_events
 UNIT_BASE ?= a18273e
 UNIT_TIES ?= test_scan_en=0
+UNIT_CLOCKS ?= clk
+UNIT_CONSTANTS ?=
 UNIT_THREADS ?= 4
 UNIT_DIR = $(REAL_BUILD)/eqcheck_unit/$(UNIT)
 
@@ -94,7 +96,14 @@ else
 endif
 	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(EQUIV_LIBS))|' \
 	  -e 's|@TOP@|$(UNIT)|g' -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(UNIT_THREADS)|' \
+	  -e 's|@CLOCKS@|$(subst $(space),$(comma) ,$(strip $(UNIT_CLOCKS)))|' \
 	  tools/eqcheck_unit.yaml > $(UNIT_DIR)/job.yaml
+ifneq ($(word 2,$(UNIT_CLOCKS)),)
+	echo 'control_rule: off' >> $(UNIT_DIR)/job.yaml
+endif
+ifneq ($(strip $(UNIT_CONSTANTS)),)
+	echo 'constants: {$(subst =,: ,$(subst $(space),$(comma) ,$(strip $(UNIT_CONSTANTS))))}' >> $(UNIT_DIR)/job.yaml
+endif
 	@echo "eqcheck-unit: proving register by register, at most $(EQUIV_WALL_S) s"
 	cd $(UNIT_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; grep -h 'Verdict' eqcheck.log | sed 's/^.*\] //'; \
