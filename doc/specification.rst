@@ -119,6 +119,12 @@ logger, closed dwell a dwell closes
 logger, DROP event   a record is dropped
 logger, signature    a peak summary arrives
 logger, record read  read data leaves the record banks
+detector, averages   a symbol is valid or ENABLE is low
+detector, count      a symbol is valid, a boundary is found or
+                     ENABLE is low
+detector, symbol     a symbol is valid
+detector, start      a dwell opens or closes
+detector, boundary   a boundary is found
 ==================== =========================================
 
 The test enable of every gate is ``test_scan_en``, so every gated flip-flop
@@ -713,3 +719,11 @@ cycle. The logger's held dwell fields, DROP event data, signature and
 record read data (188 bits) are loaded on gated clocks in the same way.
 Every register and every value at the ports is as in release 1.0 (Area
 breakdown of release 1.0, section Recovery outside the correlator).
+
+To recover area for release 1.1, the detector loads the registers that
+hold their value between loads on five gated clocks (277 bits): the two
+averages with the dwell flag, the symbol count, the fields kept with each
+symbol, the start of the open dwell, and the fields of a closed dwell. The
+gates of the averages and of the count stay open while ENABLE is low, as it
+is in reset, so these registers also take their reset values in a
+simulator that sees no falling edge of the reset.

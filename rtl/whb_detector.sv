@@ -3,6 +3,7 @@
 module whb_detector (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_scan_en,
 
   input  logic        smp_valid,
   input  logic [7:0]  smp_i,
@@ -94,50 +95,92 @@ module whb_detector (
     end
   end
 
-  // update both averages
+  // mark the valid symbols
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       average_valid <= 1'b0;
       average_open  <= 1'b0;
       average_gate  <= 1'b0;
-      short_average <= 20'd0;
-      long_average  <= 24'd0;
-      dwell_open    <= 1'b0;
-      dwell_count   <= 24'd0;
     end else if (!enable) begin
       average_valid <= 1'b0;
       average_open  <= 1'b0;
       average_gate  <= 1'b0;
-      short_average <= 20'd0;
-      long_average  <= 24'd0;
-      dwell_open    <= 1'b0;
-      dwell_count   <= 24'd0;
     end else begin
       average_valid <= square_valid;
       average_open  <= square_valid && !dwell_open;
       average_gate  <= square_valid && gate_next;
-      if (square_valid) begin
-        short_average <= short_next;
-        if (settling) begin
-          long_average <= {short_next, 4'd0};
-        end else begin
-          long_average <= long_next;
-        end
-        dwell_open  <= 1'b1;
-        dwell_count <= count_next;
+    end
+  end
+
+  // Both gates stay open while ENABLE is low, which it is in reset, so the
+  // registers take their reset values even in a simulator that sees no
+  // falling edge on rst_n.
+  logic average_clk;
+  logic count_clk;
+
+  whb_clock_gate u_average_gate (
+    .clk         (clk),
+    .enable      (square_valid || !enable),
+    .test_enable (test_scan_en),
+    .gated_clk   (average_clk)
+  );
+
+  whb_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (square_valid || boundary || !enable),
+    .test_enable (test_scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  // update both averages
+  always_ff @(posedge average_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      short_average <= 20'd0;
+      long_average  <= 24'd0;
+      dwell_open    <= 1'b0;
+    end else if (!enable) begin
+      short_average <= 20'd0;
+      long_average  <= 24'd0;
+      dwell_open    <= 1'b0;
+    end else begin
+      short_average <= short_next;
+      if (settling) begin
+        long_average <= {short_next, 4'd0};
       end else begin
-        dwell_count <= symbol_index;
+        long_average <= long_next;
       end
+      dwell_open <= 1'b1;
+    end
+  end
+
+  // count the symbols of the dwell
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dwell_count <= 24'd0;
+    end else if (!enable) begin
+      dwell_count <= 24'd0;
+    end else if (square_valid) begin
+      dwell_count <= count_next;
+    end else begin
+      // Without a valid symbol the gate opens only on a boundary
+      dwell_count <= 24'd1;
     end
   end
 
   // keep the fields of the symbol
-  always_ff @(posedge clk) begin
-    if (square_valid) begin
-      average_index <= symbol_index;
-      average_time  <= square_time;
-      long_before   <= long_average[23:8];
-    end
+  logic symbol_clk;
+
+  whb_clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (square_valid),
+    .test_enable (test_scan_en),
+    .gated_clk   (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk) begin
+    average_index <= symbol_index;
+    average_time  <= square_time;
+    long_before   <= long_average[23:8];
   end
 
   // Decision stage
@@ -180,16 +223,32 @@ module whb_detector (
   end
 
   // bnd_time stays as the start of the open dwell until the next boundary
-  always_ff @(posedge clk) begin
-    if (average_valid && (average_open || boundary)) begin
-      bnd_time <= average_time;
-    end
-    if (boundary) begin
-      dwell_start  <= bnd_time;
-      dwell_length <= average_index;
-      dwell_power  <= long_float;
-      event_power  <= short_float;
-    end
+  logic start_clk;
+  logic boundary_clk;
+
+  whb_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (average_valid && (average_open || boundary)),
+    .test_enable (test_scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  whb_clock_gate u_boundary_gate (
+    .clk         (clk),
+    .enable      (boundary),
+    .test_enable (test_scan_en),
+    .gated_clk   (boundary_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    bnd_time <= average_time;
+  end
+
+  always_ff @(posedge boundary_clk) begin
+    dwell_start  <= bnd_time;
+    dwell_length <= average_index;
+    dwell_power  <= long_float;
+    event_power  <= short_float;
   end
 
   // The first dwell after ENABLE opens without a DWELL event.

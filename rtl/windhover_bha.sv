@@ -261,6 +261,7 @@ module windhover_bha (
   whb_detector u_detector (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .test_scan_en    (test_scan_en),
     .smp_valid       (smp_valid),
     .smp_i           (smp_i),
     .smp_q           (smp_q),
