@@ -69,6 +69,7 @@ UNIT_BASE ?= a18273e
 UNIT_TIES ?= test_scan_en=0
 UNIT_CLOCKS ?= clk
 UNIT_CONSTANTS ?=
+UNIT_REGISTERS ?= paired
 UNIT_THREADS ?= 4
 UNIT_DIR = $(REAL_BUILD)/eqcheck_unit/$(UNIT)
 
@@ -78,6 +79,8 @@ equivalence-unit: eqcheck-unit
 
 eqcheck-unit:
 	@test -n "$(REAL_BUILD)" || { echo "eqcheck-unit: $(BUILD) is no folder"; exit 1; }
+	@case "$(UNIT_REGISTERS)" in paired|free) ;; \
+	  *) echo "eqcheck-unit: UNIT_REGISTERS is paired or free, not $(UNIT_REGISTERS)"; exit 1;; esac
 	@rm -rf $(UNIT_DIR) && mkdir -p $(UNIT_DIR)/in $(UNIT_DIR)/base
 	@echo "eqcheck-unit: reference $(UNIT) from commit $(UNIT_BASE)"
 	git archive $(UNIT_BASE) rtl design.json | tar -x -C $(UNIT_DIR)/base
@@ -101,10 +104,14 @@ endif
 ifneq ($(word 2,$(UNIT_CLOCKS)),)
 	echo 'control_rule: off' >> $(UNIT_DIR)/job.yaml
 endif
+ifeq ($(UNIT_REGISTERS),free)
+	sed -i '/^registers:/d' $(UNIT_DIR)/job.yaml
+	printf 'mode: replace\nunset_registers: chosen_after_reset\nreset: {rst_n: 0}\nreset_cycles: 8\n' >> $(UNIT_DIR)/job.yaml
+endif
 ifneq ($(strip $(UNIT_CONSTANTS)),)
 	echo 'constants: {$(subst =,: ,$(subst $(space),$(comma) ,$(strip $(UNIT_CONSTANTS))))}' >> $(UNIT_DIR)/job.yaml
 endif
-	@echo "eqcheck-unit: proving register by register, at most $(EQUIV_WALL_S) s"
+	@echo "eqcheck-unit: proving with $(UNIT_REGISTERS) registers, at most $(EQUIV_WALL_S) s"
 	cd $(UNIT_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; grep -h 'Verdict' eqcheck.log | sed 's/^.*\] //'; \
 	  if [ $$status -ne 0 ]; then echo "eqcheck-unit: exit $$status, not proved"; exit 1; fi
