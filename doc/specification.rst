@@ -125,6 +125,14 @@ detector, count      a symbol is valid, a boundary is found or
 detector, symbol     a symbol is valid
 detector, start      a dwell opens or closes
 detector, boundary   a boundary is found
+each signature FIFO  a signature is written to that entry
+entry
+search, window       window read data returns
+search, steps        a pass is set up
+search, pass         a pass is set up or steps
+search, copy         a copy starts or steps
+search, qualify      the lanes are evaluated
+search, winner       the winner's figures are taken
 ==================== =========================================
 
 The test enable of every gate is ``test_scan_en``, so every gated flip-flop
@@ -727,3 +735,10 @@ symbol, the start of the open dwell, and the fields of a closed dwell. The
 gates of the averages and of the count stay open while ENABLE is low, as it
 is in reset, so these registers also take their reset values in a
 simulator that sees no falling edge of the reset.
+
+The search unit recovers area for release 1.1 in the same way. Its
+signature FIFO entries (80 bits, one gate for each entry), the window read
+data (16 bits) and its pass, copy and winner registers (92 bits) are
+loaded on eleven gated clocks. The gates of the pass, copy and winner
+registers stay closed in reset. Each of these registers is written before
+any state of the search reads it, so its reset value is never used.

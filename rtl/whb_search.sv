@@ -109,10 +109,19 @@ module whb_search #(
     end
   end
 
-  // store arriving signatures
-  always_ff @(posedge clk) begin
-    if (fifo_push) begin
-      fifo_data[fifo_tail] <= sig_data;
+  // store arriving signatures, each entry on its own gated clock
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo
+    logic entry_clk;
+
+    whb_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (fifo_push && (fifo_tail == FIFO_BITS'(entry))),
+      .test_enable (test_scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_data[entry] <= sig_data;
     end
   end
 
@@ -282,10 +291,17 @@ module whb_search #(
   end
 
   // capture the window data
-  always_ff @(posedge clk) begin
-    if (window_done) begin
-      win_rdata <= schedule_tag[2] ? schedule_rdata : sig_rdata;
-    end
+  logic window_clk;
+
+  whb_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_done),
+    .test_enable (test_scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    win_rdata <= schedule_tag[2] ? schedule_rdata : sig_rdata;
   end
 
   // Lanes
@@ -370,19 +386,10 @@ module whb_search #(
       start_slot        <= 9'd0;
       valid_entries     <= 10'd0;
       first_lag         <= 10'd1;
-      steps             <= 10'd0;
-      steps_left        <= 10'd0;
       phase             <= 1'b0;
-      older_slot        <= 9'd0;
-      newer_slot        <= 9'd0;
       wait_count        <= 2'd0;
-      qualify_q         <= '0;
       found             <= 1'b0;
       winner            <= '0;
-      winner_mismatches <= 9'd0;
-      winner_pairs      <= 10'd0;
-      copy_slot         <= 9'd0;
-      copy_left         <= 10'd0;
       copy_index        <= 9'd0;
       schedule_valid    <= 1'b0;
       result_period     <= 10'd0;
@@ -443,21 +450,14 @@ module whb_search #(
             if (valid_entries <= first_lag) begin
               state <= FINISH;
             end else begin
-              state      <= RUN;
-              steps      <= valid_entries - first_lag;
-              steps_left <= valid_entries - first_lag;
-              phase      <= 1'b0;
-              older_slot <= start_slot - valid_entries[8:0];
-              newer_slot <= start_slot - valid_entries[8:0] + first_lag[8:0];
+              state <= RUN;
+              phase <= 1'b0;
             end
           end
 
           RUN: begin
             phase <= !phase;
             if (phase) begin
-              older_slot <= older_slot + 9'd1;
-              newer_slot <= newer_slot + 9'd1;
-              steps_left <= steps_left - 10'd1;
               if (steps_left == 10'd1) begin
                 state      <= TAIL;
                 wait_count <= 2'd0;
@@ -475,15 +475,11 @@ module whb_search #(
 
           EVALUATE: begin
             wait_count <= wait_count + 2'd1;
-            if (wait_count == 2'd0) begin
-              qualify_q <= qualify;
-            end else if (wait_count == 2'd1) begin
+            if (wait_count == 2'd1) begin
               found  <= any_qualified;
               winner <= first_qualified;
-            end else begin
-              state             <= BETWEEN;
-              winner_mismatches <= allowance - lane_remaining[winner*9 +: 9];
-              winner_pairs      <= steps - 10'(winner);
+            end else if (wait_count != 2'd0) begin
+              state <= BETWEEN;
             end
           end
 
@@ -491,8 +487,6 @@ module whb_search #(
             if (!fifo_pop && !window_issue) begin
               if (found) begin
                 state      <= COPY;
-                copy_slot  <= start_slot - 9'(first_lag + 10'(winner));
-                copy_left  <= first_lag + 10'(winner);
                 copy_index <= 9'd0;
               end else if (next_lag > 10'd512 || valid_entries <= next_lag) begin
                 state <= FINISH;
@@ -504,10 +498,8 @@ module whb_search #(
           end
 
           COPY: begin
-            if (copy_left != 10'd0) begin
-              copy_slot <= copy_slot + 9'd1;
-              copy_left <= copy_left - 10'd1;
-            end else if (sig_tag[0] != TAG_COPY && sig_tag[1] != TAG_COPY && sig_tag[2] != TAG_COPY) begin
+            if (copy_left == 10'd0 && sig_tag[0] != TAG_COPY && sig_tag[1] != TAG_COPY &&
+                sig_tag[2] != TAG_COPY) begin
               state <= FINISH;
             end
           end
@@ -527,6 +519,121 @@ module whb_search #(
           end
         endcase
       end
+    end
+  end
+
+  // Pass, copy and winner registers on gated clocks
+
+  // These gates stay closed in reset. Every register behind them is written
+  // before any state reads it, so its reset value is never used.
+  logic pass_start;
+  logic pass_step;
+  logic copy_start;
+  logic copy_step;
+  logic evaluate;
+  logic steps_clk;
+  logic pass_clk;
+  logic copy_clk;
+  logic qualify_clk;
+  logic winner_clk;
+
+  assign pass_start = !bist_stop && (state == SETUP) && (valid_entries > first_lag);
+  assign pass_step  = !bist_stop && (state == RUN) && phase;
+  assign copy_start = !bist_stop && (state == BETWEEN) && !fifo_pop && !window_issue && found;
+  assign copy_step  = !bist_stop && (state == COPY) && (copy_left != 10'd0);
+  assign evaluate   = !bist_stop && (state == EVALUATE);
+
+  whb_clock_gate u_steps_gate (
+    .clk         (clk),
+    .enable      (pass_start),
+    .test_enable (test_scan_en),
+    .gated_clk   (steps_clk)
+  );
+
+  whb_clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (pass_start || pass_step),
+    .test_enable (test_scan_en),
+    .gated_clk   (pass_clk)
+  );
+
+  whb_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (copy_start || copy_step),
+    .test_enable (test_scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  whb_clock_gate u_qualify_gate (
+    .clk         (clk),
+    .enable      (evaluate && (wait_count == 2'd0)),
+    .test_enable (test_scan_en),
+    .gated_clk   (qualify_clk)
+  );
+
+  whb_clock_gate u_winner_gate (
+    .clk         (clk),
+    .enable      (evaluate && (wait_count[1] == 1'b1)),
+    .test_enable (test_scan_en),
+    .gated_clk   (winner_clk)
+  );
+
+  // set up a pass
+  always_ff @(posedge steps_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      steps <= 10'd0;
+    end else begin
+      steps <= valid_entries - first_lag;
+    end
+  end
+
+  // step the read slots
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      steps_left <= 10'd0;
+      older_slot <= 9'd0;
+      newer_slot <= 9'd0;
+    end else if (state == SETUP) begin
+      steps_left <= valid_entries - first_lag;
+      older_slot <= start_slot - valid_entries[8:0];
+      newer_slot <= start_slot - valid_entries[8:0] + first_lag[8:0];
+    end else begin
+      steps_left <= steps_left - 10'd1;
+      older_slot <= older_slot + 9'd1;
+      newer_slot <= newer_slot + 9'd1;
+    end
+  end
+
+  // step the copy
+  always_ff @(posedge copy_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_slot <= 9'd0;
+      copy_left <= 10'd0;
+    end else if (state == BETWEEN) begin
+      copy_slot <= start_slot - 9'(first_lag + 10'(winner));
+      copy_left <= first_lag + 10'(winner);
+    end else begin
+      copy_slot <= copy_slot + 9'd1;
+      copy_left <= copy_left - 10'd1;
+    end
+  end
+
+  // keep the qualifying lanes and the winner's figures
+  always_ff @(posedge qualify_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      qualify_q <= '0;
+    end else begin
+      qualify_q <= qualify;
+    end
+  end
+
+  always_ff @(posedge winner_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      winner_mismatches <= 9'd0;
+      winner_pairs      <= 10'd0;
+    end else begin
+      winner_mismatches <= allowance - lane_remaining[winner*9 +: 9];
+      winner_pairs      <= steps - 10'(winner);
     end
   end
 
