@@ -133,6 +133,9 @@ search, pass         a pass is set up or steps
 search, copy         a copy starts or steps
 search, qualify      the lanes are evaluated
 search, winner       the winner's figures are taken
+register map, decode an access is decoded
+register map, answer an access is decoded, reads the reference
+                     store or waits for a window read
 ==================== =========================================
 
 The test enable of every gate is ``test_scan_en``, so every gated flip-flop
@@ -742,3 +745,9 @@ data (16 bits) and its pass, copy and winner registers (92 bits) are
 loaded on eleven gated clocks. The gates of the pass, copy and winner
 registers stay closed in reset. Each of these registers is written before
 any state of the search reads it, so its reset value is never used.
+
+For release 1.1 the register map also loads the addresses and write data
+that it holds for the reference store and the windows (58 bits) on one
+gated clock, open while an access is decoded, and the read data (32 bits)
+on another. The error flag keeps its load enable, because a gate for one
+bit does not pay.

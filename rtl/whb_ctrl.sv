@@ -347,26 +347,48 @@ module whb_ctrl (
   end
 
   // Hold the window and reference addresses
-  always_ff @(posedge clk) begin
-    if (state == DECODE) begin
-      ref_addr  <= 5'(word - 14'h0040);
-      ref_wdata <= reg_wdata;
-      rec_addr  <= reg_addr[12:2];
-      win_sel   <= sel_sched;
-      win_addr  <= reg_addr[10:2];
-    end
+  logic decode_clk;
+
+  whb_clock_gate u_decode_gate (
+    .clk         (clk),
+    .enable      (state == DECODE),
+    .test_enable (test_scan_en),
+    .gated_clk   (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk) begin
+    ref_addr  <= 5'(word - 14'h0040);
+    ref_wdata <= reg_wdata;
+    rec_addr  <= reg_addr[12:2];
+    win_sel   <= sel_sched;
+    win_addr  <= reg_addr[10:2];
   end
 
   // Answer
-  always_ff @(posedge clk) begin
+  logic answer_clk;
+
+  whb_clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (state == DECODE || state == REF_READ || state == WINDOW),
+    .test_enable (test_scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
     if (state == DECODE) begin
-      reg_error <= !mapped || (window_read && bist_busy);
       reg_rdata <= reg_write ? 32'd0 : local_rdata;
     end else if (state == REF_READ) begin
       reg_rdata <= ref_addr == 5'd16 ? {4'd0, ref_rdata[27:0]} : ref_rdata;
+    end else begin
+      reg_rdata <= rec_ack ? rec_rdata : win_ack ? {16'd0, win_rdata} : 32'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == DECODE) begin
+      reg_error <= !mapped || (window_read && bist_busy);
     end else if (state == WINDOW) begin
       reg_error <= bist_busy && !(rec_ack || win_ack);
-      reg_rdata <= rec_ack ? rec_rdata : win_ack ? {16'd0, win_rdata} : 32'd0;
     end
   end
 
