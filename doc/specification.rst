@@ -136,6 +136,7 @@ search, winner       the winner's figures are taken
 register map, decode an access is decoded
 register map, answer an access is decoded, reads the reference
                      store or waits for a window read
+APB read data (pclk) the slave is idle or read data returns
 ==================== =========================================
 
 The test enable of every gate is ``test_scan_en``, so every gated flip-flop
@@ -751,3 +752,11 @@ that it holds for the reference store and the windows (58 bits) on one
 gated clock, open while an access is decoded, and the read data (32 bits)
 on another. The error flag keeps its load enable, because a gate for one
 bit does not pay.
+
+The APB slave loads its read data (32 bits) on a gate clocked by pclk for
+release 1.1, enabled when read data returns or the slave is idle. The
+enable follows from the synchronized acknowledge, as the load enable did.
+The held address, write data, direction, read data and error of the
+handshake keep their load enables, because they are the data of the
+qualified crossings between the clocks, whose bounds leave out the clock
+latency that a gate would add.

@@ -3,6 +3,7 @@
 module whb_apb (
   input  logic        pclk,
   input  logic        presetn,
+  input  logic        test_scan_en,
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -117,11 +118,21 @@ module whb_apb (
   end
 
   // Return read data
-  always_ff @(posedge pclk) begin
-    if (state == WAIT && core_running && acknowledge_synced && !held_write) begin
-      apb_prdata <= held_rdata;
-    end else if (state == IDLE) begin
+  logic read_clk;
+
+  whb_clock_gate u_read_gate (
+    .clk         (pclk),
+    .enable      ((state == WAIT && core_running && acknowledge_synced && !held_write) ||
+                  state == IDLE),
+    .test_enable (test_scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (state == IDLE) begin
       apb_prdata <= '0;
+    end else begin
+      apb_prdata <= held_rdata;
     end
   end
 
