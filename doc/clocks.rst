@@ -57,6 +57,32 @@ The enable and ``test_scan_en`` nets then fan out to every copy, and the
 repair after the tree gives them buffer trees. The copies keep the gate's
 instance name with ``_copyN`` appended, and their gated nets likewise.
 
+Release 1.1 loads most registers that hold their value between loads on
+gated clocks, because the kit has no flip-flop with a load enable. Its RTL
+has 39 gates, which drive 10 to 1,620 registers each (``make synth`` on
+commit 833d7f6, recorded in Area breakdown of release 1.0, section Phase 2
+of the recovery). The clock gating table of the specification says when
+each one opens.
+
+============ ===== ==================
+Unit         Gates Gated flip-flops
+============ ===== ==================
+correlator   4     2,108
+search       13    620
+events       8     512
+detector     5     277
+BIST         1     211
+logger       4     188
+register map 3     168
+APB (pclk)   1     32
+total        39    4,116
+============ ===== ==================
+
+The other figures on this page are those of the release 1.0 layout with
+eight gates. The copies of the new gates will add about one placed gate for
+every six registers behind them. The pclk tree now reaches one gate
+(``u_apb.u_read_gate``), where release 1.0 had none.
+
 Tree structure
 --------------
 

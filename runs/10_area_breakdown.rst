@@ -264,8 +264,174 @@ the detector (``square_time``,
 
 Gating the other load-enabled groups keeps registers one to one and would
 pay in the same way: 277 bits in the detector, 278 in the search unit
-(80 of them in its signature FIFO), 117 in u_apb and 97 in u_ctrl. These
-were not tried.
+(80 of them in its signature FIFO), 117 in u_apb and 97 in u_ctrl. Phase 2
+below gates most of them.
+
+Phase 2 of the recovery
+-----------------------
+
+The second step loads the held registers of the detector, the search unit,
+the register map (u_ctrl) and the APB slave (u_apb) on gated clocks in the
+same way, one commit for each unit (22f8137, 84290a6, ebb3bba, 833d7f6).
+Only registers with exactly the same load enable share a gate, and each
+register keeps its name. Every figure below comes from ``make synth`` into
+the same build folder, once on the RTL of the main branch (539f5f2, which
+holds phase 1) and once on 833d7f6, each followed by
+``scripts/area_breakdown.py`` with ``--unit`` for the four units and
+``--rows 300``.
+
+============ ================================= ==== ===== ====== =====
+Unit         Group                             Bits Gates Before After
+============ ================================= ==== ===== ====== =====
+u_detector   averages and dwell flag           45   1     288    286
+u_detector   symbol count                      24   1     130    117
+u_detector   fields kept with a symbol         80   1     267    103
+u_detector   start of the open dwell           40   1     131    40
+u_detector   fields of a closed dwell          88   1     380    219
+u_search     signature FIFO entries            80   5     271    80
+u_search     window read data                  16   1     73     53
+u_search     pass set-up and steps             38   2     183    148
+u_search     copy slot and count               19   1     123    98
+u_search     qualifying lanes and winner       35   2     393    338
+u_ctrl       decoded addresses and write data  58   1     164    60
+u_ctrl       read data                         32   1     806    757
+u_apb        read data (pclk)                  32   1     111    69
+============ ================================= ==== ===== ====== =====
+
+The cells of a group are those of its registers' rows. Logic whose cone
+reaches registers of more than one row is counted apart, as before, so the
+units fall further than their groups:
+
+============== ================ ================
+Instance       539f5f2          833d7f6
+============== ================ ================
+u_detector     2,182            1,698
+u_search       3,674            3,383
+u_ctrl         1,533            1,368
+u_apb          418              376
+============== ================ ================
+
+The averages of the detector gained almost nothing (288 to 286 cells in
+their rows, 228 to 210 in the logic that the two share), so their gate
+pays for little more than its own copies. The other groups lost much of
+their hold logic.
+
+=========== =========== ===========
+Group       539f5f2     833d7f6
+=========== =========== ===========
+correlator  22,990      22,917
+search      3,674       3,383
+detector    2,182       1,698
+logger      2,549       2,572
+apb_bist    1,115       1,081
+ctrl_events 4,533       4,335
+other       290         250
+total       37,333      36,236
+area µm²    653,411.9   643,990.3
+=========== =========== ===========
+
+The block fell by 1,097 standard cells and 9,421.6 µm². The runs after
+each commit gave 36,818, 36,452, 36,742 and 36,236 standard cells. The
+third rose although u_ctrl fell, because the correlator, whose RTL did not
+change, moved from 22,899 to 23,103 cells, so only the first and the last
+run are compared here. The 19 new gates drive 587 registers. The layout
+will copy them about once for every six registers, which gives back some
+100 placed cells.
+
+The synthesis estimate of the worst setup slack stayed in u_detector at
+``long_average``, the path from the squares through both averages and the
+boundary compare::
+
+    539f5f2   worst slack -1.165  tns -99.692   long_average[23]
+    22f8137   worst slack -1.223  tns -40.256   long_average[23]
+    84290a6   worst slack -1.100  tns -71.099   long_average[23]
+    ebb3bba   worst slack -1.096  tns -50.215   long_average[23]
+    833d7f6   worst slack -1.159  tns -70.152   long_average[22]
+
+Proofs
+~~~~~~
+
+Each unit was compared with its form at a18273e by ``make
+equivalence-unit``:
+
+============ ============================================ ==== =========
+Unit         Settings beyond the defaults                 Exit Registers
+============ ============================================ ==== =========
+whb_detector (none)                                       0    paired
+whb_search   ``UNIT_TIES= UNIT_CONSTANTS=test_scan_en=0`` 0    free
+             ``UNIT_REGISTERS=free``
+whb_ctrl     ``UNIT_TIES= UNIT_CONSTANTS=test_scan_en=0`` 0    free
+             ``UNIT_REGISTERS=free``
+whb_apb      ``UNIT_CLOCKS="pclk clk"``                   0    paired
+============ ============================================ ==== =========
+
+The search unit and the register map could not be proved register by
+register. The paired job ends with exit code 2 for both even on their
+unchanged RTL (``result_period[0]`` and ``min_pairs[4]`` differ, with
+registers that no name pairs), because synthesis rests some logic on
+states that the units never reach. They were proved from 8 cycles of reset
+with free registers instead, as the block's own check does, which compares
+ports and macro pins but not each register. That mode was seen to fail
+once: with the qualify gate of the search opened at ``wait_count`` 1
+instead of 0, it found the two forms unequal (exit code 1) at ``busy``.
+
+A first form of the detector also opened the gates of the averages and the
+count while ``rst_n`` was low, as the register bank of u_ctrl does. The
+paired job refused it (exit code 1 at ``bnd_valid``, a race of the clock
+with the end of the reset), so those gates now stay open while ENABLE is
+low instead, which u_ctrl holds low in reset. The gates of the pass, copy
+and winner registers of the search stay closed in reset, because every one
+of those registers is written before the search reads it.
+
+The locked testbench and the four-state reset check passed after each of
+the four commits. The lines are those of the last run::
+
+    signoff run signoff/windhover_bha.toml --only design,bench --out build/so_bench -j 4
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        15 of 15 items passed, 74 s
+    figures: bench_throughput_msps=115.01 bench_detect_latency_cycles=11
+
+    make xcheck
+    run_cases: ok  reset                        expect pass                        0.4 s
+    run_cases: ok  unknown_write_data           expect fail:unknown_output_apb_prdata    0.4 s
+
+The sign-off's register pairing did not run. On the fresh synthesis of
+833d7f6 it stops before it starts, since it compares the final layout::
+
+    signoff run signoff/windhover_bha.toml --only rtl --out build/so_rtl -j 4
+    ERROR rtl          0 of 1 items passed, 0 s
+            error run: files.def: there is no file build/layout/6_final.def
+
+Left as they are
+~~~~~~~~~~~~~~~~
+
+================================== ==== ==============================================
+Registers                          Bits Why not gated
+================================== ==== ==============================================
+u_apb held address, write data,    80   data of the qualified crossings, whose bound
+direction, read data and error          ignores the clock latency that a gate adds
+u_ctrl threshold, search and BIST  68   on the bank gate already, and a gate of their
+configuration                           own must open in reset, which the paired
+                                        proof refuses and their read-back needs
+u_search result period, found,     12   read back after reset, so the gate would have
+done                                    to open in reset
+u_search write slot, entries,      78   several enables, none shared by more than 10
+valid entries, first lag, start         bits
+slot, copy index, FIFO pointers,
+state and flags
+u_ctrl error flag, access state    12   single bits or small state machines
+and requests, u_apb state and
+handshake
+u_ctrl sample time                 40   a counter whose increment is the enable, so
+                                        there is no hold multiplexer to remove
+================================== ==== ==============================================
+
+No layout, clock tree, timing sign-off, crossing check or scan check ran on
+the phase 2 RTL. The gate enables were not timed on their own. The search
+registers behind gates that stay closed in reset keep their power-up value
+in a two-state simulator that sees no falling edge of the reset, until
+their first load. No output shows it, and the four-state reset check sees
+the falling edge.
 
 Not checked
 -----------
