@@ -119,6 +119,24 @@ logger, closed dwell a dwell closes
 logger, DROP event   a record is dropped
 logger, signature    a peak summary arrives
 logger, record read  read data leaves the record banks
+detector, averages   a symbol is valid or ENABLE is low
+detector, count      a symbol is valid, a boundary is found or
+                     ENABLE is low
+detector, symbol     a symbol is valid
+detector, start      a dwell opens or closes
+detector, boundary   a boundary is found
+each signature FIFO  a signature is written to that entry
+entry
+search, window       window read data returns
+search, steps        a pass is set up
+search, pass         a pass is set up or steps
+search, copy         a copy starts or steps
+search, qualify      the lanes are evaluated
+search, winner       the winner's figures are taken
+register map, decode an access is decoded
+register map, answer an access is decoded, reads the reference
+                     store or waits for a window read
+APB read data (pclk) the slave is idle or read data returns
 ==================== =========================================
 
 The test enable of every gate is ``test_scan_en``, so every gated flip-flop
@@ -713,3 +731,32 @@ cycle. The logger's held dwell fields, DROP event data, signature and
 record read data (188 bits) are loaded on gated clocks in the same way.
 Every register and every value at the ports is as in release 1.0 (Area
 breakdown of release 1.0, section Recovery outside the correlator).
+
+To recover area for release 1.1, the detector loads the registers that
+hold their value between loads on five gated clocks (277 bits): the two
+averages with the dwell flag, the symbol count, the fields kept with each
+symbol, the start of the open dwell, and the fields of a closed dwell. The
+gates of the averages and of the count stay open while ENABLE is low, as it
+is in reset, so these registers also take their reset values in a
+simulator that sees no falling edge of the reset.
+
+The search unit recovers area for release 1.1 in the same way. Its
+signature FIFO entries (80 bits, one gate for each entry), the window read
+data (16 bits) and its pass, copy and winner registers (92 bits) are
+loaded on eleven gated clocks. The gates of the pass, copy and winner
+registers stay closed in reset. Each of these registers is written before
+any state of the search reads it, so its reset value is never used.
+
+For release 1.1 the register map also loads the addresses and write data
+that it holds for the reference store and the windows (58 bits) on one
+gated clock, open while an access is decoded, and the read data (32 bits)
+on another. The error flag keeps its load enable, because a gate for one
+bit does not pay.
+
+The APB slave loads its read data (32 bits) on a gate clocked by pclk for
+release 1.1, enabled when read data returns or the slave is idle. The
+enable follows from the synchronized acknowledge, as the load enable did.
+The held address, write data, direction, read data and error of the
+handshake keep their load enables, because they are the data of the
+qualified crossings between the clocks, whose bounds leave out the clock
+latency that a gate would add.
