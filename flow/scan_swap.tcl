@@ -38,11 +38,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Follow buffers from synthesis back to the net that drives them
+proc buffer_source {net} {
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"
+         && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
 # Take over a scan cell only where its scan enable is tied off
 foreach inst $present {
   set scan_enable [$inst findITerm SCE]
   set net [$scan_enable getNet]
-  if {$net eq $enable_net} {
+  if {$net eq $enable_net || [buffer_source $net] eq $enable_net} {
     continue
   }
   if {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"
