@@ -37,8 +37,9 @@ module whb_events (
     slot_data <= det_data;
   end
 
-  // Queue state
-  logic [63:0] entry [DEPTH];
+  // Queue state, kept as one register per entry because every entry has
+  // its own clock
+  logic [DEPTH-1:0][63:0] entry;
   logic [2:0]  read_ptr;
   logic [2:0]  write_ptr;
   logic [3:0]  count;
@@ -117,9 +118,13 @@ module whb_events (
       .gated_clk   (entry_clk)
     );
 
+    logic [63:0] stored;
+
     always_ff @(posedge entry_clk) begin
-      entry[k] <= entry_data[k];
+      stored <= entry_data[k];
     end
+
+    assign entry[k] = stored;
   end
 
   // Form every saturated loss count ahead of the accept chain

@@ -74,7 +74,7 @@ module whb_search #(
 
   // Signature FIFO
 
-  logic [15:0]          fifo_data [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0][15:0] fifo_data;
   logic [FIFO_BITS-1:0] fifo_count;
   logic [FIFO_BITS-1:0] fifo_head;
   logic [FIFO_BITS-1:0] fifo_tail;
@@ -120,9 +120,13 @@ module whb_search #(
       .gated_clk   (entry_clk)
     );
 
+    logic [15:0] stored;
+
     always_ff @(posedge entry_clk) begin
-      fifo_data[entry] <= sig_data;
+      stored <= sig_data;
     end
+
+    assign fifo_data[entry] = stored;
   end
 
   logic [15:0] fifo_out;
