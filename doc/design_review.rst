@@ -71,3 +71,40 @@ N5      Solid and checkerboard backgrounds never      medium   Six backgrounds, 
         values, so coupling and bridging inside a
         word escape.
 ======= ============================================= ======== ============================================== =========================
+
+Release 1.1 area recovery
+-------------------------
+
+The plan for release 1.1 recovers area on a smaller outline while the
+top-level testbench stays as it was in release 1.0. It was reviewed the
+same way before the changes were made.
+
+======= ============================================= ======== ============================================== =========================
+ID      Failing case                                  Severity Fix                                            Covered by
+======= ============================================= ======== ============================================== =========================
+A1      A new survivor of the reworked correlator is  high     The held testbench alone must meet the mutant  ``--only coverage,mutants``
+        killed only by a new testbench outside the             and coverage bars. A survivor that the bars    on the 1.1 RTL, and
+        held one. That testbench counts in an                  allow is argued in the README, and one that    ``--release`` on the 1.1
+        ordinary run but not at a release, so the              breaks a bar is a listed miss. The sign-off    build (runs/15_release)
+        release check fails.                                   configuration names no extra testbench.
+A2      The frequency estimator's operands are        high     Every changed unit is proved equal to its      unit equivalence runs
+        trimmed and the estimate moves by 1 to 4 LSB,          release 1.0 form. The correlator, whose        (runs/10, runs/13), and
+        which the testbench's tolerance of 4 LSB               registers no longer pair one to one, is        the correlator compare
+        accepts, so every check passes on a changed            compared cycle by cycle with its 1.0 module    bench with its planted
+        function.                                              from the same stimulus, extreme operands       one-LSB difference
+                                                               included.                                      (runs/13)
+A3      The peak's held set and the frequency         high     Both sets stay, since they are the minimum     run "records" of the held
+        estimator's working set are merged. The                that the specification's section on the peak   testbench; no area is
+        estimate of a closed dwell runs for up to              and the frequency derives.                     counted from this
+        about 200 cycles while the next dwell's first                                                         candidate
+        qualified symbol reloads the held set.
+A4      Spare scan flops with tied inputs break the   medium   No spare cells in release 1.1. A later         none
+        scan check, a spare flop without a clock is            metal-only change is planned separately.
+        an unconstrained endpoint, and spare cells
+        serve no function.
+A5      The worst hold slack of release 1.0 is the    medium   The flow constraints give the resets of the    hold slack of the shift
+        removal check from ``presetn`` in shift mode           shift mode their removal checks with a 50 ps   mode at the fast corner
+        at the fast corner, which the flow never               margin, so layout repairs them.                in runs/14_clean_signoff
+        repairs. The smaller outline moves the APB
+        logic and the check fails.
+======= ============================================= ======== ============================================== =========================
