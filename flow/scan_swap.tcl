@@ -38,13 +38,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Follow buffers from synthesis back to the net that drives them
+# Follow buffers and inverter pairs from synthesis back to the net that
+# drives them, and give that net only where the inversions cancel
 proc buffer_source {net} {
-  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"
-         && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+  set inversions 0
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      incr inversions
+    } elseif {![string match sg13g2_buf_* $master]} {
+      break
+    }
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  return $net
+  return [expr {$inversions % 2 ? "NULL" : $net}]
 }
 
 # Take over a scan cell only where its scan enable is tied off
