@@ -13,6 +13,10 @@ FLOW_SDC := constraints/flow.sdc
 SDC_FILES := $(FLOW_SDC) constraints/func.sdc constraints/shift.sdc
 SIGNOFF_CONFIG := signoff/windhover_bha.toml
 
+# correlator unit and its release 1.0 form, for the compare bench
+CORRELATOR_RTL := rtl/whb_clock_gate.sv rtl/whb_freq_estimator.sv rtl/whb_correlator_segment.sv rtl/whb_correlator.sv
+CORRELATOR_R10 := $(addprefix tests/unit/r10/,whb_freq_estimator_r10.sv whb_correlator_segment_r10.sv whb_correlator_r10.sv)
+
 # kit views at the slow corner
 KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
