@@ -60,6 +60,38 @@ endif
 	  if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved"; exit 1; fi
 	@echo "eqcheck: proved"
 
+# equivalence of the correlator unit with its release 1.0 form; the golden
+# is the extracted release RTL, the candidate a unit synthesis of the RTL
+# given in UNIT_EQUIV_RTL
+UNIT_EQUIV_DIR = $(REAL_BUILD)/unit_equivalence
+UNIT_EQUIV_RTL ?= $(CORRELATOR_RTL)
+UNIT_EQUIV_SDC ?= constraints/correlator_unit.sdc
+UNIT_EQUIV_WALL_S ?= 900
+UNIT_EQUIV_THREADS ?= 4
+STDCELL_LEF = $(KIT_DIR)/sg13g2_stdcell/lef
+
+.PHONY: unit-eqcheck
+
+unit-eqcheck:
+	@test -n "$(REAL_BUILD)" || { echo "unit-eqcheck: $(BUILD) is no folder"; exit 1; }
+	@rm -rf $(UNIT_EQUIV_DIR) && mkdir -p $(UNIT_EQUIV_DIR)/in
+	@echo "unit-eqcheck: golden from $(words $(CORRELATOR_R10)) release 1.0 files"
+	gatesyn ref --top whb_correlator_r10 --lib $(STDCELL_LIB) \
+	  --findings $(UNIT_EQUIV_DIR)/in/ref.findings -o $(UNIT_EQUIV_DIR)/in/ref.v rtl/whb_clock_gate.sv $(CORRELATOR_R10) \
+	  > $(UNIT_EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(UNIT_EQUIV_DIR)/ref.log; exit 1; }
+	@echo "unit-eqcheck: candidate from $(UNIT_EQUIV_RTL)"
+	gatesyn --top whb_correlator --lib $(STDCELL_LIB) --lef $(STDCELL_LEF)/sg13g2_tech.lef \
+	  --lef $(STDCELL_LEF)/sg13g2_stdcell.lef --sdc $(UNIT_EQUIV_SDC) --threads $(UNIT_EQUIV_THREADS) \
+	  --same-polarity --stages $(UNIT_EQUIV_DIR)/in/stages -o $(UNIT_EQUIV_DIR)/in/net.v $(UNIT_EQUIV_RTL) \
+	  > $(UNIT_EQUIV_DIR)/synth.log 2>&1 || { tail -20 $(UNIT_EQUIV_DIR)/synth.log; exit 1; }
+	sed -e 's|@LIB@|$(STDCELL_LIB)|' -e 's|@WALL@|$(UNIT_EQUIV_WALL_S)|' -e 's|@THREADS@|$(UNIT_EQUIV_THREADS)|' \
+	  tools/eqcheck_unit.yaml > $(UNIT_EQUIV_DIR)/job.yaml
+	@echo "unit-eqcheck: proving, at most $(UNIT_EQUIV_WALL_S) s"
+	cd $(UNIT_EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -3 eqcheck.log; \
+	  if [ $$status -ne 0 ]; then echo "unit-eqcheck: exit $$status, not proved"; exit 1; fi
+	@echo "unit-eqcheck: proved"
+
 # simulation
 SIM_RUN = poppy sim --seed 1 --threads 1 -nospecify
 
@@ -74,6 +106,21 @@ XCHECK_DIR ?= $(BUILD)/xcheck
 xcheck:
 	python3 scripts/run_cases.py tests/xcheck/cases.txt --out $(XCHECK_DIR) --jobs 2 -- \
 	  $(SIM_RUN) -f tests/xcheck/xcheck.f $(RTL_FILES) --top xcheck_tb
+
+# correlator against its release 1.0 form, cycle by cycle, and the same
+# bench on copies with a planted difference, which it must report
+UNIT_COMPARE_DIR = $(BUILD)/unit_compare
+
+.PHONY: unit-compare unit-compare-plant
+
+unit-compare:
+	python3 scripts/run_cases.py tests/unit/compare_cases.txt --out $(UNIT_COMPARE_DIR) --jobs 4 -- \
+	  $(SIM_RUN) -f tests/unit/compare.f $(CORRELATOR_RTL) --top correlator_compare_tb
+
+unit-compare-plant:
+	python3 scripts/plant_compare.py --out $(UNIT_COMPARE_DIR)/plant/rtl $(CORRELATOR_RTL)
+	python3 scripts/run_cases.py tests/unit/compare_plant_cases.txt --out $(UNIT_COMPARE_DIR)/plant --jobs 3 -- \
+	  $(SIM_RUN) -f tests/unit/compare.f -f $(UNIT_COMPARE_DIR)/plant/rtl/files.f --top correlator_compare_tb
 
 # four-state reset check of the final netlist
 XCHECK_NETLIST ?= $(LAYOUT_DIR)/6_final.v
