@@ -76,7 +76,7 @@ bench:
 check: layout-check
 
 # continuous integration
-test: bench place equivalence early check bist-faults xcheck
+test: bench unit-compare unit-compare-plant place equivalence early check bist-faults xcheck
 
 # full sign-off: the layout to GDS, the sign-off command, then the project's
 # own checks of what the command does not measure

@@ -81,8 +81,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the sign-off command's lock, design and bench checks, the flow
-through placement (which stops on an unconstrained endpoint, a constraint
+It runs the sign-off command's lock, design and bench checks, the
+correlator's compare bench against its release 1.0 form with the planted
+differences that it must report, the flow through placement (which stops on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply), the
 equivalence check of the placed netlist against the RTL, the early sign-off
 on the placed DEF, the floorplan and scan check, the memory BIST fault cases
