@@ -26,32 +26,17 @@ module whb_correlator (
 );
 
   localparam int SEGMENTS = 10;
-  localparam int REF_WORDS = 17;
   localparam int FILL_LAST = 269;
   localparam int WINDOW = 269;
 
-  // Reference words
-  logic [31:0] ref_word [REF_WORDS];
-  logic [543:0] ref_bits;
+  // Each segment stores its own reference parts, and the readback of the
+  // addressed word passes along the segments. REF bits 543:540 are not
+  // stored and read as zero, as do words past 16.
+  logic [31:0] read_chain [SEGMENTS+1];
+  logic [53:0] ref_bits [SEGMENTS];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int w = 0; w < REF_WORDS; w++) begin
-        ref_word[w] <= '0;
-      end
-    end else if (ref_we && ref_addr < 5'(REF_WORDS)) begin
-      ref_word[ref_addr] <= ref_wdata;
-    end
-  end
-
-  always_comb begin
-    for (int w = 0; w < REF_WORDS; w++) begin
-      ref_bits[32*w +: 32] = ref_word[w];
-    end
-    ref_bits[543:540] = '0;
-  end
-
-  assign ref_rdata = (ref_addr < 5'(REF_WORDS)) ? ref_bits[32*ref_addr +: 32] : '0;
+  assign read_chain[SEGMENTS] = '0;
+  assign ref_rdata = read_chain[0];
 
   // Count the negative reference parts of one segment per cycle after a
   // write. The ten cycles this takes fall well inside the fill hold-off.
@@ -65,7 +50,7 @@ module whb_correlator (
 
   // Read zeros past the last segment, which the count never reaches, so
   // that no index runs off the end of the reference
-  assign count_bits = (count_segment < 4'(SEGMENTS)) ? ref_bits[54*count_segment +: 54] : '0;
+  assign count_bits = (count_segment < 4'(SEGMENTS)) ? ref_bits[count_segment] : '0;
 
   count_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                  count_segment < 4'(SEGMENTS));
@@ -166,12 +151,18 @@ module whb_correlator (
   assign chain_q[SEGMENTS] = input_q[4];
 
   for (genvar k = 0; k < SEGMENTS; k++) begin : g_segment
-    whb_correlator_segment u_segment (
+    whb_correlator_segment #(.INDEX(k)) u_segment (
       .clk        (clk),
+      .rst_n      (rst_n),
       .tap_clk    (tap_clk),
+      .ref_we     (ref_we),
+      .ref_addr   (ref_addr),
+      .ref_wdata  (ref_wdata),
+      .read_in    (read_chain[k+1]),
+      .read_out   (read_chain[k]),
+      .reference  (ref_bits[k]),
       .in_i       (chain_i[k+1]),
       .in_q       (chain_q[k+1]),
-      .reference  (ref_bits[54*k +: 54]),
       .negative_i (negative_i[k]),
       .negative_q (negative_q[k]),
       .out_i      (chain_i[k]),

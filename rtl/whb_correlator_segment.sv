@@ -1,11 +1,19 @@
 // Correlator segment
 
-module whb_correlator_segment (
+module whb_correlator_segment #(
+  parameter int INDEX = 0
+) (
   input  logic              clk,
+  input  logic              rst_n,
   input  logic              tap_clk,
+  input  logic              ref_we,
+  input  logic [4:0]        ref_addr,
+  input  logic [31:0]       ref_wdata,
+  input  logic [31:0]       read_in,
+  output logic [31:0]       read_out,
+  output logic [53:0]       reference,
   input  logic [2:0]        in_i,
   input  logic [2:0]        in_q,
-  input  logic [53:0]       reference,
   input  logic [4:0]        negative_i,
   input  logic [4:0]        negative_q,
   output logic [2:0]        out_i,
@@ -15,6 +23,38 @@ module whb_correlator_segment (
 );
 
   localparam int TAPS = 27;
+  localparam int FIRST = 2 * TAPS * INDEX;
+
+  // Reference parts of this segment, bit b at bit FIRST + b of REF, in one
+  // register for each REF word that the segment holds bits of
+  localparam int LAST = FIRST + 2 * TAPS - 1;
+
+  for (genvar w = FIRST / 32; w <= LAST / 32; w++) begin : g_word
+    localparam int LOW = 32 * w > FIRST ? 32 * w : FIRST;
+    localparam int HIGH = 32 * w + 31 < LAST ? 32 * w + 31 : LAST;
+
+    logic [HIGH-LOW:0] stored;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else if (ref_we && ref_addr == 5'(w)) begin
+        stored <= ref_wdata[LOW % 32 +: HIGH - LOW + 1];
+      end
+    end
+
+    assign reference[HIGH-FIRST:LOW-FIRST] = stored;
+  end
+
+  // Add this segment's bits of the addressed word to the readback
+  always_comb begin
+    read_out = read_in;
+    for (int b = 0; b < 2 * TAPS; b++) begin
+      if (ref_addr == 5'((FIRST + b) / 32)) begin
+        read_out[(FIRST + b) % 32] = read_in[(FIRST + b) % 32] | reference[b];
+      end
+    end
+  end
 
   logic [2:0] tap_i [TAPS];
   logic [2:0] tap_q [TAPS];
