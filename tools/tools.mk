@@ -67,7 +67,9 @@ UNIT_EQUIV_DIR = $(REAL_BUILD)/unit_equivalence
 UNIT_EQUIV_RTL ?= $(CORRELATOR_RTL)
 UNIT_EQUIV_SDC ?= constraints/correlator_unit.sdc
 UNIT_EQUIV_WALL_S ?= 900
-UNIT_EQUIV_THREADS ?= 4
+# One thread: with four, the same job proved in a minute once and found no
+# relation in 14 minutes the next time
+UNIT_EQUIV_THREADS ?= 1
 STDCELL_LEF = $(KIT_DIR)/sg13g2_stdcell/lef
 
 .PHONY: unit-eqcheck
