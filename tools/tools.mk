@@ -62,9 +62,12 @@ endif
 
 # equivalence of the correlator unit with its release 1.0 form; the golden
 # is the extracted release RTL, the candidate a unit synthesis of the RTL
-# given in UNIT_EQUIV_RTL
+# given in UNIT_EQUIV_RTL. UNIT_EQUIV_GOLDEN and UNIT_EQUIV_GOLDEN_TOP name
+# another golden, such as the RTL of an earlier commit.
 UNIT_EQUIV_DIR = $(REAL_BUILD)/unit_equivalence
 UNIT_EQUIV_RTL ?= $(CORRELATOR_RTL)
+UNIT_EQUIV_GOLDEN ?= rtl/whb_clock_gate.sv $(CORRELATOR_R10)
+UNIT_EQUIV_GOLDEN_TOP ?= whb_correlator_r10
 UNIT_EQUIV_SDC ?= constraints/correlator_unit.sdc
 UNIT_EQUIV_WALL_S ?= 900
 # One thread: with four, the same job proved in a minute once and found no
@@ -77,16 +80,17 @@ STDCELL_LEF = $(KIT_DIR)/sg13g2_stdcell/lef
 unit-eqcheck:
 	@test -n "$(REAL_BUILD)" || { echo "unit-eqcheck: $(BUILD) is no folder"; exit 1; }
 	@rm -rf $(UNIT_EQUIV_DIR) && mkdir -p $(UNIT_EQUIV_DIR)/in
-	@echo "unit-eqcheck: golden from $(words $(CORRELATOR_R10)) release 1.0 files"
-	gatesyn ref --top whb_correlator_r10 --lib $(STDCELL_LIB) \
-	  --findings $(UNIT_EQUIV_DIR)/in/ref.findings -o $(UNIT_EQUIV_DIR)/in/ref.v rtl/whb_clock_gate.sv $(CORRELATOR_R10) \
+	@echo "unit-eqcheck: golden $(UNIT_EQUIV_GOLDEN_TOP) from $(UNIT_EQUIV_GOLDEN)"
+	gatesyn ref --top $(UNIT_EQUIV_GOLDEN_TOP) --lib $(STDCELL_LIB) \
+	  --findings $(UNIT_EQUIV_DIR)/in/ref.findings -o $(UNIT_EQUIV_DIR)/in/ref.v $(UNIT_EQUIV_GOLDEN) \
 	  > $(UNIT_EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(UNIT_EQUIV_DIR)/ref.log; exit 1; }
 	@echo "unit-eqcheck: candidate from $(UNIT_EQUIV_RTL)"
 	gatesyn --top whb_correlator --lib $(STDCELL_LIB) --lef $(STDCELL_LEF)/sg13g2_tech.lef \
 	  --lef $(STDCELL_LEF)/sg13g2_stdcell.lef --sdc $(UNIT_EQUIV_SDC) --threads $(UNIT_EQUIV_THREADS) \
 	  --same-polarity --stages $(UNIT_EQUIV_DIR)/in/stages -o $(UNIT_EQUIV_DIR)/in/net.v $(UNIT_EQUIV_RTL) \
 	  > $(UNIT_EQUIV_DIR)/synth.log 2>&1 || { tail -20 $(UNIT_EQUIV_DIR)/synth.log; exit 1; }
-	sed -e 's|@LIB@|$(STDCELL_LIB)|' -e 's|@WALL@|$(UNIT_EQUIV_WALL_S)|' -e 's|@THREADS@|$(UNIT_EQUIV_THREADS)|' \
+	sed -e 's|@LIB@|$(STDCELL_LIB)|' -e 's|@GOLDEN_TOP@|$(UNIT_EQUIV_GOLDEN_TOP)|' \
+	  -e 's|@WALL@|$(UNIT_EQUIV_WALL_S)|' -e 's|@THREADS@|$(UNIT_EQUIV_THREADS)|' \
 	  tools/eqcheck_unit.yaml > $(UNIT_EQUIV_DIR)/job.yaml
 	@echo "unit-eqcheck: proving, at most $(UNIT_EQUIV_WALL_S) s"
 	cd $(UNIT_EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
