@@ -152,23 +152,24 @@ module whb_correlator (
 
   for (genvar k = 0; k < SEGMENTS; k++) begin : g_segment
     whb_correlator_segment #(.INDEX(k)) u_segment (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .tap_clk    (tap_clk),
-      .ref_we     (ref_we),
-      .ref_addr   (ref_addr),
-      .ref_wdata  (ref_wdata),
-      .read_in    (read_chain[k+1]),
-      .read_out   (read_chain[k]),
-      .reference  (ref_bits[k]),
-      .in_i       (chain_i[k+1]),
-      .in_q       (chain_q[k+1]),
-      .negative_i (negative_i[k]),
-      .negative_q (negative_q[k]),
-      .out_i      (chain_i[k]),
-      .out_q      (chain_q[k]),
-      .sum_s      (sum_s[k]),
-      .sum_t      (sum_t[k])
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .tap_clk      (tap_clk),
+      .test_scan_en (test_scan_en),
+      .ref_we       (ref_we),
+      .ref_addr     (ref_addr),
+      .ref_wdata    (ref_wdata),
+      .read_in      (read_chain[k+1]),
+      .read_out     (read_chain[k]),
+      .reference    (ref_bits[k]),
+      .in_i         (chain_i[k+1]),
+      .in_q         (chain_q[k+1]),
+      .negative_i   (negative_i[k]),
+      .negative_q   (negative_q[k]),
+      .out_i        (chain_i[k]),
+      .out_q        (chain_q[k]),
+      .sum_s        (sum_s[k]),
+      .sum_t        (sum_t[k])
     );
   end
 

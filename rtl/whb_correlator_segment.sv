@@ -6,6 +6,7 @@ module whb_correlator_segment #(
   input  logic              clk,
   input  logic              rst_n,
   input  logic              tap_clk,
+  input  logic              test_scan_en,
   input  logic              ref_we,
   input  logic [4:0]        ref_addr,
   input  logic [31:0]       ref_wdata,
@@ -25,20 +26,30 @@ module whb_correlator_segment #(
   localparam int TAPS = 27;
   localparam int FIRST = 2 * TAPS * INDEX;
 
-  // Reference parts of this segment, bit b at bit FIRST + b of REF, in one
-  // register for each REF word that the segment holds bits of
+  // Reference parts of this segment, bit b at bit FIRST + b of REF. Each
+  // REF word that the segment holds bits of has its own clock gate. The
+  // gate also opens in reset, so that the parts take their reset value
+  // even in a simulator that sees no falling edge on rst_n.
   localparam int LAST = FIRST + 2 * TAPS - 1;
 
   for (genvar w = FIRST / 32; w <= LAST / 32; w++) begin : g_word
     localparam int LOW = 32 * w > FIRST ? 32 * w : FIRST;
     localparam int HIGH = 32 * w + 31 < LAST ? 32 * w + 31 : LAST;
 
+    logic              word_clk;
     logic [HIGH-LOW:0] stored;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    whb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((ref_we && ref_addr == 5'(w)) || !rst_n),
+      .test_enable (test_scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
       if (!rst_n) begin
         stored <= '0;
-      end else if (ref_we && ref_addr == 5'(w)) begin
+      end else begin
         stored <= ref_wdata[LOW % 32 +: HIGH - LOW + 1];
       end
     end
