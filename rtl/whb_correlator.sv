@@ -33,57 +33,27 @@ module whb_correlator (
   // addressed word passes along the segments. REF bits 543:540 are not
   // stored and read as zero, as do words past 16.
   logic [31:0] read_chain [SEGMENTS+1];
-  logic [53:0] ref_bits [SEGMENTS];
 
   assign read_chain[SEGMENTS] = '0;
   assign ref_rdata = read_chain[0];
 
-  // Count the negative reference parts of one segment per cycle after a
-  // write. The ten cycles this takes fall well inside the fill hold-off.
-  logic [3:0] count_segment;
-  logic       count_busy;
-  logic [4:0] count_i;
-  logic [4:0] count_q;
-  logic [53:0] count_bits;
-  logic [4:0] negative_i [SEGMENTS];
-  logic [4:0] negative_q [SEGMENTS];
+  // Count the negative reference parts after a write, one tap of every
+  // segment per cycle. The 27 cycles fall well inside the fill hold-off.
+  // Tap 27 stands for no count, at which the segments add zeros.
+  localparam int COUNT_IDLE = 27;
 
-  // Read zeros past the last segment, which the count never reaches, so
-  // that no index runs off the end of the reference
-  assign count_bits = (count_segment < 4'(SEGMENTS)) ? ref_bits[count_segment] : '0;
+  logic [4:0] count_tap;
 
   count_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-                                 count_segment < 4'(SEGMENTS));
-
-  always_comb begin
-    count_i = '0;
-    count_q = '0;
-    for (int m = 0; m < 27; m++) begin
-      count_i = count_i + 5'(count_bits[2*m]);
-      count_q = count_q + 5'(count_bits[2*m+1]);
-    end
-  end
+                                 count_tap <= 5'(COUNT_IDLE));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count_segment <= '0;
-      count_busy <= 1'b0;
-      for (int k = 0; k < SEGMENTS; k++) begin
-        negative_i[k] <= '0;
-        negative_q[k] <= '0;
-      end
+      count_tap <= 5'(COUNT_IDLE);
     end else if (ref_we) begin
-      count_segment <= '0;
-      count_busy <= 1'b1;
-    end else if (count_busy) begin
-      negative_i[count_segment] <= count_i;
-      negative_q[count_segment] <= count_q;
-      if (count_segment == 4'(SEGMENTS - 1)) begin
-        count_segment <= '0;
-        count_busy <= 1'b0;
-      end else begin
-        count_segment <= count_segment + 4'd1;
-      end
+      count_tap <= '0;
+    end else if (count_tap != 5'(COUNT_IDLE)) begin
+      count_tap <= count_tap + 5'd1;
     end
   end
 
@@ -161,11 +131,9 @@ module whb_correlator (
       .ref_wdata    (ref_wdata),
       .read_in      (read_chain[k+1]),
       .read_out     (read_chain[k]),
-      .reference    (ref_bits[k]),
       .in_i         (chain_i[k+1]),
       .in_q         (chain_q[k+1]),
-      .negative_i   (negative_i[k]),
-      .negative_q   (negative_q[k]),
+      .count_tap    (count_tap),
       .out_i        (chain_i[k]),
       .out_q        (chain_q[k]),
       .sum_s        (sum_s[k]),

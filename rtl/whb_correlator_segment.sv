@@ -12,11 +12,9 @@ module whb_correlator_segment #(
   input  logic [31:0]       ref_wdata,
   input  logic [31:0]       read_in,
   output logic [31:0]       read_out,
-  output logic [53:0]       reference,
   input  logic [2:0]        in_i,
   input  logic [2:0]        in_q,
-  input  logic [4:0]        negative_i,
-  input  logic [4:0]        negative_q,
+  input  logic [4:0]        count_tap,
   output logic [2:0]        out_i,
   output logic [2:0]        out_q,
   output logic signed [7:0] sum_s,
@@ -25,6 +23,8 @@ module whb_correlator_segment #(
 
   localparam int TAPS = 27;
   localparam int FIRST = 2 * TAPS * INDEX;
+
+  logic [2*TAPS-1:0] reference;
 
   // Reference parts of this segment, bit b at bit FIRST + b of REF. Each
   // REF word that the segment holds bits of has its own clock gate. The
@@ -55,6 +55,35 @@ module whb_correlator_segment #(
     end
 
     assign reference[HIGH-FIRST:LOW-FIRST] = stored;
+  end
+
+  // Count the negative parts of one tap per cycle after a write. Taps 27
+  // to 31 add zeros.
+  logic [31:0] even_parts;
+  logic [31:0] odd_parts;
+  logic [4:0]  negative_i;
+  logic [4:0]  negative_q;
+
+  always_comb begin
+    even_parts = '0;
+    odd_parts = '0;
+    for (int m = 0; m < TAPS; m++) begin
+      even_parts[m] = reference[2*m];
+      odd_parts[m] = reference[2*m+1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      negative_i <= '0;
+      negative_q <= '0;
+    end else if (ref_we) begin
+      negative_i <= '0;
+      negative_q <= '0;
+    end else begin
+      negative_i <= negative_i + 5'(even_parts[count_tap]);
+      negative_q <= negative_q + 5'(odd_parts[count_tap]);
+    end
   end
 
   // Add this segment's bits of the addressed word to the readback
