@@ -142,15 +142,23 @@ module whb_correlator (
   end
 
   // Segment powers and delayed sums, edge 7
-  logic signed [15:0] s_square [SEGMENTS];
-  logic signed [15:0] t_square [SEGMENTS];
+  logic [13:0] s_square [SEGMENTS];
+  logic [13:0] t_square [SEGMENTS];
   logic [14:0] power [SEGMENTS];
   logic signed [7:0] late_s [SEGMENTS];
   logic signed [7:0] late_t [SEGMENTS];
 
+  // Each segment sum adds 27 parts of -4 to 3 and a count of at most 27,
+  // so it lies within +-108 and its square fits 14 bits. The power then
+  // fits 15 bits and the ten-way sum 18.
   for (genvar k = 0; k < SEGMENTS; k++) begin : g_square
-    assign s_square[k] = sum_s[k] * sum_s[k];
-    assign t_square[k] = sum_t[k] * sum_t[k];
+    assign s_square[k] = 14'(sum_s[k] * sum_s[k]);
+    assign t_square[k] = 14'(sum_t[k] * sum_t[k]);
+
+    sum_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                                 $isunknown({sum_s[k], sum_t[k]})
+                                 || (sum_s[k] >= -8'sd108 && sum_s[k] <= 8'sd108
+                                     && sum_t[k] >= -8'sd108 && sum_t[k] <= 8'sd108));
   end
 
   always_ff @(posedge clk) begin
@@ -162,17 +170,17 @@ module whb_correlator (
   end
 
   // Noncoherent sum, |z|^2 = 2(S^2 + T^2)
-  logic [18:0] power_sum;
+  logic [17:0] power_sum;
   logic [19:0] metric_sum;
 
   always_comb begin
     power_sum = '0;
     for (int k = 0; k < SEGMENTS; k++) begin
-      power_sum = power_sum + 19'(power[k]);
+      power_sum = power_sum + 18'(power[k]);
     end
   end
 
-  assign metric_sum = {power_sum, 1'b0};
+  assign metric_sum = {1'b0, power_sum, 1'b0};
 
   logic [19:0] metric;
 
