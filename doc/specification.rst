@@ -113,6 +113,7 @@ search lanes         a search is running
 BIST controller      a BIST run is in progress
 frequency estimator  an estimate is in progress
 each register bank   an APB write to that bank is in progress
+REF word per segment an APB write to that word is in progress
 ==================== =========================================
 
 The test enable of every gate is ``test_scan_en``, so every gated flip-flop
@@ -697,3 +698,42 @@ zeros for a head pointer past its depth, so it was left as it is.
 Neither change alters a value that reaches a port. With the two reads and the
 test-pin budget of the flow constraints, the synthesized count moved from
 39,175 to 38,709 cells, although no unit gained or lost a function.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 changes the correlator's RTL to recover area, and for no other
+reason. No value at a port changes. The table gives each change with the
+check that shows it. The synthesized counts are those of the run record
+Correlator area for release 1.1, where the equivalence runs and the
+compare bench results are also recorded.
+
+====================== ================ ==============================================
+Change                 Correlator cells Reason and check
+====================== ================ ==============================================
+segment REF store      22,919 to 23,014 The store, readback and counts of release 1.0
+                                        formed a routing hub beside the register file.
+                                        Each segment now stores its own 54 parts, and
+                                        REF is read back along the segment chain.
+                                        Equivalence with release 1.0.
+gated REF words        23,014 to 21,790 Each segment's part of a REF word is clocked
+                                        by its own gate instead of a hold multiplexer
+                                        on every bit. Equivalence with the previous
+                                        change.
+counts in the segments 21,790 to 21,630 Each segment counts its own negative parts,
+                                        one tap per cycle after a write, in place of
+                                        the shared count over all REF bits. Compare
+                                        bench against release 1.0.
+narrower squares       21,630 to 21,301 With segment sums within ±108 the squares are
+                                        14 bits and their ten-way sum 18 bits.
+                                        Compare bench against release 1.0.
+====================== ================ ==============================================
+
+The counts of the third change differ from those of release 1.0 during
+the first 27 cycles after a REF write. Only metrics within the fill
+hold-off see them, and these reach no port, so the equivalence check, which
+pairs the designs through their registers, cannot prove the change. The
+narrower squares differ only for sums outside ±108, which no register holds
+once the reset has passed, and the check cannot follow that either. The
+compare bench drives the correlator and its release 1.0 form with the same
+stimulus and compares every port on every cycle.

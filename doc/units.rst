@@ -105,6 +105,14 @@ in order, within 200 cycles, whether or not the correlator is enabled. A
 dwell contains the metrics of the symbols from its start timestamp up to
 the next start timestamp.
 
+Each of the ten segments stores its own 54 reference parts, written from
+the REF port, and the addressed word is read back along the segment chain.
+``ref_rdata`` stays combinational from ``ref_addr``, because u_ctrl reads
+it one cycle after it loads the address. After a REF write every segment
+counts its negative parts again, one tap per cycle, which takes 27 cycles
+and ends well inside the fill hold-off. A segment sum lies within ±108, so
+the squares are 14 bits and their ten-way sum 18 bits.
+
 u_logger
 ~~~~~~~~
 
