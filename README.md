@@ -162,6 +162,14 @@ Open points, none of which the sign-off bars count as a failure:
   is never read back, and the BIST start-pin edge register without reset
   (its clock runs through every reset, so it loads the synchronizer's reset
   value).
+- With the correlator of release 1.1 two more mutants survive, and the
+  control bar still passes with 15 of 20
+  ([runs/10_correlator_area.rst](runs/10_correlator_area.rst)). A segment's
+  negative count without reset shows only after a power-up to a value
+  other than zero with no REF write before the first qualified metric, and
+  the simulator starts every register at zero. The APB reset synchronizer
+  bypassed by an inverted test_mode changes only where within a pclk cycle
+  the APB reset is released.
 - The bench check that kills the early register write relies on the
   simulator's sampling of a request that lasts one clk_core cycle, which in
   silicon lies inside the synchronizer's metastability window. The
