@@ -75,7 +75,9 @@ UNIT_EQUIV_WALL_S ?= 900
 UNIT_EQUIV_THREADS ?= 1
 STDCELL_LEF = $(KIT_DIR)/sg13g2_stdcell/lef
 
-.PHONY: unit-eqcheck
+.PHONY: unit-eqcheck unit-equivalence
+
+unit-equivalence: unit-eqcheck
 
 unit-eqcheck:
 	@test -n "$(REAL_BUILD)" || { echo "unit-eqcheck: $(BUILD) is no folder"; exit 1; }
