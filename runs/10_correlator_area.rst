@@ -118,7 +118,7 @@ are, because both are the minimum that the specification derives.
 Equivalence
 -----------
 
-``make unit-eqcheck`` proves a synthesis of the correlator unit against
+``make unit-equivalence`` proves a synthesis of the correlator unit against
 the extracted release 1.0 RTL (``tests/unit/r10``, from
 ``scripts/extract_r10.py``), or against the RTL of another commit. The
 first proof ran on four threads and the others on one, each with a limit
@@ -135,18 +135,18 @@ release 1.0 RTL                 release 1.0              proved    13 s
 planted copy of 5cbbaeb         5cbbaeb                  differs   41 s
 =============================== ======================== ========= ==========
 
-The planted copy inverts bit 0 of ``ref_rdata``, and the check reports
-``Found difference for PO: ref_rdata[0]`` and exits 1.
+The planted copy inverts bit 0 of ``ref_rdata``, and the check reports a
+difference at that port and fails.
 
 The first proofs of the chain ran on four threads. The same job proved
 the store in 62 s once and stayed undecided after 14 minutes the next
 time, and it proved in 65 s on one thread, which the rule now uses. Two
 job settings were added with the gates. The check reads a clock gate as
 the enable of its flip-flops, and it takes no clock edge to fall at the
-end of the reset (``race: hold``). Without the second it reported a
-difference at ``ref_rdata[0]`` in frame 18: with the reset released at a
-clock edge, every gated REF word loads the write data, since its gate
-opens in reset. In the block ``core_rst_n`` leaves reset one edge after
+end of the reset. Without the second it reported a difference at
+``ref_rdata[0]`` in frame 18, because with the reset released at a clock
+edge every gated REF word loads the write data, its gate being open in
+reset. In the block ``core_rst_n`` leaves reset one edge after
 its synchronizer, so no edge falls at its release.
 
 The counts of 4e460bc differ from those of release 1.0 for 27 cycles after
@@ -228,7 +228,7 @@ register without reset). Two are new:
   pclk cycle the reset is released.
 
 The top-level equivalence check of the synthesized netlist with this RTL
-(``make eqcheck EQUIV_NETLIST=build/synth/windhover_bha.v``) proved the two
+(``make equivalence EQUIV_NETLIST=build/synth/windhover_bha.v``) proved the two
 equal in 13 s, and the four-state reset check (``make xcheck``) passed both
 its cases. The sign-off rtl check could not run, because it reads the final
 layout (``build/layout/6_final.def``), which was not built::
