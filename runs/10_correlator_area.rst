@@ -22,13 +22,13 @@ Change                                  Commit     Corr.     Shown by
                                                    cells
 ======================================= ========== ========= ====================================
 release 1.0                             a18273e    22,919
-REF store in the segments, readback     6caf729    23,014    unit equivalence with release 1.0,
+REF store in the segments, readback     6d237c1    23,014    unit equivalence with release 1.0,
 along the segment chain                                      38 s
-one clock gate for each segment's part  5cbbaeb    21,790    unit equivalence with 6caf729, 66 s
+one clock gate for each segment's part  ced5a42    21,790    unit equivalence with 6d237c1, 66 s
 of a REF word (26 gates)
-negative counts in the segments, one    4e460bc    21,630    compare bench
+negative counts in the segments, one    ea3bb5a    21,630    compare bench
 tap per cycle
-14-bit squares, 18-bit ten-way sum      848b629    21,301    compare bench
+14-bit squares, 18-bit ten-way sum      90c47e2    21,301    compare bench
 ======================================= ========== ========= ====================================
 
 The readback along the chain costs 95 cells over the 17-word mux, which is
@@ -44,7 +44,7 @@ Synthesized cells by unit
 -------------------------
 
 ============ ============ ==================
-Unit         Release 1.0  Branch (848b629)
+Unit         Release 1.0  Branch (90c47e2)
 ============ ============ ==================
 correlator   22,919       21,301
 search       3,751        3,658
@@ -104,7 +104,7 @@ a segment
 15-bit squares, exact for -128 as well       21,311       14-bit product (21,051)
 sign bits of the tree operands moved into    22,483       two's complement operands
 one constant                                              (22,564), no change in segments
-clock gates for the DETECT data and the      21,399       5cbbaeb (21,790)
+clock gates for the DETECT data and the      21,399       ced5a42 (21,790)
 pending boundary time
 clock gate for the held metric and time      21,085       same without it (21,051)
 ============================================ ============ ==================================
@@ -128,11 +128,11 @@ of 900 s.
 Candidate                       Golden                   Verdict   Time
 =============================== ======================== ========= ==========
 release 1.0 RTL                 release 1.0              proved    13 s
-6caf729                         release 1.0              proved    38 s
-5cbbaeb                         6caf729                  proved    66 s
-5cbbaeb                         release 1.0              undecided 900 s
-848b629                         5cbbaeb                  undecided 900 s
-planted copy of 5cbbaeb         5cbbaeb                  differs   41 s
+6d237c1                         release 1.0              proved    38 s
+ced5a42                         6d237c1                  proved    66 s
+ced5a42                         release 1.0              undecided 900 s
+90c47e2                         ced5a42                  undecided 900 s
+planted copy of ced5a42         ced5a42                  differs   41 s
 =============================== ======================== ========= ==========
 
 The planted copy inverts bit 0 of ``ref_rdata``, and the check reports a
@@ -149,8 +149,8 @@ edge every gated REF word loads the write data, its gate being open in
 reset. In the block ``core_rst_n`` leaves reset one edge after
 its synchronizer, so no edge falls at its release.
 
-The counts of 4e460bc differ from those of release 1.0 for 27 cycles after
-a REF write, and the squares of 848b629 differ only for sums outside ±108.
+The counts of ea3bb5a differ from those of release 1.0 for 27 cycles after
+a REF write, and the squares of 90c47e2 differ only for sums outside ±108.
 Neither shows at a port, but the check pairs the designs through their
 registers and cannot follow either, so the compare bench judges both.
 
@@ -167,7 +167,7 @@ dwells with writes (1 to 30 cycles apart), enable changes, threshold
 changes and headers with a frequency offset, symbols that drive every
 segment to +108, -108 and 0, a reset during a count, and 60 more dwells.
 A seed fails when the stimulus misses an extreme sum, a DETECT event or a
-summary. On 848b629::
+summary. On 90c47e2::
 
     run_cases: ok  seed2                        expect pass                        1.4 s
     run_cases: ok  seed1                        expect pass                        1.4 s
@@ -198,7 +198,7 @@ out of range failed the new ``sum_range`` assertion.
 Locked bench, coverage and mutants
 ----------------------------------
 
-The locked bench passes on 848b629::
+The locked bench passes on 90c47e2::
 
     signoff run signoff/windhover_bha.toml --only design,bench --out build/so_bench -j 4
     PASS  design       14 of 14 items passed, 1 s
