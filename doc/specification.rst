@@ -137,6 +137,7 @@ register map, decode an access is decoded
 register map, answer an access is decoded, reads the reference
                      store or waits for a window read
 APB read data (pclk) the slave is idle or read data returns
+REF word per segment an APB write to that word is in progress
 ==================== =========================================
 
 The test enable of every gate is ``test_scan_en``, so every gated flip-flop
@@ -723,6 +724,9 @@ test-pin budget of the flow constraints, the synthesized count moved from
 39,165 to 38,699 standard cells (the ten SRAM macros not counted), although
 no unit gained or lost a function.
 
+Release 1.1
+~~~~~~~~~~~
+
 Release 1.1 recovers area. The eight entries of the event queue are loaded
 on gated clocks, one gate for each entry, instead of through a hold
 multiplexer on each of their 512 bits, and the data of the accepted
@@ -760,3 +764,39 @@ The held address, write data, direction, read data and error of the
 handshake keep their load enables, because they are the data of the
 qualified crossings between the clocks, whose bounds leave out the clock
 latency that a gate would add.
+
+In the correlator, release 1.1 changes the RTL to recover area, and for no other
+reason. No value at a port changes. The table gives each change with the
+check that shows it. The synthesized counts are those of the run record
+Correlator area for release 1.1, where the equivalence runs and the
+compare bench results are also recorded.
+
+====================== ================ ==============================================
+Change                 Correlator cells Reason and check
+====================== ================ ==============================================
+segment REF store      22,919 to 23,014 The store, readback and counts of release 1.0
+                                        formed a routing hub beside the register file.
+                                        Each segment now stores its own 54 parts, and
+                                        REF is read back along the segment chain.
+                                        Equivalence with release 1.0.
+gated REF words        23,014 to 21,790 Each segment's part of a REF word is clocked
+                                        by its own gate instead of a hold multiplexer
+                                        on every bit. Equivalence with the previous
+                                        change.
+counts in the segments 21,790 to 21,630 Each segment counts its own negative parts,
+                                        one tap per cycle after a write, in place of
+                                        the shared count over all REF bits. Compare
+                                        bench against release 1.0.
+narrower squares       21,630 to 21,301 With segment sums within ±108 the squares are
+                                        14 bits and their ten-way sum 18 bits.
+                                        Compare bench against release 1.0.
+====================== ================ ==============================================
+
+The counts of the third change differ from those of release 1.0 during
+the first 27 cycles after a REF write. Only metrics within the fill
+hold-off see them, and these reach no port, so the equivalence check, which
+pairs the designs through their registers, cannot prove the change. The
+narrower squares differ only for sums outside ±108, which no register holds
+once the reset has passed, and the check cannot follow that either. The
+compare bench drives the correlator and its release 1.0 form with the same
+stimulus and compares every port on every cycle.

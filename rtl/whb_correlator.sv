@@ -26,79 +26,34 @@ module whb_correlator (
 );
 
   localparam int SEGMENTS = 10;
-  localparam int REF_WORDS = 17;
   localparam int FILL_LAST = 269;
   localparam int WINDOW = 269;
 
-  // Reference words
-  logic [31:0] ref_word [REF_WORDS];
-  logic [543:0] ref_bits;
+  // Each segment stores its own reference parts, and the readback of the
+  // addressed word passes along the segments. REF bits 543:540 are not
+  // stored and read as zero, as do words past 16.
+  logic [31:0] read_chain [SEGMENTS+1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int w = 0; w < REF_WORDS; w++) begin
-        ref_word[w] <= '0;
-      end
-    end else if (ref_we && ref_addr < 5'(REF_WORDS)) begin
-      ref_word[ref_addr] <= ref_wdata;
-    end
-  end
+  assign read_chain[SEGMENTS] = '0;
+  assign ref_rdata = read_chain[0];
 
-  always_comb begin
-    for (int w = 0; w < REF_WORDS; w++) begin
-      ref_bits[32*w +: 32] = ref_word[w];
-    end
-    ref_bits[543:540] = '0;
-  end
+  // Count the negative reference parts after a write, one tap of every
+  // segment per cycle. The 27 cycles fall well inside the fill hold-off.
+  // Tap 27 stands for no count, at which the segments add zeros.
+  localparam int COUNT_IDLE = 27;
 
-  assign ref_rdata = (ref_addr < 5'(REF_WORDS)) ? ref_bits[32*ref_addr +: 32] : '0;
-
-  // Count the negative reference parts of one segment per cycle after a
-  // write. The ten cycles this takes fall well inside the fill hold-off.
-  logic [3:0] count_segment;
-  logic       count_busy;
-  logic [4:0] count_i;
-  logic [4:0] count_q;
-  logic [53:0] count_bits;
-  logic [4:0] negative_i [SEGMENTS];
-  logic [4:0] negative_q [SEGMENTS];
-
-  // Read zeros past the last segment, which the count never reaches, so
-  // that no index runs off the end of the reference
-  assign count_bits = (count_segment < 4'(SEGMENTS)) ? ref_bits[54*count_segment +: 54] : '0;
+  logic [4:0] count_tap;
 
   count_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-                                 count_segment < 4'(SEGMENTS));
-
-  always_comb begin
-    count_i = '0;
-    count_q = '0;
-    for (int m = 0; m < 27; m++) begin
-      count_i = count_i + 5'(count_bits[2*m]);
-      count_q = count_q + 5'(count_bits[2*m+1]);
-    end
-  end
+                                 count_tap <= 5'(COUNT_IDLE));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count_segment <= '0;
-      count_busy <= 1'b0;
-      for (int k = 0; k < SEGMENTS; k++) begin
-        negative_i[k] <= '0;
-        negative_q[k] <= '0;
-      end
+      count_tap <= 5'(COUNT_IDLE);
     end else if (ref_we) begin
-      count_segment <= '0;
-      count_busy <= 1'b1;
-    end else if (count_busy) begin
-      negative_i[count_segment] <= count_i;
-      negative_q[count_segment] <= count_q;
-      if (count_segment == 4'(SEGMENTS - 1)) begin
-        count_segment <= '0;
-        count_busy <= 1'b0;
-      end else begin
-        count_segment <= count_segment + 4'd1;
-      end
+      count_tap <= '0;
+    end else if (count_tap != 5'(COUNT_IDLE)) begin
+      count_tap <= count_tap + 5'd1;
     end
   end
 
@@ -166,31 +121,44 @@ module whb_correlator (
   assign chain_q[SEGMENTS] = input_q[4];
 
   for (genvar k = 0; k < SEGMENTS; k++) begin : g_segment
-    whb_correlator_segment u_segment (
-      .clk        (clk),
-      .tap_clk    (tap_clk),
-      .in_i       (chain_i[k+1]),
-      .in_q       (chain_q[k+1]),
-      .reference  (ref_bits[54*k +: 54]),
-      .negative_i (negative_i[k]),
-      .negative_q (negative_q[k]),
-      .out_i      (chain_i[k]),
-      .out_q      (chain_q[k]),
-      .sum_s      (sum_s[k]),
-      .sum_t      (sum_t[k])
+    whb_correlator_segment #(.INDEX(k)) u_segment (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .tap_clk      (tap_clk),
+      .test_scan_en (test_scan_en),
+      .ref_we       (ref_we),
+      .ref_addr     (ref_addr),
+      .ref_wdata    (ref_wdata),
+      .read_in      (read_chain[k+1]),
+      .read_out     (read_chain[k]),
+      .in_i         (chain_i[k+1]),
+      .in_q         (chain_q[k+1]),
+      .count_tap    (count_tap),
+      .out_i        (chain_i[k]),
+      .out_q        (chain_q[k]),
+      .sum_s        (sum_s[k]),
+      .sum_t        (sum_t[k])
     );
   end
 
   // Segment powers and delayed sums, edge 7
-  logic signed [15:0] s_square [SEGMENTS];
-  logic signed [15:0] t_square [SEGMENTS];
+  logic [13:0] s_square [SEGMENTS];
+  logic [13:0] t_square [SEGMENTS];
   logic [14:0] power [SEGMENTS];
   logic signed [7:0] late_s [SEGMENTS];
   logic signed [7:0] late_t [SEGMENTS];
 
+  // Each segment sum adds 27 parts of -4 to 3 and a count of at most 27,
+  // so it lies within +-108 and its square fits 14 bits. The power then
+  // fits 15 bits and the ten-way sum 18.
   for (genvar k = 0; k < SEGMENTS; k++) begin : g_square
-    assign s_square[k] = sum_s[k] * sum_s[k];
-    assign t_square[k] = sum_t[k] * sum_t[k];
+    assign s_square[k] = 14'(sum_s[k] * sum_s[k]);
+    assign t_square[k] = 14'(sum_t[k] * sum_t[k]);
+
+    sum_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                                 $isunknown({sum_s[k], sum_t[k]})
+                                 || (sum_s[k] >= -8'sd108 && sum_s[k] <= 8'sd108
+                                     && sum_t[k] >= -8'sd108 && sum_t[k] <= 8'sd108));
   end
 
   always_ff @(posedge clk) begin
@@ -202,17 +170,17 @@ module whb_correlator (
   end
 
   // Noncoherent sum, |z|^2 = 2(S^2 + T^2)
-  logic [18:0] power_sum;
+  logic [17:0] power_sum;
   logic [19:0] metric_sum;
 
   always_comb begin
     power_sum = '0;
     for (int k = 0; k < SEGMENTS; k++) begin
-      power_sum = power_sum + 19'(power[k]);
+      power_sum = power_sum + 18'(power[k]);
     end
   end
 
-  assign metric_sum = {power_sum, 1'b0};
+  assign metric_sum = {1'b0, power_sum, 1'b0};
 
   logic [19:0] metric;
 

@@ -88,8 +88,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the sign-off command's lock, design and bench checks, the flow
-through placement (which stops on an unconstrained endpoint, a constraint
+It runs the sign-off command's lock, design and bench checks, the
+correlator's compare bench against its release 1.0 form with the planted
+differences that it must report, the flow through placement (which stops on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply), the
 equivalence check of the placed netlist against the RTL, the early sign-off
 on the placed DEF, the floorplan and scan check, the memory BIST fault cases
@@ -176,6 +177,14 @@ Open points, none of which the sign-off bars count as a failure:
   is never read back, and the BIST start-pin edge register without reset
   (its clock runs through every reset, so it loads the synchronizer's reset
   value).
+- With the correlator of release 1.1 two more mutants survive, and the
+  control bar still passes with 15 of 20
+  ([runs/13_correlator_area.rst](runs/13_correlator_area.rst)). A segment's
+  negative count without reset shows only after a power-up to a value
+  other than zero with no REF write before the first qualified metric, and
+  the simulator starts every register at zero. The APB reset synchronizer
+  bypassed by an inverted test_mode changes only where within a pclk cycle
+  the APB reset is released.
 - The bench check that kills the early register write relies on the
   simulator's sampling of a request that lasts one clk_core cycle, which in
   silicon lies inside the synchronizer's metastability window. The
