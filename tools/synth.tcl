@@ -41,6 +41,11 @@ set_design_rules -same_polarity -keep_macros -keep_cells
 # Group cells by unit for counting while still optimizing across units
 set_keep_hierarchy -all -across
 
+# Keep the segment borders, so that the reference readback stays a chain
+# through the segments and is not gathered into one multiplexer at the
+# register file
+set_keep_hierarchy whb_correlator_segment
+
 # read design
 puts "synth: reading [llength $rtl_files] RTL files"
 read_rtl -top $top {*}$rtl_files
