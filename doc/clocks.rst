@@ -39,8 +39,8 @@ Clock gates
 -----------
 
 A clock gate's clock pin sits one gate delay and one branch ahead of the
-registers behind it. The eight gates of the RTL drive 78 to 1,620 registers
-each, and with a fanout limit of 8 the branch behind the largest one is four
+registers behind it. The eight gates of the release 1.0 RTL drove 78 to
+1,620 registers each, and with a fanout limit of 8 the branch behind the largest one is four
 buffer levels deep, so its clock pin arrived 1.0 ns before the last register
 in a first build. That alone breaks the skew limit.
 
@@ -59,15 +59,15 @@ instance name with ``_copyN`` appended, and their gated nets likewise.
 
 Release 1.1 loads most registers that hold their value between loads on
 gated clocks, because the kit has no flip-flop with a load enable. Its RTL
-has 39 gates, which drive 10 to 1,620 registers each (``make synth`` on
-commit 833d7f6, recorded in Area breakdown of release 1.0, section Phase 2
-of the recovery). The clock gating table of the specification says when
-each one opens.
+has 65 gates, which drive 10 to 1,620 registers each. The table counts
+them in the synthesized netlist of the release 1.1 sign-off run
+(runs/14_clean_signoff.rst). The clock gating table of the specification
+says when each one opens.
 
 ============ ===== ==================
 Unit         Gates Gated flip-flops
 ============ ===== ==================
-correlator   4     2,108
+correlator   30    2,648
 search       13    620
 events       8     512
 detector     5     277
@@ -75,12 +75,11 @@ BIST         1     211
 logger       4     188
 register map 3     168
 APB (pclk)   1     32
-total        39    4,116
+total        65    4,656
 ============ ===== ==================
 
-The other figures on this page are those of the release 1.0 layout with
-eight gates. The copies of the new gates will add about one placed gate for
-every six registers behind them. The pclk tree now reaches one gate
+The correlator's 30 gates are the four of release 1.0 and one for each
+segment's part of each reference word (26). The pclk tree reaches one gate
 (``u_apb.u_read_gate``), where release 1.0 had none.
 
 Tree structure

@@ -16,9 +16,9 @@ pdn       ``2_pdn``         rails, straps, macro grid, supply taps
 place     ``3_place``       placed cells, scan chains, repairs
 ========= ================= ===============================================
 
-The figures on this page come from the run of ``make gds`` recorded in the
-routing record of runs/, on the synthesized netlist with 39,175 cells and
-7,262 flops (16 search lanes).
+The outline figures on this page come from the release 1.1 sign-off run
+(runs/14_clean_signoff.rst), on the synthesized netlist with 34,934
+standard cells and 7,262 flops (16 search lanes).
 
 Outline
 -------
@@ -34,13 +34,13 @@ core corner lies on the row grid and the tracks of every layer.
 =================================== ============
 Figure                              Value
 =================================== ============
-Cell area as synthesized            668,296 µm²
-Cell area with scan flops           773,706 µm²
+Cell area as synthesized            632,850 µm²
+Cell area with scan flops           738,259 µm²
 Macro area (8 × 512x32, 2 × 512x16) 728,378 µm²
-Core (394 rows of 4,034 sites)      1,936.32 × 1,489.32 µm
-Die                                 1,956.48 × 1,512.00 µm
-Starting utilization                52.09%
-North pin window                    586.4 µm
+Core (390 rows of 3,993 sites)      1,916.64 × 1,474.20 µm
+Die                                 1,936.80 × 1,496.88 µm
+Starting utilization                51.91%
+North pin window                    566.7 µm
 =================================== ============
 
 The outline is accepted only if two rows of macros still fit. The north row

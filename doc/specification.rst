@@ -677,25 +677,33 @@ gives the macro rows, pins, grid and placement.
 ==================================================== ==========================
 Step                                                 Value
 ==================================================== ==========================
-cell area as synthesized (16 lanes)                  668,296 µm²
-with the 7,262 flip-flops counted as scan flip-flops 773,706 µm²
+cell area as synthesized (16 lanes)                  632,850 µm²
+with the 7,262 flip-flops counted as scan flip-flops 738,259 µm²
 macros (8 of 416.64 × 191.34, 2 of 236.8 × 191.34)   728,378 µm²
-cells and macros                                     1,502,083 µm²
-core at 52%                                          2,888,622 µm²
-core width × height at 1.3 : 1                       1,937.8 × 1,490.6 µm
-on whole sites and rows (4,034 sites, 394 rows)      1,936.32 × 1,489.32 µm
-core area                                            2,883,800 µm²
-die (10.08 µm margin at the sides, 11.34 µm at the   1,956.48 × 1,512.00 µm
+cells and macros                                     1,466,637 µm²
+core at 52%                                          2,820,456 µm²
+core width × height at 1.3 : 1                       1,914.8 × 1,473.0 µm
+on whole sites and rows (3,993 sites, 390 rows)      1,916.64 × 1,474.20 µm
+core area                                            2,825,511 µm²
+die (10.08 µm margin at the sides, 11.34 µm at the   1,936.80 × 1,496.88 µm
 top and bottom)
-die area                                             2,958,198 µm²
-starting utilization                                 52.09%
+die area                                             2,899,157 µm²
+starting utilization                                 51.91%
 ==================================================== ==========================
 
+These are the figures of release 1.1, whose area recovery took the
+synthesized cell area from 668,296 to 632,850 µm² with the same 7,262
+flip-flops (runs/14_clean_signoff.rst). Release 1.0 had a core of
+1,936.32 × 1,489.32 µm and a die of 1,956.48 × 1,512.00 µm
+(2,958,198 µm²), which is the die-area goal of the limits. The rounding
+to whole rows leaves the starting utilization 0.09 points under 52%.
+
 The plan's estimate was a core of about 1,850 × 1,423 µm for 5,500
-flip-flops and 32,000 cells. The block has 7,262 flip-flops and 39,175
-cells, so the core is 4.7% wider and taller. The outline is accepted
-because the north row of three macros (1,329.9 µm with its channels) and a
-pin window of at least 400 µm still fit: the window is 586.4 µm.
+flip-flops and 32,000 cells. The block has 7,262 flip-flops and 34,934
+standard cells, so the core is 3.6% wider and taller. The outline is
+accepted because the north row of three macros (1,329.9 µm with its
+channels) and a pin window of at least 400 µm still fit: the window is
+566.7 µm.
 
 RTL freeze
 ----------
@@ -800,3 +808,14 @@ narrower squares differ only for sums outside ±108, which no register holds
 once the reset has passed, and the check cannot follow that either. The
 compare bench drives the correlator and its release 1.0 form with the same
 stimulus and compares every port on every cycle.
+
+Each gated entry of the event queue and of the signature FIFO is its own
+register (``g_entry[k].stored``, ``g_fifo[k].stored``) rather than a word
+of one array. An array whose words load on different clocks is read as a
+memory by the sign-off's RTL reader and its mutant prover, which can map
+neither. The values and the clocks are those of the gated form, which the
+equivalence check proves equal to release 1.0 (Area breakdown of release
+1.0, section Phase 2 of the recovery). Synthesis keeps the borders of the
+correlator segments, so that the chained readback stays in the segments.
+Without them it gathered the readback into one multiplexer beside the
+register file again, which left 204 tracks of global route overflow there.
