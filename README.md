@@ -13,44 +13,46 @@ and a March memory BIST.
 
 ## Targets and results
 
-Every figure comes from the run in [runs/08_clean_signoff.rst](runs/08_clean_signoff.rst)
-unless another record is named.
+Every figure is that of release 1.1 and comes from the run in
+[runs/14_clean_signoff.rst](runs/14_clean_signoff.rst) unless another
+record is named. The figures of release 1.0 are in
+[runs/08_clean_signoff.rst](runs/08_clean_signoff.rst).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| clk_core at slow, 1.08 V, 125 C, 250 ps setup uncertainty, 5% OCV | 8.695 ns, slack >= 0 | +0.960 ns slack | 08_clean_signoff |
-| hold, 50 ps uncertainty, every corner and mode | slack >= 0 | +0.046 ns slack (shift, fast) | 08_clean_signoff |
-| pclk 50 MHz asynchronous, scan shift 25 MHz | slack >= 0 in func and shift | met | 08_clean_signoff |
-| I/O budgets: samples 3.5 ns in, events 4.3 ns out, APB 9 ns | as specified | met (sdc, slack) | 08_clean_signoff |
-| clk_core insertion delay, every corner | at most 3.0 ns | 1.410 ns (slow) | 08_clean_signoff |
-| clk_core skew, every corner, macro clock pins included | at most 0.6 ns | 0.436 ns (slow) | 08_clean_signoff |
-| static IR drop at 1.25 times the virus workload's power | at most 2% per rail | 0.376% (VSS), at 74.07 mW | 08_clean_signoff |
-| last header symbol to its detection event | at most 12 cycles | 11 cycles | 08_clean_signoff |
-| sustained sample rate | 115 Msym/s | 115.01 Msym/s | 08_clean_signoff |
-| memory BIST on the final netlist | passes | passes | 08_clean_signoff |
-| die area, the RTL-freeze outline | at most 2,958,200 um2 | 2,958,197.76 um2 (1,956.48 x 1,512.00 um) | 08_clean_signoff |
-| size | about 32,000 cells | 38,699 synthesized (standard cells), 47,680 placed without fill | 08_clean_signoff |
-| starting utilization, outline 1.3 : 1 | 52% | 52.09%, core 1,936.32 x 1,489.32 um | 02_placement |
+| clk_core at slow, 1.08 V, 125 C, 250 ps setup uncertainty, 5% OCV | 8.695 ns, slack >= 0 | +0.337 ns slack | 14_clean_signoff |
+| hold, 50 ps uncertainty, every corner and mode | slack >= 0 | +0.091 ns slack (fast) | 14_clean_signoff |
+| pclk 50 MHz asynchronous, scan shift 25 MHz | slack >= 0 in func and shift | met, reset removal in shift +0.173 ns (fast) | 14_clean_signoff |
+| I/O budgets: samples 3.5 ns in, events 4.3 ns out, APB 9 ns | as specified | met (sdc, slack) | 14_clean_signoff |
+| clk_core insertion delay, every corner | at most 3.0 ns | 1.767 ns (slow) | 14_clean_signoff |
+| clk_core skew, every corner, macro clock pins included | at most 0.6 ns | 0.522 ns (slow) | 14_clean_signoff |
+| static IR drop at 1.25 times the virus workload's power | at most 2% per rail | 0.310% (VSS), at 66.21 mW | 14_clean_signoff |
+| last header symbol to its detection event | at most 12 cycles | 11 cycles | 14_clean_signoff |
+| sustained sample rate | 115 Msym/s | 115.01 Msym/s | 14_clean_signoff |
+| memory BIST on the final netlist | passes | passes | 14_clean_signoff |
+| die area | at most 2,958,200 um2 | 2,899,157.18 um2 (1,936.80 x 1,496.88 um) | 14_clean_signoff |
+| size | about 32,000 cells | 34,934 synthesized (standard cells), 42,795 placed without fill | 14_clean_signoff |
+| starting utilization, outline 1.3 : 1 | 52% | 51.91%, core 1,916.64 x 1,474.20 um | 14_clean_signoff |
 
 ### Placed cells by origin
 
-| Origin | Cells |
-|---|---|
-| synthesized logic still in place | 37,360 |
-| tie cells, one for up to eight pins within 100 um | 851 |
-| port buffers | 188 |
-| planned trees of the scan enable, the reset and the gate enables | 1,187 |
-| design repair (slew, load, fanout) | 1,762 |
-| setup repair | 2,503 |
-| clock-gate copies | 1,062 |
-| clock tree buffers | 1,192 |
-| hold buffers, 1,517 of them on paths into SRAM pins | 1,574 |
-| antenna diodes | 1 |
-| placed cells without fill | 47,680 |
+| Origin | Release 1.0 | Release 1.1 |
+|---|---|---|
+| synthesized logic still in place | 37,360 | 34,788 |
+| tie cells, one for up to eight pins within 100 um | 851 | 964 |
+| port buffers | 188 | 188 |
+| planned trees of the scan enable, the reset and the gate enables | 1,187 | 2,221 |
+| design repair (slew, load, fanout) | 1,762 | 821 |
+| setup repair | 2,503 | 107 |
+| clock-gate copies | 1,062 | 1,886 |
+| clock tree buffers | 1,192 | 949 |
+| hold cells, most of them on paths into SRAM pins | 1,574 | 867 |
+| antenna diodes | 1 | 4 |
+| placed cells without fill | 47,680 | 42,795 |
 
-`make cell-count` gives this table for the final layout. The layout of the
-earlier sign-off (runs/05) had 50,125 placed cells; the record of the clean
-run gives both columns and the causes of the difference.
+`make cell-count` gives this table for the final layout, and
+`make area-breakdown` the synthesized cells and area by unit and by
+correlator sub-block ([runs/10_area_breakdown.rst](runs/10_area_breakdown.rst)).
 
 ## Releases
 
@@ -59,6 +61,7 @@ A release is named by its commit. The repository carries no release tags.
 | Release | Commit | Signed-off layout from | Release check |
 |---|---|---|---|
 | 1.0 | a18273e | `make signoff` on a fresh clone of 093c7e2 ([runs/08](runs/08_clean_signoff.rst)) | `SIGNOFF PASS windhover_bha: 30 passed` ([runs/09](runs/09_release.rst)) |
+| 1.1 | the commit that adds runs/14_clean_signoff.rst (@REL@) | `make signoff` on a fresh clone of 6f54ce4 ([runs/14](runs/14_clean_signoff.rst)) | [runs/15](runs/15_release.rst) |
 
 To rebuild a release, clone the repository, check out its commit, make
 `build/` empty (or a link to an empty folder) and run `make signoff`, then
@@ -74,6 +77,32 @@ build folder, which gave `SIGNOFF PASS windhover_bha: 29 passed`. The
 hand-off views, the integration notes and the IR drop report of that
 release come from that layout; the release notes are in
 [doc/release_notes.rst](doc/release_notes.rst).
+
+Release 1.1 recovers area with the same function at every port and the
+testbench of release 1.0 unchanged. Its layout and figures come from one
+`make signoff` in a fresh clone of commit 6f54ce4
+([runs/14_clean_signoff.rst](runs/14_clean_signoff.rst)). What changed:
+
+- Held registers in every unit load on gated clocks instead of through a
+  hold multiplexer (65 gates in the RTL against 8), each change proved
+  equal to release 1.0 by the equivalence checker
+  ([runs/10_area_breakdown.rst](runs/10_area_breakdown.rst)).
+- The correlator keeps each segment's reference parts in the segment and
+  reads them back along the segment chain, counts the negative parts in
+  each segment, and sizes the squares to the range of the segment sums.
+  A testbench compares it with its release 1.0 form cycle by cycle and is
+  seen to fail on a planted one-LSB change
+  ([runs/13_correlator_area.rst](runs/13_correlator_area.rst)).
+- Layout repairs work only where a limit or a failing path needs them, the
+  planned scan enable tree is kept out of setup repair, hold into the SRAMs
+  takes delay cells with the SRAMs clocked 0.3 ns early, the shift mode's
+  reset removal is timed in the flow, and no cells are padded
+  ([runs/12_layout_recovery.rst](runs/12_layout_recovery.rst)).
+- The outline follows the smaller area: 1,936.80 x 1,496.88 um against
+  1,956.48 x 1,512.00 um.
+
+Synthesized cells fell from 38,699 to 34,934 and placed cells from 47,680
+to 42,795, and power from 74.07 to 66.21 mW.
 
 ## Using it
 
@@ -124,67 +153,68 @@ register without reset in the RTL) and fails if a check does not catch it
   [doc/scan.rst](doc/scan.rst), [doc/views.rst](doc/views.rst)
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
 - [doc/ir_report.rst](doc/ir_report.rst): the static IR drop report
-- [doc/release_notes.rst](doc/release_notes.rst): release 1.0
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.0 and 1.1
 - [doc/design_review.rst](doc/design_review.rst): the review table
 
 ## Status
 
-At commit 093c7e2 the design is signed off: one `make signoff` from a fresh
-clone gives SIGNOFF PASS, and every own check passes
-([runs/08_clean_signoff.rst](runs/08_clean_signoff.rst)). signoff/pending is
-empty.
+At commit 6f54ce4 the design is signed off as release 1.1: one
+`make signoff` from a fresh clone gives SIGNOFF PASS, and every own check
+passes ([runs/14_clean_signoff.rst](runs/14_clean_signoff.rst)).
+signoff/pending is empty, and the testbench is held at release 1.0.
 
-Closed since the earlier sign-off (runs/05):
+Closed in release 1.1:
 
-- The die area goal of the RTL-freeze outline is in the locked limits and
-  passes.
-- The placed count fell from 50,125 to 47,680 cells, with shared tie cells,
-  planned trees for the wide nets, design repair only where a limit is
-  broken and the static test pins timed at the tester period in the flow.
-- The macro power of the workload is derived from the access counts and the
-  kit's energies and added where the analysis falls short
-  ([runs/04_power_ir.rst](runs/04_power_ir.rst)).
-- Two RTL reads that ran past their arrays give zeros there, and the
-  equivalence check runs without taking the reference's unknown values as
-  free (the specification, section RTL freeze).
-- Three mutant survivors are killed by new bench checks.
-- Each own check is seen to fail on a bad input
-  ([runs/06_own_checks_fail.rst](runs/06_own_checks_fail.rst)), and the scan
-  shift and the four-state reset check run on the final netlist.
-- The abstract's obstructions are cut back around every pin, and
-  `make views` stops on a pin under an obstruction
-  ([runs/07_abstract_pins.rst](runs/07_abstract_pins.rst)).
-- `make views` also stops if a timing model's clock tree paths differ from
-  the block's own register arrivals, and the integration notes say why the
-  model's 1.293 ns and the clock check's 1.410 ns differ and which one the
-  top's tree balances against
+- The area is measured by unit and by correlator sub-block
+  ([runs/10_area_breakdown.rst](runs/10_area_breakdown.rst)), with one
+  synthesized count (38,699 standard cells in release 1.0, the sign-off's
+  count without the ten macros).
+- The reference store no longer forms a routing hub, and the layout needs
+  no padding cells.
+- Setup repair leaves the planned scan enable tree alone, and design and
+  setup repair add 928 cells instead of 4,265.
+- Hold into the SRAMs takes 867 delay cells instead of 1,574 buffers.
+- The removal check of ``presetn`` in shift mode is timed in the flow and
+  has +0.173 ns at the fast corner, against +0.046 ns in release 1.0.
+- `make views` stops if a timing model's clock tree paths differ from the
+  block's own register arrivals, and the integration notes say which
+  insertion figure the top's tree balances against
   ([runs/11_model_clock.rst](runs/11_model_clock.rst)).
 
 Open points, none of which the sign-off bars count as a failure:
 
-- The block has 38,699 synthesized and 47,680 placed cells against the
-  planned 32,000, with the search at 16 lanes, the smallest allowed. The
-  correlator alone is 22,919 cells against a plan of 14,500. Both counts
-  leave out the ten SRAM macros, which the synthesis report's count of
-  38,709 includes. The area by unit and by correlator sub-block is in
-  [runs/10_area_breakdown.rst](runs/10_area_breakdown.rst) (`make area-breakdown`). Setup repair
-  also rebuilt 469 cells of the planned scan enable tree into inverter
-  pairs, although that net has 11 ns of slack in the flow.
-- Three mutants survive the bench, each changing nothing that a port can
-  show under the specified reset protocol and operation: the correlator's
-  pending boundary reloaded every cycle (u_detector holds bnd_time and
-  bnd_close between boundaries), a write-through read of a logger macro that
-  is never read back, and the BIST start-pin edge register without reset
-  (its clock runs through every reset, so it loads the synchronizer's reset
-  value).
-- With the correlator of release 1.1 two more mutants survive, and the
-  control bar still passes with 15 of 20
-  ([runs/13_correlator_area.rst](runs/13_correlator_area.rst)). A segment's
-  negative count without reset shows only after a power-up to a value
-  other than zero with no REF write before the first qualified metric, and
-  the simulator starts every register at zero. The APB reset synchronizer
-  bypassed by an inverted test_mode changes only where within a pclk cycle
-  the APB reset is released.
+- The block has 34,934 synthesized and 42,795 placed cells against the
+  planned 32,000, and the correlator alone 22,151 against 14,500. The
+  search is at 16 lanes, the smallest allowed. The held peak set and the
+  frequency estimator's working set are the minimum that the
+  specification derives, and the segments' tap selection and adder trees
+  (13,420 cells in release 1.0) carry the function itself, so the plan's
+  figure cannot be reached without cutting function. Keeping the segment
+  borders costs about 800 cells and keeps the readback out of the register
+  file.
+- Global route ends with one gcell edge one track over the capacity left
+  after the layer reserves, with free real tracks there; detailed routing
+  is clean.
+- Seven mutants survive the held testbench, and both bars pass (28 of 30
+  and 15 of 20). Three are those of release 1.0: the correlator's pending
+  boundary reloaded every cycle (u_detector holds bnd_time and bnd_close
+  between boundaries), a write-through read of a logger macro that is
+  never read back, and the BIST start-pin edge register without reset (its
+  clock runs through every reset, so it loads the synchronizer's reset
+  value). Four are new. A segment's negative count without reset shows only
+  after a power-up to a value other than zero with no REF write before the
+  first qualified metric. The APB reset synchronizer bypassed by an
+  inverted test_mode changes only where within a pclk cycle the APB reset
+  is released. `apb_prdata` with one bit set while the slave is idle is
+  never sampled by an APB master, which reads PRDATA only when a read
+  completes. The logger's signature gate with an inverted clock loads the
+  same signature half a cycle early, and the search reads it only after
+  `sig_valid` a cycle later. The testbench is held, so none of these got a
+  new test.
+- The two last correlator changes (counts in the segments, narrower
+  squares) rest on the compare testbench, because the equivalence checker
+  did not decide them in 900 s. The search unit and the register map were
+  proved with registers free, not paired.
 - The bench check that kills the early register write relies on the
   simulator's sampling of a request that lasts one clk_core cycle, which in
   silicon lies inside the synchronizer's metastability window. The
@@ -193,23 +223,24 @@ Open points, none of which the sign-off bars count as a failure:
 - The power analysis evaluates a macro's conditional energy as if its
   enables were independent. `macro_mw` in the sign-off configuration makes
   up the difference for this workload only, and `scripts/macro_power.py`
-  derives it again. The workload's period search covers 22 signatures, so a
-  search over a full history (about 2.25 mW more in the signature memory)
-  is not part of the power or the drop.
+  derives it again (the same values in release 1.1). The workload's period
+  search covers 22 signatures, so a search over a full history (about
+  2.25 mW more in the signature memory) is not part of the power or the
+  drop.
 - The DRC ran without the density rules; the SRAM macros are black boxes to
   DRC and LVS. Current density of the grid was not judged.
-- The rtl check rests on random cycles for 719 of 23,314 compare points in
-  the correlator segments.
+- The rtl check rests on random cycles for 388 of 23,314 compare points in
+  the correlator segments (719 in release 1.0).
 - In functional operation each `test_scan_out` bit of the final netlist is
   the last flop of its chain, and several of those flops take no reset, so
-  the port is unknown in simulation until they are written. The RTL ties
-  it low. The four-state reset check of the netlist leaves `test_scan_out`
-  unchecked ([runs/06_own_checks_fail.rst](runs/06_own_checks_fail.rst)).
-- The Liberty models of the hand-off views leave out the crossing bounds,
-  and their clk_core insertion at the slow corner (1.293 ns) is lower than
-  the measured 1.410 ns, whose cause was not found. No chip-level router was
-  run against the abstract.
-- The own clock check measures clk_core only; the pclk figures in the
-  integration notes come from a hand run of the same measurement.
+  the port is unknown in simulation until they are written. The four-state
+  reset check of the netlist leaves `test_scan_out` unchecked.
+- The Liberty models of the hand-off views leave out the crossing bounds.
+  No chip-level router was run against the abstract.
+- The own clock check measures clk_core only, and counts the driving
+  buffer in front of the clock pin.
 - The stage hash files are not safe for two makes in one build folder at
   once.
+- The planned buffer trees stay dont_touch through routing, so a real
+  violation on one of those nets would not be repaired by the flow, and the
+  SRAM clock lead depends on a router option of the tree builder.
