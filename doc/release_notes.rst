@@ -1,5 +1,44 @@
-Windhover-BHA release 1.0
-=========================
+Windhover-BHA releases
+======================
+
+Release 1.1
+-----------
+
+Release 1.1 recovers area. The function at every port is that of release
+1.0, and the testbench and its model are those of release 1.0 byte for
+byte. The block is ``windhover_bha``, 1,936.80 × 1,496.88 µm
+(2,899,157 µm²), with clk_core at 115 MHz and pclk at 50 MHz. Its layout
+and figures come from one ``make signoff`` in a fresh clone of commit
+6f54ce4 with an empty build folder (runs/14_clean_signoff.rst). The release
+commit adds documents and run records to that commit, and the result of
+``signoff run signoff/windhover_bha.toml --release`` on its build is in
+runs/15_release.rst.
+
+=================================== ============== ==============
+Figure                              Release 1.0    Release 1.1
+=================================== ============== ==============
+synthesized standard cells          38,699         34,934
+placed cells without fill           47,680         42,795
+die area                            2,958,198 µm²  2,899,157 µm²
+setup slack, worst mode and corner  +0.960 ns      +0.337 ns
+hold slack, worst mode and corner   +0.046 ns      +0.091 ns
+clk_core insertion and skew, slow   1.410, 0.436   1.767, 0.522
+                                    ns             ns
+workload power                      74.07 mW       66.21 mW
+worst static drop at 1.25 times     0.376%         0.310%
+detection latency, throughput       11 cycles,     11 cycles,
+                                    115.01 Msym/s  115.01 Msym/s
+=================================== ============== ==============
+
+For chip integration the outline, the tap positions, the pin positions and
+the clock figures have changed (integration notes). Rebuild the views with
+``make views`` from the release commit. Held registers load on gated clocks
+(65 gates in the RTL), the correlator's reference parts sit in their
+segments, and the layout repairs only where a limit or a failing path needs
+it. The README lists what stays open.
+
+Release 1.0
+-----------
 
 Release 1.0 hands Windhover-BHA to chip integration as one flat hard block
 in IHP SG13G2, ``windhover_bha``, 1,956.48 × 1,512.00 µm, with clk_core at
@@ -13,7 +52,7 @@ commit's build is recorded in runs/09_release.rst, which is added after the
 release commit.
 
 Contents
---------
+~~~~~~~~
 
 ``make views`` writes the hand-off views of the release layout to
 ``build/views``.
@@ -37,7 +76,7 @@ port budgets, taps and test modes, the views document for what each view
 holds, and the IR drop report for the block's own drop.
 
 Figures
--------
+~~~~~~~
 
 =================================== ======================================
 Figure                              Value
@@ -52,7 +91,7 @@ synthesized and placed cells        38,709 and 47,680 (without fill)
 =================================== ======================================
 
 Open
-----
+~~~~
 
 These are open in release 1.0, each with its reason in the README's status:
 
