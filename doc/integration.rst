@@ -28,36 +28,34 @@ at every corner.
 
 Balance the demodulator's tree against the clock tree paths of the block's
 timing model, ``max_clock_tree_path`` and ``min_clock_tree_path`` on
-``clk_core`` (1.293 ns and 1.057 ns at the slow corner and zero slew). Your
+``clk_core`` (1.601 ns and 1.072 ns at the slow corner and zero slew). Your
 tree builder and timer read them at the slew that your tree delivers at the
 pin. They give the latest and earliest arrival at a register of the block,
 counted from the ``clk_core`` pin without derates, which is the basis on
 which a tree builder balances. The model's arcs carry the block's derates,
 and your timer still checks the sample and event paths in full with them.
 
-Do not balance against the measured insertion in the table below (1.410 ns
+Do not balance against the measured insertion in the table below (1.767 ns
 at slow). It is the block's own limit check and also counts the 5% late
-derate (0.065 ns at slow) and the sg13g2_buf_4 that the constraints put in
-front of the pin (0.061 ns), less 0.009 ns from the check's own extraction.
+derate (0.080 ns at slow) and the sg13g2_buf_4 that the constraints put in
+front of the pin (0.109 ns), less 0.023 ns from the check's own extraction.
 Your tree takes the place of that driver. Note that the port budgets count
-from the mean register arrival, 1.207 ns at slow without derates, so a tree
-balanced to the latest register clocks the demodulator up to 0.086 ns after
+from the mean register arrival, 1.490 ns at slow without derates, so a tree
+balanced to the latest register clocks the demodulator up to 0.111 ns after
 the edge that the budgets assume.
 
 =================================== ======== ======== ========
 Figure (ns)                         slow     typ      fast
 =================================== ======== ======== ========
-clk_core insertion, model           1.293    0.809    0.535
-clk_core earliest register, model   1.057    0.664    0.445
-pclk insertion, model               0.561    0.354    0.243
-clk_core insertion, measured        1.410    0.924    0.644
-clk_core skew, measured             0.436    0.275    0.188
-pclk insertion, measured            0.682    0.445    0.312
-pclk skew, measured                 0.012    0.007    0.008
+clk_core insertion, model           1.601    1.012    0.670
+clk_core earliest register, model   1.072    0.676    0.448
+pclk insertion, model               0.584    0.377    0.262
+clk_core insertion, measured        1.767    1.148    0.795
+clk_core skew, measured             0.522    0.320    0.208
 =================================== ======== ======== ========
 
-The figures come from the final layout of the clean sign-off run of commit
-093c7e2 (runs/08_clean_signoff.rst). The model rows
+The figures come from the final layout of release 1.1, built from commit
+6f54ce4 (runs/14_clean_signoff.rst). The model rows
 are the ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of the
 clock pins in each corner's Liberty model, at zero input slew. Registers
 there are the flip-flops and macro clock pins, and clock gates do not
@@ -66,11 +64,12 @@ with its own extraction at nominal capacitance and the 5% late derate,
 timed from the clock source through the sg13g2_buf_4 driver of the
 constraints. Insertion there is the latest arrival at any sink, and skew
 is the latest less the earliest. The run record Model clock insertion
-splits the difference between the two by cause. The clock check measures
-clk_core only, so the pclk rows were read with the same measurement run
-once by hand for pclk, which has no limit of its own. At the slow corner the
-earliest clk_core sink is a copy of a clock gate of the search lanes and the
-latest a delay-line register of the correlator.
+splits the difference between the two by cause for release 1.0. The clock
+check measures clk_core only, and pclk, which has no limit of its own, was
+not measured again for release 1.1. At the slow corner the earliest
+clk_core sink is an SRAM clock pin, which the tree clocks about 0.3 ns
+early for hold, and the latest a reference word register of a correlator
+segment, behind its clock gate.
 
 In scan shift both clock ports take the tester clock at 25 MHz (40 ns).
 
@@ -163,34 +162,34 @@ Each tap spans at least two TopMetal1 straps of its net inside the block.
 Connect every tap to the chip grid, because the grid inside the block is
 designed for the current to enter at all ten.
 
-Every tap is 10 µm wide, from y = 751 to 761 µm, and at least 150 µm long.
+Every tap is 10 µm wide, from y = 743.44 to 753.44 µm, and at least 150 µm long.
 A tap is stretched at both ends where it would cut a TopMetal1 strap of its
 own net. The shapes of the final layout are:
 
 === ==== ============ ====================== ========
 Tap Net  Center x     x range                Length
 === ==== ============ ====================== ========
-0   VDD  97.825       18.07 to 177.58        159.51
-1   VSS  293.47       217.58 to 369.36       151.78
-2   VDD  489.12       412.58 to 565.66       153.08
-3   VSS  684.77       606.96 to 762.58       155.62
-4   VDD  880.415      803.25 to 957.58       154.33
-5   VSS  1,076.065    997.58 to 1,154.55     156.97
-6   VDD  1,271.71     1,192.58 to 1,350.84   158.26
-7   VSS  1,467.36     1,392.36 to 1,542.36   150.00
-8   VDD  1,663.01     1,588.01 to 1,738.01   150.00
-9   VSS  1,858.655    1,783.655 to 1,933.655 150.00
+0   VDD  96.84        21.84 to 171.84        150.00
+1   VSS  290.52       215.52 to 365.52       150.00
+2   VDD  484.20       409.20 to 559.20       150.00
+3   VSS  677.88       602.88 to 752.88       150.00
+4   VDD  871.56       796.56 to 946.56       150.00
+5   VSS  1,065.24     990.24 to 1,140.24     150.00
+6   VDD  1,258.92     1,183.92 to 1,333.92   150.00
+7   VSS  1,452.60     1,377.60 to 1,527.60   150.00
+8   VDD  1,646.28     1,571.28 to 1,721.28   150.00
+9   VSS  1,839.96     1,762.58 to 1,917.34   154.76
 === ==== ============ ====================== ========
 
 Coordinates are in µm from the lower left corner of the block
-(1,956.48 × 1,512.00 µm), as in the final DEF and the abstract.
+(1,936.80 × 1,496.88 µm), as in the final DEF and the abstract.
 
 The block's static IR drop target is 2% per rail at 1.25 times the power
 of its power-virus workload, which is 1.6% at the workload's own power.
 The chip grid down to the taps adds its own drop, so your budget for the
 chip grid is the chip's allowance less this 2%. The workload takes
-74.07 mW, and the block's worst static drop is 0.301% of 1.2 V at that power
-and 0.376% at 1.25 times it. The IR drop report gives the details.
+66.21 mW, and the block's worst static drop is 0.248% of 1.2 V at that power
+and 0.310% at 1.25 times it (release 1.1, runs/14_clean_signoff.rst). The IR drop report gives the details.
 
 Metal fill
 ----------

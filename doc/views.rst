@@ -96,17 +96,19 @@ and SPEF alone and the model's constraints without their derates, and
 stops if either ``clk_core`` path at zero slew differs from the block's
 latest or earliest register by more than 2 ps. It lists the arrivals with
 the derates and with the functional constraints' input driver beside them.
-On the final layout of the clean sign-off run it gave (run record Model
-clock insertion):
+On the final layout of release 1.1 (runs/14_clean_signoff.rst) it gave:
 
 ==================================== ======== ======== ========
 clk_core latest register (ns)        slow     typ      fast
 ==================================== ======== ======== ========
-model, ``max_clock_tree_path``       1.293    0.809    0.535
-block from the pin, no derates       1.293    0.809    0.535
-block from the pin, 5% derates       1.358    0.850    0.561
-block behind sg13g2_buf_4, derates   1.419    0.887    0.584
+model, ``max_clock_tree_path``       1.601    1.012    0.670
+block from the pin, no derates       1.601    1.012    0.670
+block from the pin, 5% derates       1.681    1.063    0.703
+block behind sg13g2_buf_4, derates   1.790    1.125    0.738
 ==================================== ======== ======== ========
+
+The run record Model clock insertion gives the same split for release
+1.0.
 
 The last row is what the clock check measures, apart from the check's
 own extraction and its session with all three corners loaded. The Integration notes (section Clocks) say which figure to
@@ -121,34 +123,32 @@ Results
 -------
 
 These figures come from ``make views`` and ``make views-readback`` on the
-final layout of the clean sign-off run of commit 093c7e2
-(runs/08_clean_signoff.rst), die 1,956.48 × 1,512.00 µm. The abstract and
-the slow model are byte for byte those of an earlier run on the same layout
-in a working build of commit d5ff682. The slack is that of the block in the session that wrote the
-model. The clock-to-output delay was read back by linking the model as a
-block in a one-instance netlist with propagated clocks, an unloaded output
-and no input slew. The insertion delays are the model's
-``max_clock_tree_path`` at zero slew on the clock pin, without derates.
+final layout of release 1.1, built from commit 6f54ce4
+(runs/14_clean_signoff.rst), die 1,936.80 × 1,496.88 µm. The slack is that
+of the block in the session that wrote the model. The insertion delays are
+the model's ``max_clock_tree_path`` at zero slew on the clock pin, without
+derates. The clock-to-output delay of release 1.0 (1.805 ns at slow to
+``evt_data[0]``) was read back by linking the model as a block and was not
+read again.
 
 =============================== ======== ======== ========
 Figure                          slow     typ      fast
 =============================== ======== ======== ========
-Worst setup slack               0.716 ns 3.561 ns 3.784 ns
-Worst hold slack                0.234 ns 0.142 ns 0.082 ns
-clk_core to evt_data[0], rise   1.805 ns 1.120 ns 0.736 ns
-clk_core insertion delay        1.293 ns 0.809 ns 0.535 ns
-pclk insertion delay            0.561 ns 0.354 ns 0.243 ns
+Worst setup slack               0.219 ns 3.474 ns 3.765 ns
+Worst hold slack                0.228 ns 0.137 ns 0.078 ns
+clk_core insertion delay        1.601 ns 1.012 ns 0.670 ns
+pclk insertion delay            0.584 ns 0.377 ns 0.262 ns
 =============================== ======== ======== ========
 
 =============================== ===========================
 View                            Size (bytes)
 =============================== ===========================
-GDS                             74,653,060
-LEF                             84,915
-Netlist                         9,976,278
-SPEF, slow and fast             74,298,836
-SPEF, typ                       74,298,833
-Liberty, slow / typ / fast      570,833 / 571,832 / 576,488
+GDS                             72,674,698
+LEF                             86,446
+Netlist                         10,099,357
+SPEF, slow and fast             72,566,740
+SPEF, typ                       72,566,737
+Liberty, slow / typ / fast      581,473 / 580,728 / 583,124
 =============================== ===========================
 
 The abstract read back into the router with 195 pins (84 on Metal3, 109 on
@@ -158,10 +158,11 @@ obstruction. Every window leaves exactly its layer's spacing (0.6 µm or
 from the parsed abstract and is not part of ``make views``. The run record
 Abstract pins clear of the obstructions gives the readback by layer.
 
-The netlist, the slow SPEF and the model session's constraints (the
-functional ones without the driving cells) were also read into OpenSTA
-together. Every driver was annotated, and the worst slack
-matched the model session's (0.716 ns setup, 0.234 ns hold). The GDS has
+For release 1.0 the netlist, the slow SPEF and the model session's
+constraints (the functional ones without the driving cells) were also read
+into OpenSTA together, every driver was annotated, and the worst slack
+matched the model session's. That cross-check was not repeated for release
+1.1. The GDS has
 the single top cell ``windhover_bha``, and its bounding box is the outline
 of the abstract.
 
