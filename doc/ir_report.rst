@@ -5,8 +5,10 @@ Windhover-BHA takes its supply only through ten TopMetal2 taps on the
 block's horizontal center line, five for VDD and five for VSS (see the
 integration notes, section Power). This report gives the block's own static
 drop from those taps to every cell pin, at the power of its power-virus
-workload. The figures come from the clean sign-off run of commit 093c7e2
-(runs/08_clean_signoff.rst), on the final layout with its extracted wires.
+workload. The figures come from the release 1.1 clean sign-off run of
+commit 6f54ce4 (runs/14_clean_signoff.rst), on the final layout with its
+extracted wires. Release 1.0 (runs/08_clean_signoff.rst) took 74.07 mW and
+dropped 0.376% at 1.25 times its power.
 
 Workload
 --------
@@ -25,14 +27,14 @@ Power
 =============================== ==========
 Group                           Power
 =============================== ==========
-sequential cells                44.47 mW
-clock network                   17.15 mW
-combinational cells             12.27 mW
+sequential cells                36.46 mW
+clock network                   17.87 mW
+combinational cells             11.70 mW
 SRAM macros                      0.18 mW
-total                           74.07 mW
+total                           66.21 mW
 =============================== ==========
 
-Of the total, 54.52 mW is internal power, 19.44 mW is switching power and
+Of the total, 47.67 mW is internal power, 18.45 mW is switching power and
 0.013 mW is leakage.
 
 The power analysis evaluates an SRAM's conditional clock-pin energy as if
@@ -41,7 +43,8 @@ the record banks. From the workload's counted accesses and the kit's typical
 energies the ten macros take 0.177 mW against the analysis' 0.088 mW, and
 the difference is added to each macro instance (``macro_mw`` under
 ``[power]`` in the sign-off configuration). The derivation is in
-runs/04_power_ir.rst, section Macro power.
+runs/04_power_ir.rst, section Macro power, and the same derivation on the
+release 1.1 workload run gave the same values.
 
 Drop
 ----
@@ -49,9 +52,9 @@ Drop
 =================================== =========== =========== ==========
 Figure                              VDD         VSS         Limit
 =================================== =========== =========== ==========
-worst drop at the workload's power  2.960 mV    3.613 mV
-as a share of 1.2 V                 0.247%      0.301%      1.6%
-at 1.25 times the power             0.308%      0.376%      2%
+worst drop at the workload's power  2.643 mV    2.974 mV
+as a share of 1.2 V                 0.220%      0.248%      1.6%
+at 1.25 times the power             0.275%      0.310%      2%
 =================================== =========== =========== ==========
 
 The drop is static, and it scales with the current, so the figures at 1.25
@@ -73,21 +76,17 @@ Hot spots
 
 Both nets are worst in the north-west quarter, where the correlator's
 delay lines and their clock-gate copies switch in every cycle of the
-workload and lie farthest from the taps. The VDD spots sit above the first
-VSS tap, between the first two VDD taps, and the VSS spots at the west edge,
-west of the first VSS tap.
+workload and lie farthest from the taps, near the north edge above the
+first VSS and second VDD taps.
 
 ======== ========= ============== ================================== =========
 Net      Drop (mV) Place (µm)     Cells there                        Margin
                                                                      (% of
                                                                      1.2 V)
 ======== ========= ============== ================================== =========
-VDD      2.960     326, 1,467     correlator segment 1, top row      1.35%
-VDD      2.951     19, 1,043      correlator segment 7, west edge    1.35%
-VDD      2.902     282, 1,391     correlator segment 1               1.36%
-VSS      3.613     31, 1,001      a leaf clock buffer, west edge     1.30%
-VSS      3.590     57, 1,085      a tap-gate copy of the correlator  1.30%
-VSS      3.585     115, 1,281     correlator segment 0               1.30%
+VDD      2.641     394, 1,407     correlator segment 6, delay line   1.38%
+VDD      2.640     452, 1,406     correlator segment 6, delay line   1.38%
+VSS      2.965     435, 1,387     correlator segment 6, delay line   1.35%
 ======== ========= ============== ================================== =========
 
 The margin is the limit of 1.6% at the workload's power less the drop. Every

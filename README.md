@@ -61,7 +61,7 @@ A release is named by its commit. The repository carries no release tags.
 | Release | Commit | Signed-off layout from | Release check |
 |---|---|---|---|
 | 1.0 | a18273e | `make signoff` on a fresh clone of 093c7e2 ([runs/08](runs/08_clean_signoff.rst)) | `SIGNOFF PASS windhover_bha: 30 passed` ([runs/09](runs/09_release.rst)) |
-| 1.1 | the commit that adds runs/14_clean_signoff.rst (@REL@) | `make signoff` on a fresh clone of 6f54ce4 ([runs/14](runs/14_clean_signoff.rst)) | [runs/15](runs/15_release.rst) |
+| 1.1 | the commit that adds runs/14_clean_signoff.rst | `make signoff` on a fresh clone of 6f54ce4 ([runs/14](runs/14_clean_signoff.rst)) | [runs/15](runs/15_release.rst) |
 
 To rebuild a release, clone the repository, check out its commit, make
 `build/` empty (or a link to an empty folder) and run `make signoff`, then
