@@ -10,7 +10,8 @@ byte. The block is ``windhover_bha``, 1,936.80 × 1,496.88 µm
 (2,899,157 µm²), with clk_core at 115 MHz and pclk at 50 MHz. Its layout
 and figures come from one ``make signoff`` in a fresh clone of commit
 6f54ce4 with an empty build folder (runs/14_clean_signoff.rst). The release
-commit adds documents and run records to that commit, and the result of
+commit, c0a2957, adds documents and run records to that commit, and the
+result of
 ``signoff run signoff/windhover_bha.toml --release`` on its build is in
 runs/15_release.rst.
 

@@ -61,7 +61,7 @@ A release is named by its commit. The repository carries no release tags.
 | Release | Commit | Signed-off layout from | Release check |
 |---|---|---|---|
 | 1.0 | a18273e | `make signoff` on a fresh clone of 093c7e2 ([runs/08](runs/08_clean_signoff.rst)) | `SIGNOFF PASS windhover_bha: 30 passed` ([runs/09](runs/09_release.rst)) |
-| 1.1 | the commit that adds runs/14_clean_signoff.rst | `make signoff` on a fresh clone of 6f54ce4 ([runs/14](runs/14_clean_signoff.rst)) | [runs/15](runs/15_release.rst) |
+| 1.1 | c0a2957 | `make signoff` on a fresh clone of 6f54ce4 ([runs/14](runs/14_clean_signoff.rst)) | `SIGNOFF PASS windhover_bha: 30 passed` ([runs/15](runs/15_release.rst)) |
 
 To rebuild a release, clone the repository, check out its commit, make
 `build/` empty (or a link to an empty folder) and run `make signoff`, then
@@ -102,7 +102,11 @@ testbench of release 1.0 unchanged. Its layout and figures come from one
   1,956.48 x 1,512.00 um.
 
 Synthesized cells fell from 38,699 to 34,934 and placed cells from 47,680
-to 42,795, and power from 74.07 to 66.21 mW.
+to 42,795, and power from 74.07 to 66.21 mW. `signoff run
+signoff/windhover_bha.toml --release` on the release commit's build gave
+`SIGNOFF PASS windhover_bha: 30 passed` with nothing open, and `.ci/run`
+from a fresh clone with an empty HOME passed in under 10 minutes
+([runs/15_release.rst](runs/15_release.rst)).
 
 ## Using it
 
