@@ -2,6 +2,8 @@
 # SRAM macro power from access counts
 
 import argparse
+import json
+import math
 import os
 import re
 import sys
@@ -24,6 +26,10 @@ TOKEN = re.compile(
     r'|(?P<close>\})'
     r'|(?P<attr>\w+)\s*:\s*(?P<value>"[^"]*"|[^;\n]+?)\s*;?\s*\n'
     r'|(?P<call>\w+)\s*\((?P<args>[^)]*)\)\s*;?')
+
+
+class Unreadable(Exception):
+    pass
 
 
 def fail(message):
@@ -94,18 +100,61 @@ def read_liberty(path):
 
 
 def read_activity(path):
+    """Return the transitions a second and the duty of every pin and net, by name."""
     # The table of pin activities is followed by the Tcl that applies it
     activity = {}
     pattern = re.compile(r'set "::so::activity\((.+)\)" \{(\S+) (\S+)\}')
+    ended = False
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             if line.startswith("foreach "):
+                ended = True
                 break
             match = pattern.fullmatch(line.strip())
             if not match:
-                fail(f"{path}:{number}: unparsed line")
-            activity[match.group(1).replace("\\", "")] = (float(match.group(2)), float(match.group(3)))
+                raise Unreadable(f"{path}:{number}: unparsed line")
+            try:
+                density, duty = float(match.group(2)), float(match.group(3))
+            except ValueError:
+                raise Unreadable(f"{path}:{number}: unparsed numbers") from None
+            if not (math.isfinite(density) and math.isfinite(duty)):
+                raise Unreadable(f"{path}:{number}: activity is not a finite number")
+            activity[match.group(1).replace("\\", "")] = (density, duty)
+    # A file cut short lacks the closing Tcl
+    if not ended:
+        raise Unreadable(f"{path}: no annotation loop after the table, so the file is incomplete")
     return activity
+
+
+def read_window(report_path):
+    """Return the start, end and length in ns of the window that the activity was counted over, and a description."""
+    with open(report_path) as handle:
+        report = json.load(handle)
+    power = report.get("checks", {}).get("power")
+    if not power or power.get("status") != "pass":
+        raise Unreadable(f"{report_path}: the power check did not pass, so its activity is not the workload's")
+    length = report.get("figures", {}).get("workload_ns")
+    if not isinstance(length, (int, float)) or length <= 0:
+        raise Unreadable(f"{report_path}: no workload_ns figure")
+    for note in power.get("notes", []):
+        match = re.fullmatch(r"activity is counted from (\S+) to (\S+) ns of the run's (\S+)", note)
+        if match:
+            start, end, run = (float(value) for value in match.groups())
+            # The note rounds to six digits, workload_ns does not
+            if abs((end - start) - length) > 1e-5 * run + 1.0:
+                raise Unreadable(f"{report_path}: window {start:g} to {end:g} ns does not last workload_ns {length:g} ns")
+            return start, start + length, length, f"{start:g} to {end:g} ns of the run's {run:g} ns"
+    return 0.0, length, length, f"the whole run, 0 to {length:g} ns (no window set)"
+
+
+def access_shares(men, wen, ren, instance):
+    """Split the A_MEN, A_WEN and A_REN duties into the share of clock edges in each wrapper state."""
+    shares = {"write": wen, "read": men - wen}
+    shares["idle, REN high"] = ren - shares["read"]
+    shares["idle"] = 1.0 - men - shares["idle, REN high"]
+    if min(shares.values()) < -1e-5:
+        raise Unreadable(f"{instance}: duties {men:.6f} {wen:.6f} {ren:.6f} fit none of the wrapper's states")
+    return shares
 
 
 def read_instances(path, cells):
@@ -132,6 +181,7 @@ def main():
     parser = argparse.ArgumentParser(description="SRAM macro power from the sign-off's activity")
     parser.add_argument("activity", help="activity/activity.tcl of a power run")
     parser.add_argument("instances", help="power/instances.tsv of the same run")
+    parser.add_argument("--report", help="report.json of the same run (default: beside the activity folder)")
     parser.add_argument("--corner", default="typ_1p20V_25C")
     parser.add_argument("--cells", nargs="+",
                         default=["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist"])
@@ -152,9 +202,16 @@ def main():
                 fail(f"{cell}: no single A_CLK energy for the {name} state")
             print(f"macro_power:   A_CLK {name}: {energy[0]:.4f} pJ")
 
-    activity = read_activity(arguments.activity)
+    # read the activity and the window it covers
+    report_path = arguments.report or os.path.join(os.path.dirname(os.path.abspath(arguments.activity)), "..", "report.json")
+    try:
+        activity = read_activity(arguments.activity)
+        _, _, window_ns, window = read_window(report_path)
+    except (OSError, ValueError, Unreadable) as problem:
+        fail(problem)
     macros = read_instances(arguments.instances, libraries)
     print(f"macro_power: {len(activity)} pins of activity, {len(macros)} macro instances")
+    print(f"macro_power: window {window}, {window_ns:.1f} ns from {os.path.normpath(report_path)}")
     if not macros:
         fail("no macro instance in the power table")
 
@@ -170,15 +227,14 @@ def main():
                 fail(f"no activity for {key}")
             densities[pin], duties[pin] = activity[key]
         rate_hz = densities["A_CLK"] / 2.0
+        # Enable duties are shares of the clock edges only while A_CLK runs throughout
+        if abs(duties["A_CLK"] - 0.5) > 0.01:
+            fail(f"{instance}: A_CLK is high {duties['A_CLK']:.3f} of the window, so it does not run throughout")
 
-        shares = {}
-        men, wen, ren = (duties[pin] for pin in STATE_PINS)
-        shares["write"] = wen
-        shares["read"] = men - wen
-        shares["idle, REN high"] = ren - shares["read"]
-        shares["idle"] = 1.0 - men - shares["idle, REN high"]
-        if min(shares.values()) < -1e-5:
-            fail(f"{instance}: duties {men:.6f} {wen:.6f} {ren:.6f} fit none of the wrapper's states")
+        try:
+            shares = access_shares(*(duties[pin] for pin in STATE_PINS), instance)
+        except Unreadable as problem:
+            fail(problem)
 
         clock_states_w = 0.0
         for name, state in STATES.items():
@@ -196,19 +252,21 @@ def main():
         other_pins_w = sum(value for pin, value in independent_w.items() if pin != "A_CLK")
 
         rows.append({
-            "instance": instance, "cell": cell, "rate_hz": rate_hz,
+            "instance": instance, "cell": cell, "rate_hz": rate_hz, "edges": rate_hz * window_ns * 1e-9,
             "writes": shares["write"], "reads": shares["read"],
             "clock_states_w": clock_states_w, "clock_independent_w": clock_independent_w,
             "other_pins_w": other_pins_w, "tool_internal_w": tool_internal_w,
             "tool_leakage_w": tool_leakage_w, "leakage_w": leakage_nw * 1e-9,
         })
 
+    # Counts are shares of the A_CLK edges within the window, never of the whole run
     print()
-    print(f"{'instance':40} {'writes/cyc':>10} {'reads/cyc':>10} {'A_CLK counted uW':>16} "
+    print(f"{'instance':40} {'writes/cyc':>10} {'reads/cyc':>10} {'writes':>7} {'reads':>7} {'A_CLK counted uW':>16} "
           f"{'A_CLK as STA uW':>15} {'other pins uW':>13} {'STA internal uW':>15} {'short uW':>9}")
     for row in rows:
         short = row["clock_states_w"] - row["clock_independent_w"]
-        print(f"{row['instance']:40} {row['writes']:10.6f} {row['reads']:10.6f} {row['clock_states_w'] * 1e6:16.2f} "
+        print(f"{row['instance']:40} {row['writes']:10.6f} {row['reads']:10.6f} "
+              f"{row['writes'] * row['edges']:7.0f} {row['reads'] * row['edges']:7.0f} {row['clock_states_w'] * 1e6:16.2f} "
               f"{row['clock_independent_w'] * 1e6:15.2f} {row['other_pins_w'] * 1e6:13.2f} "
               f"{row['tool_internal_w'] * 1e6:15.2f} {short * 1e6:9.2f}")
         reproduced = row["clock_independent_w"] + row["other_pins_w"]
