@@ -12,6 +12,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FLOW_SDC := constraints/flow.sdc
 SDC_FILES := $(FLOW_SDC) constraints/func.sdc constraints/shift.sdc
 SIGNOFF_CONFIG := signoff/windhover_bha.toml
+SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
 
 # correlator unit and its release 1.0 form, for the compare bench
 CORRELATOR_RTL := rtl/whb_clock_gate.sv rtl/whb_freq_estimator.sv rtl/whb_correlator_segment.sv rtl/whb_correlator.sv
@@ -44,7 +45,7 @@ endef
 include tools/tools.mk
 include flow/layout.mk
 
-.PHONY: all synth area-breakdown floorplan pdn place equivalence early early-synth bench check test signoff own-checks own-checks-fail clean FORCE
+.PHONY: all synth area-breakdown floorplan pdn place equivalence early early-synth bench check test signoff own-checks own-checks-fail window-activity clean FORCE
 
 all: place
 
@@ -98,6 +99,16 @@ own-checks-fail: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/3_place.def $(CLOCK
 	OPENROAD="$(OPENROAD)" MAKE="$(MAKE)" python3 scripts/own_checks_fail.py --out $(BUILD)/own_checks_fail \
 	  --floorplan-def $(LAYOUT_DIR)/1_floorplan.def --place-def $(LAYOUT_DIR)/3_place.def \
 	  --final-def $(CLOCK_CHECK_DEF) --final-netlist $(LAYOUT_DIR)/6_final.v $(RTL_FILES)
+
+# activity and power of the workload in the power window of the last
+# sign-off run, where the release needs 95% of the delay-line bits to
+# toggle in every cycle
+MIN_DELAY_LINE_SHARE := 95
+
+window-activity:
+	python3 scripts/window_activity.py --signoff $(SIGNOFF_DIR) --netlist $(LAYOUT_DIR)/6_final.v \
+	  --def $(LAYOUT_DIR)/6_final.def --config $(SIGNOFF_CONFIG) --min-delay-line-share $(MIN_DELAY_LINE_SHARE) \
+	  --csv $(BUILD)/window_activity.csv
 
 # The own checks and the cell count run whatever the sign-off command
 # decides, and either failure fails the target

@@ -140,6 +140,16 @@ RTL and on the final netlist, the scan shift of the final netlist through
 all eight chains and the BIST fault cases. `make views` writes the hand-off
 views (GDS, LEF, Liberty, netlist, SPEF, SDC) to `build/views`.
 
+    make window-activity
+
+reads the last sign-off run's activity, power table and report, with the
+final netlist and DEF, and prints the workload's figures in the power
+window: the share of the correlator's 1,620 delay-line bits that toggle in
+every clk_core cycle (within 1%, and the target fails below 95%), the reads
+of the signature history, the records written and read in each bank, the
+share of cycles in which each clock gate is enabled, and the power by group
+and by unit. It writes the same figures to `build/window_activity.csv`.
+
     make own-checks-fail
 
 plants one fault for each own check (a moved macro, a moved pin, a skew
