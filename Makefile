@@ -98,7 +98,7 @@ own-checks: check clock-check xcheck xcheck-netlist scan-shift bist-faults
 own-checks-fail: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/3_place.def $(CLOCK_CHECK_DEF) $(LAYOUT_DIR)/6_final.v
 	OPENROAD="$(OPENROAD)" MAKE="$(MAKE)" python3 scripts/own_checks_fail.py --out $(BUILD)/own_checks_fail \
 	  --floorplan-def $(LAYOUT_DIR)/1_floorplan.def --place-def $(LAYOUT_DIR)/3_place.def \
-	  --final-def $(CLOCK_CHECK_DEF) --final-netlist $(LAYOUT_DIR)/6_final.v $(RTL_FILES)
+	  --final-def $(CLOCK_CHECK_DEF) --final-netlist $(LAYOUT_DIR)/6_final.v --signoff $(SIGNOFF_DIR) $(RTL_FILES)
 
 # activity and power of the workload in the power window of the last
 # sign-off run, where the release needs 95% of the delay-line bits to

@@ -5,6 +5,7 @@ import argparse
 import os
 import re
 import shlex
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -18,6 +19,7 @@ SKEW_LIMIT_NS = "0.4"
 SCAN_FLOP = r"\u_apb.apb_prdata[0]$_DFFE_PP_ "
 RESET_FILE = "rtl/whb_ctrl.sv"
 RESET_LINE = "      irq_enable      <= '0;\n"
+DELAY_LINE_PIN = "u_correlator.g_segment[4].u_segment.tap_q[13][1]$_DFF_P_.Q"
 
 
 def def_units(lines):
@@ -87,6 +89,25 @@ def drop_reset(source, target, line):
     target.write_text(text.replace(line, ""))
 
 
+def drop_activity(signoff, target, name):
+    (target / "activity").mkdir(parents=True, exist_ok=True)
+    (target / "power").mkdir(parents=True, exist_ok=True)
+    shutil.copyfile(signoff / "report.json", target / "report.json")
+    shutil.copyfile(signoff / "power" / "instances.tsv", target / "power" / "instances.tsv")
+    kept = []
+    dropped = 0
+    with open(signoff / "activity" / "activity.tcl") as stream:
+        for line in stream:
+            match = re.match(r'set "::so::activity\((.+)\)" ', line)
+            if match and re.sub(r"\\(.)", r"\1", match.group(1)) == name:
+                dropped += 1
+                continue
+            kept.append(line)
+    if dropped != 1:
+        raise ValueError(f"{signoff}: the activity of {name} occurs {dropped} times")
+    (target / "activity" / "activity.tcl").write_text("".join(kept))
+
+
 def show(lines, pattern, most=5):
     picked = [line for line in lines if re.search(pattern, line)]
     details = 0
@@ -134,7 +155,8 @@ def run_checks():
     parser.add_argument("--place-def", required=True)
     parser.add_argument("--final-def", required=True)
     parser.add_argument("--final-netlist", required=True)
-    parser.add_argument("--only", nargs="*", choices=["macro", "pin", "skew", "scan", "reset"])
+    parser.add_argument("--signoff", required=True, help="output folder of a sign-off run")
+    parser.add_argument("--only", nargs="*", choices=["macro", "pin", "skew", "scan", "reset", "window"])
     parser.add_argument("rtl", nargs="+", help="RTL files of the design")
     arguments = parser.parse_args()
 
@@ -142,7 +164,7 @@ def run_checks():
     out.mkdir(parents=True, exist_ok=True)
     openroad = shlex.split(os.environ.get("OPENROAD", "openroad -no_init -exit"))
     make = shlex.split(os.environ.get("MAKE", "make"))
-    chosen = arguments.only or ["macro", "pin", "skew", "scan", "reset"]
+    chosen = arguments.only or ["macro", "pin", "skew", "scan", "reset", "window"]
     results = {}
 
     # Macro moved west out of its row
@@ -208,6 +230,18 @@ def run_checks():
         show(case_lines, r"^xcheck: (check failed|apb_prdata is|\d+ register reads)|FATAL")
         results["reset"] = judge("reset", status, lines + case_lines,
                                  [r"^run_cases: BAD reset ", r"RESULT FAIL case=reset .*reason=unknown_output_apb_prdata"])
+
+    # Delay-line bit without activity
+    if "window" in chosen:
+        bad_signoff = out / "window_signoff"
+        drop_activity(Path(arguments.signoff), bad_signoff, DELAY_LINE_PIN)
+        print(f"own-checks-fail: window: activity of {DELAY_LINE_PIN} removed in {relative(bad_signoff)}")
+        status, lines = run("window", ["python3", "scripts/window_activity.py", "--signoff", str(bad_signoff),
+                                       "--netlist", os.path.abspath(arguments.final_netlist),
+                                       "--def", os.path.abspath(arguments.final_def)],
+                            {}, out / "window.log", r"^window_activity: (FAIL|read)")
+        results["window"] = judge("window", status, lines,
+                                  [r"^window_activity: FAIL no activity for " + re.escape(DELAY_LINE_PIN) + "$"])
 
     return results
 

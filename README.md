@@ -153,8 +153,9 @@ and by unit. It writes the same figures to `build/window_activity.csv`.
     make own-checks-fail
 
 plants one fault for each own check (a moved macro, a moved pin, a skew
-limit below the measured skew, a tied scan input in the final netlist and a
-register without reset in the RTL) and fails if a check does not catch it
+limit below the measured skew, a tied scan input in the final netlist, a
+register without reset in the RTL and a delay-line bit left out of the
+sign-off run's activity) and fails if a check does not catch it
 ([runs/06_own_checks_fail.rst](runs/06_own_checks_fail.rst)).
 
 ## Documents
