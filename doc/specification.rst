@@ -109,6 +109,10 @@ unit enable and per register bank. The gated units are:
 ==================== =========================================
 Gate                 Clock runs while
 ==================== =========================================
+correlator delay     a symbol is valid
+line
+correlator peak      a metric of a filled, enabled correlator
+hold                 is above the dwell's held peak
 search lanes         a search is running
 BIST controller      a BIST run is in progress
 frequency estimator  an estimate is in progress
