@@ -44,7 +44,7 @@ endef
 include tools/tools.mk
 include flow/layout.mk
 
-.PHONY: all synth area-breakdown floorplan pdn place equivalence early early-synth bench check test signoff own-checks own-checks-fail clean FORCE
+.PHONY: all synth area-breakdown floorplan pdn place equivalence early early-synth bench check test signoff own-checks own-checks-fail current-density clean FORCE
 
 all: place
 
@@ -89,15 +89,26 @@ check: layout-check
 # continuous integration
 test: bench unit-compare unit-compare-plant place equivalence early check bist-faults xcheck
 
+# grid current density at 1.25 times the workload's power, from the sign-off
+# command's static analysis
+IR_DIR := $(BUILD)/signoff/$(TOP)/ir
+PLATFORM_LEFS := $(shell python3 -c 'import os, tomllib; print(" ".join(os.path.expandvars(lef) for lef in tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["platform"]["lef"]))')
+MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)
+CURRENT_SCALE := 1.25
+
+current-density:
+	python3 scripts/check_current_density.py $(IR_DIR)/VDD.current.csv $(IR_DIR)/VSS.current.csv \
+	  --def $(LAYOUT_DIR)/6_final.def $(addprefix --lef ,$(PLATFORM_LEFS) $(MACRO_LEFS)) --scale $(CURRENT_SCALE)
+
 # full sign-off: the layout to GDS, the sign-off command, then the project's
 # own checks of what the command does not measure
-own-checks: check clock-check xcheck xcheck-netlist scan-shift bist-faults
+own-checks: check clock-check xcheck xcheck-netlist scan-shift bist-faults current-density
 
 # each own check on a bad input, which it must fail
 own-checks-fail: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/3_place.def $(CLOCK_CHECK_DEF) $(LAYOUT_DIR)/6_final.v
 	OPENROAD="$(OPENROAD)" MAKE="$(MAKE)" python3 scripts/own_checks_fail.py --out $(BUILD)/own_checks_fail \
 	  --floorplan-def $(LAYOUT_DIR)/1_floorplan.def --place-def $(LAYOUT_DIR)/3_place.def \
-	  --final-def $(CLOCK_CHECK_DEF) --final-netlist $(LAYOUT_DIR)/6_final.v $(RTL_FILES)
+	  --final-def $(CLOCK_CHECK_DEF) --final-netlist $(LAYOUT_DIR)/6_final.v --ir-dir $(IR_DIR) $(RTL_FILES)
 
 # The own checks and the cell count run whatever the sign-off command
 # decides, and either failure fails the target

@@ -637,7 +637,8 @@ def main():
             print(f"  {line}")
         if len(problems) > MOST_SHOWN:
             print(f"  ({len(problems) - MOST_SHOWN} more)")
-        print(f"current density: FAIL: {over} over the limit, {len(problems)} problem lines ({elapsed:.0f} s)")
+        listed = f"{len(problems)} problem" + ("s" if len(problems) != 1 else "")
+        print(f"current density: FAIL: {over} over the limit, {listed} ({elapsed:.0f} s)")
         return 1
     print(f"current density: PASS at {arguments.scale:g} times the analyzed currents ({elapsed:.0f} s)")
     return 0

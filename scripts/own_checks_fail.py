@@ -18,6 +18,8 @@ SKEW_LIMIT_NS = "0.4"
 SCAN_FLOP = r"\u_apb.apb_prdata[0]$_DFFE_PP_ "
 RESET_FILE = "rtl/whb_ctrl.sv"
 RESET_LINE = "      irq_enable      <= '0;\n"
+RAIL_NET = "VDD"
+RAIL_FACTOR = 4.0
 
 
 def def_units(lines):
@@ -87,6 +89,25 @@ def drop_reset(source, target, line):
     target.write_text(text.replace(line, ""))
 
 
+def overload_rail(source, target, factor):
+    """Multiply the current of the most loaded Metal1 rail segment."""
+    lines = source.read_text().splitlines(keepends=True)
+    worst = None
+    for index, line in enumerate(lines[1:], 1):
+        fields = line.rstrip("\n").split(",")
+        if len(fields) == 7 and fields[0] == fields[3] == "Metal1" and fields[2] == fields[5]:
+            if worst is None or float(fields[6]) > float(lines[worst].split(",")[6]):
+                worst = index
+    if worst is None:
+        raise ValueError(f"{source} has no Metal1 rail segment")
+    fields = lines[worst].rstrip("\n").split(",")
+    fields[6] = f"{float(fields[6]) * factor:.3e}"
+    lines[worst] = ",".join(fields) + "\n"
+    target.parent.mkdir(parents=True, exist_ok=True)
+    target.write_text("".join(lines))
+    return worst + 1, fields
+
+
 def show(lines, pattern, most=5):
     picked = [line for line in lines if re.search(pattern, line)]
     details = 0
@@ -134,7 +155,8 @@ def run_checks():
     parser.add_argument("--place-def", required=True)
     parser.add_argument("--final-def", required=True)
     parser.add_argument("--final-netlist", required=True)
-    parser.add_argument("--only", nargs="*", choices=["macro", "pin", "skew", "scan", "reset"])
+    parser.add_argument("--ir-dir", required=True, help="folder of the static analysis' NET.current.csv files")
+    parser.add_argument("--only", nargs="*", choices=["macro", "pin", "skew", "scan", "reset", "current"])
     parser.add_argument("rtl", nargs="+", help="RTL files of the design")
     arguments = parser.parse_args()
 
@@ -142,7 +164,7 @@ def run_checks():
     out.mkdir(parents=True, exist_ok=True)
     openroad = shlex.split(os.environ.get("OPENROAD", "openroad -no_init -exit"))
     make = shlex.split(os.environ.get("MAKE", "make"))
-    chosen = arguments.only or ["macro", "pin", "skew", "scan", "reset"]
+    chosen = arguments.only or ["macro", "pin", "skew", "scan", "reset", "current"]
     results = {}
 
     # Macro moved west out of its row
@@ -208,6 +230,23 @@ def run_checks():
         show(case_lines, r"^xcheck: (check failed|apb_prdata is|\d+ register reads)|FATAL")
         results["reset"] = judge("reset", status, lines + case_lines,
                                  [r"^run_cases: BAD reset ", r"RESULT FAIL case=reset .*reason=unknown_output_apb_prdata"])
+
+    # Most loaded VDD rail segment carrying four times its current
+    if "current" in chosen:
+        ir_dir = out / "ir"
+        bad_file = ir_dir / f"{RAIL_NET}.current.csv"
+        number, fields = overload_rail(Path(arguments.ir_dir) / bad_file.name, bad_file, RAIL_FACTOR)
+        for other in Path(arguments.ir_dir).glob("*.current.csv"):
+            if other.name != bad_file.name:
+                (ir_dir / other.name).unlink(missing_ok=True)
+                (ir_dir / other.name).symlink_to(os.path.abspath(other))
+        print(f"own-checks-fail: current: line {number} of {relative(bad_file)} "
+              f"({fields[0]} {fields[1]}, {fields[2]} to {fields[4]}, {fields[5]}) set to {fields[6]} A")
+        status, lines = run("current", make + ["--no-print-directory", "current-density", f"IR_DIR={relative(ir_dir)}"],
+                            {}, out / "current.log", r"^current density: (FAIL|PASS)|^Metal1 |^  Metal1 ")
+        results["current"] = judge("current", status, lines,
+                                   [rf"^  Metal1 {RAIL_NET} .*\(rail\): .* of the limit$",
+                                    r"^current density: FAIL: 1 over the limit"])
 
     return results
 
