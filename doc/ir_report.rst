@@ -112,3 +112,56 @@ Not judged
 
 The power, the wire parasitics and the drop all rest on the typical corner
 (1.2 V, 25 °C), which the sign-off's power check uses.
+
+Current density
+---------------
+
+The grid's current density is checked by the project's own check
+(``make current-density``, part of ``make own-checks``). It reads the
+current of every grid segment and via that the static analysis writes
+(``ir/VDD.current.csv`` and ``ir/VSS.current.csv``), scales it by 1.25 to
+reach 1.25 times the workload's power, and compares it with the
+``DCCURRENTDENSITY AVERAGE`` of its layer in the technology LEF. A segment
+is judged against the width of the shape that holds it: a rail, strap, tap
+or via enclosure of the final DEF, or a supply pin of a placed cell or
+SRAM, because the analysis merges those pins with the grid. A via row is
+added to the array nearest to its two nodes, and the array's current is
+shared evenly among its cuts. A tap is judged by the sum of the TopVia2
+currents under it. Any row that fits no shape, a line that cannot be read,
+or a layer without a limit fails the check.
+
+On the release 1.1 clean sign-off run every layer passes at 1.25 times the
+power:
+
+=========== ============ ========= ================ ==================== =====
+Layer       Limit        Worst     Current          Place (µm), net      Ratio
+=========== ============ ========= ================ ==================== =====
+Metal1      1 mA/µm      rail      0.238 mA, 0.44   401.7, 748.4, VDD    0.54
+                                   µm wide
+Metal2      2 mA/µm      via stack 0.027 mA, 0.29   412.8, 786.2, VDD    0.05
+                                   µm wide
+Metal3      2 mA/µm      via stack 0.003 mA, 0.20   412.8, 786.2, VDD    0.01
+                                   µm wide
+Metal4      2 mA/µm      SRAM pin  0.146 mA, 2.81   1,673.1, 832.6, VDD  0.03
+                                   µm wide
+Metal5      2 mA/µm      strap     0.506 mA, 2 µm   212.2, 780.6, VSS    0.13
+                                   wide
+TopMetal1   15 mA/µm     strap     3.23 mA, 5 µm    114.2, 744.7, VDD    0.04
+                                   wide
+TopMetal2   16 mA/µm     tap       22.8 mA, 10 µm   409.2 to 559.2, VDD  0.14
+                                   wide
+Via1 to 4   0.4 mA/cut   array     0.0087 mA/cut    430.1, 748.4, VDD    0.02
+TopVia1     1.4 mA/cut   array     0.067 mA/cut     220.1, 780.6, VSS    0.05
+TopVia2     10 mA/cut    array     0.508 mA/cut     220.1, 748.4, VSS    0.05
+=========== ============ ========= ================ ==================== =====
+
+The worst segment is a Metal1 rail next to the second VDD tap, where the
+rails feed the via stacks under the tap. The grid carries the workload at
+1.25 times its power with at least 46% margin on every layer.
+
+The technology LEF gives its limits without a temperature. The SG13G2
+Process Specification (Rev. 1.2) gives the same values in section 2.15,
+Maximum Current Densities, for 11 years at 105 °C, and its Attachment A
+(A.v) states that they were estimated for less than 0.01% failures in 11
+years of operation at 105 °C. The check was not run at any other
+temperature, and AC and peak current limits were not checked.
