@@ -20,6 +20,8 @@ SCAN_FLOP = r"\u_apb.apb_prdata[0]$_DFFE_PP_ "
 RESET_FILE = "rtl/whb_ctrl.sv"
 RESET_LINE = "      irq_enable      <= '0;\n"
 DELAY_LINE_PIN = "u_correlator.g_segment[4].u_segment.tap_q[13][1]$_DFF_P_.Q"
+RAIL_NET = "VDD"
+RAIL_FACTOR = 4.0
 
 
 def def_units(lines):
@@ -108,6 +110,25 @@ def drop_activity(signoff, target, name):
     (target / "activity" / "activity.tcl").write_text("".join(kept))
 
 
+def overload_rail(source, target, factor):
+    """Multiply the current of the most loaded Metal1 rail segment."""
+    lines = source.read_text().splitlines(keepends=True)
+    worst = None
+    for index, line in enumerate(lines[1:], 1):
+        fields = line.rstrip("\n").split(",")
+        if len(fields) == 7 and fields[0] == fields[3] == "Metal1" and fields[2] == fields[5]:
+            if worst is None or float(fields[6]) > float(lines[worst].split(",")[6]):
+                worst = index
+    if worst is None:
+        raise ValueError(f"{source} has no Metal1 rail segment")
+    fields = lines[worst].rstrip("\n").split(",")
+    fields[6] = f"{float(fields[6]) * factor:.3e}"
+    lines[worst] = ",".join(fields) + "\n"
+    target.parent.mkdir(parents=True, exist_ok=True)
+    target.write_text("".join(lines))
+    return worst + 1, fields
+
+
 def show(lines, pattern, most=5):
     picked = [line for line in lines if re.search(pattern, line)]
     details = 0
@@ -156,7 +177,8 @@ def run_checks():
     parser.add_argument("--final-def", required=True)
     parser.add_argument("--final-netlist", required=True)
     parser.add_argument("--signoff", required=True, help="output folder of a sign-off run")
-    parser.add_argument("--only", nargs="*", choices=["macro", "pin", "skew", "scan", "reset", "window"])
+    parser.add_argument("--ir-dir", required=True, help="folder of the static analysis' NET.current.csv files")
+    parser.add_argument("--only", nargs="*", choices=["macro", "pin", "skew", "scan", "reset", "window", "current"])
     parser.add_argument("rtl", nargs="+", help="RTL files of the design")
     arguments = parser.parse_args()
 
@@ -164,7 +186,7 @@ def run_checks():
     out.mkdir(parents=True, exist_ok=True)
     openroad = shlex.split(os.environ.get("OPENROAD", "openroad -no_init -exit"))
     make = shlex.split(os.environ.get("MAKE", "make"))
-    chosen = arguments.only or ["macro", "pin", "skew", "scan", "reset", "window"]
+    chosen = arguments.only or ["macro", "pin", "skew", "scan", "reset", "window", "current"]
     results = {}
 
     # Macro moved west out of its row
@@ -242,6 +264,23 @@ def run_checks():
                             {}, out / "window.log", r"^window_activity: (FAIL|read)")
         results["window"] = judge("window", status, lines,
                                   [r"^window_activity: FAIL no activity for " + re.escape(DELAY_LINE_PIN) + "$"])
+
+    # Most loaded VDD rail segment carrying four times its current
+    if "current" in chosen:
+        ir_dir = out / "ir"
+        bad_file = ir_dir / f"{RAIL_NET}.current.csv"
+        number, fields = overload_rail(Path(arguments.ir_dir) / bad_file.name, bad_file, RAIL_FACTOR)
+        for other in Path(arguments.ir_dir).glob("*.current.csv"):
+            if other.name != bad_file.name:
+                (ir_dir / other.name).unlink(missing_ok=True)
+                (ir_dir / other.name).symlink_to(os.path.abspath(other))
+        print(f"own-checks-fail: current: line {number} of {relative(bad_file)} "
+              f"({fields[0]} {fields[1]}, {fields[2]} to {fields[4]}, {fields[5]}) set to {fields[6]} A")
+        status, lines = run("current", make + ["--no-print-directory", "current-density", f"IR_DIR={relative(ir_dir)}"],
+                            {}, out / "current.log", r"^current density: (FAIL|PASS)|^Metal1 |^  Metal1 ")
+        results["current"] = judge("current", status, lines,
+                                   [rf"^  Metal1 {RAIL_NET} .*\(rail\): .* of the limit$",
+                                    r"^current density: FAIL: 1 over the limit"])
 
     return results
 
