@@ -108,3 +108,45 @@ A5      The worst hold slack of release 1.0 is the    medium   The flow constrai
         repairs. The smaller outline moves the APB
         logic and the check fails.
 ======= ============================================= ======== ============================================== =========================
+
+Release 1.2 workload and grid
+-----------------------------
+
+The plan for release 1.2 makes the workload the power virus of the
+requirements, with a period search over a full signature history, judges
+the grid's current density and gives each surviving mutant a test. It was
+reviewed the same way before the work started.
+
+======= ============================================= ======== ============================================== =========================
+ID      Failing case                                  Severity Fix                                            Covered by
+======= ============================================= ======== ============================================== =========================
+V1      A search started with N = 512 loses one valid high     The power window holds whole searches, each    the workload run's pass
+        entry for each signature written, one every            started with N = 512, back to back. No period  and V assertions, and the
+        320 cycles, so only its first pass has                 qualifies in the window, so every pass runs.   signature reads per cycle
+        V = 512 and it ends after about 29 of 32               The testbench asserts each search's pass count in the window
+        passes. A period that qualifies ends it                and each pass's V as the overwrite rule gives  (runs/16_workload_power)
+        after the first pass. An assertion of 32               them.
+        full passes fails in every run, and the
+        search barely loads the memory.
+V2      A start sequence in every minimum dwell fills high     Nearly every delay-line bit toggles in every   the delay-line toggle
+        270 of its 320 symbols. With a random                  cycle of the window, the start sequences       share of the window
+        reference only about 58% of the delay-line             included. The reference and the samples have   (``make window-activity``,
+        bits toggle, so the hot spot at segment 6              signs that alternate on every symbol, and      runs/16_workload_power)
+        would be signed off at a lighter load.                 every dwell still closes with a qualified
+                                                               peak and a frequency estimate.
+V3      A row of the analysis' current files gives    high     Widths and cut counts come from the final DEF  the current-density check
+        two nodes and a current in amperes. A via row          and the kit's LEFs, currents are converted to  and its planted over-limit
+        stands for a whole array, so one cut per row           mA and scaled by 1.25, a via array's current   rail segment
+        is ten times too strict, and no TopMetal2 row          is shared among its cuts, and each tap's       (``make own-checks-fail``)
+        inside a tap carries current.                          current is the sum of the TopVia2 rows under
+                                                               it.
+V4      A mutant holds ``apb_prdata`` at 0x40000000   medium   The interface gives the value of               the testbench's check of
+        while the slave is idle. A port shows it, so           ``apb_prdata`` outside a read's data phase,    ``apb_prdata`` in every
+        no proof can pass, and the interface fixes no          as the RTL drives it, and the testbench checks pclk cycle
+        idle value, so no test may check it.                   the port in every pclk cycle.
+V5      A mutant raises A_REN of one record memory    medium   A survivor with neither a test nor a proof at  the survivor list in the
+        while it is idle or written. No port shows             the ports stays listed with its argument. The  README and
+        it, but the equivalence job compares the               negative count without reset is killed by a    runs/17_mutants
+        macro pins, so a proof cannot succeed.                 test that writes REF, resets the core alone
+                                                               and checks a metric without a new REF write.
+======= ============================================= ======== ============================================== =========================
