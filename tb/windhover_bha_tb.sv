@@ -1691,6 +1691,59 @@ module windhover_bha_tb;
     release_core_reset();
   endtask
 
+  // A core reset released with a symbol in every cycle. The first three
+  // cycles after the release are ignored, so the model takes symbols from
+  // the fourth edge on and the DWELL timestamps show any shift.
+  task automatic release_under_symbols();
+    bit traffic_on;
+    longint driven_at_release;
+    stream_hold = 1'b0;
+    traffic_on = 1'b1;
+    fork
+      begin
+        int d;
+        d = 0;
+        while (traffic_on) begin
+          put_level(400, (d % 2) ? 100 : 40);
+          d++;
+        end
+      end
+      begin
+        core_cycles(40);
+        assert_core_reset();
+        fork
+          repeat (8) @(posedge clk_core);
+          repeat (3) @(posedge pclk);
+        join
+
+        // Release just after an edge, clear of the synchronizer's sampling
+        @(posedge clk_core);
+        #0.7;
+        rst_core_n = 1'b1;
+        driven_at_release = valid_driven;
+        core_reset_state = 2;
+        reset_idle_until = edge_count + 4;
+        fork
+          begin
+            repeat (14) @(posedge pclk);
+            core_reset_state = 0;
+          end
+        join_none
+        repeat (3) @(posedge clk_core);
+        #1.0;
+        scenario(valid_driven - driven_at_release == 3, "a symbol in each of the three cycles after the release");
+        model_live = 1'b1;
+
+        reconfigure();
+        wait_dwells(model.dwell_count + 4);
+        traffic_on = 1'b0;
+      end
+    join
+    drain_stream();
+    note($sformatf("release under symbols: %0d DWELL events, last at timestamp %0d", dwell_events_seen,
+                   last_dwell_time));
+  endtask
+
   task automatic test_resets();
     bit [31:0] data;
     bit traffic_on;
@@ -1802,6 +1855,9 @@ module windhover_bha_tb;
     end
     stream_hold = 1'b0;
     put_level(400, 100);
+
+    note("core reset released with symbols in every cycle");
+    release_under_symbols();
   endtask
 
   // Power of the quantized levels chosen within their bins
