@@ -42,6 +42,7 @@ define update_hash
 endef
 
 include tools/tools.mk
+include tools/mutants.mk
 include flow/layout.mk
 
 .PHONY: all synth area-breakdown floorplan pdn place equivalence early early-synth bench check test signoff own-checks own-checks-fail clean FORCE
