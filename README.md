@@ -207,9 +207,9 @@ Open points, none of which the sign-off bars count as a failure:
   clock runs through every reset, so it loads the synchronizer's reset
   value). Four are new. A segment's negative count without reset shows only
   after a power-up to a value other than zero with no REF write before the
-  first qualified metric. The APB reset synchronizer bypassed by an
-  inverted test_mode changes only where within a pclk cycle the APB reset
-  is released. `apb_prdata` with one bit set while the slave is idle is
+  first qualified metric. The core reset taken straight from its port by an inverted test_mode
+  (mutant 98) is now killed by run "resets", which releases the core reset
+  with a symbol in every cycle (runs/16_mutant_survivors.rst). `apb_prdata` with one bit set while the slave is idle is
   never sampled by an APB master, which reads PRDATA only when a read
   completes. The logger's signature gate with an inverted clock loads the
   same signature half a cycle early, and the search reads it only after
