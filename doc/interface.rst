@@ -111,6 +111,15 @@ is in reset. A write with an error has no effect. A write to a read-only
 register is ignored and ends without an error. Reads of write-only bits give
 0.
 
+``apb_prdata`` carries data only at the end of a read. The data appears in
+the cycle in which ``apb_pready`` is high and stays for one more pclk cycle,
+which can be the setup cycle of the next transfer. From the second pclk edge
+after the answer the output is 0, so it is 0 in every wait cycle, in the
+last cycle of a write and for a read that ends with ``apb_pslverr``. When
+``presetn`` falls, the output is 0 from the next pclk edge, also within those
+two cycles. The output has no reset of its own and is unknown until the
+first pclk edge while ``presetn`` is low.
+
 Register map
 ------------
 

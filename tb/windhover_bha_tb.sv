@@ -476,6 +476,44 @@ module windhover_bha_tb;
     apb_lock = 1'b0;
   endtask
 
+  // Read data outside the data phase
+  logic [31:0] answered_data;
+  bit answered_read = 1'b0;
+  bit presetn_seen_low = 1'b0;
+  int presetn_edges = 0;
+  longint prdata_idle_cycles = 0;
+  longint prdata_hold_cycles = 0;
+
+  always @(negedge presetn) presetn_seen_low = 1'b1;
+
+  // Judge apb_prdata 1 ns after every pclk edge. A read's data stays for the
+  // answer cycle and the next one, unless presetn was low in the answer
+  // cycle, and the output is 0 at every other time. It has no reset, so the
+  // check starts at the second edge that sees presetn low.
+  always @(posedge pclk) begin
+    bit reset_in_cycle;
+    logic [31:0] expected;
+    reset_in_cycle = presetn_seen_low || presetn !== 1'b1;
+    presetn_seen_low = presetn !== 1'b1;
+    if (presetn !== 1'b1 && presetn_edges < 2) presetn_edges++;
+    #1.0;
+    if (presetn_edges >= 2) begin
+      if (apb_pready === 1'b1 && apb_psel === 1'b1 && apb_pwrite === 1'b0) begin
+        if (apb_pslverr === 1'b1 && apb_prdata !== 32'd0)
+          fail($sformatf("apb_prdata %h on a read answered with pslverr at %h", apb_prdata, apb_paddr));
+        answered_data = apb_prdata;
+        answered_read = 1'b1;
+      end else begin
+        expected = (answered_read && !reset_in_cycle) ? answered_data : 32'd0;
+        if (answered_read && !reset_in_cycle) prdata_hold_cycles++;
+        else prdata_idle_cycles++;
+        if (apb_prdata !== expected)
+          fail($sformatf("apb_prdata %h outside a read's data phase, expected %h", apb_prdata, expected));
+        answered_read = 1'b0;
+      end
+    end
+  end
+
   function automatic bit error_expected(int address, bit write);
     return !model.mapped(address) || (!write && model.is_window(address) && model.bist_busy);
   endfunction
@@ -1308,6 +1346,7 @@ module windhover_bha_tb;
     reg_read(A_STATUS, data);
     config_write(A_CTRL, 32'h0);
     read_all_registers();
+    scenario(prdata_idle_cycles > 0 && prdata_hold_cycles > 0, "apb_prdata judged while idle and after a read");
   endtask
 
   // Memory test started from APB, with the stream still and the run length measured
@@ -1639,6 +1678,7 @@ module windhover_bha_tb;
     note($sformatf("write seen by %0d clk_core edges before presetn: THRESH %h", edges, data));
   endtask
 
+
   // A read whose setup edge is the first pclk edge after presetn rises, with
   // the core in reset so that the pclk side answers it alone
   task automatic read_after_release(output int waits);
@@ -1802,6 +1842,7 @@ module windhover_bha_tb;
     end
     stream_hold = 1'b0;
     put_level(400, 100);
+    scenario(prdata_idle_cycles > 0 && prdata_hold_cycles > 0, "apb_prdata judged while idle and after a read");
   endtask
 
   // Power of the quantized levels chosen within their bins
