@@ -1678,6 +1678,52 @@ module windhover_bha_tb;
     note($sformatf("write seen by %0d clk_core edges before presetn: THRESH %h", edges, data));
   endtask
 
+  // Negative reference parts of one segment
+  function automatic void count_negative_parts(int segment, output int negative_i, output int negative_q);
+    negative_i = 0;
+    negative_q = 0;
+    for (int n = SEGMENT_SYMBOLS * segment; n < SEGMENT_SYMBOLS * (segment + 1); n++) begin
+      negative_i += ref_bit(2 * n);
+      negative_q += ref_bit(2 * n + 1);
+    end
+  endfunction
+
+  // A core reset returns every REF word to 0, so with no REF write after it
+  // the correlator matches a run of 1 + j symbols. Every segment must have
+  // counted negative parts before the reset for the check to see a count
+  // that the reset missed.
+  task automatic reference_after_core_reset();
+    longint detects_before;
+    int negative_i, negative_q;
+    for (int k = 0; k < SEGMENTS; k++) begin
+      count_negative_parts(k, negative_i, negative_q);
+      scenario(negative_i > 0 && negative_q > 0, $sformatf("negative I and Q parts in segment %0d", k));
+    end
+    stream_hold = 1'b1;
+    drain_events(4000);
+    core_reset_pulse();
+    while (core_reset_state != 0) @(negedge pclk);
+    config_write(A_CTRL, 32'h3);
+
+    detects_before = model.detect_count;
+    stream_hold = 1'b0;
+    put_level(300, 40);
+    put_level(100, 100);
+    repeat (HEADER_SYMBOLS) put_qpsk(100, 1'b0, 1'b0, 0.0);
+    put_level(100, 100);
+    put_level(330, 40);
+    drain_stream();
+    stream_hold = 1'b1;
+    core_cycles(RECORD_WINDOW + 20);
+    note($sformatf("%0d DETECT after the core reset, last metric %0d against THRESH %0d",
+                   model.detect_count - detects_before, model.correlator.detect_metric, model.threshold));
+    scenario(model.detect_count > detects_before && model.correlator.detect_metric > 3 * model.threshold,
+             "DETECT well above THRESH from the reset reference");
+
+    quiet_command(CMD_FLUSH);
+    read_records(0, model.view.read_count);
+    quiet_command(CMD_RELEASE);
+  endtask
 
   // A read whose setup edge is the first pclk edge after presetn rises, with
   // the core in reset so that the pclk side answers it alone
@@ -1780,6 +1826,10 @@ module windhover_bha_tb;
       end
     join
     drain_stream();
+
+    note("rst_core_n alone, then the reference that it leaves");
+    reference_after_core_reset();
+    reconfigure();
 
     note("resets in every cycle of a transfer");
     for (int side = 0; side < 2; side++)
