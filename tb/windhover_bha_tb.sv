@@ -1678,6 +1678,80 @@ module windhover_bha_tb;
     note($sformatf("write seen by %0d clk_core edges before presetn: THRESH %h", edges, data));
   endtask
 
+  // A THRESH write held as a normal transfer, timed to the clk_core edge.
+  // The request rises at the setup edge, passes the two synchronizer flops at
+  // the first two clk_core edges after it, is decoded at the third, and
+  // THRESH loads at the fourth. The compare at edge 9 of the symbol
+  // registered eight edges earlier is the first to use the new value, so the
+  // model takes the write just before that symbol. The stream runs without
+  // gaps, and the old value lies above every metric, so the first DETECT
+  // names the cycle of the write.
+  task automatic threshold_write_timing();
+    bit [31:0] unused, old_value, new_value;
+    bit error, cut, streaming;
+    int waits;
+    realtime setup_time, since_edge;
+    longint first_core_edge, first_symbol_edge;
+    old_value = model.threshold;
+    new_value = 32'd256;
+    config_write(A_THRESH, 32'hF_FFFF);
+    streaming = 1'b1;
+    stream_hold = 1'b0;
+    fork
+      while (streaming) put_level(20, 100);
+      begin
+        core_cycles(HEADER_SYMBOLS + 40);
+        scenario(model.correlator.eligible, "correlator filled before the THRESH write");
+
+        // Choose a setup edge 3.5 pclk cycles ahead, at least 1 ns clear of every clk_core edge
+        forever begin
+          @(negedge pclk);
+          setup_time = $realtime + 3.5 * PCLK_PERIOD;
+          since_edge = setup_time - last_core_edge - core_period * $floor((setup_time - last_core_edge) / core_period);
+          if (since_edge >= 1.0 && since_edge <= core_period - 1.0) break;
+        end
+        first_core_edge = edge_count + longint'($floor((setup_time - last_core_edge) / core_period)) + 1;
+        first_symbol_edge = first_core_edge + 3 - 8;
+        scenario(edge_count < first_symbol_edge - 2, "write planned ahead of its first symbol");
+
+        fork
+          begin
+            repeat (2) @(negedge pclk);
+            apb_transfer(1'b1, A_THRESH, new_value, unused, error, waits, cut);
+          end
+          begin
+            wait (apb_psel === 1'b1);
+            @(posedge pclk);
+            scenario($realtime > setup_time - 0.01 && $realtime < setup_time + 0.01, "setup edge where planned");
+          end
+          begin
+            // Hand the new value to the model once the symbol before is in
+            do begin
+              @(negedge clk_core);
+              #0.1;
+            end while (edge_count < first_symbol_edge - 2);
+            model.reg_write(A_THRESH, new_value, edge_count);
+            @(negedge clk_core);
+            #0.1;
+            scenario(model.detect_queue.size() == 1 &&
+                     model.detect_queue[0].edge_index == first_symbol_edge + DETECT_LATENCY,
+                     "DETECT of the first symbol judged against the new THRESH");
+          end
+        join
+        if (cut || error || waits < 4)
+          fail($sformatf("THRESH write timed to the clk_core edge: cut %b, pslverr %b, %0d wait states", cut, error, waits));
+        note($sformatf("THRESH write set up %0.3f ns after a clk_core edge, first symbol at edge %0d",
+                       since_edge, first_symbol_edge));
+        core_cycles(300);
+        streaming = 1'b0;
+      end
+    join
+    drain_stream();
+    stream_hold = 1'b1;
+    drain_events(4000);
+    config_write(A_THRESH, old_value);
+  endtask
+
   // Negative reference parts of one segment
   function automatic void count_negative_parts(int segment, output int negative_i, output int negative_q);
     negative_i = 0;
@@ -1843,6 +1917,9 @@ module windhover_bha_tb;
     note("presetn after one and two clk_core edges of a write request");
     cut_after_core_edges(1);
     cut_after_core_edges(2);
+
+    note("THRESH write held until its answer, timed to the clk_core edge");
+    threshold_write_timing();
 
     note("presetn release, in operation and in test mode");
     release_timing();
