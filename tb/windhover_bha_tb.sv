@@ -476,6 +476,44 @@ module windhover_bha_tb;
     apb_lock = 1'b0;
   endtask
 
+  // Read data outside the data phase
+  logic [31:0] answered_data;
+  bit answered_read = 1'b0;
+  bit presetn_seen_low = 1'b0;
+  int presetn_edges = 0;
+  longint prdata_idle_cycles = 0;
+  longint prdata_hold_cycles = 0;
+
+  always @(negedge presetn) presetn_seen_low = 1'b1;
+
+  // Judge apb_prdata 1 ns after every pclk edge. A read's data stays for the
+  // answer cycle and the next one, unless presetn was low in the answer
+  // cycle, and the output is 0 at every other time. It has no reset, so the
+  // check starts at the second edge that sees presetn low.
+  always @(posedge pclk) begin
+    bit reset_in_cycle;
+    logic [31:0] expected;
+    reset_in_cycle = presetn_seen_low || presetn !== 1'b1;
+    presetn_seen_low = presetn !== 1'b1;
+    if (presetn !== 1'b1 && presetn_edges < 2) presetn_edges++;
+    #1.0;
+    if (presetn_edges >= 2) begin
+      if (apb_pready === 1'b1 && apb_psel === 1'b1 && apb_pwrite === 1'b0) begin
+        if (apb_pslverr === 1'b1 && apb_prdata !== 32'd0)
+          fail($sformatf("apb_prdata %h on a read answered with pslverr at %h", apb_prdata, apb_paddr));
+        answered_data = apb_prdata;
+        answered_read = 1'b1;
+      end else begin
+        expected = (answered_read && !reset_in_cycle) ? answered_data : 32'd0;
+        if (answered_read && !reset_in_cycle) prdata_hold_cycles++;
+        else prdata_idle_cycles++;
+        if (apb_prdata !== expected)
+          fail($sformatf("apb_prdata %h outside a read's data phase, expected %h", apb_prdata, expected));
+        answered_read = 1'b0;
+      end
+    end
+  end
+
   function automatic bit error_expected(int address, bit write);
     return !model.mapped(address) || (!write && model.is_window(address) && model.bist_busy);
   endfunction
@@ -1308,6 +1346,7 @@ module windhover_bha_tb;
     reg_read(A_STATUS, data);
     config_write(A_CTRL, 32'h0);
     read_all_registers();
+    scenario(prdata_idle_cycles > 0 && prdata_hold_cycles > 0, "apb_prdata judged while idle and after a read");
   endtask
 
   // Memory test started from APB, with the stream still and the run length measured
@@ -1639,6 +1678,127 @@ module windhover_bha_tb;
     note($sformatf("write seen by %0d clk_core edges before presetn: THRESH %h", edges, data));
   endtask
 
+  // A THRESH write held as a normal transfer, timed to the clk_core edge.
+  // The request rises at the setup edge, passes the two synchronizer flops at
+  // the first two clk_core edges after it, is decoded at the third, and
+  // THRESH loads at the fourth. The compare at edge 9 of the symbol
+  // registered eight edges earlier is the first to use the new value, so the
+  // model takes the write just before that symbol. The stream runs without
+  // gaps, and the old value lies above every metric, so the first DETECT
+  // names the cycle of the write.
+  task automatic threshold_write_timing();
+    bit [31:0] unused, old_value, new_value;
+    bit error, cut, streaming;
+    int waits;
+    realtime setup_time, since_edge;
+    longint first_core_edge, first_symbol_edge;
+    old_value = model.threshold;
+    new_value = 32'd256;
+    config_write(A_THRESH, 32'hF_FFFF);
+    streaming = 1'b1;
+    stream_hold = 1'b0;
+    fork
+      while (streaming) put_level(20, 100);
+      begin
+        core_cycles(HEADER_SYMBOLS + 40);
+        scenario(model.correlator.eligible, "correlator filled before the THRESH write");
+
+        // Choose a setup edge 3.5 pclk cycles ahead, at least 1 ns clear of every clk_core edge
+        forever begin
+          @(negedge pclk);
+          setup_time = $realtime + 3.5 * PCLK_PERIOD;
+          since_edge = setup_time - last_core_edge - core_period * $floor((setup_time - last_core_edge) / core_period);
+          if (since_edge >= 1.0 && since_edge <= core_period - 1.0) break;
+        end
+        first_core_edge = edge_count + longint'($floor((setup_time - last_core_edge) / core_period)) + 1;
+        first_symbol_edge = first_core_edge + 3 - 8;
+        scenario(edge_count < first_symbol_edge - 2, "write planned ahead of its first symbol");
+
+        fork
+          begin
+            repeat (2) @(negedge pclk);
+            apb_transfer(1'b1, A_THRESH, new_value, unused, error, waits, cut);
+          end
+          begin
+            wait (apb_psel === 1'b1);
+            @(posedge pclk);
+            scenario($realtime > setup_time - 0.01 && $realtime < setup_time + 0.01, "setup edge where planned");
+          end
+          begin
+            // Hand the new value to the model once the symbol before is in
+            do begin
+              @(negedge clk_core);
+              #0.1;
+            end while (edge_count < first_symbol_edge - 2);
+            model.reg_write(A_THRESH, new_value, edge_count);
+            @(negedge clk_core);
+            #0.1;
+            scenario(model.detect_queue.size() == 1 &&
+                     model.detect_queue[0].edge_index == first_symbol_edge + DETECT_LATENCY,
+                     "DETECT of the first symbol judged against the new THRESH");
+          end
+        join
+        if (cut || error || waits < 4)
+          fail($sformatf("THRESH write timed to the clk_core edge: cut %b, pslverr %b, %0d wait states", cut, error, waits));
+        note($sformatf("THRESH write set up %0.3f ns after a clk_core edge, first symbol at edge %0d",
+                       since_edge, first_symbol_edge));
+        core_cycles(300);
+        streaming = 1'b0;
+      end
+    join
+    drain_stream();
+    stream_hold = 1'b1;
+    drain_events(4000);
+    config_write(A_THRESH, old_value);
+  endtask
+
+  // Negative reference parts of one segment
+  function automatic void count_negative_parts(int segment, output int negative_i, output int negative_q);
+    negative_i = 0;
+    negative_q = 0;
+    for (int n = SEGMENT_SYMBOLS * segment; n < SEGMENT_SYMBOLS * (segment + 1); n++) begin
+      negative_i += ref_bit(2 * n);
+      negative_q += ref_bit(2 * n + 1);
+    end
+  endfunction
+
+  // A core reset returns every REF word to 0, so with no REF write after it
+  // the correlator matches a run of 1 + j symbols. Every segment must have
+  // counted negative parts before the reset for the check to see a count
+  // that the reset missed.
+  task automatic reference_after_core_reset();
+    longint detects_before;
+    int negative_i, negative_q;
+    for (int k = 0; k < SEGMENTS; k++) begin
+      count_negative_parts(k, negative_i, negative_q);
+      scenario(negative_i > 0 && negative_q > 0, $sformatf("negative I and Q parts in segment %0d", k));
+    end
+    stream_hold = 1'b1;
+    drain_events(4000);
+    core_reset_pulse();
+    while (core_reset_state != 0) @(negedge pclk);
+    config_write(A_CTRL, 32'h3);
+
+    detects_before = model.detect_count;
+    stream_hold = 1'b0;
+    put_level(300, 40);
+    put_level(100, 100);
+    repeat (HEADER_SYMBOLS) put_qpsk(100, 1'b0, 1'b0, 0.0);
+    put_level(100, 100);
+    put_level(330, 40);
+    drain_stream();
+    stream_hold = 1'b1;
+    core_cycles(RECORD_WINDOW + 20);
+    note($sformatf("%0d DETECT after the core reset, last metric %0d against THRESH %0d",
+                   model.detect_count - detects_before, model.correlator.detect_metric, model.threshold));
+    scenario(model.detect_count > detects_before && model.correlator.detect_metric > 3 * model.threshold,
+             "DETECT well above THRESH from the reset reference");
+
+    quiet_command(CMD_FLUSH);
+    read_records(0, model.view.read_count);
+    quiet_command(CMD_RELEASE);
+  endtask
+
   // A read whose setup edge is the first pclk edge after presetn rises, with
   // the core in reset so that the pclk side answers it alone
   task automatic read_after_release(output int waits);
@@ -1794,6 +1954,10 @@ module windhover_bha_tb;
     join
     drain_stream();
 
+    note("rst_core_n alone, then the reference that it leaves");
+    reference_after_core_reset();
+    reconfigure();
+
     note("resets in every cycle of a transfer");
     for (int side = 0; side < 2; side++)
       for (int write = 0; write < 2; write++)
@@ -1806,6 +1970,9 @@ module windhover_bha_tb;
     note("presetn after one and two clk_core edges of a write request");
     cut_after_core_edges(1);
     cut_after_core_edges(2);
+
+    note("THRESH write held until its answer, timed to the clk_core edge");
+    threshold_write_timing();
 
     note("presetn release, in operation and in test mode");
     release_timing();
@@ -1858,6 +2025,7 @@ module windhover_bha_tb;
 
     note("core reset released with symbols in every cycle");
     release_under_symbols();
+    scenario(prdata_idle_cycles > 0 && prdata_hold_cycles > 0, "apb_prdata judged while idle and after a read");
   endtask
 
   // Power of the quantized levels chosen within their bins
