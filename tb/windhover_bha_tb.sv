@@ -194,12 +194,14 @@ module windhover_bha_tb;
       put_qpsk(amplitude, ref_bit(2 * n), ref_bit(2 * n + 1), step * n);
   endtask
 
-  // Every quantized bit of every tap changes in every cycle
-  task automatic put_virus(int count, bit loud);
+  // Every input bit and every quantized bit of every tap changes in every
+  // cycle. The amplitude alternates with its complement, -(amplitude + 1),
+  // which quantizes to -1 against 0 for amplitudes up to 31.
+  task automatic put_virus(int count, int amplitude);
     repeat (count) begin
       virus_phase = ~virus_phase;
-      if (loud) put(virus_phase ? 8'h7F : 8'h80, virus_phase ? 8'h7F : 8'h80);
-      else put(virus_phase ? 8'h1F : 8'hE0, virus_phase ? 8'h1F : 8'hE0);
+      if (virus_phase) put(amplitude, amplitude);
+      else put(~amplitude, ~amplitude);
     end
   endtask
 
@@ -218,6 +220,8 @@ module windhover_bha_tb;
   int optional_seen = 0;
   int optional_skipped = 0;
   int search_events = 0;
+  longint search_event_edge = 0;
+  realtime search_event_time = 0.0;
   int overflow_events = 0;
   int max_latency = 0;
 
@@ -292,6 +296,8 @@ module windhover_bha_tb;
   function automatic void search_event(bit [63:0] data);
     string problem;
     search_events++;
+    search_event_edge = edge_count;
+    search_event_time = $realtime;
     for (int s = 0; s < HISTORY_SLOTS; s++) begin
       schedule_before[s] = model.schedule_mem[s];
       schedule_before_known[s] = model.schedule_known[s];
@@ -425,6 +431,14 @@ module windhover_bha_tb;
   int core_reset_state = 0;   // 0 running, 1 in reset, 2 either
   int apb_transfers = 0;
   int min_waits = 1000;
+
+  // Setup phase of the latest transfer
+  longint setup_edge = 0;
+  realtime setup_time = 0.0;
+  always @(posedge apb_psel) begin
+    setup_edge = edge_count;
+    setup_time = $realtime;
+  end
 
   task automatic apb_transfer(input bit write, input int address, input bit [31:0] wdata,
                               output bit [31:0] rdata, output bit error, output int waits, output bit cut);
@@ -745,44 +759,304 @@ module windhover_bha_tb;
     return total;
   endfunction
 
-  // workload: power virus at the full symbol rate with logging, readout and a search
+  // Workload stimulus
+  localparam int SEARCH_LANES = 16;
+  localparam int WORKLOAD_SEARCHES = 3;
+
+  // Change the level this many symbols before each minimum-dwell mark. It is
+  // more than the detector needs for the smallest step (about 12 symbols),
+  // so every boundary falls exactly on the mark.
+  localparam int LEVEL_LEAD = 32;
+
+  // Amplitudes below 32 all quantize to 0 and -1, so every symbol has the
+  // metric 7,300 and a DETECT leaves exactly every 270 symbols, with no run
+  // of DETECT events to hold the search result in the queue. The mean powers
+  // (13 to 1,861) fall in seven different signature bins.
+  int virus_amplitudes[7] = '{2, 5, 7, 10, 15, 21, 30};
+
+  // DWELL events one minimum dwell apart
+  bit check_dwell_spacing = 1'b0;
+  longint spacing_last = 0;
+  int spacing_checked = 0;
+
+  always @(negedge clk_core)
+    if (check_dwell_spacing && evt_valid === 1'b1 && evt_data[63:60] == EV_DWELL) begin
+      if (evt_data[39:0] - spacing_last != MIN_DWELL)
+        fail($sformatf("DWELL at %0d, %0d symbols after the last one", evt_data[39:0], evt_data[39:0] - spacing_last));
+      spacing_last = evt_data[39:0];
+      spacing_checked++;
+    end
+
+  typedef struct {
+    int passes;
+    int valid[32];
+    longint cycles;
+  } search_plan_t;
+
+  // Passes of a search over a full history. V falls by one for each signature
+  // written between passes, and the search ends at the first lag without a pair.
+  function automatic search_plan_t plan_search(longint start_edge, longint arrivals[$]);
+    search_plan_t plan;
+    longint now, pass_end;
+    int valid, written, first_lag;
+    now = start_edge;
+    valid = HISTORY_SLOTS;
+    written = 0;
+    plan.passes = 0;
+    while (plan.passes < HISTORY_SLOTS / SEARCH_LANES) begin
+      first_lag = 1 + SEARCH_LANES * plan.passes;
+      if (valid <= first_lag) break;
+      plan.valid[plan.passes] = valid;
+      pass_end = now + 2 * (valid - first_lag) + 7;
+      while (written < arrivals.size() && arrivals[written] < pass_end) begin
+        written++;
+        pass_end++;
+        valid--;
+      end
+      now = pass_end + 1;
+      plan.passes++;
+    end
+    plan.cycles = now - start_edge;
+    return plan;
+  endfunction
+
+  // Cycles from the setup phase of SEARCH_START to the result, less the passes
+  longint overhead_low, overhead_high;
+
+  // Measure it on the empty history, at several phases of pclk against clk_core
+  task automatic measure_search_overhead();
+    longint overhead;
+    int events_before;
+    overhead_low = 1 << 30;
+    overhead_high = 0;
+    for (int n = 0; n < 4; n++) begin
+      core_cycles(1 + $urandom % 7);
+      events_before = search_events;
+      reg_write(A_COMMAND, CMD_SEARCH);
+      while (search_events == events_before) @(negedge clk_core);
+      overhead = search_event_edge - setup_edge;
+      if (overhead < overhead_low) overhead_low = overhead;
+      if (overhead > overhead_high) overhead_high = overhead;
+    end
+    note($sformatf("empty search: %0d to %0d cycles from the setup phase to the result", overhead_low, overhead_high));
+    if (overhead_low < 1 || overhead_high - overhead_low > 4)
+      fail($sformatf("empty search took %0d to %0d cycles", overhead_low, overhead_high));
+  endtask
+
+  // Signature latencies, from the boundary to the FIFO, that fit every search so far
+  localparam int LATENCY_LOW = -32;
+  bit latency_fits[RECORD_WINDOW - LATENCY_LOW + 1];
+
+  // Compare the length of a search with the passes that the overwrite rule
+  // gives. The signature latency is not specified exactly, so every latency
+  // within the record window is tried, and it must be the same for all
+  // searches. The setup edge stands for the start, which shifts the latency by
+  // the crossing time.
+  function automatic void check_search_passes(int index, longint start_edge, longint end_edge);
+    search_plan_t plan, fitted;
+    longint closes[$], arrivals[$], measured, excess;
+    int fits, first_fit, last_fit, low_valid[32], high_valid[32];
+    string listing;
+    measured = end_edge - start_edge;
+    foreach (model.records[n])
+      if (model.records[n].close_edge > start_edge - RECORD_WINDOW) closes.push_back(model.records[n].close_edge);
+
+    // Without overwrites the search would run all 32 passes at V = 512
+    plan = plan_search(start_edge, arrivals);
+    excess = measured - plan.cycles;
+    if (excess >= overhead_low - 2 && excess <= overhead_high + 2)
+      fail($sformatf("search %0d: its length also fits %0d passes without overwrites", index, plan.passes));
+
+    fits = 0;
+    for (int latency = LATENCY_LOW; latency <= RECORD_WINDOW; latency++) begin
+      arrivals.delete();
+      foreach (closes[n]) if (closes[n] + latency > start_edge) arrivals.push_back(closes[n] + latency);
+      plan = plan_search(start_edge, arrivals);
+      excess = measured - plan.cycles;
+      if (excess < overhead_low - 2 || excess > overhead_high + 2) begin
+        latency_fits[latency - LATENCY_LOW] = 1'b0;
+        continue;
+      end
+      if (fits == 0) begin
+        fitted = plan;
+        first_fit = latency;
+        for (int p = 0; p < 32; p++) begin
+          low_valid[p] = plan.valid[p];
+          high_valid[p] = plan.valid[p];
+        end
+      end else if (plan.passes != fitted.passes) begin
+        fail($sformatf("search %0d: its length fits both %0d and %0d passes", index, fitted.passes, plan.passes));
+      end
+      for (int p = 0; p < plan.passes; p++) begin
+        if (plan.valid[p] < low_valid[p]) low_valid[p] = plan.valid[p];
+        if (plan.valid[p] > high_valid[p]) high_valid[p] = plan.valid[p];
+      end
+      last_fit = latency;
+      fits++;
+    end
+    if (fits == 0) begin
+      fail($sformatf("search %0d took %0d cycles, which no signature latency fits", index, measured));
+      return;
+    end
+
+    listing = "";
+    for (int p = 0; p < fitted.passes; p++)
+      listing = {listing, (low_valid[p] == high_valid[p]) ? $sformatf(" %0d", low_valid[p]) :
+                                                           $sformatf(" %0d-%0d", low_valid[p], high_valid[p])};
+    note($sformatf("search %0d: %0d cycles, %0d passes with V%s (signature latency %0d to %0d)",
+                   index, measured, fitted.passes, listing, first_fit, last_fit));
+    if (fitted.valid[0] != HISTORY_SLOTS || fitted.passes >= HISTORY_SLOTS / SEARCH_LANES)
+      fail($sformatf("search %0d: %0d passes, the first over %0d entries", index, fitted.passes, fitted.valid[0]));
+  endfunction
+
+  // workload: power virus with minimum dwells, a bank swap per dwell with
+  // readout at the bus rate, and back-to-back searches over the full history
   task automatic test_workload();
-    bit [31:0] data;
-    bit traffic_done;
+    bit [31:0] data, command;
+    bit filled, searching, done;
+    bit read_bank;
+    int searches, swaps, handed, records_read, words_read, word_index, bad_dwells;
+    longint served, search_start_edge;
+    longint start_dwells, start_detects, start_swaps, start_records, start_words;
+    realtime window_start, window_end;
     real throughput;
     bring_up();
-    load_reference(1'b1);
+
+    // Load a reference whose signs alternate on every symbol, I and Q alike
+    for (int w = 0; w < 17; w++) begin
+      ref_image[w] = (w == 16) ? 32'h0CCC_CCCC : 32'hCCCC_CCCC;
+      config_write(A_REF + 4 * w, ref_image[w]);
+    end
+    config_write(A_THRESH, 32'd4096);
     config_write(A_IRQ_EN, 32'h1F);
+    measure_search_overhead();
+    foreach (latency_fits[n]) latency_fits[n] = 1'b1;
+
     config_write(A_CTRL, 32'h3);
-    traffic_done = 1'b0;
+    spacing_last = model.timestamp;
+    check_dwell_spacing = 1'b1;
+    done = 1'b0;
     fork
+      // Drive minimum dwells at seeded levels, never two alike in a row. The
+      // reset TOLERANCE 0 and MIN_PAIRS 16 stay, because a random history
+      // repeats at no lag.
       begin
-        for (int d = 0; d < 120; d++) put_virus(MIN_DWELL, d % 2);
-        traffic_done = 1'b1;
+        int level, previous;
+        level = $urandom % 7;
+        put_virus(MIN_DWELL - LEVEL_LEAD, virus_amplitudes[level]);
+        while (!done) begin
+          previous = level;
+          do level = $urandom % 7;
+          while (level == previous);
+          put_virus(MIN_DWELL, virus_amplitudes[level]);
+        end
       end
+
+      // Issue one bank command per dwell and read records in between
       begin
-        for (int round = 0; round < 3; round++) begin
-          wait_dwells(16 + 30 * round);
-          window_command(CMD_FLUSH);
-          note($sformatf("bank handed over with %0d records", model.view.read_count));
-          reg_read(A_STATUS, data);
-          reg_read(A_RDCOUNT, data);
-          reg_read(A_IRQ_ST, data);
-          read_records(0, model.view.read_count);
-          window_command(CMD_RELEASE);
-          reg_write(A_IRQ_ST, 32'h1);
-          reg_read(A_WRCOUNT, data);
-          if (round == 0) begin
-            window_command(CMD_SEARCH);
-            note($sformatf("search started over %0d signatures", model.latched_count));
-            read_window_sample(A_SIGS, 4);
+        served = 0;
+        filled = 1'b0;
+        searching = 1'b0;
+        searches = 0;
+        swaps = 0;
+        handed = 0;
+        records_read = 0;
+        words_read = 0;
+        while (!done) begin
+          wait_dwells(served + 1);
+          wait_edges_until(model.last_close_edge + RECORD_WINDOW);
+
+          // Check a search that has ended, then start the next one
+          if (searching && !model.search_busy) begin
+            searching = 1'b0;
+            check_search_passes(searches, search_start_edge, search_event_edge);
+            scenario(!model.result[16], $sformatf("no period in search %0d", searches));
+            if (searches == WORKLOAD_SEARCHES) begin
+              window_end = search_event_time;
+              $display("FIGURE window_end_ns %0.1f", window_end);
+              done = 1'b1;
+              break;
+            end
+          end
+          command = CMD_RELEASE | CMD_FLUSH;
+          if (filled && !searching) command |= CMD_SEARCH;
+          read_bank = model.view.read_bank;
+          window_command(command);
+          served = model.dwell_count;
+          if (model.view.read_bank != read_bank) begin
+            swaps++;
+            handed += model.view.read_count;
+          end
+
+          if (command & CMD_SEARCH) begin
+            search_start_edge = setup_edge;
+            searching = 1'b1;
+            searches++;
+            scenario(model.latched_count == HISTORY_SLOTS, $sformatf("search %0d over the full history", searches));
+            if (searches == 1) begin
+              window_start = setup_time;
+              $display("FIGURE window_start_ns %0.1f", window_start);
+              start_dwells = model.dwell_count;
+              start_detects = detect_seen;
+              start_swaps = swaps;
+              start_records = records_read;
+              start_words = words_read;
+            end
+            note($sformatf("search %0d started over %0d signatures", searches, model.latched_count));
+          end
+
+          // Read the newest signature while the history fills
+          if (!filled) begin
+            reg_read(A_SIGS + 4 * ((model.write_slot + HISTORY_SLOTS - 1) % HISTORY_SLOTS), data);
+            if (data[15] != 1'b1 || data[7:0] != 8'h1A)
+              fail($sformatf("signature %h lacks the header flag or the minimum length", data[15:0]));
+            filled = model.history_count == HISTORY_SLOTS;
+            if (model.dwell_count % 128 == 0 || filled)
+              note($sformatf("%0d signatures in the history", model.history_count));
+          end
+
+          // Read the bank just handed over, then read it again until the next slot
+          for (int r = 0; r < model.view.read_count; r++) begin
+            for (int w = 0; w < 4; w++) begin
+              reg_read(A_RECORDS + 16 * r + 4 * w, data);
+              if (w == 1 && data[31:8] != MIN_DWELL) fail($sformatf("record %0d is %0d symbols long", r, data[31:8]));
+            end
+            records_read++;
+          end
+          word_index = 0;
+          while (model.view.read_count > 0 &&
+                 !(model.dwell_count > served && edge_count >= model.last_close_edge + RECORD_WINDOW - 40)) begin
+            reg_read(A_RECORDS + 16 * (word_index / 4 % model.view.read_count) + 4 * (word_index % 4), data);
+            word_index++;
+            words_read++;
           end
         end
       end
     join
     drain_stream();
-    scenario(search_events == 1, "one search result during the workload");
-    scenario(dwell_events_seen >= 100, "a hundred dwells");
+    core_cycles(20);
+    check_dwell_spacing = 1'b0;
+
+    // Every dwell is a minimum dwell with a header
+    bad_dwells = 0;
+    foreach (model.records[n])
+      if (model.records[n].length != MIN_DWELL || !model.records[n].header_seen) bad_dwells++;
+    scenario(bad_dwells == 0, $sformatf("minimum dwells with a header (%0d are not)", bad_dwells));
+    scenario(spacing_checked == model.dwell_count, "a DWELL event for every dwell");
+    scenario(model.drop_events == 0 && model.view.drops == 0, "every record written");
+    scenario(searches == WORKLOAD_SEARCHES, $sformatf("%0d searches over the full history", WORKLOAD_SEARCHES));
+    scenario(records_read == handed, "every record handed over was read");
+    begin
+      int latencies;
+      latencies = 0;
+      foreach (latency_fits[n]) if (latency_fits[n]) latencies++;
+      scenario(latencies > 0, "one signature latency that fits every search");
+    end
+
+    $display("[%s] window %0.1f to %0.1f ns: %0d dwells, %0d DETECT, %0d records written and %0d read, %0d bank swaps, %0d record words read again",
+             test_name, window_start, window_end, model.dwell_count - start_dwells, detect_seen - start_detects,
+             model.dwell_count - start_dwells, records_read - start_records, swaps - start_swaps,
+             words_read - start_words);
     throughput = real'(last_dwell_time - first_dwell_time) /
                  (real'(last_dwell_edge - first_dwell_edge) * core_period) * 1000.0;
     $display("FIGURE throughput_msps %0.3f", throughput);
@@ -1957,6 +2231,7 @@ module windhover_bha_tb;
     case (name)
       "search": limit_us = 9000.0;
       "records", "events": limit_us = 5000.0;
+      "workload": limit_us = 4000.0;
       default: limit_us = 3000.0;
     endcase
     void'($value$plusargs("watchdog_us=%f", limit_us));
