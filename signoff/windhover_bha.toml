@@ -90,8 +90,11 @@ from = ["u_apb.held_rdata", "u_apb.held_error"]
 modes = ["func"]
 reason = "read data and error are loaded before the acknowledge rises and held until the request falls, and the pclk side reads them only after its synchronized acknowledge"
 
-# Workload power
+# Workload power, over the phase in which logging, readout and searches over
+# the full history run together
 [power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 # The analysis takes the duty of a macro's when condition as the product of
 # its enables' duties, which are strongly correlated, so most reads and writes
 # of the record banks are lost. Each value is the mean shortfall per instance,
