@@ -183,6 +183,7 @@ def main():
     parser.add_argument("--def", dest="def_path", default="build/layout/6_final.def", help="final DEF of the same layout")
     parser.add_argument("--config", default="signoff/windhover_bha.toml", help="sign-off configuration of the run")
     parser.add_argument("--rtl", default="rtl", help="RTL folder")
+    parser.add_argument("--design", default="design.json", help="design description with the clock periods")
     parser.add_argument("--tolerance", type=float, default=1.0,
                         help="percent below one toggle per clk_core cycle that still counts as every cycle")
     parser.add_argument("--min-delay-line-share", type=float,
@@ -227,7 +228,9 @@ def main():
     keep("window", "window", "start_ns", start_ns)
     keep("window", "window", "end_ns", end_ns)
 
-    # clocks of the run
+    # clocks of the run against the design's periods
+    with open(arguments.design) as stream:
+        design_periods = {clock["port"]: clock["period_ns"] for clock in json.load(stream)["clocks"]}
     clocks = {}
     for port in ("clk_core", "pclk"):
         if port not in activity:
@@ -235,7 +238,7 @@ def main():
         clocks[port] = activity[port][0] / 2.0
         if clocks[port] <= 0:
             fail(f"{port} stands still in the window")
-        period = report.get(f"period_{port}_ns")
+        period = design_periods.get(port)
         if not isinstance(period, (int, float)) or abs(1e9 / clocks[port] / period - 1) > 0.01:
             fail(f"{port} runs at {1e9 / clocks[port]:.4f} ns, not the signed-off {period} ns")
     core_hz = clocks["clk_core"]

@@ -98,7 +98,8 @@ to_ns = "window_end_ns"
 # The analysis takes the duty of a macro's when condition as the product of
 # its enables' duties, which are strongly correlated, so most reads and writes
 # of the record banks are lost. Each value is the mean shortfall per instance,
-# from the workload's counted accesses and the kit's typical clock-pin energies
+# from the workload's counted accesses in the power window and the kit's
+# typical clock-pin energies
 # (scripts/macro_power.py on the power run's activity and instance table).
-macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 0.011
-macro_mw.RM_IHPSG13_1P_512x16_c2_bm_bist = 0.0007
+macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 0.027
+macro_mw.RM_IHPSG13_1P_512x16_c2_bm_bist = 0.003
