@@ -1088,6 +1088,72 @@ module windhover_bha_tb;
     reg_write(A_IRQ_ST, 32'h4);
   endtask
 
+  // Start a search with its setup edge clear of clk_core and return the
+  // first clk_core edge that samples its request
+  task automatic timed_search(output longint start_edge);
+    align_setup_edge();
+    fork
+      reg_write(A_COMMAND, CMD_SEARCH);
+      begin
+        wait (apb_psel === 1'b1);
+        @(posedge pclk);
+        @(posedge clk_core);
+        @(negedge clk_core);
+        start_edge = edge_count;
+      end
+    join
+  endtask
+
+  // A BIST start in the FINISH cycle of a search must still abandon it. The
+  // first search, on a still history, measures the edge of its event, and the
+  // repeat raises test_bist_start so that bist_stop rises with FINISH.
+  task automatic bist_at_search_finish();
+    longint start_edge, event_edge, search_length, finish_edge;
+    int events_before;
+    bit [31:0] data;
+    note("memory test started in the last cycle of a search");
+    config_write(A_SRCHCFG, {16'hFFFF, 16'd0});
+    config_write(A_BISTCFG, 32'd0);
+
+    // time a search that no lag can end
+    timed_search(start_edge);
+    while (!(evt_valid === 1'b1 && evt_data[63:60] == EV_NO_PERIOD)) @(negedge clk_core);
+    event_edge = edge_count;
+    search_length = event_edge - start_edge;
+    core_cycles(4);
+    reg_write(A_IRQ_ST, 32'h4);
+
+    // The event leaves three edges after FINISH is entered: evt_period_valid,
+    // the queue entry, then evt_valid. The pin passes two synchronizer flops
+    // and the edge detect before bist_stop rises.
+    events_before = search_events;
+    timed_search(start_edge);
+    finish_edge = start_edge + search_length - 3;
+    scenario(edge_count < finish_edge - 3, "search still ahead of its FINISH cycle");
+    // test_bist_done is already low after the core reset, so the start is
+    // taken at the edge where bist_stop rises
+    bist_expected = 1'b1;
+    wait_edges_until(finish_edge - 3);
+    test_bist_start = 1'b1;
+    wait_edges_until(finish_edge);
+    bist_started();
+    core_cycles(8);
+    test_bist_start = 1'b0;
+
+    // check the abandoned search during and after the run
+    reg_read(A_STATUS, data);
+    if (data[0] || !data[4]) fail($sformatf("STATUS %h during the memory test, expected SEARCH_BUSY low", data));
+    while (model.bist_busy) @(negedge clk_core);
+    core_cycles(200);
+    if (search_events != events_before) fail("search event after a search abandoned by the memory test");
+    reg_read(A_STATUS, data);
+    if (data[1:0] != 2'b00) fail($sformatf("STATUS %h after an abandoned search", data));
+    reg_read(A_IRQ_ST, data);
+    if (data[2]) fail("SEARCH_DONE set by an abandoned search");
+    reg_read(A_RESULT, data);
+    if (data[17:16] != 2'b00) fail($sformatf("RESULT %h after an abandoned search", data));
+  endtask
+
   // search: periodic histories, writes during the passes, window reads
   task automatic test_search();
     int periods[3] = '{3, 24, 200};
@@ -1169,6 +1235,8 @@ module windhover_bha_tb;
       scenario(model.last_period == short_periods[n], $sformatf("period %0d found", short_periods[n]));
       read_search_result();
     end
+
+    bist_at_search_finish();
 
     // Every lag up to 17 mismatches in all its pairs, so a tolerance of exactly
     // that count makes it the winner and exceeds the lag before it by one.
