@@ -124,14 +124,14 @@ V1      A search started with N = 512 loses one valid high     The power window 
         entry for each signature written, one every            started with N = 512, back to back. No period  and V assertions, and the
         320 cycles, so only its first pass has                 qualifies in the window, so every pass runs.   signature reads per cycle
         V = 512 and it ends after about 29 of 32               The testbench asserts each search's pass count in the window
-        passes. A period that qualifies ends it                and each pass's V as the overwrite rule gives  (runs/16_workload_power)
+        passes. A period that qualifies ends it                and each pass's V as the overwrite rule gives  (runs/17_workload_power)
         after the first pass. An assertion of 32               them.
         full passes fails in every run, and the
         search barely loads the memory.
 V2      A start sequence in every minimum dwell fills high     Nearly every delay-line bit toggles in every   the delay-line toggle
         270 of its 320 symbols. With a random                  cycle of the window, the start sequences       share of the window
         reference only about 58% of the delay-line             included. The reference and the samples have   (``make window-activity``,
-        bits toggle, so the hot spot at segment 6              signs that alternate on every symbol, and      runs/16_workload_power)
+        bits toggle, so the hot spot at segment 6              signs that alternate on every symbol, and      runs/17_workload_power)
         would be signed off at a lighter load.                 every dwell still closes with a qualified
                                                                peak and a frequency estimate.
 V3      A row of the analysis' current files gives    high     Widths and cut counts come from the final DEF  the current-density check
@@ -146,7 +146,7 @@ V4      A mutant holds ``apb_prdata`` at 0x40000000   medium   The interface giv
         idle value, so no test may check it.                   the port in every pclk cycle.
 V5      A mutant raises A_REN of one record memory    medium   A survivor with neither a test nor a proof at  the survivor list in the
         while it is idle or written. No port shows             the ports stays listed with its argument. The  README and
-        it, but the equivalence job compares the               negative count without reset is killed by a    runs/17_mutants
+        it, but the equivalence job compares the               negative count without reset is killed by a    runs/16_mutant_survivors
         macro pins, so a proof cannot succeed.                 test that writes REF, resets the core alone
                                                                and checks a metric without a new REF write.
 ======= ============================================= ======== ============================================== =========================
