@@ -104,7 +104,7 @@ current-density:
 
 # full sign-off: the layout to GDS, the sign-off command, then the project's
 # own checks of what the command does not measure
-own-checks: check clock-check xcheck xcheck-netlist scan-shift bist-faults current-density
+own-checks: check clock-check xcheck xcheck-netlist scan-shift bist-faults current-density window-activity
 
 # each own check on a bad input, which it must fail
 own-checks-fail: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/3_place.def $(CLOCK_CHECK_DEF) $(LAYOUT_DIR)/6_final.v
