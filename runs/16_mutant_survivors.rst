@@ -79,6 +79,94 @@ found a difference at a macro's ``A_BIST_EN`` whose witness sets the race
 flag, an edge at the very end of the clear, which the reset flip-flop
 cannot give. With ``race: hold`` the job stayed undecided.
 
+Mutants 13, 101 and 27
+----------------------
+
+Mutant 13 holds ``apb_prdata`` at 0x40000000 while the slave is idle. The
+interface document now gives the port's value outside a read's data phase
+(section APB), and the testbench judges the port in every pclk cycle. With
+the mutant planted in a copy of the RTL the apb run failed in every idle
+cycle from 34 ns (``apb_prdata 40000000 outside a read's data phase,
+expected 00000000``).
+
+Mutant 101 of the default draw leaves a segment's negative count without
+reset. The resets run now loads random REF words, resets the core alone,
+writes no REF word after it and feeds the header of the all-zero reference
+that the reset leaves (metric 262,440 against the reset THRESH of 65,536).
+With the mutant planted the DETECT metrics after the reset differed from
+the model.
+
+Mutant 27 of the seed-2 draw lets the search send its event when
+``bist_stop`` rises in the one cycle that the search spends finishing. The
+search run now times one search that cannot qualify (MIN_PAIRS 0xFFFF),
+repeats it with ``test_bist_start`` raised so that the BIST run starts in
+that cycle, and checks that no search event follows and that STATUS,
+IRQ_ST.SEARCH_DONE and RESULT show no result. With the mutant planted the
+search run failed (``search event after a search abandoned by the memory
+test``). The aim rests on the event leaving three edges after the finish,
+which no port shows, so a change of that path would leave the test passing
+without reaching the cycle.
+
+Release 1.2 draws
+-----------------
+
+With every new test merged, ``signoff run signoff/windhover_bha.toml
+--only mutants -j 4`` ran at the default draw and with ``--seed 2``:
+
+============ ========== ====================== ===============================
+Draw         Caught     Survivors              Answer
+============ ========== ====================== ===============================
+default      29 of 30,  14, 91, 95, 105        arguments above; 95 changes only
+             17 of 20                          a record macro's A_REN
+seed 2       27 of 30,  20, 29, 92, 93, 101,   arguments below
+             16 of 20   111
+============ ========== ====================== ===============================
+
+The same two draws on the release 1.1 testbench left 14, 91, 95, 98, 101,
+105 and 13 (default) and 20, 27, 29, 92, 93, 101, 111 (seed 2). Mutant 95
+raises A_REN of a record macro while it is idle or written, which no port
+shows, and the equivalence job compares the macro pins, so no proof can
+succeed there.
+
+Survivors of the seed-2 draw
+----------------------------
+
+======= ============================================ ===================================
+Mutant  Change                                       Why no port shows it
+======= ============================================ ===================================
+20      ``u_correlator.pending_age`` without reset   It is read only with ``pending``,
+                                                     which rises only on ``bnd_valid``,
+                                                     and that loads ``pending_age`` with
+                                                     0 on the same edge. Proof undecided
+                                                     in 699 s.
+29      BIST address bit 3 inverted for record       Reads and writes are swapped alike,
+        macro 0                                      so a fault-free macro returns what
+                                                     was written. Only the macro's pins
+                                                     change, so no proof can succeed.
+92      the REF_READ arm never taken for ``state``   ``reg_ack`` still pulses, the APB
+                                                     side takes the first acknowledge
+                                                     and its data, and both states
+                                                     return to idle when the request
+                                                     falls. Proof undecided in 712 s.
+93      BIST background bit 3 stuck at 0 in the      The background counts 0 to 6, so
+        increment                                    bit 3 is always 0. No proof was run.
+101     ``u_detector.bnd_close`` without reset       ENABLE is cleared by the same reset,
+                                                     so it loads 0 at the first edge of
+                                                     any reset of legal length, while
+                                                     everything it feeds is in reset.
+                                                     No proof was run.
+111     an extra schedule macro enable on signature  The extra read's data is never used
+        window reads                                 and is overwritten by the next
+                                                     schedule read. Only the macro's
+                                                     pins change.
+======= ============================================ ===================================
+
+The proofs of 20 and 92 used ``make mutant-eqcheck`` with the patches
+``tests/mutants/seed2-20.patch`` and ``seed2-92.patch``, 3 threads and the
+900 s bound. Both ended as INCONCLUSIVE (exit 2), which is no proof, so
+each mutant stays listed with its argument. Mutant 29 would show only on a
+faulty macro, and the BIST fault bench was not run with it.
+
 What was not shown
 ------------------
 
