@@ -118,7 +118,7 @@ Draw         Caught     Survivors              Answer
 ============ ========== ====================== ===============================
 default      29 of 30,  14, 91, 95, 105        arguments above; 95 changes only
              17 of 20                          a record macro's A_REN
-seed 2       27 of 30,  20, 29, 92, 93, 101,   arguments below
+seed 2       28 of 30,  20, 29, 92, 93, 101,   arguments below
              16 of 20   111
 ============ ========== ====================== ===============================
 
