@@ -55,7 +55,7 @@ power window                      whole run, 347.86 µs     398.93 µs, 45,875 c
                                                            three full-history
                                                            searches
 power                             66.21 mW                 75.46 mW
-sequential / clock / combinational 36.46 / 17.87 / 11.70 mW 40.38 / 18.79 / 13.82 mW
+sequential, clock, combinational  36.46 / 17.87 / 11.70 mW 40.38 / 18.79 / 13.82 mW
 SRAM macros                       0.18 mW                  2.47 mW
 internal / switching / leakage    47.67 / 18.45 / 0.013 mW 54.67 / 20.56 / 0.013 mW
 u_correlator                      42.12 mW                 46.54 mW
