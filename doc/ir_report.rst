@@ -4,22 +4,48 @@ Windhover-BHA static IR drop report
 Windhover-BHA takes its supply only through ten TopMetal2 taps on the
 block's horizontal center line, five for VDD and five for VSS (see the
 integration notes, section Power). This report gives the block's own static
-drop from those taps to every cell pin, at the power of its power-virus
-workload. The figures come from the release 1.1 clean sign-off run of
-commit 6f54ce4 (runs/14_clean_signoff.rst), on the final layout with its
-extracted wires. Release 1.0 (runs/08_clean_signoff.rst) took 74.07 mW and
-dropped 0.376% at 1.25 times its power.
+drop from those taps to every cell pin, and the grid's current density, at
+the power of its power-virus workload. The figures come from the release
+1.2 clean sign-off run of commit 223e760 (runs/18_clean_signoff.rst), on
+the final layout with its extracted wires. That layout is the one of
+release 1.1, whose workload took 66.21 mW over its whole run and dropped
+0.310% at 1.25 times that power (runs/14_clean_signoff.rst).
 
 Workload
 --------
 
 The workload is the testbench run ``+test=workload``, simulated on the final
-netlist at the rated clocks (clk_core 8.695 ns, pclk 20 ns). Every
-correlator tap toggles in every cycle, dwells of 320 symbols follow each
-other at the full sample rate, the logger writes a record per dwell with
-bank swaps and reads records back over APB, and one period search runs.
-The power is the mean over the whole run, 347.86 µs or about 40,000
-clk_core cycles. The activity comes from a simulation without cell delays.
+netlist at the rated clocks (clk_core 8.695 ns, pclk 20 ns). The reference
+signs and the samples alternate on every symbol, so every bit of every
+correlator delay-line tap changes in every cycle and the start sequence is
+seen at every offset. Every dwell is a minimum dwell of 320 symbols with a
+sample in every cycle, and closes with a detection, a frequency estimate and
+a record. The banks swap once per dwell while each handed-over record is
+read back over APB. Period searches over the full history of 512
+signatures run back to back, and none finds a period, so each runs all its
+29 passes.
+
+The power is the mean over the window in which all of these run together,
+from the start of the first search with N = 512 to the result of the third
+(``[power]`` ``from_ns`` and ``to_ns``, named by the run's FIGURE lines):
+398.93 µs or 45,875 clk_core cycles, after bring-up, reference loading and
+512 dwells that fill the history. The activity comes from a simulation
+without cell delays.
+
+============================================ ================
+Activity in the window                       Value
+============================================ ================
+delay-line bits changing in every cycle      1,620 of 1,620
+signature memory reads per clk_core cycle    0.972
+record writes, each bank                     71 and 72
+record word reads, each record macro         214 to 216
+clock of the delay line and detector         100% of cycles
+search lanes and pass registers              48.8% of cycles
+============================================ ================
+
+The lanes step on every second cycle, since a pass reads two entries for
+each age. ``make window-activity`` gives these figures and the enabled
+share of every clock gate.
 
 Power
 -----
@@ -27,24 +53,42 @@ Power
 =============================== ==========
 Group                           Power
 =============================== ==========
-sequential cells                36.46 mW
-clock network                   17.87 mW
-combinational cells             11.70 mW
-SRAM macros                      0.18 mW
-total                           66.21 mW
+sequential cells                40.38 mW
+clock network                   18.79 mW
+combinational cells             13.82 mW
+SRAM macros                      2.47 mW
+total                           75.46 mW
 =============================== ==========
 
-Of the total, 47.67 mW is internal power, 18.45 mW is switching power and
+Of the total, 54.67 mW is internal power, 20.56 mW is switching power and
 0.013 mW is leakage.
 
-The power analysis evaluates an SRAM's conditional clock-pin energy as if
-its enables switched independently, and so loses most reads and writes of
-the record banks. From the workload's counted accesses and the kit's typical
-energies the ten macros take 0.177 mW against the analysis' 0.088 mW, and
-the difference is added to each macro instance (``macro_mw`` under
-``[power]`` in the sign-off configuration). The derivation is in
-runs/04_power_ir.rst, section Macro power, and the same derivation on the
-release 1.1 workload run gave the same values.
+=============================== ==========
+Unit                            Power
+=============================== ==========
+correlator                      46.54 mW
+clock tree buffers              12.19 mW
+period search                    6.23 mW
+logger                           5.46 mW
+detector                         1.96 mW
+event queue                      1.37 mW
+register map                     0.78 mW
+APB                              0.37 mW
+top-level cells                  0.38 mW
+BIST and reset sequencers        0.18 mW
+=============================== ==========
+
+The search's share holds 2.24 mW of the signature memory, which the
+searches read in nearly every cycle. The power analysis evaluates an SRAM's
+conditional clock-pin energy as if its enables switched independently.
+That loses most accesses of the record banks, whose enables are rarely
+high, and few of the signature memory's, whose enables are high together.
+From the window's counted accesses and the kit's typical energies the ten
+macros take 2.467 mW against the analysis' 2.249 mW, and the difference is
+added to each macro instance (``macro_mw`` under ``[power]`` in the
+sign-off configuration: 0.027 mW for each record macro, 0.003 mW for each
+16-bit macro). ``scripts/macro_power.py`` derives the values from the power
+run's activity and instance table.
 
 Drop
 ----
@@ -52,9 +96,9 @@ Drop
 =================================== =========== =========== ==========
 Figure                              VDD         VSS         Limit
 =================================== =========== =========== ==========
-worst drop at the workload's power  2.643 mV    2.974 mV
-as a share of 1.2 V                 0.220%      0.248%      1.6%
-at 1.25 times the power             0.275%      0.310%      2%
+worst drop at the workload's power  2.880 mV    3.215 mV
+as a share of 1.2 V                 0.240%      0.268%      1.6%
+at 1.25 times the power             0.300%      0.335%      2%
 =================================== =========== =========== ==========
 
 The drop is static, and it scales with the current, so the figures at 1.25
@@ -74,44 +118,30 @@ the center line.
 Hot spots
 ---------
 
-Both nets are worst in the north-west quarter, where the correlator's
-delay lines and their clock-gate copies switch in every cycle of the
-workload and lie farthest from the taps, near the north edge above the
-first VSS and second VDD taps.
+Both nets are worst in the north-west quarter, where correlator segment 6's
+delay line and its clock-gate copies switch in every cycle and lie farthest
+from the taps, above the first VSS and second VDD taps.
 
 ======== ========= ============== ================================== =========
 Net      Drop (mV) Place (µm)     Cells there                        Margin
                                                                      (% of
                                                                      1.2 V)
 ======== ========= ============== ================================== =========
-VDD      2.641     394, 1,407     correlator segment 6, delay line   1.38%
-VDD      2.640     452, 1,406     correlator segment 6, delay line   1.38%
-VSS      2.965     435, 1,387     correlator segment 6, delay line   1.35%
+VDD      2.880     576, 1,278     fill among segment 6's logic       1.36%
+VDD      2.870     411, 1,407     correlator segment 6, delay line   1.36%
+VSS      3.215     485, 1,387     correlator segment 6, delay line   1.33%
+VSS      3.205     435, 1,387     correlator segment 6, delay line   1.33%
 ======== ========= ============== ================================== =========
 
 The margin is the limit of 1.6% at the workload's power less the drop. Every
-spot is under a fifth of the limit, so no strap was added. The list comes
-from ``scripts/ir_map.py`` on the per-pin voltages of the run
-(``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` in the sign-off's output
-folder). To draw the maps again, run::
+spot is under a fifth of the limit, so no strap was added and the grid is
+that of release 1.1. The list comes from ``scripts/ir_map.py`` on the
+per-pin voltages of the run (``ir/VDD.voltage.csv`` and
+``ir/VSS.voltage.csv`` in the sign-off's output folder). To draw the maps
+again, run::
 
     python3 scripts/ir_map.py build/signoff/windhover_bha/ir/VDD.voltage.csv VDD 1.2 doc/ir_vdd.png
     python3 scripts/ir_map.py build/signoff/windhover_bha/ir/VSS.voltage.csv VSS 1.2 doc/ir_vss.png
-
-Not judged
-----------
-
-- Current density. The analysis wrote the current of every grid segment and
-  via, but no figure was compared with the technology LEF's limits.
-- Glitch power, because the activity comes from a run without cell delays.
-- Dynamic drop. Only the mean current of the run is analyzed.
-- A period search over a full signature history. The workload's search
-  covers 22 signatures, and a full one would read the signature memory in
-  nearly every cycle for about 17,100 cycles, about 2.25 mW more in that
-  macro while it runs, or 3% of the workload's power.
-
-The power, the wire parasitics and the drop all rest on the typical corner
-(1.2 V, 25 °C), which the sign-off's power check uses.
 
 Current density
 ---------------
@@ -128,40 +158,54 @@ SRAM, because the analysis merges those pins with the grid. A via row is
 added to the array nearest to its two nodes, and the array's current is
 shared evenly among its cuts. A tap is judged by the sum of the TopVia2
 currents under it. Any row that fits no shape, a line that cannot be read,
-or a layer without a limit fails the check.
+or a layer without a limit fails the check, and it is seen to fail on a
+rail segment with four times its current (``make own-checks-fail``).
 
-On the release 1.1 clean sign-off run every layer passes at 1.25 times the
-power:
+Every layer passes at 1.25 times the power:
 
 =========== ============ ========= ================ ==================== =====
 Layer       Limit        Worst     Current          Place (µm), net      Ratio
 =========== ============ ========= ================ ==================== =====
-Metal1      1 mA/µm      rail      0.238 mA, 0.44   401.7, 748.4, VDD    0.54
+Metal1      1 mA/µm      rail      0.260 mA, 0.44   401.7, 748.4, VDD    0.59
                                    µm wide
-Metal2      2 mA/µm      via stack 0.027 mA, 0.29   412.8, 786.2, VDD    0.05
+Metal2      2 mA/µm      via stack 0.029 mA, 0.29   412.8, 786.2, VDD    0.05
                                    µm wide
 Metal3      2 mA/µm      via stack 0.003 mA, 0.20   412.8, 786.2, VDD    0.01
                                    µm wide
-Metal4      2 mA/µm      SRAM pin  0.146 mA, 2.81   1,673.1, 832.6, VDD  0.03
+Metal4      2 mA/µm      SRAM pin  0.228 mA, 2.81   1,621.3, 663.5, VDD  0.04
                                    µm wide
-Metal5      2 mA/µm      strap     0.506 mA, 2 µm   212.2, 780.6, VSS    0.13
+Metal5      2 mA/µm      strap     0.539 mA, 2 µm   212.2, 780.6, VSS    0.13
                                    wide
-TopMetal1   15 mA/µm     strap     3.23 mA, 5 µm    114.2, 744.7, VDD    0.04
+TopMetal1   15 mA/µm     strap     3.46 mA, 5 µm    114.2, 744.7, VDD    0.05
                                    wide
-TopMetal2   16 mA/µm     tap       22.8 mA, 10 µm   409.2 to 559.2, VDD  0.14
+TopMetal2   16 mA/µm     tap       24.8 mA, 10 µm   409.2 to 559.2, VDD  0.16
                                    wide
-Via1 to 4   0.4 mA/cut   array     0.0087 mA/cut    430.1, 748.4, VDD    0.02
-TopVia1     1.4 mA/cut   array     0.067 mA/cut     220.1, 780.6, VSS    0.05
-TopVia2     10 mA/cut    array     0.508 mA/cut     220.1, 748.4, VSS    0.05
+Via1 to 4   0.4 mA/cut   array     0.0096 mA/cut    430.1, 748.4, VDD    0.02
+TopVia1     1.4 mA/cut   array     0.072 mA/cut     220.1, 780.6, VSS    0.05
+TopVia2     10 mA/cut    array     0.545 mA/cut     220.1, 748.4, VSS    0.05
 =========== ============ ========= ================ ==================== =====
 
 The worst segment is a Metal1 rail next to the second VDD tap, where the
-rails feed the via stacks under the tap. The grid carries the workload at
-1.25 times its power with at least 46% margin on every layer.
+rails feed the via stacks under the tap. The Metal4 figure is the signature
+memory's array supply pin, which its reads in nearly every cycle load. The
+grid carries the workload at 1.25 times its power with at least 40% margin
+on every layer, so no strap or width was changed.
 
 The technology LEF gives its limits without a temperature. The SG13G2
 Process Specification (Rev. 1.2) gives the same values in section 2.15,
 Maximum Current Densities, for 11 years at 105 °C, and its Attachment A
 (A.v) states that they were estimated for less than 0.01% failures in 11
 years of operation at 105 °C. The check was not run at any other
-temperature, and AC and peak current limits were not checked.
+temperature.
+
+Not judged
+----------
+
+- Glitch power, because the activity comes from a run without cell delays.
+- Dynamic drop. Only the mean current of the window is analyzed.
+- AC and peak current limits.
+- Per-cut via currents are shared evenly over each array, so a cut that
+  carries more than its array's mean is not seen.
+
+The power, the wire parasitics and the drop all rest on the typical corner
+(1.2 V, 25 °C), which the sign-off's power check uses.
