@@ -125,10 +125,12 @@ core width. In that trial the correlator, the hot spot of the virus
 workload, was placed between x = 405 µm and 1,303 µm (10th to 90th
 percentile of its cells).
 
-On the routed layout the sign-off command measured a worst static drop of
-2.93 mV on VDD (0.24%) and 3.70 mV on VSS (0.31%) at the workload's 73.3 mW,
-with the worst spots at the correlator's north-west corner, farthest from
-the taps. The power and IR record in runs/ has the maps.
+On the routed layout of release 1.2 the sign-off command measured a worst
+static drop of 2.88 mV on VDD (0.24%) and 3.22 mV on VSS (0.27%) at the
+virus workload's 75.46 mW (runs/18_clean_signoff.rst), with the worst
+spots in correlator segment 6, north-west of the taps. The grid's worst
+segment carries 0.591 of its DC current limit at 1.25 times that power.
+The IR drop report has the maps.
 
 Placement
 ---------

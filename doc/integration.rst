@@ -188,8 +188,10 @@ The block's static IR drop target is 2% per rail at 1.25 times the power
 of its power-virus workload, which is 1.6% at the workload's own power.
 The chip grid down to the taps adds its own drop, so your budget for the
 chip grid is the chip's allowance less this 2%. The workload takes
-66.21 mW, and the block's worst static drop is 0.248% of 1.2 V at that power
-and 0.310% at 1.25 times it (release 1.1, runs/14_clean_signoff.rst). The IR drop report gives the details.
+75.46 mW, and the block's worst static drop is 0.268% of 1.2 V at that
+power and 0.335% at 1.25 times it (release 1.2, runs/18_clean_signoff.rst).
+At 1.25 times that power the grid's worst segment carries 0.591 of its DC
+current limit. The IR drop report gives the details.
 
 Metal fill
 ----------

@@ -1,6 +1,38 @@
 Windhover-BHA releases
 ======================
 
+Release 1.2
+-----------
+
+Release 1.2 signs the block off under the power-virus workload. The RTL,
+constraints and layout are those of release 1.1, and the final DEF and
+netlist are byte for byte the same, so the hand-off views of release 1.1
+stand for release 1.2 and need no rebuild. The layout and figures come from
+one ``make signoff`` in a fresh clone of commit 223e760 with an empty build
+folder (runs/18_clean_signoff.rst).
+
+=================================== ============== ==============
+Figure                              Release 1.1    Release 1.2
+=================================== ============== ==============
+power window                        whole run      three full-
+                                                   history
+                                                   searches
+workload power                      66.21 mW       75.46 mW
+worst static drop at 1.25 times     0.310%         0.335%
+worst current density at 1.25 times not judged     0.591 of the
+                                                   limit
+delay-line bits toggling every      not measured   100%
+cycle
+mutant survivors, default draw      7              4
+=================================== ============== ==============
+
+For chip integration only the power figures change: the block takes
+75.46 mW in its virus workload, and its own drop is 0.335% of 1.2 V at
+1.25 times that power (integration notes, section Power). The testbench is
+no longer held: its workload run is the virus, new checks kill four
+mutants, and the interface document now gives ``apb_prdata`` outside a
+read's data phase. The README lists what stays open.
+
 Release 1.1
 -----------
 

@@ -823,3 +823,13 @@ equivalence check proves equal to release 1.0 (Area breakdown of release
 correlator segments, so that the chained readback stays in the segments.
 Without them it gathered the readback into one multiplexer beside the
 register file again, which left 204 tracks of global route overflow there.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 changes no RTL. The interface now gives the value of
+``apb_prdata`` outside a read's data phase, which the RTL has driven so
+since release 1.0, and the clock gating table above names the correlator's
+delay-line and peak-hold gates. The workload run of the testbench is the
+power virus, and the power and the drop are taken over its window of three
+full-history searches (IR drop report, section Workload).

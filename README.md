@@ -13,30 +13,34 @@ and a March memory BIST.
 
 ## Targets and results
 
-Every figure is that of release 1.1 and comes from the run in
-[runs/14_clean_signoff.rst](runs/14_clean_signoff.rst) unless another
-record is named. The figures of release 1.0 are in
+Every figure is that of release 1.2 and comes from the run in
+[runs/18_clean_signoff.rst](runs/18_clean_signoff.rst) unless another
+record is named. Release 1.2 has the layout of release 1.1, byte for byte,
+so its timing, clock and size figures are those of
+[runs/14_clean_signoff.rst](runs/14_clean_signoff.rst) as well. The
+figures of release 1.0 are in
 [runs/08_clean_signoff.rst](runs/08_clean_signoff.rst).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| clk_core at slow, 1.08 V, 125 C, 250 ps setup uncertainty, 5% OCV | 8.695 ns, slack >= 0 | +0.337 ns slack | 14_clean_signoff |
-| hold, 50 ps uncertainty, every corner and mode | slack >= 0 | +0.091 ns slack (fast) | 14_clean_signoff |
-| pclk 50 MHz asynchronous, scan shift 25 MHz | slack >= 0 in func and shift | met, reset removal in shift +0.173 ns (fast) | 14_clean_signoff |
-| I/O budgets: samples 3.5 ns in, events 4.3 ns out, APB 9 ns | as specified | met (sdc, slack) | 14_clean_signoff |
-| clk_core insertion delay, every corner | at most 3.0 ns | 1.767 ns (slow) | 14_clean_signoff |
-| clk_core skew, every corner, macro clock pins included | at most 0.6 ns | 0.522 ns (slow) | 14_clean_signoff |
-| static IR drop at 1.25 times the virus workload's power | at most 2% per rail | 0.310% (VSS), at 66.21 mW | 14_clean_signoff |
-| last header symbol to its detection event | at most 12 cycles | 11 cycles | 14_clean_signoff |
-| sustained sample rate | 115 Msym/s | 115.01 Msym/s | 14_clean_signoff |
-| memory BIST on the final netlist | passes | passes | 14_clean_signoff |
-| die area | at most 2,958,200 um2 | 2,899,157.18 um2 (1,936.80 x 1,496.88 um) | 14_clean_signoff |
-| size | about 32,000 cells | 34,934 synthesized (standard cells), 42,795 placed without fill | 14_clean_signoff |
-| starting utilization, outline 1.3 : 1 | 52% | 51.91%, core 1,916.64 x 1,474.20 um | 14_clean_signoff |
+| clk_core at slow, 1.08 V, 125 C, 250 ps setup uncertainty, 5% OCV | 8.695 ns, slack >= 0 | +0.337 ns slack | 18_clean_signoff |
+| hold, 50 ps uncertainty, every corner and mode | slack >= 0 | +0.091 ns slack (fast) | 18_clean_signoff |
+| pclk 50 MHz asynchronous, scan shift 25 MHz | slack >= 0 in func and shift | met, reset removal in shift +0.173 ns (fast) | 18_clean_signoff |
+| I/O budgets: samples 3.5 ns in, events 4.3 ns out, APB 9 ns | as specified | met (sdc, slack) | 18_clean_signoff |
+| clk_core insertion delay, every corner | at most 3.0 ns | 1.767 ns (slow) | 18_clean_signoff |
+| clk_core skew, every corner, macro clock pins included | at most 0.6 ns | 0.522 ns (slow) | 18_clean_signoff |
+| static IR drop at 1.25 times the virus workload's power | at most 2% per rail | 0.335% (VSS), 0.300% (VDD), at 75.46 mW | 18_clean_signoff |
+| grid current density at 1.25 times that power | technology LEF's DC average limits | at most 0.591 of the limit (Metal1 rail) | 18_clean_signoff |
+| last header symbol to its detection event | at most 12 cycles | 11 cycles | 18_clean_signoff |
+| sustained sample rate | 115 Msym/s | 115.01 Msym/s | 18_clean_signoff |
+| memory BIST on the final netlist | passes | passes | 18_clean_signoff |
+| die area | at most 2,958,200 um2 | 2,899,157.18 um2 (1,936.80 x 1,496.88 um) | 18_clean_signoff |
+| size | about 32,000 cells | 34,934 synthesized (standard cells), 42,795 placed without fill | 18_clean_signoff |
+| starting utilization, outline 1.3 : 1 | 52% | 51.91%, core 1,916.64 x 1,474.20 um | 18_clean_signoff |
 
 ### Placed cells by origin
 
-| Origin | Release 1.0 | Release 1.1 |
+| Origin | Release 1.0 | Release 1.1 and 1.2 |
 |---|---|---|
 | synthesized logic still in place | 37,360 | 34,788 |
 | tie cells, one for up to eight pins within 100 um | 851 | 964 |
@@ -108,6 +112,35 @@ signoff/windhover_bha.toml --release` on the release commit's build gave
 from a fresh clone with an empty HOME passed in under 10 minutes
 ([runs/15_release.rst](runs/15_release.rst)).
 
+Release 1.2 signs the block off under the power-virus workload that the
+requirements describe, with the RTL, constraints and layout of release 1.1.
+Its figures come from one `make signoff` in a fresh clone of commit 223e760
+([runs/18_clean_signoff.rst](runs/18_clean_signoff.rst)). What changed:
+
+- The workload run toggles every delay-line bit in every cycle, start
+  sequences included, with minimum dwells, a bank swap and readout per
+  dwell, and back-to-back period searches over the full history of 512
+  signatures. Its power is the mean of a named window of three whole
+  searches, after the history fill
+  ([runs/17_workload_power.rst](runs/17_workload_power.rst)).
+- `make window-activity` gives the window's activity: the delay-line bits
+  that toggle in every cycle (100%), the signature memory's reads (0.972 a
+  cycle), record writes and reads, the enabled share of every clock gate,
+  and the power by group and by unit. `macro_mw` is derived again from the
+  window's accesses.
+- `make current-density` compares every grid segment and via with the
+  technology LEF's limits at 1.25 times the power. Both new scripts run in
+  `make signoff` and are seen to fail on a planted fault.
+- New tests kill mutants 13 (`apb_prdata` while idle, now specified in the
+  interface document), 98 (the core reset taken from the port), 101 (a
+  segment's negative count without reset) and, in the seed-2 draw, 27 (a
+  search event after BIST abandoned the search). A held-request timing
+  check of register writes stands beside the old one-cycle check
+  ([runs/16_mutant_survivors.rst](runs/16_mutant_survivors.rst)).
+
+The workload's power rose from 66.21 to 75.46 mW, and the drop at 1.25
+times it from 0.310% to 0.335%, so the grid is unchanged.
+
 ## Using it
 
 The repository needs the IHP SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`, the
@@ -137,7 +170,9 @@ figures to runs/signoff.csv), then the cell count by origin and the
 project's own checks of what the command does not measure: the clock tree's insertion delay and
 skew, the floorplan and TopMetal2 taps, the four-state reset check on the
 RTL and on the final netlist, the scan shift of the final netlist through
-all eight chains and the BIST fault cases. `make views` writes the hand-off
+all eight chains, the BIST fault cases, the grid's current density at 1.25
+times the workload's power (`make current-density`) and the window
+activity (`make window-activity`). `make views` writes the hand-off
 views (GDS, LEF, Liberty, netlist, SPEF, SDC) to `build/views`.
 
     make window-activity
@@ -154,8 +189,9 @@ and by unit. It writes the same figures to `build/window_activity.csv`.
 
 plants one fault for each own check (a moved macro, a moved pin, a skew
 limit below the measured skew, a tied scan input in the final netlist, a
-register without reset in the RTL and a delay-line bit left out of the
-sign-off run's activity) and fails if a check does not catch it
+register without reset in the RTL, a delay-line bit left out of the
+sign-off run's activity and a grid rail segment with four times its
+current) and fails if a check does not catch it
 ([runs/06_own_checks_fail.rst](runs/06_own_checks_fail.rst)).
 
 ## Documents
@@ -168,33 +204,26 @@ sign-off run's activity) and fails if a check does not catch it
   [doc/scan.rst](doc/scan.rst), [doc/views.rst](doc/views.rst)
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
 - [doc/ir_report.rst](doc/ir_report.rst): the static IR drop report
-- [doc/release_notes.rst](doc/release_notes.rst): releases 1.0 and 1.1
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.0, 1.1 and 1.2
 - [doc/design_review.rst](doc/design_review.rst): the review table
 
 ## Status
 
-At commit 6f54ce4 the design is signed off as release 1.1: one
+At commit 223e760 the design is signed off as release 1.2: one
 `make signoff` from a fresh clone gives SIGNOFF PASS, and every own check
-passes ([runs/14_clean_signoff.rst](runs/14_clean_signoff.rst)).
-signoff/pending is empty, and the testbench is held at release 1.0.
+passes ([runs/18_clean_signoff.rst](runs/18_clean_signoff.rst)).
+signoff/pending is empty.
 
-Closed in release 1.1:
+Closed in release 1.2:
 
-- The area is measured by unit and by correlator sub-block
-  ([runs/10_area_breakdown.rst](runs/10_area_breakdown.rst)), with one
-  synthesized count (38,699 standard cells in release 1.0, the sign-off's
-  count without the ten macros).
-- The reference store no longer forms a routing hub, and the layout needs
-  no padding cells.
-- Setup repair leaves the planned scan enable tree alone, and design and
-  setup repair add 928 cells instead of 4,265.
-- Hold into the SRAMs takes 867 delay cells instead of 1,574 buffers.
-- The removal check of ``presetn`` in shift mode is timed in the flow and
-  has +0.173 ns at the fast corner, against +0.046 ns in release 1.0.
-- `make views` stops if a timing model's clock tree paths differ from the
-  block's own register arrivals, and the integration notes say which
-  insertion figure the top's tree balances against
-  ([runs/11_model_clock.rst](runs/11_model_clock.rst)).
+- The workload is the power virus of the requirements, and the power and
+  the drop are those of its window.
+- The grid's current density is judged, with at least 40% margin on every
+  layer.
+- Mutants 13, 98 and 101 of the default draw and 27 of the seed-2 draw are
+  killed by tests.
+- The register write timing is checked with the request held as the APB
+  handshake holds it.
 
 Open points, none of which the sign-off bars count as a failure:
 
@@ -210,40 +239,40 @@ Open points, none of which the sign-off bars count as a failure:
 - Global route ends with one gcell edge one track over the capacity left
   after the layer reserves, with free real tracks there; detailed routing
   is clean.
-- Seven mutants survive the held testbench, and both bars pass (28 of 30
-  and 15 of 20). Three are those of release 1.0: the correlator's pending
-  boundary reloaded every cycle (u_detector holds bnd_time and bnd_close
-  between boundaries), a write-through read of a logger macro that is
-  never read back, and the BIST start-pin edge register without reset (its
-  clock runs through every reset, so it loads the synchronizer's reset
-  value). Four are new. A segment's negative count without reset shows only
-  after a power-up to a value other than zero with no REF write before the
-  first qualified metric. The core reset taken straight from its port by an inverted test_mode
-  (mutant 98) is now killed by run "resets", which releases the core reset
-  with a symbol in every cycle (runs/16_mutant_survivors.rst). `apb_prdata` with one bit set while the slave is idle is
-  never sampled by an APB master, which reads PRDATA only when a read
-  completes. The logger's signature gate with an inverted clock loads the
-  same signature half a cycle early, and the search reads it only after
-  `sig_valid` a cycle later. The testbench is held, so none of these got a
-  new test.
+- Four mutants survive the default draw (14, 91, 95, 105) and six the
+  seed-2 draw (20, 29, 92, 93, 101, 111), and every bar passes (29 of 30
+  and 17 of 20, 28 of 30 and 16 of 20). Each is argued in
+  [runs/16_mutant_survivors.rst](runs/16_mutant_survivors.rst). Mutants 29,
+  95 and 111 change only a macro's pins, so no proof at the ports can
+  succeed. The equivalence proofs of 14, 91, 105, 20 and 92 were undecided
+  within 15 minutes each, and 93 and 101 of the seed-2 draw were not tried.
+- The workload's samples all quantize to 0 or -1, so the metric is the
+  same at every offset, the squares and the noncoherent sum hardly change,
+  and the detector's power values stay low. About 230 cycles between
+  searches run no search. The testbench infers each pass's V from the
+  search's length, so four passes keep a range of one.
+- The test of mutant 27 aims at the search's finishing cycle from the
+  event's timing, which no port shows, so a change of that path would leave
+  it passing without reaching the cycle. The held-request write check pins
+  the cycle at which a THRESH write loads, which the interface document
+  does not fix.
+- test_mode high is simulated on both netlists only with the core in
+  reset: the APB reset bypass is seen, the core reset bypass and capture
+  cycles are not.
 - The two last correlator changes (counts in the segments, narrower
   squares) rest on the compare testbench, because the equivalence checker
   did not decide them in 900 s. The search unit and the register map were
   proved with registers free, not paired.
-- The bench check that kills the early register write relies on the
-  simulator's sampling of a request that lasts one clk_core cycle, which in
-  silicon lies inside the synchronizer's metastability window. The
-  test-mode reset check takes its baseline from a read in the same run, and
-  test_mode high was not simulated on a netlist.
+- The test-mode reset check takes its baseline from a read in the same
+  run.
 - The power analysis evaluates a macro's conditional energy as if its
   enables were independent. `macro_mw` in the sign-off configuration makes
-  up the difference for this workload only, and `scripts/macro_power.py`
-  derives it again (the same values in release 1.1). The workload's period
-  search covers 22 signatures, so a search over a full history (about
-  2.25 mW more in the signature memory) is not part of the power or the
-  drop.
+  up the difference for this workload's window only, and
+  `scripts/macro_power.py` derives it again. Glitch power, dynamic drop and
+  AC current limits are not judged, and via currents are shared evenly
+  over each array.
 - The DRC ran without the density rules; the SRAM macros are black boxes to
-  DRC and LVS. Current density of the grid was not judged.
+  DRC and LVS.
 - The rtl check rests on random cycles for 388 of 23,314 compare points in
   the correlator segments (719 in release 1.0).
 - In functional operation each `test_scan_out` bit of the final netlist is
