@@ -7,7 +7,7 @@ kept in ``tests/mutants``, and run with the testbench's own simulator
 command. Where no legal stimulus was found, the patched copy was
 synthesized and proved against the RTL at every output from reset, with
 ``test_mode`` and ``test_scan_en`` held low as the interface document
-requires in operation (``make mutant-eqcheck``, see tools/).
+requires in operation (``make mutant-equivalence``, see tools/).
 
 ======= ================================== ============================= ===================
 Mutant  Change                             Answer                        Result
@@ -161,7 +161,7 @@ Mutant  Change                                       Why no port shows it
                                                      pins change.
 ======= ============================================ ===================================
 
-The proofs of 20 and 92 used ``make mutant-eqcheck`` with the patches
+The proofs of 20 and 92 used ``make mutant-equivalence`` with the patches
 ``tests/mutants/seed2-20.patch`` and ``seed2-92.patch``, 3 threads and the
 900 s bound. Both ended as INCONCLUSIVE (exit 2), which is no proof, so
 each mutant stays listed with its argument. Mutant 29 would show only on a
