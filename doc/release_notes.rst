@@ -9,7 +9,11 @@ constraints and layout are those of release 1.1, and the final DEF and
 netlist are byte for byte the same, so the hand-off views of release 1.1
 stand for release 1.2 and need no rebuild. The layout and figures come from
 one ``make signoff`` in a fresh clone of commit 223e760 with an empty build
-folder (runs/18_clean_signoff.rst).
+folder (runs/18_clean_signoff.rst). The release commit, e9ab8a7, adds
+documents and run records to that commit, and
+``signoff run signoff/windhover_bha.toml --release`` on its build gave
+``SIGNOFF PASS windhover_bha: 30 passed`` with nothing open
+(runs/19_release.rst).
 
 =================================== ============== ==============
 Figure                              Release 1.1    Release 1.2

@@ -10,3 +10,4 @@ layout-recovery,12_layout_recovery,routed,0.746,0.000,0.091,152,,1593652,45460
 clean-signoff-1.1,14_clean_signoff,signoff,0.337,0.000,0.091,1,0,1591127,42795
 release-1.1,15_release,release,0.337,0.000,0.091,1,0,1591127,42795
 clean-signoff-1.2,18_clean_signoff,signoff,0.337,0.000,0.091,1,0,1591127,42795
+release-1.2,19_release,release,0.337,0.000,0.091,1,0,1591127,42795

@@ -66,6 +66,7 @@ A release is named by its commit. The repository carries no release tags.
 |---|---|---|---|
 | 1.0 | a18273e | `make signoff` on a fresh clone of 093c7e2 ([runs/08](runs/08_clean_signoff.rst)) | `SIGNOFF PASS windhover_bha: 30 passed` ([runs/09](runs/09_release.rst)) |
 | 1.1 | c0a2957 | `make signoff` on a fresh clone of 6f54ce4 ([runs/14](runs/14_clean_signoff.rst)) | `SIGNOFF PASS windhover_bha: 30 passed` ([runs/15](runs/15_release.rst)) |
+| 1.2 | e9ab8a7 | `make signoff` on a fresh clone of 223e760 ([runs/18](runs/18_clean_signoff.rst)) | `SIGNOFF PASS windhover_bha: 30 passed` ([runs/19](runs/19_release.rst)) |
 
 To rebuild a release, clone the repository, check out its commit, make
 `build/` empty (or a link to an empty folder) and run `make signoff`, then
@@ -140,6 +141,12 @@ Its figures come from one `make signoff` in a fresh clone of commit 223e760
 
 The workload's power rose from 66.21 to 75.46 mW, and the drop at 1.25
 times it from 0.310% to 0.335%, so the grid is unchanged.
+`signoff run signoff/windhover_bha.toml --release` on the release commit's
+build gave `SIGNOFF PASS windhover_bha: 30 passed` with nothing open, and
+`.ci/run` from a fresh clone with an empty HOME passed in 8 minutes 26
+seconds ([runs/19_release.rst](runs/19_release.rst)). The final DEF and
+netlist are those of release 1.1, so the hand-off views of release 1.1
+stand.
 
 ## Using it
 
