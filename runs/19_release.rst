@@ -20,8 +20,8 @@ commit and passed, and nothing is open (signoff/pending is empty). The
 configuration names no extra testbench, so the mutant and coverage bars
 rest on the testbench alone::
 
-    PASS  bench        15 of 15 items passed, 108 s
-    PASS  coverage     3 of 3 items passed, 108 s
+    PASS  bench        15 of 15 items passed, 981 s
+    PASS  coverage     3 of 3 items passed, 1020 s
     PASS  gatesim      22 of 22 items passed, 1479 s
     PASS  mutants      2 of 2 items passed, 1712 s
     PASS  drc          3 of 3 items passed, 822 s
