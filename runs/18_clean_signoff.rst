@@ -90,9 +90,25 @@ search (2.24 mW in the signature memory, read in 97% of the cycles) and
 window. The drop and the current density stay far inside their limits, so
 the grid is unchanged.
 
-The sign-off's RTL simulation time of 25.6 s for the eleven runs was taken
-while nothing else ran on the 8 threads; the same runs took 17.9 s with 4
-threads beside other jobs, so the figure depends on the machine's load.
+The sign-off's RTL simulation time was 25.6 s for the eleven runs, against
+the budget of 40 s. The simulator's own wall times of the runs in this
+sign-off, which leave out each run's start, were:
+
+================ ========= ===============
+Run              Wall time Simulated time
+================ ========= ===============
+workload         1.93 s    1.85 ms
+acquire          0.14 s    128 µs
+records          2.05 s    2 ms
+search           8.48 s    7 ms
+apb              0.10 s    110 µs
+bist             0.81 s    790 µs
+resets           0.74 s    441 µs
+events           1.83 s    1 ms
+random, seed 1   0.63 s    329 µs
+random, seed 2   0.57 s    328 µs
+random, seed 3   0.32 s    343 µs
+================ ========= ===============
 
 Not checked or not met
 ----------------------
