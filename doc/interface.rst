@@ -34,7 +34,7 @@ irq                 out   1     north  pclk, level, high while an enabled interr
 test_mode           in    1     north  0 in operation, 1 in scan test
 test_scan_en        in    1     north  scan shift enable
 test_scan_in        in    8     north  scan chain inputs, one per chain
-test_scan_out       out   8     north  scan chain outputs
+test_scan_out       out   8     north  scan chain outputs, 0 while ``test_mode`` is low
 test_bist_start     in    1     north  asynchronous, a rising edge starts the memory BIST
 test_bist_done      out   1     north  clk_core, high once a BIST run has ended
 test_bist_fail      out   1     north  clk_core, high when the last BIST run found a fault
@@ -48,6 +48,12 @@ given in symbols.
 ``test_mode`` and ``test_scan_en`` must be low in operation. With
 ``test_mode`` high both resets are taken straight from their ports, which
 gives the tester direct control of every flip-flop.
+
+``test_scan_out`` is 0 in every clk_core cycle while ``test_mode`` is low,
+from power-up on, before and during either reset. While ``test_mode`` is
+high each bit shows the last flip-flop of its chain, whatever
+``test_scan_en`` is, so the tester can strobe the first bit of every chain
+in the capture cycle. ``test_mode`` must stay high for the whole scan test.
 
 Timestamps
 ----------

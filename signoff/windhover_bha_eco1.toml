@@ -111,20 +111,26 @@ to_ns = "window_end_ns"
 macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 0.027
 macro_mw.RM_IHPSG13_1P_512x16_c2_bm_bist = 0.003
 
-# Start of the ECO
+# Start of the ECO. The comparison leaves filler cells out, so the nine
+# fillers that the new cells replace are no change to list here; naming
+# them under except fails as names that match no change.
 [frozen]
 start = "build/layout/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = []
-reason = "the filler cells where the nine ECO cells are placed are removed"
+reason = "the nine ECO cells replace nine filler cells, which the comparison does not count"
 
-# Edit and its allowances, derived in the specification's ECO section
+# Bounds on the ECO, each the edit plus its allowance (specification, ECO section)
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 11
 
 [[goal]]
 figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
 max = 0
 
 [[goal]]
@@ -133,4 +139,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 36
