@@ -833,3 +833,114 @@ since release 1.0, and the clock gating table above names the correlator's
 delay-line and peak-hold gates. The workload run of the testbench is the
 power virus, and the power and the drop are taken over its window of three
 full-history searches (IR drop report, section Workload).
+
+Release 1.3: scan output gating ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is a functional ECO on the routed database of release 1.2. In
+the release 1.2 netlist each ``test_scan_out`` bit is the last flip-flop of
+its chain, because scan stitching connects the chain to the port, while
+the RTL drives 0. Several of those flip-flops take no reset, so in a
+netlist simulation the port is unknown after reset, and in operation it
+toggles with functional data. The ECO gates each bit with ``test_mode``,
+so that the netlist agrees with the RTL in operation. The gate takes
+``test_mode`` and not ``test_scan_en``, because the tester strobes the first
+bit of each chain after the capture cycle, while the scan enable is low.
+
+The RTL already drives 0 on ``test_scan_out``, so the ECO needs no RTL
+patch. The testbench gets one check, as a patch that make applies to a copy
+(eco/windhover_bha_tb.patch): ``test_scan_out`` must be 0 in every clk_core
+cycle while ``test_mode`` is low, from time zero on.
+
+The RTL, the constraints and the flow scripts of release 1.2 are
+unchanged, so make still rebuilds the release 1.2 database from them. The
+ECO script (eco/scan_out_gating.tcl) starts from that database and the
+sign-off's parasitics, and writes its own database, DEF, netlist and GDS to
+build/eco1.
+
+Cells
+^^^^^
+
+Each new cell takes the place of one 8-site filler (sg13g2_fill_8) under the
+north test pins, so no other cell moves. The gates stand in the row below
+the port buffers of ``test_scan_out`` (y = 1,477.98 µm), and the buffer one
+row lower.
+
+======================== ============= ============== ==========================================
+Cell                     Master        x (µm)         Connections
+======================== ============= ============== ==========================================
+eco1_test_mode_buf       sg13g2_buf_2  90.72          A on the output of the ``test_mode`` port
+                                                      buffer, X drives the eight gates
+eco1_scan_out_gate_0..7  sg13g2_and2_1 72.48, 76.32,  A on the chain output, B on the buffered
+                                       84.00, 87.84,  ``test_mode``, X on the port buffer's input
+                                       91.68, 99.36,
+                                       103.20, 107.04
+======================== ============= ============== ==========================================
+
+The port buffers stay, because removing one would remove a start cell of
+the frozen placement. Each gate drives only its port buffer's input
+(sg13g2_buf_1, 2.1 fF) over a few micrometres, so the smallest AND gate
+serves. The ``test_mode`` port buffer already drives the four reset bypass
+selects, and eight gate inputs more would take it past the fanout limit
+of 8. The new buffer adds one load there and drives the eight gates
+(2.4 fF each) over about 40 µm of wire.
+
+Nets
+^^^^
+
+The ECO changes the pins of nine nets and adds nine. Their wires are
+removed and routed again by incremental global and detailed routing at the
+pinned thread count. The router may move a wire of a neighbouring net to
+make way, which FIXED wires and dont_touch do not prevent.
+
+============================== ======= ==================================================
+Nets                           Count   Change
+============================== ======= ==================================================
+chain outputs (net181..net188) 8       load moves from the port buffer to the gate
+buffered ``test_mode`` (net69) 1       gains the new buffer as a load
+eco1_scan_out_0..7             8       new, gate to port buffer
+eco1_test_mode                 1       new, buffer to the eight gates
+============================== ======= ==================================================
+
+Antenna repair runs on the routed wires, and any diode that it adds is
+routed before the gaps are filled. The three sites left beside each new
+cell take one sg13g2_fill_2 and one sg13g2_fill_1.
+
+Everything else stays as in release 1.2: the ports, pin shapes and pin
+order, the die and core outline, the place of every start cell, the clock
+tree and the power grid.
+
+Bounds
+^^^^^^
+
+The ECO's sign-off configuration bounds the figures of its comparison with
+the start database. Each bound is the edit plus an allowance. The
+comparison does not count filler cells, so removed and refilled fillers
+need no allowance.
+
+=============== ==== ========= ======================================================== =====
+Figure          Edit Allowance Reason                                                   Bound
+=============== ==== ========= ======================================================== =====
+cells_added     9    2         one antenna diode for each rerouted net over 30 µm       11
+                               (net69 and eco1_test_mode)
+cells_removed   0    0         fillers are not counted, and no other cell may go        0
+cells_resized   0    0         the ECO sizes no cell                                    0
+cells_moved     0    0         new cells go into filler sites and nothing is legalized  0
+nets_rerouted   18   18        one neighbour for each routed net, moved by the router   36
+                               to make way
+=============== ==== ========= ======================================================== =====
+
+Comparison and test mode
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The base sign-off configuration lists ``test_scan_out`` among the ports that
+scan inserts, whose outputs are not compared, so it would pass an ungated
+netlist as well. The ECO's configuration compares ``test_scan_out`` and
+holds ``test_mode`` at 0, so its equivalence proves the port equal to the
+RTL's 0 in operation. Holding ``test_mode`` at 0 leaves the test-mode side
+of the reset bypass multiplexers out of that comparison. That side is
+covered by the base configuration's comparison of the release 1.2 netlist,
+with ``test_mode`` free (the ECO adds only a load to the net that drives the
+multiplexers), and by simulation of the ECO's netlist with ``test_mode`` high: the scan shift
+through all eight chains with its capture step, and the testbench's reset
+run on both netlists, which raises ``test_mode`` with the core in reset.
