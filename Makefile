@@ -124,10 +124,11 @@ window-activity:
 	  --csv $(BUILD)/window_activity.csv
 
 # The own checks and the cell count run whatever the sign-off command
-# decides, and either failure fails the target
+# decides, and the ECO and its sign-off follow; any failure fails the target
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record; status=$$?; \
-	  $(MAKE) own-checks cell-count || status=1; exit $$status
+	  $(MAKE) own-checks cell-count || status=1; \
+	  $(MAKE) eco1-signoff || status=1; exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/views $(BUILD)/equivalence $(BUILD)/early_synth $(BUILD)/signoff

@@ -28,3 +28,40 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/gds.sha256
 
 eco1: $(ECO_DIR)/6_final.odb
 eco1-gds: $(ECO_DIR)/6_final.gds
+
+# sign-off of the ECO, with its own checks
+ECO_SIGNOFF_CONFIG := signoff/windhover_bha_eco1.toml
+
+.PHONY: eco1-signoff eco1-views
+
+eco1-signoff: eco1-gds eco-sources
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --record; status=$$?; \
+	  $(MAKE) eco1-own-checks || status=1; exit $$status
+
+# Hand-off views of the ECO's layout, made by the view rules of the base
+# layout in a build folder of the ECO's, where its final database and GDS
+# stand in for the base layout's and are never remade
+ECO_VIEW_LAYOUT := $(ECO_DIR)/layout
+
+eco1-views: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.gds
+	@mkdir -p $(ECO_VIEW_LAYOUT)
+	ln -sf ../6_final.odb $(ECO_VIEW_LAYOUT)/6_final.odb
+	ln -sf ../6_final.gds $(ECO_VIEW_LAYOUT)/6_final.gds
+	$(MAKE) BUILD=$(ECO_DIR) -o $(ECO_VIEW_LAYOUT)/6_final.odb -o $(ECO_VIEW_LAYOUT)/6_final.gds views
+
+# The ECO's configuration on the release 1.2 layout, which must fail: the
+# equivalence compares test_scan_out there, and the patched testbench
+# checks it on the final netlist
+ECO_ON_BASE_DIR := $(BUILD)/eco1_on_base
+
+.PHONY: eco1-fail-on-base
+
+eco1-fail-on-base: eco-sources $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds
+	signoff run $(ECO_SIGNOFF_CONFIG) --only equiv,rtl,gatesim -D layout=$(LAYOUT_DIR) \
+	  --out $(ECO_ON_BASE_DIR) -j $(THREADS) > $(ECO_ON_BASE_DIR).log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|N/A) |^ +(fail|note)|^SIGNOFF' $(ECO_ON_BASE_DIR).log; \
+	  for check in equiv rtl gatesim; do \
+	    grep -q "^FAIL  $$check " $(ECO_ON_BASE_DIR).log || { echo "eco1: $$check did not fail on the release 1.2 layout"; exit 1; }; \
+	  done; \
+	  if [ $$status -eq 0 ]; then echo "eco1: sign-off passed the release 1.2 layout"; exit 1; fi
+	@echo "eco1: equiv, rtl and gatesim fail on the release 1.2 layout, as they must"
