@@ -39,6 +39,7 @@ def shift_log(lengths, cycles=100, corrupt=None):
         lines.append(f"scan_shift: cycle {cycle} in {''.join(reversed(inputs))} "
                      f"out {''.join(reversed(outputs))}")
     lines.append(f"scan_shift: done cycles={cycles}")
+    lines.append("simulator exit 0")
     return "\n".join(lines) + "\n"
 
 
