@@ -16,7 +16,7 @@ MACRO_SHIFT_UM = -10.0
 PIN = "apb_paddr[0]"
 PIN_SHIFT_UM = -5.0
 SKEW_LIMIT_NS = "0.4"
-SCAN_FLOP = r"\u_apb.apb_prdata[0]$_DFFE_PP_ "
+SCAN_FLOP = r"\u_apb.apb_prdata[0]$_DFF_P_ "
 RESET_FILE = "rtl/whb_ctrl.sv"
 RESET_LINE = "      irq_enable      <= '0;\n"
 DELAY_LINE_PIN = "u_correlator.g_segment[4].u_segment.tap_q[13][1]$_DFF_P_.Q"
