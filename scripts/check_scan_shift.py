@@ -9,6 +9,9 @@ CHAINS = 8
 START = re.compile(r"^scan_shift: start chains=(\d+) cycles=(\d+) period=([\d.]+)$")
 CYCLE = re.compile(r"^scan_shift: cycle (\d+) in ([01xz]{%d}) out ([01xzXZ]{%d})$" % (CHAINS, CHAINS))
 DONE = re.compile(r"^scan_shift: done cycles=(\d+)$")
+HOLD = re.compile(r"^scan_shift: (stopped|capture) scan_en=([01xz]) test_mode=([01xz]) out ([01xzXZ]{%d})$" % CHAINS)
+# scan enable of each step after the shift, with test_mode high and the clocks stopped
+HOLD_STEPS = {"stopped": "1", "capture": "0"}
 
 
 def read_chains(path):
@@ -33,6 +36,7 @@ def read_log(path):
     inputs = []
     outputs = []
     exit_status = None
+    held = {}
     with open(path, errors="replace") as stream:
         for number, line in enumerate(stream, 1):
             line = line.rstrip("\n")
@@ -57,6 +61,14 @@ def read_log(path):
                 outputs.append(match.group(3).lower()[::-1])
             elif match := DONE.match(line):
                 finished = int(match.group(1))
+            elif match := HOLD.match(line):
+                step = match.group(1)
+                if finished is None or step in held or (step == "capture" and "stopped" not in held):
+                    raise ValueError(f"{path}:{number}: {step} line out of order")
+                if match.group(2) != HOLD_STEPS[step] or match.group(3) != "1":
+                    raise ValueError(f"{path}:{number}: {step} with scan_en={match.group(2)} "
+                                     f"test_mode={match.group(3)}")
+                held[step] = match.group(4).lower()[::-1]
             else:
                 raise ValueError(f"{path}:{number}: unparsed bench line: {line}")
     if exit_status is None:
@@ -69,7 +81,9 @@ def read_log(path):
         raise ValueError(f"{path}: the bench did not finish")
     if finished != started or len(inputs) != started:
         raise ValueError(f"{path}: {len(inputs)} cycles logged, {started} announced, {finished} finished")
-    return inputs, outputs
+    if held and len(held) != len(HOLD_STEPS):
+        raise ValueError(f"{path}: the bench stopped the clocks but never lowered scan enable")
+    return inputs, outputs, held
 
 
 def matches(sent, seen, lag):
@@ -86,7 +100,7 @@ def main():
 
     try:
         chains = read_chains(arguments.chains)
-        inputs, outputs = read_log(arguments.log)
+        inputs, outputs, held = read_log(arguments.log)
     except (OSError, ValueError) as problem:
         print(f"scan shift: FAIL: {problem}")
         return 1
@@ -122,10 +136,39 @@ def main():
         print(f"{index:>5} {chains[index]['domain']:<8} {length:>6} {seen_length:>6} "
               f"{max(compared, 0):>8}  {result}")
 
-    if failures:
-        print(f"scan shift: FAIL: {failures} of {CHAINS} chains")
+    # Each port must keep the chain's last bit, the one after the last
+    # logged cycle, while scan enable falls
+    lost = 0
+    if held:
+        print(f"scan shift: clocks stopped after cycle {cycles - 1}, then scan enable lowered")
+        print(f"{'chain':>5} {'last':>6} {'stopped':>8} {'capture':>8}  result")
+        for index in range(CHAINS):
+            length = chains[index]["length"]
+            last = inputs[cycles - length][index] if cycles >= length else "-"
+            stopped = held["stopped"][index]
+            captured = held["capture"][index]
+            if last == "-":
+                result = "too few cycles"
+            elif stopped != last:
+                result = "wrong bit with the clocks stopped"
+            elif captured != last:
+                result = "lost when scan enable fell"
+            else:
+                result = "ok"
+            if result != "ok":
+                lost += 1
+            print(f"{index:>5} {last:>6} {stopped:>8} {captured:>8}  {result}")
+
+    if failures or lost:
+        parts = [f"{failures} of {CHAINS} chains"] if failures else []
+        if lost:
+            parts.append(f"{lost} of {CHAINS} ports lose their last bit")
+        print(f"scan shift: FAIL: {', '.join(parts)}")
         return 1
-    print(f"scan shift: PASS: all {CHAINS} chains shift at their stitched length")
+    if held:
+        print(f"scan shift: PASS: all {CHAINS} chains shift at their stitched length and keep their last bit")
+    else:
+        print(f"scan shift: PASS: all {CHAINS} chains shift at their stitched length")
     return 0
 
 

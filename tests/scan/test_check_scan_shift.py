@@ -20,7 +20,7 @@ def chain_report(lengths):
     return "\n".join(lines) + "\n"
 
 
-def shift_log(lengths, cycles=100, corrupt=None):
+def shift_log(lengths, cycles=100, corrupt=None, steps=(), flipped=None):
     state = [[None] * length for length in lengths]
     lfsr = [0xACE1 ^ (0x1F35 * (chain + 1)) & 0xFFFF for chain in range(8)]
     lines = [f"scan_shift: start chains=8 cycles={cycles} period=40.0"]
@@ -39,6 +39,13 @@ def shift_log(lengths, cycles=100, corrupt=None):
         lines.append(f"scan_shift: cycle {cycle} in {''.join(reversed(inputs))} "
                      f"out {''.join(reversed(outputs))}")
     lines.append(f"scan_shift: done cycles={cycles}")
+    last = [str(state[chain][-1]) for chain in range(8)]
+    for step in steps:
+        bits = list(last)
+        if step == "capture" and flipped is not None:
+            bits[flipped] = "1" if bits[flipped] == "0" else "0"
+        scan_en = "0" if step == "capture" else "1"
+        lines.append(f"scan_shift: {step} scan_en={scan_en} test_mode=1 out {''.join(reversed(bits))}")
     lines.append("simulator exit 0")
     return "\n".join(lines) + "\n"
 
@@ -83,6 +90,18 @@ class CheckScanShift(unittest.TestCase):
 
     def test_short_run_fails(self):
         self.assertEqual(self.run_checker(shift_log(LENGTHS, cycles=40)), 1)
+
+    def test_capture_passes(self):
+        self.assertEqual(self.run_checker(shift_log(LENGTHS, steps=("stopped", "capture"))), 0)
+
+    def test_bit_lost_at_capture_fails(self):
+        self.assertEqual(self.run_checker(shift_log(LENGTHS, steps=("stopped", "capture"), flipped=2)), 1)
+
+    def test_capture_without_stop_fails(self):
+        self.assertEqual(self.run_checker(shift_log(LENGTHS, steps=("capture",))), 1)
+
+    def test_stop_without_capture_fails(self):
+        self.assertEqual(self.run_checker(shift_log(LENGTHS, steps=("stopped",))), 1)
 
     def test_bad_report_fails(self):
         self.assertEqual(self.run_checker(shift_log(LENGTHS), chain_report(LENGTHS[:7])), 1)
