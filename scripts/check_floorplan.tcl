@@ -245,7 +245,28 @@ for {set i 0} {$i < [llength $taps]} {incr i} {
 }
 result $taps_ok "taps at x = (i + 0.5) W/10 on the center line, VDD at even i"
 
-# Scan chains from each scan input to its scan output
+# Nets of test_mode: the port's own net and those that buffers alone reach from it
+proc mode_nets {block} {
+  set port [$block findBTerm test_mode]
+  set pending [expr {$port eq "NULL" ? {} : [list [$port getNet]]}]
+  set nets [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $nets [$net getName]]} continue
+    dict set nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+        lappend pending [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+# Scan chains from each scan input to its scan output. A chain may pass an
+# AND gate whose other input is on a test_mode net, because test_mode is
+# high during shift and the gate then passes the chain.
 proc chain_step {net} {
   set pending [list $net]
   set found {}
@@ -270,15 +291,24 @@ proc chain_step {net} {
             lappend pending [$output getNet]
           }
         }
+      } elseif {[regexp {^sg13g2_and2_\d+$} $master] && $pin in {A B}} {
+        set other [[$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]] getNet]
+        set output [[$inst findITerm X] getNet]
+        if {$other ne "NULL" && [dict exists $::mode_nets [$other getName]] && $output ne "NULL"} {
+          incr ::mode_gates
+          lappend pending $output
+        }
       }
     }
   }
   return $found
 }
+set mode_nets [mode_nets $block]
 set chains 0
 set stitched 0
 set instance_count [llength [$block getInsts]]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set mode_gates 0
   set port [$block findBTerm "test_scan_in\[$chain\]"]
   set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
   set length 0
@@ -300,7 +330,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     incr chains
     incr stitched $length
   }
-  puts "  chain $chain: $length flops, ends at [expr {$end eq {} ? {nothing} : $end}]"
+  set gates [expr {$mode_gates ? ", through $mode_gates test_mode gate[expr {$mode_gates > 1 ? {s} : {}}]" : ""}]
+  puts "  chain $chain: $length flops$gates, ends at [expr {$end eq {} ? {nothing} : $end}]"
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
