@@ -29,6 +29,7 @@ set origins {
   hold         "hold buffers"
   antenna      "antenna diodes"
   scan         "scan output buffers"
+  eco          "functional ECO cells"
 }
 set count [dict create]
 foreach {key label} $origins {
@@ -68,6 +69,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     set origin hold
   } elseif {[regexp {^scan_out_buffer_\d+$} $name]} {
     set origin scan
+  } elseif {[regexp {^eco\d+_} $name]} {
+    set origin eco
   } else {
     lappend unknown "$name ($master)"
     continue
