@@ -46,6 +46,7 @@ include tools/tools.mk
 include tools/mutants.mk
 include flow/layout.mk
 include eco/layout.mk
+include eco/checks.mk
 
 .PHONY: all synth area-breakdown floorplan pdn place equivalence early early-synth bench check test signoff own-checks own-checks-fail window-activity current-density clean FORCE
 
