@@ -4,7 +4,7 @@ ECO_TEST_DIR := $(ECO_DIR)/tests
 ECO_IR_DIR ?= $(BUILD)/signoff/$(TOP)_eco1/ir
 ECO_CHECKS := eco1-layout-check eco1-clock-check eco1-xcheck-netlist eco1-scan-shift eco1-current-density eco1-cell-count
 
-.PHONY: eco1-own-checks $(ECO_CHECKS)
+.PHONY: eco1-own-checks eco1-own-checks-fail $(ECO_CHECKS)
 
 # The checks read the ECO's outputs as they stand and never rebuild them,
 # because the ECO's stage hash holds the sign-off's parasitics, which a
@@ -93,3 +93,8 @@ eco1-own-checks:
 	if [ -n "$$failed" ]; then echo "eco1-own-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "eco1-own-checks: all $(words $(ECO_CHECKS)) checks passed"
 
+# each ECO check on a bad input, which it must fail
+eco1-own-checks-fail: $(LAYOUT_DIR)/6_final.v
+	PNR_RUN="$(PNR_RUN)" MAKE="$(MAKE)" python3 eco/checks_fail.py --out $(ECO_DIR)/own_checks_fail \
+	  --def $(ECO_DIR)/6_final.def --netlist $(ECO_DIR)/6_final.v --db $(ECO_DIR)/6_final.odb \
+	  --base-netlist $(LAYOUT_DIR)/6_final.v --ir-dir $(ECO_IR_DIR)
