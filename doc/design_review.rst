@@ -150,3 +150,48 @@ V5      A mutant raises A_REN of one record memory    medium   A survivor with n
         macro pins, so a proof cannot succeed.                 test that writes REF, resets the core alone
                                                                and checks a metric without a new REF write.
 ======= ============================================= ======== ============================================== =========================
+
+Release 1.3 scan output gating ECO
+----------------------------------
+
+The plan for release 1.3 gates each ``test_scan_out`` bit with
+``test_mode`` by a functional ECO on the routed release 1.2 database. It was
+reviewed in operation, at mode changes and against the budgets before the
+work started.
+
+======= ============================================= ======== ============================================== =========================
+ID      Failing case                                  Severity Fix                                            Covered by
+======= ============================================= ======== ============================================== =========================
+E1      The base configuration lists                  high     The ECO's configuration takes                  the ECO's equiv and rtl
+        ``test_scan_out*`` among the inserted ports,           ``test_scan_out*`` out of the inserted ports   checks, and the same
+        whose outputs are not compared, so an ECO              and holds ``test_mode`` at 0. The              configuration failing on
+        configuration that keeps it passes an                  specification states that this proof holds     the release 1.2 layout
+        ungated netlist too. Holding ``test_mode``             with ``test_mode`` low only and names what     (``make
+        at 0 to compare the port drops the                     covers it high. The base configuration still   eco1-fail-on-base``,
+        test-mode side of the reset bypass from                compares with ``test_mode`` free.              runs/20_scan_out_eco)
+        the whole comparison.
+E2      The floorplan and scan check follows a chain  high     The check runs on the ECO's DEF and steps      the check on the ECO's
+        through buffers, inverters and delay cells             through a gate's data pin only where the       DEF, and failing on a
+        only, so on the ECO's layout no chain runs             gate's other input is on the ``test_mode``     gate whose other input is
+        from input to output. By default it reads              net or behind buffers from it.                 on the scan enable net
+        the placed DEF, which would only judge the                                                            (``make
+        release 1.2 placement again.                                                                          eco1-own-checks-fail``)
+E3      ``test_mode`` already drives the reset        medium   One new buffer on the buffered ``test_mode``   the electrical check on
+        bypass selects through its port buffer, so             near the north test pins drives the eight      the ECO's layout and the
+        eight more gate inputs break the fanout                gates, each ahead of its port buffer. The      frozen figures
+        limit of 8. A gate in place of a port                  specification counts nine added cells.         (runs/20_scan_out_eco)
+        buffer removes a start cell, which breaks
+        the frozen placement.
+E4      A gate wired to ``test_scan_en`` by mistake   medium   The ECO's copy of the scan shift test lowers   the capture step on the
+        passes every planned check, because the                ``test_scan_en`` after the shift with          ECO's netlist, and
+        testbench keeps the scan enable low, the               ``test_mode`` high and the clocks stopped,     failing on all eight
+        shift test holds both controls high, and               and checks that each port still shows its      ports of a copy gated by
+        the four-state check and the equivalence               chain's last bit, which the last shifts set    the scan enable
+        hold both low. On the tester the first                 to 1 in every chain.                           (``make
+        bit of every chain is then lost.                                                                      eco1-own-checks-fail``)
+E5      The router moves neighbouring wires and       medium   Each bound is the edit plus a stated           the frozen figures
+        clock trunks, and refilling and antenna                allowance for antenna diodes and rerouted      against their goals
+        repair add cells, so bounds taken from the             neighbours, derived in the specification.      (runs/20_scan_out_eco)
+        edit alone fail and there is no SIGNOFF                The comparison leaves filler cells out, so
+        PASS.                                                  refilling needs no allowance.
+======= ============================================= ======== ============================================== =========================
