@@ -65,3 +65,20 @@ eco1-fail-on-base: eco-sources $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.g
 	  done; \
 	  if [ $$status -eq 0 ]; then echo "eco1: sign-off passed the release 1.2 layout"; exit 1; fi
 	@echo "eco1: equiv, rtl and gatesim fail on the release 1.2 layout, as they must"
+
+# test_scan_out slack in shift at every corner, release 1.2 against the ECO,
+# each with its own sign-off's parasitics
+ECO_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)_eco1
+
+.PHONY: eco1-scan-out-slack
+
+eco1-scan-out-slack:
+	DEF=$(abspath $(LAYOUT_DIR)/6_final.def) SPEF_DIR=$(abspath $(SIGNOFF_DIR)/parasitics) \
+	  MODE_SDC=$(abspath constraints/shift.sdc) PORTS='test_scan_out*' \
+	  $(OPENROAD) scripts/report_port_slack.tcl > $(ECO_DIR)/scan_out_slack_base.rpt 2>&1 \
+	  || { tail -5 $(ECO_DIR)/scan_out_slack_base.rpt; exit 1; }
+	DEF=$(abspath $(ECO_DIR)/6_final.def) SPEF_DIR=$(abspath $(ECO_SIGNOFF_DIR)/parasitics) \
+	  MODE_SDC=$(abspath constraints/shift.sdc) PORTS='test_scan_out*' \
+	  $(OPENROAD) scripts/report_port_slack.tcl > $(ECO_DIR)/scan_out_slack.rpt 2>&1 \
+	  || { tail -5 $(ECO_DIR)/scan_out_slack.rpt; exit 1; }
+	@grep -h -A25 '^port slack:' $(ECO_DIR)/scan_out_slack_base.rpt $(ECO_DIR)/scan_out_slack.rpt
