@@ -7,6 +7,7 @@ ECO_PATCH := eco/windhover_bha_tb.patch
 BENCH_FILE := tb/windhover_bha_tb.sv
 ECO_BENCH_FILE := $(ECO_SRC)/$(BENCH_FILE)
 ECO_DESIGN := $(ECO_SRC)/design.json
+ECO_BENCH_FILES := $(patsubst $(BENCH_FILE),$(ECO_BENCH_FILE),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
 
 .PHONY: eco-sources eco-bench
 
