@@ -92,7 +92,7 @@ bench:
 check: layout-check
 
 # continuous integration
-test: bench eco-bench unit-compare unit-compare-plant place equivalence early check bist-faults xcheck
+test: bench eco-bench eco-bench-plant unit-compare unit-compare-plant place equivalence early check bist-faults xcheck
 
 # grid current density at 1.25 times the workload's power, from the sign-off
 # command's static analysis
