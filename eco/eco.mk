@@ -35,3 +35,25 @@ eco-sources: $(ECO_BENCH_FILE) $(ECO_DESIGN)
 # every bench run on the RTL with the patched bench
 eco-bench: eco-sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/eco_bench -j $(THREADS)
+
+# the ECO bench on copies of the top RTL with test_scan_out planted non-zero,
+# each of which it must fail at the first clk_core edge, before reset
+ECO_PLANT_DIR = $(ECO_DIR)/plant
+ECO_PLANT_LINE := ^ERROR [0-9.]+ ns edge 1 \[apb\] test_scan_out [0-9a-fA-FxXzZ]+ with test_mode low$$
+
+.PHONY: eco-bench-plant
+
+eco-bench-plant: eco-sources
+	@rm -rf $(ECO_PLANT_DIR)
+	python3 scripts/plant_scan_out.py --out $(ECO_PLANT_DIR) $(RTL_FILES)
+	@test -s $(ECO_PLANT_DIR)/plants.txt || { echo "eco-bench-plant: nothing planted"; exit 1; }
+	@status=0; for plant in $$(cat $(ECO_PLANT_DIR)/plants.txt); do \
+	  log=$(ECO_PLANT_DIR)/$$plant.log; \
+	  $(SIM_RUN) -f tests/scan/kit.f -f $(ECO_PLANT_DIR)/$$plant/files.f $(ECO_BENCH_FILES) --top $(TOP)_tb +test=apb \
+	    > $$log 2>&1; code=$$?; \
+	  if [ $$code -ne 0 ] && grep -Eq '$(ECO_PLANT_LINE)' $$log; then \
+	    echo "eco-bench-plant: $$plant caught: $$(grep -Em1 '$(ECO_PLANT_LINE)' $$log)"; \
+	  else \
+	    echo "eco-bench-plant: $$plant not caught at the first edge (simulator exit $$code), see $$log"; status=1; \
+	  fi; \
+	done; exit $$status
