@@ -216,3 +216,48 @@ which takes both resets straight to the flops:
 The reset entries of the functional mode then carry ``modes = ["func"]``.
 Scan adds no latch, loop or constant output, so no ``[[allow]]`` entry is
 needed for it.
+
+Scan outputs in operation
+-------------------------
+
+From release 1.3 on, each ``test_scan_out[i]`` is the output of its chain
+ANDed with ``test_mode``, by an ECO on the routed layout (specification,
+section Release 1.3: scan output gating ECO). The port is 0 while
+``test_mode`` is low, as the RTL drives it, and shows the chain's last flop
+while ``test_mode`` is high, in shift and in the capture cycle alike. Before
+the ECO the port showed the last flop in operation too, so it toggled with
+functional data and was unknown after reset in a netlist simulation.
+
+The gate sits between the stitch buffer of the chain and the port buffer,
+so the chain report and the chain lengths are unchanged. The floorplan and
+scan check (``scripts/check_floorplan.tcl``) follows a chain through such a
+gate only where its other input is on the ``test_mode`` net or behind
+buffers from it, and ``make eco1-layout-check`` runs it on the ECO's DEF.
+
+The ECO's copy of the shift test (``eco/scan_shift_capture.patch``,
+``make eco1-scan-shift``) shifts ones into every chain over its last 1,100
+cycles, stops both clocks, and then lowers ``test_scan_en`` with
+``test_mode`` still high. Each port must show its chain's last bit with
+the clocks stopped and again after the scan enable has fallen. The checker
+judges those two lines when the log holds them.
+
+========================================== ================================
+Run                                        Result
+========================================== ================================
+ECO netlist                                8 chains pass, last bit 1 on
+                                           every port in both steps
+ECO netlist, gates on ``test_scan_en``     fail, 8 of 8 ports lose their
+instead of ``test_mode``                   last bit when scan enable falls
+========================================== ================================
+
+The ECO's sign-off configuration compares ``test_scan_out`` with the RTL,
+which the base configuration leaves out, and holds ``test_mode`` low for
+that comparison:
+
+.. code-block:: toml
+
+   [[inserted]]
+   hold = { test_scan_en = 0, test_mode = 0 }
+   ports = ["test_scan_in*"]
+   stage = "layout"
+   reason = "the scan flops are swapped in after the floorplan and stitched by location after the first global placement"
