@@ -82,3 +82,14 @@ eco1-scan-out-slack:
 	  $(OPENROAD) scripts/report_port_slack.tcl > $(ECO_DIR)/scan_out_slack.rpt 2>&1 \
 	  || { tail -5 $(ECO_DIR)/scan_out_slack.rpt; exit 1; }
 	@grep -h -A25 '^port slack:' $(ECO_DIR)/scan_out_slack_base.rpt $(ECO_DIR)/scan_out_slack.rpt
+
+# pictures of the ECO's layout, whole and around the new cells
+ECO_AREA_UM := 66 1468 116 1497
+
+.PHONY: eco1-pictures
+
+eco1-pictures: $(ECO_DIR)/6_final.def
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) IMAGE=$(abspath $(ECO_DIR)/layout.png) \
+	  $(OPENROAD) scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) IMAGE=$(abspath $(ECO_DIR)/eco_area.png) AREA_UM="$(ECO_AREA_UM)" \
+	  $(OPENROAD) scripts/area_picture.tcl
