@@ -133,4 +133,5 @@ signoff: gds
 	  $(MAKE) eco1-signoff || status=1; exit $$status
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/views $(BUILD)/equivalence $(BUILD)/early_synth $(BUILD)/signoff
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/views $(BUILD)/equivalence $(BUILD)/early_synth $(BUILD)/signoff \
+	  $(ECO_DIR) $(BUILD)/eco_bench $(ECO_ON_BASE_DIR) $(ECO_ON_BASE_DIR).log
