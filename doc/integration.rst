@@ -55,7 +55,9 @@ clk_core skew, measured             0.522    0.320    0.208
 =================================== ======== ======== ========
 
 The figures come from the final layout of release 1.1, built from commit
-6f54ce4 (runs/14_clean_signoff.rst). The model rows
+6f54ce4 (runs/14_clean_signoff.rst). The views and the clock check of the
+release 1.3 ECO's layout gave the same figures to the picosecond
+(runs/20_scan_out_eco.rst). The model rows
 are the ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of the
 clock pins in each corner's Liberty model, at zero input slew. Registers
 there are the flip-flops and macro clock pins, and clock gates do not
@@ -215,6 +217,15 @@ gates are open while ``test_scan_en`` is high. Each of the eight chains
 holds one clock domain and has its own ``test_scan_in`` and
 ``test_scan_out`` bit.
 
+In operation, with ``test_mode`` low, every ``test_scan_out`` bit is held at
+0 by a gate on ``test_mode``, from power-up on and through both resets, so
+the pins neither toggle nor show an unknown value in a netlist simulation.
+You can leave them unconnected or tie them into your own scan logic. Up to
+release 1.2 they showed the last flop of each chain in operation and
+toggled with functional data. While ``test_mode`` is high each bit shows its
+chain's last flop, in the capture cycle as well, so the tester can strobe
+it with ``test_scan_en`` low. Keep ``test_mode`` high for the whole test.
+
 The memory BIST can be started from the test port without APB. Raise
 ``test_bist_start`` and hold it until ``test_bist_done`` falls, which marks
 the start of the run. The run ends when ``test_bist_done`` rises, and
@@ -228,7 +239,7 @@ Hand-off views
 --------------
 
 ======================================== =================================================
-File in build/views                      Contents
+File in build/eco1/views                 Contents
 ======================================== =================================================
 windhover_bha.gds                        layout with the standard cells and the ten macros merged
 windhover_bha.lef                        abstract with the signal pins, the ten TopMetal2
@@ -240,9 +251,11 @@ windhover_bha_<corner>.spef              extracted parasitics at each corner
 func.sdc, shift.sdc                      constraints for the two modes
 ======================================== =================================================
 
-``make views`` writes them from the final layout and fails if one is
-missing or empty, or if a model's clock tree paths differ from the block's
-own register arrivals. Each Liberty model is written in a session with only its
+From release 1.3 on the views come from the ECO's layout, and
+``make eco1-views`` writes them to ``build/eco1/views`` with the same rules
+that ``make views`` applies to the release 1.2 layout in ``build/views``.
+The rules fail if a view is missing or empty, or if a model's clock tree
+paths differ from the block's own register arrivals. Each Liberty model is written in a session with only its
 own corner loaded, from a copy of the functional constraints without the
 driving cells, so that the fast model carries fast delays. The models keep
 the 5% derates in their arcs, so the top level should not derate the block

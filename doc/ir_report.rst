@@ -11,6 +11,11 @@ the final layout with its extracted wires. That layout is the one of
 release 1.1, whose workload took 66.21 mW over its whole run and dropped
 0.310% at 1.25 times that power (runs/14_clean_signoff.rst).
 
+The sign-off of the release 1.3 ECO's layout, over the same window, gave
+the same drop at both rails to the microvolt, 75.46 mW, and the same worst
+current density, because the ECO adds nine small cells under the north test
+pins and its gates are held at 0 in operation (runs/20_scan_out_eco.rst).
+
 Workload
 --------
 

@@ -13,48 +13,53 @@ and a March memory BIST.
 
 ## Targets and results
 
-Every figure is that of release 1.2 and comes from the run in
-[runs/18_clean_signoff.rst](runs/18_clean_signoff.rst) unless another
-record is named. Release 1.2 has the layout of release 1.1, byte for byte,
-so its timing, clock and size figures are those of
-[runs/14_clean_signoff.rst](runs/14_clean_signoff.rst) as well. The
-figures of release 1.0 are in
-[runs/08_clean_signoff.rst](runs/08_clean_signoff.rst).
+Every figure is that of release 1.3, the scan output gating ECO on the
+layout of release 1.2, and comes from its sign-off in the clean run of
+[runs/20_scan_out_eco.rst](runs/20_scan_out_eco.rst) unless another record
+is named. That run gives the figures of the release 1.2 layout beside
+them, which equal those of
+[runs/18_clean_signoff.rst](runs/18_clean_signoff.rst). The figures of
+release 1.0 are in [runs/08_clean_signoff.rst](runs/08_clean_signoff.rst).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| clk_core at slow, 1.08 V, 125 C, 250 ps setup uncertainty, 5% OCV | 8.695 ns, slack >= 0 | +0.337 ns slack | 18_clean_signoff |
-| hold, 50 ps uncertainty, every corner and mode | slack >= 0 | +0.091 ns slack (fast) | 18_clean_signoff |
-| pclk 50 MHz asynchronous, scan shift 25 MHz | slack >= 0 in func and shift | met, reset removal in shift +0.173 ns (fast) | 18_clean_signoff |
-| I/O budgets: samples 3.5 ns in, events 4.3 ns out, APB 9 ns | as specified | met (sdc, slack) | 18_clean_signoff |
-| clk_core insertion delay, every corner | at most 3.0 ns | 1.767 ns (slow) | 18_clean_signoff |
-| clk_core skew, every corner, macro clock pins included | at most 0.6 ns | 0.522 ns (slow) | 18_clean_signoff |
-| static IR drop at 1.25 times the virus workload's power | at most 2% per rail | 0.335% (VSS), 0.300% (VDD), at 75.46 mW | 18_clean_signoff |
-| grid current density at 1.25 times that power | technology LEF's DC average limits | at most 0.591 of the limit (Metal1 rail) | 18_clean_signoff |
-| last header symbol to its detection event | at most 12 cycles | 11 cycles | 18_clean_signoff |
-| sustained sample rate | 115 Msym/s | 115.01 Msym/s | 18_clean_signoff |
-| memory BIST on the final netlist | passes | passes | 18_clean_signoff |
-| die area | at most 2,958,200 um2 | 2,899,157.18 um2 (1,936.80 x 1,496.88 um) | 18_clean_signoff |
-| size | about 32,000 cells | 34,934 synthesized (standard cells), 42,795 placed without fill | 18_clean_signoff |
-| starting utilization, outline 1.3 : 1 | 52% | 51.91%, core 1,916.64 x 1,474.20 um | 18_clean_signoff |
+| clk_core at slow, 1.08 V, 125 C, 250 ps setup uncertainty, 5% OCV | 8.695 ns, slack >= 0 | +0.337 ns slack | 20_scan_out_eco |
+| hold, 50 ps uncertainty, every corner and mode | slack >= 0 | +0.091 ns slack (fast) | 20_scan_out_eco |
+| pclk 50 MHz asynchronous, scan shift 25 MHz | slack >= 0 in func and shift | met, reset removal in shift +0.173 ns (fast) | 20_scan_out_eco |
+| I/O budgets: samples 3.5 ns in, events 4.3 ns out, APB 9 ns | as specified | met (sdc, slack) | 20_scan_out_eco |
+| clk_core insertion delay, every corner | at most 3.0 ns | 1.767 ns (slow) | 20_scan_out_eco |
+| clk_core skew, every corner, macro clock pins included | at most 0.6 ns | 0.522 ns (slow) | 20_scan_out_eco |
+| static IR drop at 1.25 times the virus workload's power | at most 2% per rail | 0.335% (VSS), 0.300% (VDD), at 75.46 mW | 20_scan_out_eco |
+| grid current density at 1.25 times that power | technology LEF's DC average limits | at most 0.591 of the limit (Metal1 rail) | 20_scan_out_eco |
+| last header symbol to its detection event | at most 12 cycles | 11 cycles | 20_scan_out_eco |
+| sustained sample rate | 115 Msym/s | 115.01 Msym/s | 20_scan_out_eco |
+| memory BIST on the final netlist | passes | passes | 20_scan_out_eco |
+| die area | at most 2,958,200 um2 | 2,899,157.18 um2 (1,936.80 x 1,496.88 um) | 20_scan_out_eco |
+| size | about 32,000 cells | 34,934 synthesized (standard cells), 42,804 placed without fill | 20_scan_out_eco |
+| `test_scan_out` in operation | 0 while `test_mode` is low | proved equal to the RTL's 0 with `test_mode` held low; testbench check in every clk_core cycle on the RTL and both netlists | 20_scan_out_eco |
+| `test_scan_out` in shift, every corner | slack >= 0 | setup +21.587 ns (slow), hold +0.358 ns (fast) | 20_scan_out_eco |
+| ECO against the release 1.2 database | bounds of the specification's ECO section | 9 cells added (at most 11), none removed, resized or moved, 20 nets rerouted (at most 36) | 20_scan_out_eco |
+| starting utilization, outline 1.3 : 1 | 52% | 51.91%, core 1,916.64 x 1,474.20 um | 20_scan_out_eco |
 
 ### Placed cells by origin
 
-| Origin | Release 1.0 | Release 1.1 and 1.2 |
-|---|---|---|
-| synthesized logic still in place | 37,360 | 34,788 |
-| tie cells, one for up to eight pins within 100 um | 851 | 964 |
-| port buffers | 188 | 188 |
-| planned trees of the scan enable, the reset and the gate enables | 1,187 | 2,221 |
-| design repair (slew, load, fanout) | 1,762 | 821 |
-| setup repair | 2,503 | 107 |
-| clock-gate copies | 1,062 | 1,886 |
-| clock tree buffers | 1,192 | 949 |
-| hold cells, most of them on paths into SRAM pins | 1,574 | 867 |
-| antenna diodes | 1 | 4 |
-| placed cells without fill | 47,680 | 42,795 |
+| Origin | Release 1.0 | Release 1.1 and 1.2 | Release 1.3 |
+|---|---|---|---|
+| synthesized logic still in place | 37,360 | 34,788 | 34,788 |
+| tie cells, one for up to eight pins within 100 um | 851 | 964 | 964 |
+| port buffers | 188 | 188 | 188 |
+| planned trees of the scan enable, the reset and the gate enables | 1,187 | 2,221 | 2,221 |
+| design repair (slew, load, fanout) | 1,762 | 821 | 821 |
+| setup repair | 2,503 | 107 | 107 |
+| clock-gate copies | 1,062 | 1,886 | 1,886 |
+| clock tree buffers | 1,192 | 949 | 949 |
+| hold cells, most of them on paths into SRAM pins | 1,574 | 867 | 867 |
+| antenna diodes | 1 | 4 | 4 |
+| functional ECO cells | | | 9 |
+| placed cells without fill | 47,680 | 42,795 | 42,804 |
 
-`make cell-count` gives this table for the final layout, and
+`make cell-count` gives this table for the final layout of release 1.2,
+`make eco1-cell-count` for the ECO's layout, and
 `make area-breakdown` the synthesized cells and area by unit and by
 correlator sub-block ([runs/10_area_breakdown.rst](runs/10_area_breakdown.rst)).
 
@@ -148,6 +153,35 @@ seconds ([runs/19_release.rst](runs/19_release.rst)). The final DEF and
 netlist are those of release 1.1, so the hand-off views of release 1.1
 stand.
 
+Release 1.3 is a functional ECO on the routed release 1.2 database, which
+gates each `test_scan_out` bit with `test_mode`, so that the port is 0 in
+operation as the RTL drives it. The RTL, constraints and flow scripts of
+release 1.2 are unchanged, and `make signoff` still rebuilds and signs off
+the release 1.2 database before the ECO
+([runs/20_scan_out_eco.rst](runs/20_scan_out_eco.rst)). What changed:
+
+- `eco/scan_out_gating.tcl` adds eight AND gates, one ahead of each
+  `test_scan_out` port buffer, and a buffer on `test_mode` that drives
+  them, each in place of one filler cell under the north test pins. It
+  reroutes the changed and new nets incrementally and writes the ECO's
+  database, DEF, netlist and GDS to `build/eco1`. No start cell moves.
+- `signoff/windhover_bha_eco1.toml` runs every check of the base
+  configuration on the ECO's files, compares `test_scan_out` with
+  `test_mode` held low, and bounds the changes against the release 1.2
+  database. On the release 1.2 layout the same configuration fails its
+  equivalence, RTL comparison and gate simulation
+  (`make eco1-fail-on-base`).
+- The testbench copy of the ECO (`eco/windhover_bha_tb.patch`) checks
+  that `test_scan_out` is 0 in every clk_core cycle while `test_mode` is
+  low, from time zero. The scan shift copy adds a capture step, the
+  four-state reset check judges `test_scan_out` on the netlist, and the
+  floorplan and scan check follows a chain through a gate on `test_mode`
+  (`make eco1-own-checks`, `make eco1-own-checks-fail`).
+
+Timing, the clock tree, power, drop and current density stay those of
+release 1.2 within 1 ps and 0.1 mW, and the hand-off views are rebuilt
+from the ECO's layout (`make eco1-views`, into `build/eco1/views`).
+
 ## Using it
 
 The repository needs the IHP SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`, the
@@ -161,7 +195,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the sign-off command's lock, design and bench checks, the
+It runs the sign-off command's lock, design and bench checks on the
+testbench and on the ECO's patched copy of it, the patched copy on RTL
+with `test_scan_out` planted non-zero, which it must fail, the
 correlator's compare bench against its release 1.0 form with the planted
 differences that it must report, the flow through placement (which stops on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply), the
@@ -179,8 +215,19 @@ skew, the floorplan and TopMetal2 taps, the four-state reset check on the
 RTL and on the final netlist, the scan shift of the final netlist through
 all eight chains, the BIST fault cases, the grid's current density at 1.25
 times the workload's power (`make current-density`) and the window
-activity (`make window-activity`). `make views` writes the hand-off
-views (GDS, LEF, Liberty, netlist, SPEF, SDC) to `build/views`.
+activity (`make window-activity`). It then runs the ECO on the final
+database (`make eco1`), its GDS, its sign-off
+(`signoff run signoff/windhover_bha_eco1.toml --record`) and its own
+checks (`make eco1-own-checks`). `make views` writes the hand-off views
+(GDS, LEF, Liberty, netlist, SPEF, SDC) of the release 1.2 layout to
+`build/views`, and `make eco1-views` those of the ECO's layout to
+`build/eco1/views`.
+
+    make eco1-own-checks-fail eco1-fail-on-base eco1-scan-out-slack
+
+runs each own check of the ECO on its bad input, requires the ECO's
+configuration to fail on the release 1.2 layout, and reports the slack of
+`test_scan_out` in shift on both layouts, after a `make signoff`.
 
     make window-activity
 
@@ -211,15 +258,22 @@ current) and fails if a check does not catch it
   [doc/scan.rst](doc/scan.rst), [doc/views.rst](doc/views.rst)
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
 - [doc/ir_report.rst](doc/ir_report.rst): the static IR drop report
-- [doc/release_notes.rst](doc/release_notes.rst): releases 1.0, 1.1 and 1.2
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.0 to 1.3
 - [doc/design_review.rst](doc/design_review.rst): the review table
 
 ## Status
 
-At commit 223e760 the design is signed off as release 1.2: one
-`make signoff` from a fresh clone gives SIGNOFF PASS, and every own check
-passes ([runs/18_clean_signoff.rst](runs/18_clean_signoff.rst)).
-signoff/pending is empty.
+At commit bf6a2b7 the design is signed off as release 1.3: one
+`make signoff` from a fresh clone gives SIGNOFF PASS for the release 1.2
+layout and for the ECO on it, and every own check of both passes
+([runs/20_scan_out_eco.rst](runs/20_scan_out_eco.rst)). signoff/pending is
+empty.
+
+Closed in release 1.3:
+
+- `test_scan_out` is 0 while `test_mode` is low, in the netlist as in the
+  RTL. The four-state reset check of the ECO's netlist judges it, and the
+  ECO's equivalence compares it.
 
 Closed in release 1.2:
 
@@ -234,7 +288,7 @@ Closed in release 1.2:
 
 Open points, none of which the sign-off bars count as a failure:
 
-- The block has 34,934 synthesized and 42,795 placed cells against the
+- The block has 34,934 synthesized and 42,804 placed cells against the
   planned 32,000, and the correlator alone 22,151 against 14,500. The
   search is at 16 lanes, the smallest allowed. The held peak set and the
   frequency estimator's working set are the minimum that the
@@ -264,8 +318,20 @@ Open points, none of which the sign-off bars count as a failure:
   the cycle at which a THRESH write loads, which the interface document
   does not fix.
 - test_mode high is simulated on both netlists only with the core in
-  reset: the APB reset bypass is seen, the core reset bypass and capture
-  cycles are not.
+  reset, and in the ECO's shift test, which lowers the scan enable with the
+  clocks stopped. The APB reset bypass is seen, the core reset bypass and
+  a capture clock edge are not.
+- The ECO's equivalence holds `test_mode` low, so the test-mode side of the
+  reset bypass is compared only by the base configuration, on the release
+  1.2 netlist. The ECO adds one load to the net that drives those
+  multiplexers and leaves them as they are.
+- The router moved two neighbouring nets (`net78` and
+  `u_search.u_lanes._0341_`) when it routed the ECO's nets. The other
+  nets were not held as special wires, so the bound on rerouted nets
+  carries an allowance for such moves.
+- The floorplan and scan check steps through AND gates
+  (`sg13g2_and2_*`) on `test_mode` only, and the ECO's own checks read
+  `build/eco1` as it stands, so `make eco1` must run first.
 - The two last correlator changes (counts in the segments, narrower
   squares) rest on the compare testbench, because the equivalence checker
   did not decide them in 900 s. The search unit and the register map were
@@ -282,10 +348,9 @@ Open points, none of which the sign-off bars count as a failure:
   DRC and LVS.
 - The rtl check rests on random cycles for 388 of 23,314 compare points in
   the correlator segments (719 in release 1.0).
-- In functional operation each `test_scan_out` bit of the final netlist is
-  the last flop of its chain, and several of those flops take no reset, so
-  the port is unknown in simulation until they are written. The four-state
-  reset check of the netlist leaves `test_scan_out` unchecked.
+- In the release 1.2 netlist each `test_scan_out` bit is the last flop of
+  its chain in operation, so the base configuration and the base
+  four-state check leave the port unjudged there. Release 1.3 gates it.
 - The Liberty models of the hand-off views leave out the crossing bounds.
   No chip-level router was run against the abstract.
 - The own clock check measures clk_core only, and counts the driving
