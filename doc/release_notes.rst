@@ -1,6 +1,34 @@
 Windhover-BHA releases
 ======================
 
+Release 1.3
+-----------
+
+Release 1.3 is a functional ECO on the routed release 1.2 database. Each
+``test_scan_out`` bit is gated by ``test_mode``, so the port is 0 in
+operation, as the RTL drives it, and shows its chain's last flop in scan
+test. The RTL, constraints and flow scripts are those of release 1.2, and
+``make signoff`` rebuilds and signs off the release 1.2 database before it
+runs the ECO script and the ECO's own sign-off configuration. The layouts
+and figures come from one ``make signoff`` in a fresh clone of commit
+bf6a2b7 with an empty build folder (runs/20_scan_out_eco.rst).
+
+=================================== ============== ==============
+Figure                              Release 1.2    Release 1.3
+=================================== ============== ==============
+``test_scan_out`` with              last flop of   0
+``test_mode`` low                   each chain
+placed cells without fill           42,795         42,804
+clk_core setup slack (slow)         +0.337 ns      +0.337 ns
+hold slack (fast)                   +0.091 ns      +0.091 ns
+workload power                      75.46 mW       75.46 mW
+=================================== ============== ==============
+
+For chip integration only the scan outputs change: they no longer toggle in
+operation and are never unknown in a netlist simulation with ``test_mode``
+low. Take the hand-off views from ``build/eco1/views`` (``make
+eco1-views``). The README lists what stays open.
+
 Release 1.2
 -----------
 
