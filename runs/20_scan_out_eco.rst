@@ -116,10 +116,10 @@ netlist and the ECO's netlist. The equivalence compared all 110 outputs,
             note: compared only with test_scan_en = 0, test_mode = 0
 
 The same configuration on the release 1.2 layout (``make
-eco1-fail-on-base``, in the working build, from the same commit's files)
-failed as it must::
+eco1-fail-on-base``, on the same build after the sign-off) failed as it
+must::
 
-    FAIL  equiv        5 of 6 items passed
+    FAIL  equiv        5 of 6 items passed, 116 s
             fail outputs: 8 of 110 outputs differ from the synthesised netlist: test_scan_out[0], ...
     FAIL  gatesim      11 of 22 items passed
             fail final/test=apb: fails from seed1, seed2, seed3, ones: BENCH FAIL: 40 errors, stopping,
@@ -178,7 +178,5 @@ Not checked or not met
   by the base configuration on the release 1.2 netlist, and simulated on the
   ECO's netlist only by the scan shift with its capture step and the reset
   run with the core in reset. No capture clock edge is simulated.
-- ``make eco1-fail-on-base`` ran in the working build, not in the clean
-  clone, on byte-identical layouts.
 - The DRC ran the kit's rules without the density rules, with the SRAMs as
   black boxes, as in release 1.2.
