@@ -11,7 +11,11 @@ test. The RTL, constraints and flow scripts are those of release 1.2, and
 ``make signoff`` rebuilds and signs off the release 1.2 database before it
 runs the ECO script and the ECO's own sign-off configuration. The layouts
 and figures come from one ``make signoff`` in a fresh clone of commit
-bf6a2b7 with an empty build folder (runs/20_scan_out_eco.rst).
+bf6a2b7 with an empty build folder (runs/20_scan_out_eco.rst). The release
+commit, b477a83, adds documents and run records to that commit, and
+``signoff run signoff/windhover_bha_eco1.toml --release`` on its build gave
+``SIGNOFF PASS windhover_bha_eco1: 31 passed`` with nothing open
+(runs/21_release.rst).
 
 =================================== ============== ==============
 Figure                              Release 1.2    Release 1.3

@@ -12,3 +12,4 @@ release-1.1,15_release,release,0.337,0.000,0.091,1,0,1591127,42795
 clean-signoff-1.2,18_clean_signoff,signoff,0.337,0.000,0.091,1,0,1591127,42795
 release-1.2,19_release,release,0.337,0.000,0.091,1,0,1591127,42795
 clean-signoff-1.3-eco1,20_scan_out_eco,signoff,0.337,0.000,0.091,1,0,1591208,42804
+release-1.3,21_release,release,0.337,0.000,0.091,1,0,1591208,42804

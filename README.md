@@ -72,10 +72,12 @@ A release is named by its commit. The repository carries no release tags.
 | 1.0 | a18273e | `make signoff` on a fresh clone of 093c7e2 ([runs/08](runs/08_clean_signoff.rst)) | `SIGNOFF PASS windhover_bha: 30 passed` ([runs/09](runs/09_release.rst)) |
 | 1.1 | c0a2957 | `make signoff` on a fresh clone of 6f54ce4 ([runs/14](runs/14_clean_signoff.rst)) | `SIGNOFF PASS windhover_bha: 30 passed` ([runs/15](runs/15_release.rst)) |
 | 1.2 | e9ab8a7 | `make signoff` on a fresh clone of 223e760 ([runs/18](runs/18_clean_signoff.rst)) | `SIGNOFF PASS windhover_bha: 30 passed` ([runs/19](runs/19_release.rst)) |
+| 1.3 | b477a83 | `make signoff` on a fresh clone of bf6a2b7 ([runs/20](runs/20_scan_out_eco.rst)) | `SIGNOFF PASS windhover_bha_eco1: 31 passed` ([runs/21](runs/21_release.rst)) |
 
 To rebuild a release, clone the repository, check out its commit, make
 `build/` empty (or a link to an empty folder) and run `make signoff`, then
-`make views` for the hand-off views. Every stage is rebuilt from the
+`make views` for the hand-off views (`make eco1-views` from release 1.3
+on). Every stage is rebuilt from the
 committed files of that commit.
 
 Release 1.0 is the block as it was first handed to chip integration.
@@ -181,6 +183,10 @@ the release 1.2 database before the ECO
 Timing, the clock tree, power, drop and current density stay those of
 release 1.2 within 1 ps and 0.1 mW, and the hand-off views are rebuilt
 from the ECO's layout (`make eco1-views`, into `build/eco1/views`).
+`signoff run signoff/windhover_bha_eco1.toml --release` on the release
+commit's build gave `SIGNOFF PASS windhover_bha_eco1: 31 passed` with
+nothing open, and `.ci/run` from a fresh clone with an empty HOME passed in
+11 minutes 46 seconds ([runs/21_release.rst](runs/21_release.rst)).
 
 ## Using it
 
@@ -273,7 +279,12 @@ Closed in release 1.3:
 
 - `test_scan_out` is 0 while `test_mode` is low, in the netlist as in the
   RTL. The four-state reset check of the ECO's netlist judges it, and the
-  ECO's equivalence compares it.
+  ECO's equivalence compares it. The checks of the release 1.2 layout,
+  which `make signoff` still runs first, leave it out as before, because
+  there the port is the last flop of each chain.
+- The scan case of `make own-checks-fail` plants its fault again. It had
+  tied a flop by a name that synthesis no longer gives since release 1.1,
+  so it could not plant it.
 
 Closed in release 1.2:
 
@@ -331,7 +342,9 @@ Open points, none of which the sign-off bars count as a failure:
   carries an allowance for such moves.
 - The floorplan and scan check steps through AND gates
   (`sg13g2_and2_*`) on `test_mode` only, and the ECO's own checks read
-  `build/eco1` as it stands, so `make eco1` must run first.
+  `build/eco1` as it stands, so `make eco1` must run first. The scan
+  checker's own tests (`tests/scan/test_check_scan_shift.py`) are not part
+  of `make test`.
 - The two last correlator changes (counts in the segments, narrower
   squares) rest on the compare testbench, because the equivalence checker
   did not decide them in 900 s. The search unit and the register map were
@@ -348,9 +361,6 @@ Open points, none of which the sign-off bars count as a failure:
   DRC and LVS.
 - The rtl check rests on random cycles for 388 of 23,314 compare points in
   the correlator segments (719 in release 1.0).
-- In the release 1.2 netlist each `test_scan_out` bit is the last flop of
-  its chain in operation, so the base configuration and the base
-  four-state check leave the port unjudged there. Release 1.3 gates it.
 - The Liberty models of the hand-off views leave out the crossing bounds.
   No chip-level router was run against the abstract.
 - The own clock check measures clk_core only, and counts the driving
