@@ -1,4 +1,4 @@
-# Windhover-BHA limits from the specification, for the test_scan_out ECO on the release 1.2 database
+# Windhover-BHA limits from the specification, for the 130 MHz speed grade
 
 kind = "block"
 kit = "ihp-sg13g2"
@@ -18,7 +18,7 @@ top_supply_layer = "TopMetal2"
 [[timing.clock]]
 name = ["clk_core"]
 modes = ["func"]
-period_ns = 8.695
+period_ns = 7.692
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
@@ -76,15 +76,15 @@ load_ff = 10.0
 # Sustained sample rate of the workload run
 [[goal]]
 figure = "bench_throughput_msps"
-min = 115.0
+min = 130.0
 
 # Last header symbol to its detection event
 [[goal]]
 figure = "bench_max_detect_latency_cycles"
 max = 12
 
-# Outline at RTL freeze: die 1,956.48 x 1,512.00 um, core 1,936.32 x 1,489.32 um,
-# 52% starting utilization at 1.3 : 1
+# The grade keeps within the outline of release 1.0: die 1,956.48 x 1,512.00 um,
+# core 1,936.32 x 1,489.32 um
 [[goal]]
 figure = "die_area_um2"
 max = 2958200
