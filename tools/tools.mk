@@ -187,11 +187,36 @@ unit-compare-plant:
 	python3 scripts/run_cases.py tests/unit/compare_plant_cases.txt --out $(UNIT_COMPARE_DIR)/plant --jobs 3 -- \
 	  $(SIM_RUN) -f tests/unit/compare.f -f $(UNIT_COMPARE_DIR)/plant/rtl/files.f --top correlator_compare_tb
 
+# the held bench on copies of the top RTL with test_scan_out planted
+# non-zero, each of which it must fail at the first clk_core edge
+SCAN_OUT_PLANT_DIR = $(BUILD)/scan_out_plant
+SCAN_OUT_PLANT_LINE := ^ERROR [0-9.]+ ns edge 1 \[apb\] test_scan_out [0-9a-fA-FxXzZ]+ with test_mode low$$
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+.PHONY: scan-out-plant
+
+scan-out-plant:
+	@rm -rf $(SCAN_OUT_PLANT_DIR)
+	python3 scripts/plant_scan_out.py --out $(SCAN_OUT_PLANT_DIR) $(RTL_FILES)
+	@test -s $(SCAN_OUT_PLANT_DIR)/plants.txt || { echo "scan-out-plant: nothing planted"; exit 1; }
+	@status=0; for plant in $$(cat $(SCAN_OUT_PLANT_DIR)/plants.txt); do \
+	  log=$(SCAN_OUT_PLANT_DIR)/$$plant.log; \
+	  $(SIM_RUN) -f tests/scan/kit.f -f $(SCAN_OUT_PLANT_DIR)/$$plant/files.f $(BENCH_FILES) --top $(TOP)_tb +test=apb \
+	    > $$log 2>&1; code=$$?; \
+	  if [ $$code -ne 0 ] && grep -Eq '$(SCAN_OUT_PLANT_LINE)' $$log; then \
+	    echo "scan-out-plant: $$plant caught: $$(grep -Em1 '$(SCAN_OUT_PLANT_LINE)' $$log)"; \
+	  else \
+	    echo "scan-out-plant: $$plant not caught at the first edge (simulator exit $$code), see $$log"; status=1; \
+	  fi; \
+	done; exit $$status
+
 # four-state reset check of the final netlist
 XCHECK_NETLIST ?= $(LAYOUT_DIR)/6_final.v
 
+XCHECK_NETLIST_DIR ?= $(BUILD)/xcheck_netlist
+
 xcheck-netlist: $(XCHECK_NETLIST)
-	python3 scripts/run_cases.py tests/xcheck/netlist_cases.txt --out $(BUILD)/xcheck_netlist --jobs 2 -- \
+	python3 scripts/run_cases.py tests/xcheck/netlist_cases.txt --out $(XCHECK_NETLIST_DIR) --jobs 2 -- \
 	  $(SIM_RUN) -f tests/xcheck/xcheck.f $(XCHECK_NETLIST) --top xcheck_tb
 
 # scan shift through every chain of the final netlist; give SCAN_NETLIST a
