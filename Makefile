@@ -45,9 +45,6 @@ endef
 include tools/tools.mk
 include tools/mutants.mk
 include flow/layout.mk
-include eco/eco.mk
-include eco/layout.mk
-include eco/checks.mk
 
 .PHONY: all synth area-breakdown floorplan pdn place equivalence early early-synth bench check test signoff own-checks own-checks-fail window-activity current-density clean FORCE
 
@@ -91,8 +88,13 @@ bench:
 
 check: layout-check
 
+# the scan shift checker on logs written by its own tests
+.PHONY: scan-check-tests
+scan-check-tests:
+	python3 tests/scan/test_check_scan_shift.py
+
 # continuous integration
-test: bench eco-bench eco-bench-plant unit-compare unit-compare-plant place equivalence early check bist-faults xcheck
+test: bench scan-out-plant scan-check-tests unit-compare unit-compare-plant place equivalence early check bist-faults xcheck
 
 # grid current density at 1.25 times the workload's power, from the sign-off
 # command's static analysis
@@ -126,12 +128,11 @@ window-activity:
 	  --csv $(BUILD)/window_activity.csv
 
 # The own checks and the cell count run whatever the sign-off command
-# decides, and the ECO and its sign-off follow; any failure fails the target
+# decides; any failure fails the target
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record; status=$$?; \
-	  $(MAKE) own-checks cell-count || status=1; \
-	  $(MAKE) eco1-signoff || status=1; exit $$status
+	  $(MAKE) own-checks cell-count || status=1; exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/views $(BUILD)/equivalence $(BUILD)/early_synth $(BUILD)/signoff \
-	  $(ECO_DIR) $(BUILD)/eco_bench $(ECO_ON_BASE_DIR) $(ECO_ON_BASE_DIR).log
+	  $(BUILD)/scan_out_plant

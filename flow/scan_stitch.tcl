@@ -322,6 +322,34 @@ if {$chained != [dict size $flop_domain]} {
   error "scan stitch: $chained of [dict size $flop_domain] flops were put on chains"
 }
 
+# Each scan output is 0 while test_mode is low (interface, scan outputs):
+# the chain's last flop reaches its port through an AND gate with test_mode,
+# placed at the port. One buffer on test_mode drives the eight gates, within
+# the fanout limit of 8, and keeps them off the test_mode tree.
+set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+set mode_port [$block findBTerm test_mode]
+if {$mode_port eq "NULL" || [$mode_port getNet] eq "NULL"} {
+  error "scan stitch: test_mode has no net"
+}
+set mode_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] scan_out_mode_buffer]
+set gate_mode_net [odb::dbNet_create $block scan_out_test_mode]
+[$mode_buffer findITerm A] connect [$mode_port getNet]
+[$mode_buffer findITerm X] connect $gate_mode_net
+set core [$block getCoreArea]
+proc scan_port_point {port core} {
+  set pins [$port getBPins]
+  if {[llength $pins] == 0} {
+    error "scan stitch: [$port getName] has no pin shape"
+  }
+  set box [[lindex [[lindex $pins 0] getBoxes] 0] getBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+  return [list $x $y]
+}
+set gate_points {}
+
 # Stitch each chain from its scan input to its scan output
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set report {}
@@ -383,8 +411,17 @@ foreach entry $chains {
   if {$old_net ne "NULL"} {
     $buffer_input disconnect
   }
-  $buffer_input connect $previous_net
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm A] connect $previous_net
+  [$gate findITerm B] connect $gate_mode_net
+  [$gate findITerm X] connect $gated_net
+  $buffer_input connect $gated_net
   scan_drop_unread $block $old_net
+  lassign [scan_port_point $out_port $core] gate_x gate_y
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
+  lappend gate_points [list $gate_x $gate_y]
   if {![$buffer isPlaced]} {
     $buffer setLocation $previous_x $previous_y
     $buffer setPlacementStatus PLACED
@@ -396,6 +433,13 @@ foreach entry $chains {
     [expr {double($wire) / $dbu}] $first $last]
   incr chain
 }
+
+# The test_mode buffer sits among its gates
+set mode_x [expr {round([tcl::mathop::+ {*}[lmap point $gate_points {lindex $point 0}]] / double([llength $gate_points]))}]
+set mode_y [expr {round([tcl::mathop::+ {*}[lmap point $gate_points {lindex $point 1}]] / double([llength $gate_points]))}]
+$mode_buffer setLocation $mode_x $mode_y
+$mode_buffer setPlacementStatus PLACED
+puts "scan stitch: [llength $gate_points] scan output gates on [$gate_mode_net getName], driven by [$mode_buffer getName] from [[$mode_port getNet] getName]"
 
 # Write the chain report
 set report_file [file join [file dirname $::env(OUT_DB)] scan_chains.txt]

@@ -306,6 +306,7 @@ proc chain_step {net} {
 set mode_nets [mode_nets $block]
 set chains 0
 set stitched 0
+set gated_chains 0
 set instance_count [llength [$block getInsts]]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set mode_gates 0
@@ -329,6 +330,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   if {$end eq "test_scan_out\[$chain\]" && $length > 0} {
     incr chains
     incr stitched $length
+    if {$mode_gates == 1} {
+      incr gated_chains
+    }
   }
   set gates [expr {$mode_gates ? ", through $mode_gates test_mode gate[expr {$mode_gates > 1 ? {s} : {}}]" : ""}]
   puts "  chain $chain: $length flops$gates, ends at [expr {$end eq {} ? {nothing} : $end}]"
@@ -341,6 +345,11 @@ foreach inst [$block getInsts] {
 }
 result [expr {$chains == $scan_chain_count && $stitched == $scan_flops}] \
   "$chains of $scan_chain_count scan chains run from input to output, through $stitched of $scan_flops scan flops"
+
+# test_scan_out is 0 while test_mode is low (interface, scan outputs), so
+# each chain reaches its port through exactly one test_mode gate
+result [expr {$gated_chains == $scan_chain_count}] \
+  "$gated_chains of $scan_chain_count scan chains end through one test_mode gate"
 
 # Signal routing layers in the flow settings
 set layers {Metal1 Metal2 Metal3 Metal4 Metal5}

@@ -81,8 +81,9 @@ def read_log(path):
         raise ValueError(f"{path}: the bench did not finish")
     if finished != started or len(inputs) != started:
         raise ValueError(f"{path}: {len(inputs)} cycles logged, {started} announced, {finished} finished")
-    if held and len(held) != len(HOLD_STEPS):
-        raise ValueError(f"{path}: the bench stopped the clocks but never lowered scan enable")
+    if len(held) != len(HOLD_STEPS):
+        raise ValueError(f"{path}: no {' and '.join(step for step in HOLD_STEPS if step not in held)} line: "
+                         "the bench must stop the clocks and lower scan enable after the last shift")
     return inputs, outputs, held
 
 
@@ -139,25 +140,24 @@ def main():
     # Each port must keep the chain's last bit, the one after the last
     # logged cycle, while scan enable falls
     lost = 0
-    if held:
-        print(f"scan shift: clocks stopped after cycle {cycles - 1}, then scan enable lowered")
-        print(f"{'chain':>5} {'last':>6} {'stopped':>8} {'capture':>8}  result")
-        for index in range(CHAINS):
-            length = chains[index]["length"]
-            last = inputs[cycles - length][index] if cycles >= length else "-"
-            stopped = held["stopped"][index]
-            captured = held["capture"][index]
-            if last == "-":
-                result = "too few cycles"
-            elif stopped != last:
-                result = "wrong bit with the clocks stopped"
-            elif captured != last:
-                result = "lost when scan enable fell"
-            else:
-                result = "ok"
-            if result != "ok":
-                lost += 1
-            print(f"{index:>5} {last:>6} {stopped:>8} {captured:>8}  {result}")
+    print(f"scan shift: clocks stopped after cycle {cycles - 1}, then scan enable lowered")
+    print(f"{'chain':>5} {'last':>6} {'stopped':>8} {'capture':>8}  result")
+    for index in range(CHAINS):
+        length = chains[index]["length"]
+        last = inputs[cycles - length][index] if cycles >= length else "-"
+        stopped = held["stopped"][index]
+        captured = held["capture"][index]
+        if last == "-":
+            result = "too few cycles"
+        elif stopped != last:
+            result = "wrong bit with the clocks stopped"
+        elif captured != last:
+            result = "lost when scan enable fell"
+        else:
+            result = "ok"
+        if result != "ok":
+            lost += 1
+        print(f"{index:>5} {last:>6} {stopped:>8} {captured:>8}  {result}")
 
     if failures or lost:
         parts = [f"{failures} of {CHAINS} chains"] if failures else []
@@ -165,10 +165,7 @@ def main():
             parts.append(f"{lost} of {CHAINS} ports lose their last bit")
         print(f"scan shift: FAIL: {', '.join(parts)}")
         return 1
-    if held:
-        print(f"scan shift: PASS: all {CHAINS} chains shift at their stitched length and keep their last bit")
-    else:
-        print(f"scan shift: PASS: all {CHAINS} chains shift at their stitched length")
+    print(f"scan shift: PASS: all {CHAINS} chains shift at their stitched length and keep their last bit")
     return 0
 
 

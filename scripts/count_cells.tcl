@@ -28,8 +28,7 @@ set origins {
   clock        "clock tree buffers"
   hold         "hold buffers"
   antenna      "antenna diodes"
-  scan         "scan output buffers"
-  eco          "functional ECO cells"
+  scan         "scan output buffers and test_mode gates"
 }
 set count [dict create]
 foreach {key label} $origins {
@@ -67,10 +66,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     set origin clock
   } elseif {[regexp {^hold\d+$} $name]} {
     set origin hold
-  } elseif {[regexp {^scan_out_buffer_\d+$} $name]} {
+  } elseif {[regexp {^scan_out_(buffer|gate)_\d+$|^scan_out_mode_buffer$} $name]} {
     set origin scan
-  } elseif {[regexp {^eco\d+_} $name]} {
-    set origin eco
   } else {
     lappend unknown "$name ($master)"
     continue

@@ -22,6 +22,11 @@ RESET_LINE = "      irq_enable      <= '0;\n"
 DELAY_LINE_PIN = "u_correlator.g_segment[4].u_segment.tap_q[13][1]$_DFF_P_.Q"
 RAIL_NET = "VDD"
 RAIL_FACTOR = 4.0
+CHAINS = 8
+GATE = "scan_out_gate_{}"
+MODE_NET = "scan_out_test_mode"
+MOVED_GATE = 3
+CASES = ["macro", "pin", "skew", "scan", "scan-gate", "gate-moved", "scan-out-x", "reset", "window", "current"]
 
 
 def def_units(lines):
@@ -129,6 +134,93 @@ def overload_rail(source, target, factor):
     return worst + 1, fields
 
 
+def netlist_port_buffer_net(text, port):
+    found = re.findall(r"\bsg13g2_buf_\d+\s+\S+\s*\(\.A\(" + re.escape(port) + r"\),\s*\.X\(([^()\s]+)\s*\)\);", text)
+    if len(found) != 1:
+        raise ValueError(f"{len(found)} port buffers on {port}")
+    return found[0]
+
+
+def gate_on_net(source, target, net):
+    """Move the B input of every scan output gate from test_mode to NET."""
+    text = source.read_text()
+    moved = 0
+
+    def move(match):
+        nonlocal moved
+        if match.group(0).count(f".B({MODE_NET})") != 1:
+            return match.group(0)
+        moved += 1
+        return match.group(0).replace(f".B({MODE_NET})", f".B({net})")
+
+    text = re.sub(r"\bsg13g2_and2_\d+\s+scan_out_gate_\d+\s*\([^;]*;", move, text)
+    if moved != CHAINS:
+        raise ValueError(f"{source}: {moved} scan output gates with B on {MODE_NET}, not {CHAINS}")
+    target.parent.mkdir(parents=True, exist_ok=True)
+    target.write_text(text)
+
+
+def def_nets(text):
+    start = text.find("\nNETS ")
+    end = text.find("\nEND NETS", start)
+    if start < 0 or end < 0:
+        raise ValueError("no NETS section")
+    statement = re.compile(r"^ *- (\S+) (.*?);[ \t]*$", re.M | re.S)
+    return {match.group(1): (match.start(), match.end(), match.group(2).split(" + ", 1)[0])
+            for match in statement.finditer(text, start, end)}
+
+
+def def_net_of(nets, connection):
+    names = [name for name, (_, _, pins) in nets.items() if connection in pins]
+    if len(names) != 1:
+        raise ValueError(f"{connection} is on {len(names)} nets")
+    return names[0]
+
+
+def move_gate_input(source, target, gate, pin, net):
+    """Move one pin of a DEF's NETS section onto another net."""
+    text = source.read_text()
+    nets = def_nets(text)
+    connection = f"( {gate} {pin} )"
+    old_net = def_net_of(nets, connection)
+    if net not in nets:
+        raise ValueError(f"{source}: no net {net}")
+    old_start, old_end, _ = nets[old_net]
+    new_start = nets[net][0]
+    head = re.match(r" *- \S+ ", text[new_start:])
+    old, count = re.subn(re.escape(connection) + r"\s+", "", text[old_start:old_end], count=1)
+    if count != 1:
+        raise ValueError(f"{source}: {connection} not found on {old_net}")
+    edits = sorted([(old_start, old_end, old), (new_start + head.end(), new_start + head.end(), connection + " ")],
+                   reverse=True)
+    for begin, finish, replacement in edits:
+        text = text[:begin] + replacement + text[finish:]
+    target.parent.mkdir(parents=True, exist_ok=True)
+    target.write_text(text)
+    return old_net
+
+
+def scan_enable_net_in_def(text):
+    nets = def_nets(text)
+    port_net = def_net_of(nets, "( PIN test_scan_en )")
+    buffers = re.findall(r"\( (\S+) A \)", nets[port_net][2])
+    if len(buffers) != 1:
+        raise ValueError(f"test_scan_en drives {len(buffers)} cells")
+    return def_net_of(nets, f"( {buffers[0]} X )")
+
+
+
+def bypass_gates(source, target):
+    """Replace every scan output gate with a buffer from its chain input."""
+    text = source.read_text()
+    text, count = re.subn(r"\bsg13g2_and2_\d+(\s+scan_out_gate_\d+\s*)\(\s*\.A\(([^()\s]+)\s*\),\s*\.B\([^()\s]+\s*\),",
+                          r"sg13g2_buf_1\1(.A(\2),", text)
+    if count != CHAINS:
+        raise ValueError(f"{source}: {count} scan output gates bypassed, not {CHAINS}")
+    target.parent.mkdir(parents=True, exist_ok=True)
+    target.write_text(text)
+
+
 def show(lines, pattern, most=5):
     picked = [line for line in lines if re.search(pattern, line)]
     details = 0
@@ -178,7 +270,7 @@ def run_checks():
     parser.add_argument("--final-netlist", required=True)
     parser.add_argument("--signoff", required=True, help="output folder of a sign-off run")
     parser.add_argument("--ir-dir", required=True, help="folder of the static analysis' NET.current.csv files")
-    parser.add_argument("--only", nargs="*", choices=["macro", "pin", "skew", "scan", "reset", "window", "current"])
+    parser.add_argument("--only", nargs="*", choices=CASES)
     parser.add_argument("rtl", nargs="+", help="RTL files of the design")
     arguments = parser.parse_args()
 
@@ -186,7 +278,7 @@ def run_checks():
     out.mkdir(parents=True, exist_ok=True)
     openroad = shlex.split(os.environ.get("OPENROAD", "openroad -no_init -exit"))
     make = shlex.split(os.environ.get("MAKE", "make"))
-    chosen = arguments.only or ["macro", "pin", "skew", "scan", "reset", "window", "current"]
+    chosen = arguments.only or CASES
     results = {}
 
     # Macro moved west out of its row
@@ -233,6 +325,58 @@ def run_checks():
                             {}, out / "scan.log", r"^scan shift:|^chain |^ +\d+ (clk_core|pclk) ", most=8)
         results["scan"] = judge("scan", status, lines,
                                 [r"^ +7 pclk .* broken", r"^scan shift: FAIL: 1 of 8 chains"])
+
+    # Scan output gates on the buffered scan enable: the capture step, with
+    # scan enable lowered, must show each port losing its last bit
+    if "scan-gate" in chosen:
+        netlist = Path(arguments.final_netlist)
+        scan_enable = netlist_port_buffer_net(netlist.read_text(), "test_scan_en")
+        bad_netlist = out / "6_final_gated_by_scan_en.v"
+        gate_on_net(netlist, bad_netlist, scan_enable)
+        print(f"own-checks-fail: scan-gate: the {CHAINS} gates' B on {scan_enable} (test_scan_en) "
+              f"in {relative(bad_netlist)}")
+        status, lines = run("scan-gate", make + ["--no-print-directory", "scan-shift",
+                                                 f"SCAN_NETLIST={relative(bad_netlist)}",
+                                                 f"SCAN_DIR={relative(out / 'scan_gate')}"],
+                            {}, out / "scan_gate.log", r"^scan shift:|^chain |^ +\d+ +[01] +[01x] +[01x]  ", most=8)
+        results["scan-gate"] = judge("scan-gate", status, lines,
+                                     [r"^ +\d+ +1 +1 +0  lost when scan enable fell$",
+                                      r"^scan shift: FAIL: \d+ of 8 ports lose their last bit$"])
+
+    # One gate's other input moved from test_mode to the scan enable
+    if "gate-moved" in chosen:
+        source = Path(arguments.place_def)
+        scan_enable = scan_enable_net_in_def(source.read_text())
+        bad_def = out / "3_place_gate_moved.def"
+        gate = GATE.format(MOVED_GATE)
+        old_net = move_gate_input(source, bad_def, gate, "B", scan_enable)
+        print(f"own-checks-fail: gate-moved: {gate} B moved from {old_net} to {scan_enable} in {relative(bad_def)}")
+        status, lines = run("gate-moved", openroad + ["scripts/check_floorplan.tcl"],
+                            {"FLOORPLAN_DEF": os.path.abspath(arguments.floorplan_def), "PLACE_DEF": str(bad_def)},
+                            out / "gate_moved.log", r"^FAIL:|^  chain |^floorplan check:", most=8)
+        results["gate-moved"] = judge("gate-moved", status, lines,
+                                      [rf"^  chain {MOVED_GATE}: \d+ flops, ends at nothing$",
+                                       r"^FAIL: 7 of 8 scan chains run from input to output",
+                                       r"^FAIL: 7 of 8 scan chains end through one test_mode gate",
+                                       r"^floorplan check: 2 failed$"])
+
+    # test_scan_out judged on a netlist whose gates are bypassed
+    if "scan-out-x" in chosen:
+        bad_netlist = out / "6_final_gates_bypassed.v"
+        bypass_gates(Path(arguments.final_netlist), bad_netlist)
+        xcheck_dir = out / "xcheck_netlist"
+        (xcheck_dir / "reset.log").unlink(missing_ok=True)
+        print(f"own-checks-fail: scan-out-x: the {CHAINS} scan output gates bypassed in {relative(bad_netlist)}")
+        status, lines = run("scan-out-x", make + ["--no-print-directory", "xcheck-netlist",
+                                                  f"XCHECK_NETLIST={relative(bad_netlist)}",
+                                                  f"XCHECK_NETLIST_DIR={relative(xcheck_dir)}"],
+                            {}, out / "scan_out_x.log", r"^run_cases:")
+        case_log = xcheck_dir / "reset.log"
+        case_lines = case_log.read_text(errors="replace").splitlines() if case_log.exists() else []
+        show(case_lines, r"^xcheck: (check failed|test_scan_out is \S+ at the end|\d+ register reads)|FATAL")
+        results["scan-out-x"] = judge("scan-out-x", status, lines + case_lines,
+                                      [r"^run_cases: BAD reset ",
+                                       r"RESULT FAIL case=reset .*reason=unknown_output_test_scan_out"])
 
     # Register without reset in the RTL
     if "reset" in chosen:

@@ -20,7 +20,7 @@ def chain_report(lengths):
     return "\n".join(lines) + "\n"
 
 
-def shift_log(lengths, cycles=100, corrupt=None, steps=(), flipped=None):
+def shift_log(lengths, cycles=100, corrupt=None, steps=("stopped", "capture"), flipped=None):
     state = [[None] * length for length in lengths]
     lfsr = [0xACE1 ^ (0x1F35 * (chain + 1)) & 0xFFFF for chain in range(8)]
     lines = [f"scan_shift: start chains=8 cycles={cycles} period=40.0"]
@@ -91,11 +91,11 @@ class CheckScanShift(unittest.TestCase):
     def test_short_run_fails(self):
         self.assertEqual(self.run_checker(shift_log(LENGTHS, cycles=40)), 1)
 
-    def test_capture_passes(self):
-        self.assertEqual(self.run_checker(shift_log(LENGTHS, steps=("stopped", "capture"))), 0)
+    def test_without_stop_and_capture_fails(self):
+        self.assertEqual(self.run_checker(shift_log(LENGTHS, steps=())), 1)
 
     def test_bit_lost_at_capture_fails(self):
-        self.assertEqual(self.run_checker(shift_log(LENGTHS, steps=("stopped", "capture"), flipped=2)), 1)
+        self.assertEqual(self.run_checker(shift_log(LENGTHS, flipped=2)), 1)
 
     def test_capture_without_stop_fails(self):
         self.assertEqual(self.run_checker(shift_log(LENGTHS, steps=("capture",))), 1)
