@@ -213,7 +213,8 @@ def scan_enable_net_in_def(text):
 def bypass_gates(source, target):
     """Replace every scan output gate with a buffer from its chain input."""
     text = source.read_text()
-    text, count = re.subn(r"\bsg13g2_and2_\d+(\s+scan_out_gate_\d+\s*)\(\s*\.A\(([^()\s]+)\s*\),\s*\.B\([^()\s]+\s*\),",
+    # keep the A connection as written: an escaped name ends in a space
+    text, count = re.subn(r"\bsg13g2_and2_\d+(\s+scan_out_gate_\d+\s*)\(\s*\.A\(([^()]*)\),\s*\.B\([^()]*\),",
                           r"sg13g2_buf_1\1(.A(\2),", text)
     if count != CHAINS:
         raise ValueError(f"{source}: {count} scan output gates bypassed, not {CHAINS}")
