@@ -15,9 +15,12 @@ threads, and ended::
 
 Every own check passed (floorplan and scan, clock tree, four-state reset on
 the RTL and the final netlist, scan shift with its capture step, BIST
-faults, current density, window activity), and ``make own-checks-fail``
-then saw each of its ten planted faults fail, the three new ones among
-them:
+faults, current density, window activity). ``make own-checks-fail`` then
+failed once: its copy of the netlist with the gates bypassed dropped the
+space that ends an escaped net name, so the four-state check failed on a
+syntax error and not on ``test_scan_out``. With that mended (commit
+6f4224d) it saw each of its ten planted faults fail, the three new ones
+among them:
 
 ========================================== ================================================
 Planted fault                              Result
