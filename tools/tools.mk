@@ -210,6 +210,24 @@ scan-out-plant:
 	  fi; \
 	done; exit $$status
 
+# the held bench on a copy of the register map without REF_WAIT, which the
+# two-cycle REF readback assertion must stop
+REF_WAIT_PLANT_DIR = $(BUILD)/ref_wait_plant
+REF_WAIT_PLANT_LINE := ^FATAL: .*whb_ctrl: reg_rdata takes REF data one edge after ref_addr changed$$
+
+.PHONY: ref-wait-plant
+
+ref-wait-plant:
+	@rm -rf $(REF_WAIT_PLANT_DIR)
+	python3 scripts/plant_ref_wait.py --out $(REF_WAIT_PLANT_DIR) $(RTL_FILES)
+	@$(SIM_RUN) -f tests/scan/kit.f -f $(REF_WAIT_PLANT_DIR)/files.f $(BENCH_FILES) --top $(TOP)_tb +test=apb \
+	  > $(REF_WAIT_PLANT_DIR)/apb.log 2>&1; code=$$?; \
+	if [ $$code -ne 0 ] && grep -Eq '$(REF_WAIT_PLANT_LINE)' $(REF_WAIT_PLANT_DIR)/apb.log; then \
+	  echo "ref-wait-plant: caught: $$(grep -Em1 '$(REF_WAIT_PLANT_LINE)' $(REF_WAIT_PLANT_DIR)/apb.log)"; \
+	else \
+	  echo "ref-wait-plant: not caught (simulator exit $$code), see $(REF_WAIT_PLANT_DIR)/apb.log"; exit 1; \
+	fi
+
 # four-state reset check of the final netlist
 XCHECK_NETLIST ?= $(LAYOUT_DIR)/6_final.v
 
