@@ -364,6 +364,17 @@ module whb_ctrl (
     win_addr  <= reg_addr[10:2];
   end
 
+  // The REF readback is a two-cycle path: ref_addr loads on the DECODE edge,
+  // the access waits one edge in REF_WAIT, and reg_rdata takes the REF data
+  // on the REF_READ edge after that, since u_answer_gate is off in REF_WAIT.
+  // The functional constraints time the path from ref_addr to reg_rdata in
+  // two cycles on this ground, so end the simulation if reg_rdata ever takes
+  // REF data one edge after ref_addr may have changed (a DECODE edge, or a
+  // scan shift edge).
+  ref_two_cycles : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                                    state == REF_READ |-> !$past(state == DECODE || test_scan_en))
+    else $fatal(1, "whb_ctrl: reg_rdata takes REF data one edge after ref_addr changed");
+
   // Answer
   logic answer_clk;
 
