@@ -14,6 +14,22 @@ SDC_FILES := $(FLOW_SDC) constraints/func.sdc constraints/shift.sdc
 SIGNOFF_CONFIG := signoff/windhover_bha.toml
 SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
 
+# The one layout closes at the faster grade, whose clk_core period the flow
+# constraints set. The project's own checks that read the functional
+# constraints directly (clock tree, views) take that period too; each
+# sign-off configuration's mode sets its own.
+FLOW_PERIOD := $(shell sed -n 's/^ *set ::CLK_CORE_PERIOD \([0-9.]*\)$$/\1/p' $(FLOW_SDC))
+ifeq ($(FLOW_PERIOD),)
+$(error no clk_core period in $(FLOW_SDC))
+endif
+export CLK_CORE_PERIOD := $(FLOW_PERIOD)
+
+# the 130 MHz grade: its configuration, and design.json at its period
+PERIOD_130 := 7.692
+SIGNOFF_130_CONFIG := signoff/windhover_bha_130.toml
+SIGNOFF_130_DIR := $(BUILD)/signoff/$(TOP)_130
+GRADE_130_DESIGN := $(BUILD)/grade130/design.json
+
 # correlator unit and its release 1.0 form, for the compare bench
 CORRELATOR_RTL := rtl/whb_clock_gate.sv rtl/whb_freq_estimator.sv rtl/whb_correlator_segment.sv rtl/whb_correlator.sv
 CORRELATOR_R10 := $(addprefix tests/unit/r10/,whb_freq_estimator_r10.sv whb_correlator_segment_r10.sv whb_correlator_r10.sv)
@@ -86,6 +102,16 @@ BENCH_CHECKS := lock,design,bench,coverage,mutants
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) -j $(THREADS)
 
+# design.json of the 130 MHz grade, rewritten on every call and replaced
+# only when its content changes
+.PHONY: grade-design bench-130
+grade-design:
+	python3 scripts/grade_design.py --period-ns $(PERIOD_130) --out $(GRADE_130_DESIGN) design.json
+
+# the grade's bench runs on the RTL; its coverage and mutants run in make signoff
+bench-130: grade-design
+	signoff run $(SIGNOFF_130_CONFIG) --only lock,design,bench --out $(BUILD)/bench130 -j $(THREADS)
+
 check: layout-check
 
 # the scan shift checker on logs written by its own tests
@@ -94,12 +120,12 @@ scan-check-tests:
 	python3 tests/scan/test_check_scan_shift.py
 
 # continuous integration
-test: bench scan-out-plant scan-check-tests unit-compare unit-compare-plant place equivalence early check bist-faults xcheck
+test: bench bench-130 scan-out-plant ref-wait-plant scan-check-tests unit-compare unit-compare-plant place equivalence early check bist-faults xcheck
 
 # grid current density at 1.25 times the workload's power, from the sign-off
 # command's static analysis
 IR_DIR := $(BUILD)/signoff/$(TOP)/ir
-PLATFORM_LEFS := $(shell python3 -c 'import os, tomllib; print(" ".join(os.path.expandvars(lef) for lef in tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["platform"]["lef"]))')
+PLATFORM_LEFS := $(shell python3 -c 'import os, tomllib; print(" ".join(os.path.expandvars(lef) for lef in tomllib.load(open("signoff/windhover_bha_common.toml", "rb"))["platform"]["lef"]))')
 MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)
 CURRENT_SCALE := 1.25
 
@@ -127,12 +153,28 @@ window-activity:
 	  --def $(LAYOUT_DIR)/6_final.def --config $(SIGNOFF_CONFIG) --min-delay-line-share $(MIN_DELAY_LINE_SHARE) \
 	  --csv $(BUILD)/window_activity.csv
 
-# The own checks and the cell count run whatever the sign-off command
-# decides; any failure fails the target
-signoff: gds
+# window activity and grid current density of the 130 MHz grade's workload
+.PHONY: own-checks-130 window-activity-130 current-density-130
+IR_130_DIR := $(SIGNOFF_130_DIR)/ir
+
+window-activity-130:
+	python3 scripts/window_activity.py --signoff $(SIGNOFF_130_DIR) --netlist $(LAYOUT_DIR)/6_final.v \
+	  --def $(LAYOUT_DIR)/6_final.def --config $(SIGNOFF_130_CONFIG) --min-delay-line-share $(MIN_DELAY_LINE_SHARE) \
+	  --csv $(BUILD)/window_activity_130.csv
+
+current-density-130:
+	$(MAKE) --no-print-directory current-density IR_DIR=$(IR_130_DIR)
+
+own-checks-130: window-activity-130 current-density-130
+
+# Both grades judge the one layout. The own checks and the cell count run
+# whatever the sign-off command decides; any failure fails the target
+signoff: gds grade-design
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record; status=$$?; \
-	  $(MAKE) own-checks cell-count || status=1; exit $$status
+	  $(MAKE) own-checks cell-count || status=1; \
+	  signoff run $(SIGNOFF_130_CONFIG) -j $(THREADS) --record || status=1; \
+	  $(MAKE) own-checks-130 || status=1; exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/views $(BUILD)/equivalence $(BUILD)/early_synth $(BUILD)/signoff \
-	  $(BUILD)/scan_out_plant
+	  $(BUILD)/scan_out_plant $(BUILD)/ref_wait_plant $(BUILD)/grade130 $(BUILD)/bench130

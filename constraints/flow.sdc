@@ -3,6 +3,10 @@
 # Leave test_mode and test_scan_en free so that the shift paths get hold
 # repair in layout. Sign-off holds them by case analysis in each mode.
 set test_pins_free 1
+
+# Layout closes at the faster grade, 130 MHz, and the one layout is signed
+# off at both periods
+set ::CLK_CORE_PERIOD 7.692
 source [file join [file dirname [info script]] func.sdc]
 
 # Sign-off holds test_mode and test_scan_en by case analysis in both modes,
