@@ -20,6 +20,28 @@ if {[info exists ::env(LAYOUT_HOOK)]} {
   source $::env(LAYOUT_HOOK)
 }
 
+# Each TopMetal1 strap reaches the Metal1 rails through a via stack as wide
+# as the strap, which leaves 3 vertical tracks in a gcell beneath it. Every
+# global route since release 1.1 overflowed only in such gcells (one edge
+# above segment 1's reference words). Cap the cell density under every
+# strap, so that fewer pins there ask for vertical tracks.
+set strap_blockages {}
+set strap_layer [[[ord::get_db] getTech] findLayer TopMetal1]
+set core [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach net_name [list $power_net $ground_net] {
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $strap_layer || [$box dy] <= [$box dx]} continue
+      set x0 [expr {max([$box xMin] / double($dbu) - $strap_blockage_margin, [$core xMin] / double($dbu))}]
+      set x1 [expr {min([$box xMax] / double($dbu) + $strap_blockage_margin, [$core xMax] / double($dbu))}]
+      lappend strap_blockages [create_blockage -region [list $x0 [expr {max([$box yMin], [$core yMin]) / double($dbu)}] $x1 [expr {min([$box yMax], [$core yMax]) / double($dbu)}]] \
+        -max_density $strap_cell_density]
+    }
+  }
+}
+puts "placement: cell density at most $strap_cell_density% under [llength $strap_blockages] TopMetal1 straps"
+
 # Spread the cells. Timing-driven placement gained 0.2 to 0.4 ns but left over
 # 800 tracks of routing overflow on three of six netlists, so it stays off.
 set placement_options [list -density $place_density]
@@ -27,6 +49,12 @@ if {$timing_driven_placement} {
   lappend placement_options -timing_driven
 }
 global_placement {*}$placement_options
+
+# The detailed placer takes a blockage with a density cap as a full one, so
+# the caps serve global placement alone
+foreach blockage $strap_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # Stitch the scan chains by location
 source [file join $flow_dir scan_stitch.tcl]

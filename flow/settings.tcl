@@ -73,6 +73,11 @@ set min_global_route_layer Metal2
 # routing found room on the real tracks.
 set global_route_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.1 Metal5 0.15}
 
+# Cell density under the TopMetal1 straps' via stacks (percent), and how far
+# past each strap's edge it holds (um)
+set strap_cell_density 40
+set strap_blockage_margin 1.2
+
 # Power grid
 set power_net VDD
 set ground_net VSS
