@@ -88,7 +88,9 @@ worst
 worst
 timed endpoints                      38,307                        38,299
 workload power                       75.460 mW                     75.460 mW
-worst static drop VSS, VDD           0.268%, 0.240%                0.268%, 0.240%
+worst static drop VSS, VDD, at the   0.268%, 0.240%                0.268%, 0.240%
+workload's own power (1.25 times:
+0.335%, 0.300%)
 worst current density at 1.25 times  0.591 (Metal1 rail)           0.591 (Metal1 rail)
 clk_core insertion, skew (slow)      1.767, 0.522 ns               1.767, 0.522 ns
 ``test_scan_out`` with test_mode low last flop of each chain       0
