@@ -71,30 +71,30 @@ layout and the ECO's sign-off, each with its own extraction. The slack of
 ``test_scan_out`` comes from ``make eco1-scan-out-slack``, which times each
 DEF in shift mode with its sign-off's parasitics and the kit's Liberty.
 
-==================================== ============================= =============================
-Figure                               release 1.2 layout            ECO (release 1.3)
-==================================== ============================= =============================
-placed cells without fill            42,795                        42,804 (9 ECO cells)
-filler cells                         95,844                        95,853
-cell area                            862,749.0 µm²                 862,830.7 µm²
-nets rerouted                        none                          20 (9 changed, 9 new, 2 moved)
-setup, func, slow / typ / fast       +0.337 / +3.511 / +3.837 ns   +0.337 / +3.511 / +3.837 ns
-hold, func, slow / typ / fast        +0.240 / +0.150 / +0.091 ns   +0.240 / +0.150 / +0.091 ns
-setup, shift, slow / typ / fast      +18.182 / +20.511 / +21.750 ns +18.183 / +20.511 / +21.750 ns
-hold, shift, slow / typ / fast       +0.240 / +0.149 / +0.091 ns   +0.240 / +0.149 / +0.091 ns
-``test_scan_out`` setup in shift,    +21.721 ns (``[7]``, slow)    +21.587 ns (``[7]``, slow)
+==================================== =============================== ===============================
+Figure                               release 1.2 layout              ECO (release 1.3)
+==================================== =============================== ===============================
+placed cells without fill            42,795                          42,804 (9 ECO cells)
+filler cells                         95,844                          95,853
+cell area                            862,749.0 µm²                   862,830.7 µm²
+nets rerouted                        none                            20 (9 changed, 9 new, 2 moved)
+setup, func, slow / typ / fast       +0.337 / +3.511 / +3.837 ns     +0.337 / +3.511 / +3.837 ns
+hold, func, slow / typ / fast        +0.240 / +0.150 / +0.091 ns     +0.240 / +0.150 / +0.091 ns
+setup, shift, slow / typ / fast      +18.182 / +20.511 / +21.750 ns  +18.183 / +20.511 / +21.750 ns
+hold, shift, slow / typ / fast       +0.240 / +0.149 / +0.091 ns     +0.240 / +0.149 / +0.091 ns
+``test_scan_out`` setup in shift,    +21.721 ns (``[7]``, slow)      +21.587 ns (``[7]``, slow)
 worst
-``test_scan_out`` hold in shift,     +0.316 ns (``[0]``, fast)     +0.358 ns (``[0]``, fast)
+``test_scan_out`` hold in shift,     +0.316 ns (``[0]``, fast)       +0.358 ns (``[0]``, fast)
 worst
-timed endpoints                      38,307                        38,299
-workload power                       75.460 mW                     75.460 mW
-worst static drop VSS, VDD, at the   0.268%, 0.240%                0.268%, 0.240%
+timed endpoints                      38,307                          38,299
+workload power                       75.460 mW                       75.460 mW
+worst static drop VSS, VDD, at the   0.268%, 0.240%                  0.268%, 0.240%
 workload's own power (1.25 times:
 0.335%, 0.300%)
-worst current density at 1.25 times  0.591 (Metal1 rail)           0.591 (Metal1 rail)
-clk_core insertion, skew (slow)      1.767, 0.522 ns               1.767, 0.522 ns
-``test_scan_out`` with test_mode low last flop of each chain       0
-==================================== ============================= =============================
+worst current density at 1.25 times  0.591 (Metal1 rail)             0.591 (Metal1 rail)
+clk_core insertion, skew (slow)      1.767, 0.522 ns                 1.767, 0.522 ns
+``test_scan_out`` with test_mode low last flop of each chain         0
+==================================== =============================== ===============================
 
 The gate adds about 0.13 ns to each ``test_scan_out`` path in shift, against
 16 ns of budget. In the functional mode the case analysis holds
