@@ -24,8 +24,11 @@ $(error no clk_core period in $(FLOW_SDC))
 endif
 export CLK_CORE_PERIOD := $(FLOW_PERIOD)
 
-# the 130 MHz grade: its configuration, and design.json at its period
+# clk_core period of each grade, as its configuration's func mode sets it
+PERIOD_115 := 8.695
 PERIOD_130 := 7.692
+
+# the 130 MHz grade: its configuration, and design.json at its period
 SIGNOFF_130_CONFIG := signoff/windhover_bha_130.toml
 SIGNOFF_130_DIR := $(BUILD)/signoff/$(TOP)_130
 GRADE_130_DESIGN := $(BUILD)/grade130/design.json
@@ -152,6 +155,22 @@ window-activity:
 	python3 scripts/window_activity.py --signoff $(SIGNOFF_DIR) --netlist $(LAYOUT_DIR)/6_final.v \
 	  --def $(LAYOUT_DIR)/6_final.def --config $(SIGNOFF_CONFIG) --min-delay-line-share $(MIN_DELAY_LINE_SHARE) \
 	  --csv $(BUILD)/window_activity.csv
+
+# windhover_bha_130 compares test_scan_out with test_mode held low: its
+# equivalence and RTL checks must fail on a copy of the final layout whose
+# chain 3 reaches test_scan_out[3] without its test_mode gate
+GATE_REMOVED_DIR := $(BUILD)/gate_removed
+.PHONY: equiv-130-fail
+equiv-130-fail: $(LAYOUT_DIR)/6_final.odb grade-design
+	@rm -rf $(GATE_REMOVED_DIR) $(BUILD)/signoff_gate_removed
+	@mkdir -p $(GATE_REMOVED_DIR)
+	IN_DB=$(abspath $(LAYOUT_DIR)/6_final.odb) CHAIN=3 OUT_DEF=$(abspath $(GATE_REMOVED_DIR))/6_final.def \
+	  $(PNR_RUN) scripts/remove_scan_out_gate.tcl > $(GATE_REMOVED_DIR)/remove.log 2>&1 \
+	  || { tail -20 $(GATE_REMOVED_DIR)/remove.log; exit 1; }
+	@grep '^remove gate:' $(GATE_REMOVED_DIR)/remove.log
+	-signoff run $(SIGNOFF_130_CONFIG) --only equiv,rtl -D layout=$(GATE_REMOVED_DIR) \
+	  --out $(BUILD)/signoff_gate_removed -j $(THREADS)
+	python3 scripts/expect_check_fail.py $(BUILD)/signoff_gate_removed/report.json --mention 'test_scan_out[3]' equiv rtl
 
 # window activity and grid current density of the 130 MHz grade's workload
 .PHONY: own-checks-130 window-activity-130 current-density-130

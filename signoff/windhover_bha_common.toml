@@ -4,10 +4,14 @@
 # inserted ports and its power window's macro figures. Both judge the one
 # layout.
 
+# The layout that both grades judge; -D layout=FOLDER judges another copy
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/windhover_bha.v"
-def = "build/layout/6_final.def"
-gds = "build/layout/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # The layout reads the PDK's own technology LEF, whose via rules for the
 # power grid (viaTop1Array) the stock flow's copy lacks
