@@ -124,11 +124,10 @@ clock-check: $(CLOCK_CHECK_DEF)
 # hand-off views for chip integration
 VIEW_DIR := $(BUILD)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEW_SDC := constraints/func.sdc constraints/shift.sdc
+VIEW_SDC := $(VIEW_DIR)/func_115.sdc $(VIEW_DIR)/func_130.sdc $(VIEW_DIR)/shift.sdc
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).spef)
 VIEW_LIBS := $(VIEW_SPEFS:.spef=.lib)
-VIEW_FILES := $(addprefix $(VIEW_DIR)/$(TOP).,gds lef v) $(VIEW_SPEFS) $(VIEW_LIBS) \
-  $(addprefix $(VIEW_DIR)/,$(notdir $(VIEW_SDC)))
+VIEW_FILES := $(addprefix $(VIEW_DIR)/$(TOP).,gds lef v) $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDC)
 MODEL_SDC := $(VIEW_DIR)/work/func_model.sdc
 CLOSED_LEF := $(VIEW_DIR)/work/$(TOP)_closed.lef
 TECH_LEF := $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -154,7 +153,7 @@ $(VIEW_DIR)/$(TOP).lef: $(CLOSED_LEF) $(TECH_LEF) scripts/cut_abstract_obstructi
 # because a model would count the driving cell into every arc from an input
 $(MODEL_SDC): constraints/func.sdc
 	@mkdir -p $(dir $@)
-	grep -v '^set_driving_cell' $< > $@
+	{ echo "set CLK_CORE_PERIOD $(FLOW_PERIOD)"; grep -v '^set_driving_cell' $<; } > $@
 	@if grep -q set_driving_cell $@; then echo "views: $@ still sets a driving cell"; exit 1; fi
 
 $(VIEW_DIR)/model.sha256: $(LAYOUT_DIR)/6_final.odb $(MODEL_SDC) FORCE
@@ -172,9 +171,18 @@ $(VIEW_DIR)/$(TOP).gds: $(LAYOUT_DIR)/6_final.gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(addprefix $(VIEW_DIR)/,$(notdir $(VIEW_SDC))): $(VIEW_DIR)/%: constraints/%
+$(VIEW_DIR)/shift.sdc: constraints/shift.sdc
 	@mkdir -p $(dir $@)
 	cp $< $@
+
+# The functional constraints of each speed grade: func.sdc behind the
+# grade's clk_core period
+$(VIEW_DIR)/func_%.sdc: constraints/func.sdc
+	@mkdir -p $(dir $@)
+	@test -n "$(PERIOD_$*)" || { echo "views: no clk_core period for grade $*"; exit 1; }
+	{ echo "# Windhover-BHA functional constraints, $* MHz grade; written by make views"; \
+	  echo "# from constraints/func.sdc with the grade's clk_core period"; \
+	  echo "set CLK_CORE_PERIOD $(PERIOD_$*)"; echo; cat $<; } > $@
 
 # Compare each model's clock tree paths with the block's own register
 # arrivals at that corner, and list the derated and driven arrivals beside them
