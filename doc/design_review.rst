@@ -195,3 +195,49 @@ E5      The router moves neighbouring wires and       medium   Each bound is the
         edit alone fail and there is no SIGNOFF                The comparison leaves filler cells out, so
         PASS.                                                  refilling needs no allowance.
 ======= ============================================= ======== ============================================== =========================
+
+Release 2.0 speed grade
+-----------------------
+
+The plan for release 2.0 signs the one layout off at 115 MHz and at a new
+130 MHz grade, inside the outline of release 1.0, with the testbench held
+at release 1.3 and the 1.3 ECO taken into the flow. It was reviewed in
+operation, at mode changes and against the budgets before the work started.
+
+======= ============================================= ======== ============================================== =========================
+ID      Failing case                                  Severity Fix                                            Covered by
+======= ============================================= ======== ============================================== =========================
+S1      ``make test`` applies the ECO's bench patch   high     One change holds the held bench, the gating    ``.ci/run`` from a fresh
+        to the held bench, which already holds its             in scan stitching and the removal of the       clone (runs/26_release),
+        ``test_scan_out`` check, so the patch is               ECO's targets from ``make test`` and ``make    and ``make
+        refused and CI fails. Until scan stitching             signoff``. The planted ``test_scan_out``       scan-out-plant``: each
+        gates the port, the base configuration's               cases run on the held bench directly.          planted copy caught at
+        gate simulation fails on the final netlist                                                            the first clk_core edge
+        with the held bench.                                                                                  (runs/23_gating_in_flow)
+S2      The REF readback from ``u_ctrl.ref_addr``     medium   A multicycle path of 2 (hold 1) from           the held bench passing
+        to ``u_ctrl.reg_rdata`` has two cycles by              ``ref_addr`` to ``reg_rdata`` with its         with the assertion at
+        the state machine but is timed in one; at              reason, which leaves the one-cycle REF write   both periods, ``make
+        7.692 ns it would miss by about 0.67 ns and            path timed. The assertion ``ref_two_cycles``   ref-wait-plant`` (stopped
+        cost repair buffers in the correlator or an            in ``whb_ctrl`` ends the simulation if         at the first REF read),
+        RTL stage.                                             ``reg_rdata`` takes REF data one edge after    and the path's slack at
+                                                               ``ref_addr`` changed.                          7.692 ns
+                                                                                                              (runs/25_clean_signoff)
+S3      Every layout since release 1.1 ends global    medium   The edge was cleared at its cause: every       each run's global-route
+        route with one edge one track over, so a               overflowing edge lay under a TopMetal1 strap,  overflow (runs/22, 23,
+        rule of no overflow before detailed routing            whose via stack leaves 3 vertical tracks, and  24 and 25)
+        never lets a 130 MHz layout route.                     global placement now keeps the cell density
+                                                               under the straps at 40% or less.
+S4      A rebuild of release 1.3 at its commit        medium   No change. Without a lock beside the checkout  ``signoff lock`` in a
+        beside a lock that holds the 2.0 bench and             the lock check is not applicable, and the      fresh clone at b477a83
+        limits fails the lock check.                           README's rebuild recipe holds.                 with no lock beside it:
+                                                                                                              ``LOCK N/A``
+                                                                                                              (runs/26_release)
+S5      With the ECO's configuration retired, no      medium   windhover_bha_130 holds ``test_mode`` at 0     the 130 MHz
+        equivalence run compares ``test_scan_out``.            and compares ``test_scan_out``;                configuration's equiv and
+                                                               windhover_bha keeps ``test_mode`` free, so     rtl checks on all 110
+                                                               the reset bypass is still compared. Both       outputs, and both failing
+                                                               judge the one netlist.                         on a copy without one
+                                                                                                              gate (``make
+                                                                                                              equiv-130-fail``,
+                                                                                                              runs/25_clean_signoff)
+======= ============================================= ======== ============================================== =========================

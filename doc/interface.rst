@@ -1,8 +1,10 @@
 Windhover-BHA interface
 =======================
 
-Windhover-BHA is one flat block with two clocks, ``clk_core`` (115 MHz) and
-``pclk`` (50 MHz), which are asynchronous to each other. This document gives
+Windhover-BHA is one flat block with two clocks, ``clk_core`` (115 MHz, or
+130 MHz in the speed grade of release 2.0) and ``pclk`` (50 MHz), which are
+asynchronous to each other. Both grades behave the same at every port, cycle
+for cycle. This document gives
 everything that is seen at the ports and the registers. The specification
 explains how the results are computed and derives the sizes quoted here.
 
@@ -14,7 +16,7 @@ Every port is on the west or the north edge of the block.
 =================== ===== ===== ====== ===============================================
 Port                Dir   Width Edge   Clock and meaning
 =================== ===== ===== ====== ===============================================
-clk_core            in    1     west   core clock, 115 MHz
+clk_core            in    1     west   core clock, 115 or 130 MHz
 rst_core_n          in    1     west   core reset, active low, asynchronous
 s_axis_tvalid       in    1     west   clk_core, sample valid
 s_axis_tdata        in    16    west   clk_core, [7:0] I and [15:8] Q, two's complement
@@ -61,7 +63,7 @@ Timestamps
 The core counts the symbols that it has received since ``rst_core_n`` was
 last released. The first symbol after the reset has timestamp 0. Timestamps
 are 40 bits wide and wrap after 2\ :sup:`40` symbols (about 2.6 hours at
-115 Msym/s).
+115 Msym/s, 2.3 hours at 130 Msym/s).
 
 Resets
 ------
@@ -74,8 +76,8 @@ asynchronously by ``presetn`` and released through a synchronizer.
 ============ ================================================ =========================================
 Reset        Minimum length                                   Effect
 ============ ================================================ =========================================
-rst_core_n   8 clk_core cycles and 3 pclk cycles              every core register, counter, register-map
-                                                              setting and memory state is cleared
+rst_core_n   8 clk_core cycles and 3 pclk cycles; 9 clk_core  every core register, counter, register-map
+             cycles in the 130 MHz grade                      setting and memory state is cleared
 presetn      3 pclk cycles and 3 clk_core cycles              the APB interface and the ``irq`` register
                                                               are cleared; the core keeps running
 ============ ================================================ =========================================

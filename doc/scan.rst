@@ -220,39 +220,49 @@ needed for it.
 Scan outputs in operation
 -------------------------
 
-From release 1.3 on, each ``test_scan_out[i]`` is the output of its chain
-ANDed with ``test_mode``, by an ECO on the routed layout (specification,
-section Release 1.3: scan output gating ECO). The port is 0 while
-``test_mode`` is low, as the RTL drives it, and shows the chain's last flop
-while ``test_mode`` is high, in shift and in the capture cycle alike. Before
-the ECO the port showed the last flop in operation too, so it toggled with
-functional data and was unknown after reset in a netlist simulation.
+Each ``test_scan_out[i]`` is the output of its chain ANDed with
+``test_mode``. The port is 0 while ``test_mode`` is low, as the RTL drives
+it, and shows the chain's last flop while ``test_mode`` is high, in shift
+and in the capture cycle alike. Release 1.3 added the gates by an ECO on
+the routed layout of release 1.2 (specification, section Release 1.3: scan
+output gating ECO). From release 2.0 on, scan stitching puts them in
+(``flow/scan_stitch.tcl``): an ``sg13g2_and2_1`` named
+``scan_out_gate_<i>`` between the chain's last flop and its output buffer,
+placed at the port, with its other input on ``scan_out_test_mode``, which
+one ``sg13g2_buf_2`` (``scan_out_mode_buffer``) drives from ``test_mode``:
+eight loads, within the fanout limit of 8.
 
-The gate sits between the stitch buffer of the chain and the port buffer,
-so the chain report and the chain lengths are unchanged. The floorplan and
-scan check (``scripts/check_floorplan.tcl``) follows a chain through such a
-gate only where its other input is on the ``test_mode`` net or behind
-buffers from it, and ``make eco1-layout-check`` runs it on the ECO's DEF.
+The chain report and the chain lengths do not count the gate. The
+floorplan and scan check (``scripts/check_floorplan.tcl``, ``make
+layout-check``) follows a chain through such a gate only where its other
+input is on the ``test_mode`` net or behind buffers from it, and requires
+that every chain reaches its port through exactly one such gate.
 
-The ECO's copy of the shift test (``eco/scan_shift_capture.patch``,
-``make eco1-scan-shift``) shifts ones into every chain over its last 1,100
-cycles, stops both clocks, and then lowers ``test_scan_en`` with
-``test_mode`` still high. Each port must show its chain's last bit with
-the clocks stopped and again after the scan enable has fallen. The checker
-judges those two lines when the log holds them.
+The shift test (``tests/scan/scan_shift_tb.sv``, ``make scan-shift``)
+shifts ones into every chain over its last 1,100 cycles, stops both clocks,
+and then lowers ``test_scan_en`` with ``test_mode`` still high. Each port
+must show its chain's last bit with the clocks stopped and again after the
+scan enable has fallen, and the checker requires both lines. The four-state
+check of the netlist (``make xcheck-netlist``) judges ``test_scan_out``
+too. ``make own-checks-fail`` runs each of these on a bad input:
 
 ========================================== ================================
-Run                                        Result
+Bad input                                  Must fail with
 ========================================== ================================
-ECO netlist                                8 chains pass, last bit 1 on
-                                           every port in both steps
-ECO netlist, gates on ``test_scan_en``     fail, 8 of 8 ports lose their
-instead of ``test_mode``                   last bit when scan enable falls
+final netlist with the eight gates on      8 of 8 ports lose their last
+``test_scan_en`` instead of ``test_mode``  bit when scan enable falls
+placed DEF with gate 3 on the scan enable  chain 3 ends at nothing, 7 of 8
+                                           chains end through a
+                                           ``test_mode`` gate
+final netlist with the gates bypassed      ``test_scan_out`` unknown after
+                                           reset
 ========================================== ================================
 
-The ECO's sign-off configuration compares ``test_scan_out`` with the RTL,
-which the base configuration leaves out, and holds ``test_mode`` low for
-that comparison:
+The 130 MHz configuration, windhover_bha_130, compares ``test_scan_out``
+with the RTL and holds ``test_mode`` low for that comparison, while the
+base configuration keeps ``test_mode`` free, so that the test-mode side of
+the reset bypass is compared, and lists ``test_scan_out`` as inserted. Both
+judge the one netlist:
 
 .. code-block:: toml
 
@@ -260,4 +270,7 @@ that comparison:
    hold = { test_scan_en = 0, test_mode = 0 }
    ports = ["test_scan_in*"]
    stage = "layout"
-   reason = "the scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+
+``make equiv-130-fail`` removes the gate of chain 3 from a copy of the
+final layout and requires the 130 MHz configuration's equiv and rtl checks
+to fail on ``test_scan_out[3]``.

@@ -80,9 +80,19 @@ Clocks
 Clock        Frequency Period   Contents
 ============ ========= ======== ====================================================
 ``clk_core`` 115 MHz   8.695 ns every unit, about 5,500 flip-flops (planned) and the
-                                20 macro clock pins (A_CLK and A_BIST_CLK)
+             130 MHz   7.692 ns 20 macro clock pins (A_CLK and A_BIST_CLK); 130 MHz
+                                in the speed grade of release 2.0
 ``pclk``     50 MHz    20 ns    the APB side of u_apb and the ``irq`` register
 ============ ========= ======== ====================================================
+
+From release 2.0 on, one layout serves two speed grades: 115 MHz, for
+carriers of up to 115 Msym/s, and 130 MHz, for up to 130 Msym/s. The
+function at every port is the same, cycle for cycle. Each grade has a
+sign-off configuration of its own (windhover_bha and windhover_bha_130),
+and the functional constraints take the clk_core period from it; every
+figure that follows the period follows it there (the crossing bounds of one
+clk_core period and the 40% test port budget), while the I/O budgets stay
+in nanoseconds.
 
 The two clocks are asynchronous. Three kinds of signal enter a clock
 domain asynchronously, each through a two-flop synchronizer:
@@ -602,21 +612,29 @@ new one. The pclk side needs three pclk edges for this: the first samples
 the core reset state, the second is the second synchronizer stage, and the
 third registers the dropped request.
 
-====================================================== ==================
-Step                                                   Length
-====================================================== ==================
-pclk side samples the core reset, two stages, drops    3 pclk = 60 ns
+====================================================== ================== ==================
+Step                                                   115 MHz (8.695 ns) 130 MHz (7.692 ns)
+====================================================== ================== ==================
+pclk side samples the core reset, two stages, drops    3 pclk = 60 ns     3 pclk = 60 ns
 its request
-the same in clk_core cycles, rounded up                7 clk_core = 60.9 ns
-sampling of the port pulse by the core synchronizer    1 clk_core
-minimum length of ``rst_core_n``                       8 clk_core and
-                                                       3 pclk
-====================================================== ==================
+the same in clk_core cycles, rounded up                7 clk_core         8 clk_core
+                                                       = 60.9 ns          = 61.5 ns
+sampling of the port pulse by the core synchronizer    1 clk_core         1 clk_core
+minimum length of ``rst_core_n``                       8 clk_core and     9 clk_core and
+                                                       3 pclk             3 pclk
+====================================================== ================== ==================
 
 The request synchronizer in the core is reset with the core. After the
 release it needs two more clk_core edges to pass a request, which gives
-the dropped request another 17 ns of margin. Both figures must be met. At
-the rated frequencies the eight clk_core cycles (69.6 ns) are the longer.
+the dropped request another 17 ns of margin at 115 MHz and 15.4 ns at
+130 MHz. Both figures must be met. At 115 MHz the eight clk_core cycles
+(69.6 ns) are the longer, and at 130 MHz the nine (69.2 ns).
+
+The testbench of release 1.3, held for release 2.0, applies its shortest
+core reset as 8 clk_core edges and 3 pclk edges at either period, which at
+130 MHz is 61.5 ns, one cycle under the derived minimum. Its runs pass at
+7.692 ns: the two-edge margin of the request synchronizer covers the cycle
+that the derivation adds for the sampling of the port pulse.
 
 APB reset
 ~~~~~~~~~
@@ -649,7 +667,7 @@ Test modes and scan
 ======= ============= ================ =======================================
 Mode    ``test_mode`` ``test_scan_en`` Clocks
 ======= ============= ================ =======================================
-func    0             0                clk_core 115 MHz, pclk 50 MHz
+func    0             0                clk_core 115 or 130 MHz, pclk 50 MHz
 shift   1             1                both 25 MHz (40 ns) from the tester
 ======= ============= ================ =======================================
 
