@@ -5,12 +5,15 @@ Two layouts at 7.692 ns, each built to global route (``make groute``, 8
 threads, build folders of their own), and the second also to the final
 database and judged by the sign-off's timing checks.
 
-* Run 23, commit ebc4e78: scan output gating in scan stitching, the clk_core
+* Run 23, commit 9323a29: scan output gating in scan stitching, the clk_core
   period from the configuration's mode, the two-cycle REF readback, the
   flow at 7.692 ns.
-* Run 24, commit 173dbb6: the same, with the cell density capped at 40%
+* Run 24, commit b10cf97: the same, with the cell density capped at 40%
   under every TopMetal1 strap during global placement
   (``flow/place.tcl``).
+
+Both were built from these commits' files before they were rebased onto the
+record of runs/23; the rebase changed no file that the layout reads.
 
 The cause
 ---------
