@@ -15,7 +15,8 @@ Clocks
 Clock     Frequency Source                       Requirement at the block pin
 ========= ========= ============================ ===================================
 clk_core  115 MHz   the demodulator's symbol     shared with the demodulator, see
-                    clock                        below
+          or        clock                        below
+          130 MHz
 pclk      50 MHz    the APB bus clock            asynchronous to clk_core, no phase
                                                  relation needed
 ========= ========= ============================ ===================================
@@ -75,6 +76,41 @@ segment, behind its clock gate.
 
 In scan shift both clock ports take the tester clock at 25 MHz (40 ns).
 
+Speed grades
+~~~~~~~~~~~~
+
+From release 2.0 on the same layout is signed off at two clk_core
+frequencies. Choose the grade by the highest symbol rate that the
+demodulator will deliver, and run clk_core at that grade's frequency:
+
+======== ========== ============== ========================= =====================
+Grade    clk_core   Symbol rate    Sign-off configuration    Constraints in the
+                                                             hand-off views
+======== ========== ============== ========================= =====================
+115 MHz  8.695 ns   up to 115      windhover_bha             func_115.sdc,
+                    Msym/s                                   shift.sdc
+130 MHz  7.692 ns   up to 130      windhover_bha_130         func_130.sdc,
+                    Msym/s                                   shift.sdc
+======== ========== ============== ========================= =====================
+
+What changes between the grades:
+
+* The clk_core period, and with it the figures that the constraints take
+  from it: the bound on every path between clk_core and pclk and on the
+  asynchronous inputs (one clk_core period), and the functional budget of
+  the test port (40% of the period: 3.478 ns at 115 MHz, 3.077 ns at
+  130 MHz). Time your side of the test port with the grade's figure.
+* The minimum length of ``rst_core_n``: 8 clk_core cycles at 115 MHz and 9
+  at 130 MHz, and 3 pclk cycles in both (section Resets).
+* The workload power and the drop, which follow the clock (Power).
+
+What stays: the netlist, the layout, the abstract, the timing models, the
+sample, event and APB budgets in nanoseconds, pclk, the scan shift mode,
+the latency of 11 clk_core edges from the last header symbol to its
+detection event, and the function at every port. The timing models are the
+same for both grades; take the clk_core period and the test port budget
+from the grade's SDC.
+
 Resets
 ------
 
@@ -85,7 +121,8 @@ relative to either clock. Each is synchronized inside the block.
 Reset        Minimum length              Note
 ============ =========================== =========================================
 rst_core_n   8 clk_core and 3 pclk       hold it for both counts, which is
-             cycles                      69.6 ns at the rated clocks
+             cycles; 9 clk_core at       69.6 ns at 115 MHz and 69.2 ns at
+             130 MHz                     130 MHz
 presetn      3 pclk and 3 clk_core       60 ns at the rated clocks
              cycles
 ============ =========================== =========================================
@@ -118,8 +155,9 @@ Ports                               Mode   External delay                       
 ``evt_*``                           func   output needs 4.3 ns before the next    clk_core
                                            edge
 ``apb_*``, ``irq``                  func   9 ns each way                          pclk
-``test_mode``, ``test_scan_en``,    func   3.478 ns (40% of the period) each way  clk_core
-``test_bist_*``, chains 0 to 6
+``test_mode``, ``test_scan_en``,    func   40% of the clk_core period each way:   clk_core
+``test_bist_*``, chains 0 to 6             3.478 ns at 115 MHz, 3.077 ns at
+                                           130 MHz
 ``test_scan_in[7]``,                func   8 ns (40% of the period) each way      pclk
 ``test_scan_out[7]``
 ``rst_core_n``, ``presetn``         func   none, asynchronous                     none
@@ -239,7 +277,7 @@ Hand-off views
 --------------
 
 ======================================== =================================================
-File in build/eco1/views                 Contents
+File in build/views                      Contents
 ======================================== =================================================
 windhover_bha.gds                        layout with the standard cells and the ten macros merged
 windhover_bha.lef                        abstract with the signal pins, the ten TopMetal2
@@ -248,13 +286,15 @@ windhover_bha_<corner>.lib               timing model of the functional mode, on
                                          of slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
 windhover_bha.v                          final Verilog netlist with the scan chains stitched
 windhover_bha_<corner>.spef              extracted parasitics at each corner
-func.sdc, shift.sdc                      constraints for the two modes
+func_115.sdc, func_130.sdc, shift.sdc    constraints of the functional mode for each
+                                         speed grade, and of scan shift
 ======================================== =================================================
 
-From release 1.3 on the views come from the ECO's layout, and
-``make eco1-views`` writes them to ``build/eco1/views`` with the same rules
-that ``make views`` applies to the release 1.2 layout in ``build/views``.
-The rules fail if a view is missing or empty, or if a model's clock tree
+``make views`` writes them to ``build/views`` from the final layout. (The
+views of release 1.3 came from its ECO's layout, through ``make
+eco1-views`` at that release's commit.) Each functional SDC is the block's
+``constraints/func.sdc`` behind the grade's ``set CLK_CORE_PERIOD``. The
+rules fail if a view is missing or empty, or if a model's clock tree
 paths differ from the block's own register arrivals. Each Liberty model is written in a session with only its
 own corner loaded, from a copy of the functional constraints without the
 driving cells, so that the fast model carries fast delays. The models keep

@@ -855,6 +855,11 @@ full-history searches (IR drop report, section Workload).
 Release 1.3: scan output gating ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The ECO's script, patches and configuration named in this section are in
+the repository at release 1.3 (commit b477a83). From release 2.0 on, scan
+stitching puts the same gates in (section Release 2.0: 130 MHz speed
+grade), and these files are gone.
+
 Release 1.3 is a functional ECO on the routed database of release 1.2. In
 the release 1.2 netlist each ``test_scan_out`` bit is the last flip-flop of
 its chain, because scan stitching connects the chain to the port, while
@@ -962,3 +967,68 @@ with ``test_mode`` free (the ECO adds only a load to the net that drives the
 multiplexers), and by simulation of the ECO's netlist with ``test_mode`` high: the scan shift
 through all eight chains with its capture step, and the testbench's reset
 run on both netlists, which raises ``test_mode`` with the core in reset.
+
+Release 2.0: 130 MHz speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 adds a speed grade for carriers of up to 130 Msym/s: clk_core
+at 130 MHz (7.692 ns), with the same function at every port, cycle for
+cycle. One layout serves both grades. It is signed off at 115 MHz by the
+configuration windhover_bha and at 130 MHz by windhover_bha_130, and it
+stays inside the outline of release 1.0. Every other target stays.
+
+The testbench is that of release 1.3, held. The grade's bench runs are its
+runs with ``+period_ns=7.692``: the workload then carries 130.005 Msym/s,
+with the same APB wait states, and the detection event still comes 11
+edges after the last header symbol, so no stage may be added to the
+detection path.
+
+Changes
+^^^^^^^
+
+* Scan stitching gates each ``test_scan_out`` bit with ``test_mode``, as the
+  release 1.3 ECO did on the routed layout: eight ``sg13g2_and2_1`` at the
+  scan output ports and one ``sg13g2_buf_2`` on ``test_mode`` for them
+  (``flow/scan_stitch.tcl``; scan document, section Scan outputs in
+  operation).
+* The REF readback from ``u_ctrl.ref_addr`` to ``u_ctrl.reg_rdata`` is
+  timed in two cycles, as the state machine runs it (``ref_addr`` loads on
+  the DECODE edge, REF_WAIT follows, and ``reg_rdata`` takes the data on the
+  REF_READ edge, since its clock gate is off in REF_WAIT). The assertion
+  ``ref_two_cycles`` in ``whb_ctrl`` ends any simulation in which
+  ``reg_rdata`` takes REF data one edge after ``ref_addr`` changed; the REF
+  write path stays a one-cycle path.
+* The functional constraints take the clk_core period from the
+  configuration; the flow closes the layout at 7.692 ns.
+* Global placement keeps the cell density under each TopMetal1 strap at
+  40% or less. The via stack under a strap leaves 3 vertical tracks in a
+  gcell, and every global-route overflow since release 1.1 lay in such
+  gcells (runs/24_strap_density.rst).
+
+No other RTL change was needed: the layout closes at 7.692 ns by placement
+and repair (runs/24_strap_density.rst), so the units are those of release
+1.3 and no equivalence against them is needed beyond the sign-off's own
+comparison of the final netlist with the RTL.
+
+Room in the outline of release 1.0
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The die-area goal is the outline of release 1.0. The floorplan rule (52%
+starting utilization with every flip-flop counted as a scan flip-flop, 1.3
+: 1, the same margins) leaves this room for synthesized area before the
+outline would grow past it:
+
+==================================================== ==========================
+Step                                                 Value
+==================================================== ==========================
+release 1.0 core, 1,936.32 × 1,489.32 µm             2,883,800 µm²
+cells and macros at 52% of it                        1,499,576 µm²
+less the macros (728,378 µm²)                        771,198 µm²
+standard cells with scan flip-flops, release 1.3     738,259 µm²
+room                                                 32,939 µm² (4.5%)
+==================================================== ==========================
+
+An RTL change for the grade could have added at most 4.5% to the
+synthesized cell area, scan flip-flops counted, before the outline had to
+grow beyond that of release 1.0. None was made.
+
