@@ -36,5 +36,8 @@ to_ns = "window_end_ns"
 # from the workload's counted accesses in the power window and the kit's
 # typical clock-pin energies
 # (scripts/macro_power.py on the power run's activity and instance table).
-macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 0.027
+# The workload is the same cycle for cycle at 7.692 ns, so the accesses are
+# those of the 115 MHz grade in a window of 352.9 us instead of 398.9 us:
+# 0.0280 and 0.0034 mW per instance.
+macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 0.028
 macro_mw.RM_IHPSG13_1P_512x16_c2_bm_bist = 0.003
