@@ -172,6 +172,23 @@ equiv-130-fail: $(LAYOUT_DIR)/6_final.odb grade-design
 	  --out $(BUILD)/signoff_gate_removed -j $(THREADS)
 	python3 scripts/expect_check_fail.py $(BUILD)/signoff_gate_removed/report.json --mention 'test_scan_out[3]' equiv rtl
 
+# The REF readback's worst setup and hold paths at each grade's period,
+# from the two-cycle path's start to its end, on the final DEF with the
+# grade's sign-off parasitics (after make signoff)
+PATH_FROM ?= u_ctrl.ref_addr[*
+PATH_TO ?= u_ctrl.reg_rdata[*
+.PHONY: ref-readback-slack
+ref-readback-slack:
+	@for grade in 115 130; do \
+	  dir=$(BUILD)/signoff/$(TOP)$$( [ $$grade = 115 ] || echo _$$grade ); \
+	  period=$$( [ $$grade = 115 ] && echo $(PERIOD_115) || echo $(PERIOD_130) ); \
+	  DEF=$(abspath $(LAYOUT_DIR)/6_final.def) SPEF_DIR=$(abspath $$dir)/parasitics PERIOD=$$period \
+	    FROM='$(PATH_FROM)' TO='$(PATH_TO)' REPORT=$(abspath $(BUILD))/ref_readback_$$grade.rpt \
+	    $(OPENROAD) scripts/report_path_slack.tcl > $(BUILD)/ref_readback_$$grade.log 2>&1 \
+	    || { tail -20 $(BUILD)/ref_readback_$$grade.log; exit 1; }; \
+	  grep '^path slack:' $(BUILD)/ref_readback_$$grade.log; \
+	done
+
 # window activity and grid current density of the 130 MHz grade's workload
 .PHONY: own-checks-130 window-activity-130 current-density-130
 IR_130_DIR := $(SIGNOFF_130_DIR)/ir
