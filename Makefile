@@ -54,11 +54,13 @@ space := $(subst ,, )
 
 # Rewrite the hash file $(1) of the files $(2) and the words $(3) only when
 # it changes, so that a stage reruns on new content and never on a new date.
+# Each call writes a temporary file of its own, so that two makes in one
+# build folder do not take each other's.
 define update_hash
 	@mkdir -p $(dir $(1))
-	@{ echo '$(3)'; sha256sum $(2); } > $(1).tmp
-	@if cmp -s $(1).tmp $(1); then rm -f $(1).tmp; \
-	 else mv -f $(1).tmp $(1); echo "make: inputs of $(1) changed"; fi
+	@tmp=$$(mktemp $(1).XXXXXX) && { echo '$(3)'; sha256sum $(2); } > $$tmp \
+	 && if cmp -s $$tmp $(1); then rm -f $$tmp; \
+	 else mv -f $$tmp $(1); echo "make: inputs of $(1) changed"; fi
 endef
 
 include tools/tools.mk
@@ -193,10 +195,10 @@ ref-readback-slack:
 .PHONY: own-checks-130 window-activity-130 current-density-130
 IR_130_DIR := $(SIGNOFF_130_DIR)/ir
 
-window-activity-130:
+window-activity-130: grade-design
 	python3 scripts/window_activity.py --signoff $(SIGNOFF_130_DIR) --netlist $(LAYOUT_DIR)/6_final.v \
-	  --def $(LAYOUT_DIR)/6_final.def --config $(SIGNOFF_130_CONFIG) --min-delay-line-share $(MIN_DELAY_LINE_SHARE) \
-	  --csv $(BUILD)/window_activity_130.csv
+	  --def $(LAYOUT_DIR)/6_final.def --config $(SIGNOFF_130_CONFIG) --design $(GRADE_130_DESIGN) \
+	  --min-delay-line-share $(MIN_DELAY_LINE_SHARE) --csv $(BUILD)/window_activity_130.csv
 
 current-density-130:
 	$(MAKE) --no-print-directory current-density IR_DIR=$(IR_130_DIR)
