@@ -29,36 +29,35 @@ at every corner.
 
 Balance the demodulator's tree against the clock tree paths of the block's
 timing model, ``max_clock_tree_path`` and ``min_clock_tree_path`` on
-``clk_core`` (1.601 ns and 1.072 ns at the slow corner and zero slew). Your
+``clk_core`` (1.320 ns and 0.931 ns at the slow corner and zero slew). Your
 tree builder and timer read them at the slew that your tree delivers at the
 pin. They give the latest and earliest arrival at a register of the block,
 counted from the ``clk_core`` pin without derates, which is the basis on
 which a tree builder balances. The model's arcs carry the block's derates,
 and your timer still checks the sample and event paths in full with them.
 
-Do not balance against the measured insertion in the table below (1.767 ns
+Do not balance against the measured insertion in the table below (1.566 ns
 at slow). It is the block's own limit check and also counts the 5% late
-derate (0.080 ns at slow) and the sg13g2_buf_4 that the constraints put in
-front of the pin (0.109 ns), less 0.023 ns from the check's own extraction.
+derate (0.066 ns at slow) and the sg13g2_buf_4 that the constraints put in
+front of the pin (0.191 ns), less 0.011 ns from the check's own extraction.
 Your tree takes the place of that driver. Note that the port budgets count
-from the mean register arrival, 1.490 ns at slow without derates, so a tree
-balanced to the latest register clocks the demodulator up to 0.111 ns after
+from the mean register arrival, 1.239 ns at slow without derates, so a tree
+balanced to the latest register clocks the demodulator up to 0.081 ns after
 the edge that the budgets assume.
 
 =================================== ======== ======== ========
 Figure (ns)                         slow     typ      fast
 =================================== ======== ======== ========
-clk_core insertion, model           1.601    1.012    0.670
-clk_core earliest register, model   1.072    0.676    0.448
-pclk insertion, model               0.584    0.377    0.262
-clk_core insertion, measured        1.767    1.148    0.795
-clk_core skew, measured             0.522    0.320    0.208
+clk_core insertion, model           1.320    0.827    0.552
+clk_core earliest register, model   0.931    0.575    0.377
+pclk insertion, model               0.755    0.474    0.325
+clk_core insertion, measured        1.566    1.010    0.700
+clk_core skew, measured             0.406    0.264    0.193
 =================================== ======== ======== ========
 
-The figures come from the final layout of release 1.1, built from commit
-6f54ce4 (runs/14_clean_signoff.rst). The views and the clock check of the
-release 1.3 ECO's layout gave the same figures to the picosecond
-(runs/20_scan_out_eco.rst). The model rows
+The figures come from the final layout of release 2.0, built from commit
+6a0bba8 (runs/25_clean_signoff.rst); they are the same for both speed
+grades, since the grades share the layout and the models. The model rows
 are the ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of the
 clock pins in each corner's Liberty model, at zero input slew. Registers
 there are the flip-flops and macro clock pins, and clock gates do not
@@ -68,11 +67,11 @@ timed from the clock source through the sg13g2_buf_4 driver of the
 constraints. Insertion there is the latest arrival at any sink, and skew
 is the latest less the earliest. The run record Model clock insertion
 splits the difference between the two by cause for release 1.0. The clock
-check measures clk_core only, and pclk, which has no limit of its own, was
-not measured again for release 1.1. At the slow corner the earliest
-clk_core sink is an SRAM clock pin, which the tree clocks about 0.3 ns
-early for hold, and the latest a reference word register of a correlator
-segment, behind its clock gate.
+check measures clk_core only, and pclk, which has no limit of its own, is
+given by the models alone. At the slow corner the earliest clk_core sink is
+an SRAM clock pin (``A_BIST_CLK`` of record bank 0, word 0), which the tree
+clocks early for hold, and the latest a register of the register map
+(``u_ctrl.pause[6]``).
 
 In scan shift both clock ports take the tester clock at 25 MHz (40 ns).
 
@@ -227,11 +226,21 @@ Coordinates are in µm from the lower left corner of the block
 The block's static IR drop target is 2% per rail at 1.25 times the power
 of its power-virus workload, which is 1.6% at the workload's own power.
 The chip grid down to the taps adds its own drop, so your budget for the
-chip grid is the chip's allowance less this 2%. The workload takes
-75.46 mW, and the block's worst static drop is 0.268% of 1.2 V at that
-power and 0.335% at 1.25 times it (release 1.2, runs/18_clean_signoff.rst).
-At 1.25 times that power the grid's worst segment carries 0.591 of its DC
-current limit. The IR drop report gives the details.
+chip grid is the chip's allowance less this 2%. The power follows the
+grade (release 2.0, runs/25_clean_signoff.rst):
+
+============================ ============== ==============
+Figure                       115 MHz        130 MHz
+============================ ============== ==============
+workload power               80.23 mW       90.62 mW
+worst static drop, VSS       0.314%         0.355%
+at 1.25 times the power      0.393%         0.444%
+worst current density at     0.556 of the   0.629 of the
+1.25 times                   DC limit       DC limit
+============================ ============== ==============
+
+Size the chip grid for the grade you run. The IR drop report gives the
+details.
 
 Metal fill
 ----------

@@ -16,6 +16,50 @@ the same drop at both rails to the microvolt, 75.46 mW, and the same worst
 current density, because the ECO adds nine small cells under the north test
 pins and its gates are held at 0 in operation (runs/20_scan_out_eco.rst).
 
+Release 2.0: two speed grades
+-----------------------------
+
+Release 2.0 has a new layout, signed off at 115 MHz and at 130 MHz, in the
+outline and with the grid of release 1.1. Each grade's sign-off runs the
+same workload of the held testbench at its own period (the same cycles,
+352.87 µs at 7.692 ns against 398.93 µs at 8.695 ns) and derives
+``macro_mw`` from its own window (0.028 and 0.003 mW per macro at 130 MHz,
+0.027 and 0.003 at 115 MHz). The figures come from the clean run of
+runs/25_clean_signoff.rst; ``make window-activity`` and ``make
+current-density``, and their ``-130`` forms, give them.
+
+=================================== ============== ============== ==============
+Figure                              Release 1.3    Release 2.0,   Release 2.0,
+                                    (115 MHz)      115 MHz        130 MHz
+=================================== ============== ============== ==============
+workload power                      75.46 mW       80.23 mW       90.62 mW
+of it in the clock network          18.79 mW       22.42 mW       25.31 mW
+sequential                          40.38 mW       41.25 mW       46.60 mW
+combinational                       13.82 mW       14.09 mW       15.93 mW
+macros                              2.47 mW        2.47 mW        2.77 mW
+worst drop VSS at the workload's    0.268%         0.314%         0.355%
+power
+worst drop VDD at the workload's    0.240%         0.260%         0.294%
+power
+worst drop at 1.25 times, VSS /     0.335% /       0.393% /       0.444% /
+VDD                                 0.300%         0.325%         0.367%
+worst current density at 1.25       0.591          0.556          0.629
+times, share of the limit           (Metal1 rail)  (Metal1)       (Metal1)
+delay-line bits toggling every      100%           100%           100%
+cycle
+=================================== ============== ============== ==============
+
+Both grades' worst drop lies at the west edge of correlator segment 7's
+delay line (x = 18 to 23 µm), where release 1.3 had it in segment 6. The
+power of the 115 MHz grade rose by 4.77 mW with the layout: 3.63 mW in the
+clock network, which has 297 more tree buffers and 276 more clock-gate
+copies, 0.87 mW in the sequential and 0.27 mW in the combinational group. At 130 MHz the
+power scales with the clock, 90.62 / 80.23 = 1.13 against 8.695 / 7.692 =
+1.13. The limits of 1.6% at the workload's power and 2% at 1.25 times it
+are met with more than four times the drop in hand, and the grid is that of
+release 1.1. The sections below give the release 1.2 layout's figures in
+detail; they were not written again for release 2.0.
+
 Workload
 --------
 

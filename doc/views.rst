@@ -18,7 +18,10 @@ File                                     Content
                                          stitched, without filler cells
 ``windhover_bha_<corner>.lib``           timing model of the func mode at one corner
 ``windhover_bha_<corner>.spef``          parasitics of the final wires at one corner
-``func.sdc``, ``shift.sdc``              the constraints of both modes, unchanged
+``func_115.sdc``, ``func_130.sdc``,      the functional constraints of each speed
+``shift.sdc``                            grade (``func.sdc`` behind the grade's
+                                         ``set CLK_CORE_PERIOD``) and those of
+                                         scan shift
 ======================================== ==========================================
 
 The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The SRAMs
@@ -96,16 +99,20 @@ and SPEF alone and the model's constraints without their derates, and
 stops if either ``clk_core`` path at zero slew differs from the block's
 latest or earliest register by more than 2 ps. It lists the arrivals with
 the derates and with the functional constraints' input driver beside them.
-On the final layout of release 1.1 (runs/14_clean_signoff.rst) it gave:
+On the final layout of release 2.0 (runs/25_clean_signoff.rst) it gave:
 
 ==================================== ======== ======== ========
 clk_core latest register (ns)        slow     typ      fast
 ==================================== ======== ======== ========
-model, ``max_clock_tree_path``       1.601    1.012    0.670
-block from the pin, no derates       1.601    1.012    0.670
-block from the pin, 5% derates       1.681    1.063    0.703
-block behind sg13g2_buf_4, derates   1.790    1.125    0.738
+model, ``max_clock_tree_path``       1.320    0.827    0.552
+block from the pin, no derates       1.320    0.827    0.552
+block from the pin, 5% derates       1.386    0.868    0.580
+block behind sg13g2_buf_4, derates   1.577    0.977    0.638
 ==================================== ======== ======== ========
+
+One set of models serves both speed grades: the arcs do not depend on the
+clock period, and the models are written with the flow's period of
+7.692 ns. The grade's SDC carries its period.
 
 The run record Model clock insertion gives the same split for release
 1.0.
@@ -122,10 +129,10 @@ be tighter than the block.
 Results
 -------
 
-These figures come from ``make views`` and ``make views-readback`` on the
-final layout of release 1.1, built from commit 6f54ce4
-(runs/14_clean_signoff.rst), die 1,936.80 × 1,496.88 µm. The slack is that
-of the block in the session that wrote the model. The insertion delays are
+These figures come from ``make views`` on the final layout of release 2.0,
+built from commit 6a0bba8 (runs/25_clean_signoff.rst), die 1,936.80 ×
+1,496.88 µm. The slack is that of the block in the session that wrote the
+model, at the flow's period of 7.692 ns and with the flow's extraction. The insertion delays are
 the model's ``max_clock_tree_path`` at zero slew on the clock pin, without
 derates. The clock-to-output delay of release 1.0 (1.805 ns at slow to
 ``evt_data[0]``) was read back by linking the model as a block and was not
@@ -134,24 +141,26 @@ read again.
 =============================== ======== ======== ========
 Figure                          slow     typ      fast
 =============================== ======== ======== ========
-Worst setup slack               0.219 ns 3.474 ns 3.765 ns
-Worst hold slack                0.228 ns 0.137 ns 0.078 ns
-clk_core insertion delay        1.601 ns 1.012 ns 0.670 ns
-pclk insertion delay            0.584 ns 0.377 ns 0.262 ns
+Worst setup slack               0.164 ns 2.542 ns 2.753 ns
+Worst hold slack                0.244 ns 0.143 ns 0.080 ns
+clk_core insertion delay        1.320 ns 0.827 ns 0.552 ns
+pclk insertion delay            0.755 ns 0.474 ns 0.325 ns
 =============================== ======== ======== ========
 
 =============================== ===========================
 View                            Size (bytes)
 =============================== ===========================
-GDS                             72,674,698
-LEF                             86,446
-Netlist                         10,099,357
-SPEF, slow and fast             72,566,740
-SPEF, typ                       72,566,737
-Liberty, slow / typ / fast      581,473 / 580,728 / 583,124
+GDS                             73,204,822
+LEF                             86,104
+Netlist                         10,296,396
+SPEF, slow and fast             71,512,889
+SPEF, typ                       71,512,886
+Liberty, slow / typ / fast      548,258 / 562,435 / 565,141
+SDC, func_115 / func_130 /      5,494 / 5,494 / 2,942
+shift
 =============================== ===========================
 
-The abstract read back into the router with 195 pins (84 on Metal3, 109 on
+In release 1.1 the abstract read back into the router with 195 pins (84 on Metal3, 109 on
 Metal2 and the ten TopMetal2 taps), and no pin shape overlaps an
 obstruction. Every window leaves exactly its layer's spacing (0.6 µm or
 5 µm) between a pin and the obstruction. This was measured once
