@@ -21,7 +21,7 @@ CORRELATOR_ROWS = [
     (r"g_segment\[(\d+)\]\.u_segment/", "segment {0}"),
     (r"u_freq/", "frequency estimator (u_freq)"),
     (r"ref_word$", "reference store"),
-    (r"(negative_i|negative_q|count_segment|count_busy)$", "negative-part counts"),
+    (r"(negative_i|negative_q|count_segment|count_busy|count_tap)$", "negative-part counts"),
     (r"(power|metric)$", "squares and ten-way sum"),
     (r"(held_metric|held_time|held_seen|held_s|held_t|late_s|late_t)$", "peak and held working set"),
     (r"(det_valid|det_data|window_count|last_metric)$", "detection"),
