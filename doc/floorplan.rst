@@ -136,7 +136,13 @@ Placement
 ---------
 
 Global placement is wirelength-driven at a target density of 0.55, and no
-cells are padded. The scan chains are then stitched by location, every
+cells are padded. From release 2.0 on it also keeps the cell density at 40%
+or less under each TopMetal1 strap, through blockages with a density cap
+that are removed once global placement is done. The via stack of a strap
+leaves three vertical tracks in a gcell beneath it, and every global-route
+overflow of releases 1.1 to 1.3, and of the first 130 MHz layouts, lay
+under a strap of the dense part of the grid; the release 2.0 layout routes
+globally with no overflow (runs/24_strap_density.rst). The scan chains are then stitched by location, every
 signal port is buffered, tie cells are shared and the wide nets get planned
 trees. The design is repaired for slew, load and setup on placement wires
 before legalization, on the nets that break a limit or lie on a failing

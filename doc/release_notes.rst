@@ -1,6 +1,52 @@
 Windhover-BHA releases
 ======================
 
+Release 2.0
+-----------
+
+Release 2.0 adds a 130 MHz speed grade, for carriers of up to 130 Msym/s,
+in the outline of release 1.0. The function at every port is that of
+release 1.3, cycle for cycle, and the testbench of release 1.3 is held. One
+layout is signed off at 115 MHz (configuration windhover_bha) and at
+130 MHz (windhover_bha_130). The layout and figures come from one ``make
+signoff`` in a fresh clone of commit 6a0bba8 with an empty build folder
+(runs/25_clean_signoff.rst). The release commit, which the README's
+release table names, adds documents, run records and a mended report script
+(``scripts/area_breakdown.py``) to that commit; ``signoff run --release``
+of both configurations on its build is recorded in runs/26_release.rst.
+
+=================================== ============== ============== ==============
+Figure                              Release 1.3    Release 2.0,   Release 2.0,
+                                                   115 MHz        130 MHz
+=================================== ============== ============== ==============
+clk_core setup slack (slow)         +0.337 ns      +1.179 ns      +0.176 ns
+hold slack (fast)                   +0.091 ns      +0.093 ns      +0.093 ns
+synthesized standard cells          34,934         35,025         the same
+placed cells without fill           42,804         44,736         the same
+cell area                           862,831 µm²    891,888 µm²    the same
+die area                            2,899,157 µm²  2,899,157 µm²  the same
+workload power                      75.46 mW       80.23 mW       90.62 mW
+worst static drop at 1.25 times     0.335%         0.393%         0.444%
+throughput                          115.01 Msym/s  115.01 Msym/s  130.005 Msym/s
+=================================== ============== ============== ==============
+
+For chip integration:
+
+* Choose the grade by the highest symbol rate of the demodulator and run
+  clk_core at its frequency (integration notes, section Speed grades). The
+  hand-off views carry the functional SDC of each grade
+  (``func_115.sdc``, ``func_130.sdc``) and one set of layout, abstract,
+  netlist, parasitics and timing models for both.
+* At 130 MHz hold ``rst_core_n`` low for at least 9 clk_core and 3 pclk
+  cycles.
+* The views come from ``build/views`` (``make views``) again; the scan
+  output gates are part of the layout from scan stitching on.
+* The layout is new: placement, clock tree and routing differ from release
+  1.3, and the model's clock tree paths with them (integration notes,
+  section Clocks).
+
+The README lists what stays open.
+
 Release 1.3
 -----------
 

@@ -1006,9 +1006,10 @@ Changes
   gcells (runs/24_strap_density.rst).
 
 No other RTL change was needed: the layout closes at 7.692 ns by placement
-and repair (runs/24_strap_density.rst), so the units are those of release
-1.3 and no equivalence against them is needed beyond the sign-off's own
-comparison of the final netlist with the RTL.
+and repair (runs/24_strap_density.rst), so the units' logic is that of
+release 1.3. The register map, whose file gained only the assertion, was
+proved equal to its release 1.3 form by the equivalence checker
+(runs/25_clean_signoff.rst).
 
 Room in the outline of release 1.0
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

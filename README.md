@@ -2,10 +2,11 @@
 
 Windhover-BHA is the beam-hopping illumination analyzer of a satellite
 carrier-monitoring receiver. It follows the demodulator's timing recovery on
-a beam-hopping DVB-S2X downlink, takes one complex symbol per cycle at
-115 Msym/s, marks dwell boundaries, finds superframe headers with a 270-tap
-correlator, logs one 128-bit record per dwell, searches the dwell sequence
-for the hopping period, and reports on a 64-bit event bus and over APB. It is
+a beam-hopping DVB-S2X downlink, takes one complex symbol per cycle at up to
+115 Msym/s, or 130 Msym/s in the faster speed grade, marks dwell
+boundaries, finds superframe headers with a 270-tap correlator, logs one
+128-bit record per dwell, searches the dwell sequence for the hopping
+period, and reports on a 64-bit event bus and over APB. It is
 one flat block in IHP SG13G2 with ten SRAM macros, full scan, clock gating
 and a March memory BIST.
 
@@ -13,55 +14,62 @@ and a March memory BIST.
 
 ## Targets and results
 
-Every figure is that of release 1.3, the scan output gating ECO on the
-layout of release 1.2, and comes from its sign-off in the clean run of
-[runs/20_scan_out_eco.rst](runs/20_scan_out_eco.rst) unless another record
-is named. That run gives the figures of the release 1.2 layout beside
-them, which equal those of
-[runs/18_clean_signoff.rst](runs/18_clean_signoff.rst). The figures of
-release 1.0 are in [runs/08_clean_signoff.rst](runs/08_clean_signoff.rst).
+Every figure is that of release 2.0, one layout signed off at 115 MHz by
+the configuration windhover_bha and at 130 MHz by windhover_bha_130, and
+comes from the clean run of
+[runs/25_clean_signoff.rst](runs/25_clean_signoff.rst) unless another
+record is named. That record also gives the figures of release 1.3 beside
+them.
 
-| Target | Limit | Result | Run |
+| Target | Limit | 115 MHz grade | 130 MHz grade |
 |---|---|---|---|
-| clk_core at slow, 1.08 V, 125 C, 250 ps setup uncertainty, 5% OCV | 8.695 ns, slack >= 0 | +0.337 ns slack | 20_scan_out_eco |
-| hold, 50 ps uncertainty, every corner and mode | slack >= 0 | +0.091 ns slack (fast) | 20_scan_out_eco |
-| pclk 50 MHz asynchronous, scan shift 25 MHz | slack >= 0 in func and shift | met, reset removal in shift +0.173 ns (fast) | 20_scan_out_eco |
-| I/O budgets: samples 3.5 ns in, events 4.3 ns out, APB 9 ns | as specified | met (sdc, slack) | 20_scan_out_eco |
-| clk_core insertion delay, every corner | at most 3.0 ns | 1.767 ns (slow) | 20_scan_out_eco |
-| clk_core skew, every corner, macro clock pins included | at most 0.6 ns | 0.522 ns (slow) | 20_scan_out_eco |
-| static IR drop at 1.25 times the virus workload's power | at most 2% per rail | 0.335% (VSS), 0.300% (VDD), at 75.46 mW | 20_scan_out_eco |
-| grid current density at 1.25 times that power | technology LEF's DC average limits | at most 0.591 of the limit (Metal1 rail) | 20_scan_out_eco |
-| last header symbol to its detection event | at most 12 cycles | 11 cycles | 20_scan_out_eco |
-| sustained sample rate | 115 Msym/s | 115.01 Msym/s | 20_scan_out_eco |
-| memory BIST on the final netlist | passes | passes | 20_scan_out_eco |
-| die area | at most 2,958,200 um2 | 2,899,157.18 um2 (1,936.80 x 1,496.88 um) | 20_scan_out_eco |
-| size | about 32,000 cells | 34,934 synthesized (standard cells), 42,804 placed without fill | 20_scan_out_eco |
-| `test_scan_out` in operation | 0 while `test_mode` is low | proved equal to the RTL's 0 with `test_mode` held low; testbench check in every clk_core cycle on the RTL and both netlists | 20_scan_out_eco |
-| `test_scan_out` in shift, every corner | slack >= 0 | setup +21.587 ns (slow), hold +0.358 ns (fast) | 20_scan_out_eco |
-| ECO against the release 1.2 database | bounds of the specification's ECO section | 9 cells added (at most 11), none removed, resized or moved, 20 nets rerouted (at most 36) | 20_scan_out_eco |
-| starting utilization, outline 1.3 : 1 | 52% | 51.91%, core 1,916.64 x 1,474.20 um | 20_scan_out_eco |
+| clk_core at slow, 1.08 V, 125 C, 250 ps setup uncertainty, 5% OCV | slack >= 0 at 8.695 ns, and at 7.692 ns | +1.179 ns | +0.176 ns |
+| hold, 50 ps uncertainty, every corner and mode | slack >= 0 | +0.093 ns (fast) | +0.093 ns (fast) |
+| pclk 50 MHz asynchronous, scan shift 25 MHz | met in func and shift | met | met |
+| I/O budgets: samples 3.5 ns in, events 4.3 ns out, APB 9 ns | as specified | met (sdc, slack) | met (sdc, slack) |
+| clk_core insertion delay, every corner (own check) | at most 3.0 ns | 1.566 ns (slow) | the same layout |
+| clk_core skew, every corner, macro clock pins included (own check) | at most 0.6 ns | 0.406 ns (slow) | the same layout |
+| static IR drop at 1.25 times the workload's power | at most 2% per rail | 0.393% (VSS), 0.325% (VDD), at 80.23 mW | 0.444% (VSS), 0.367% (VDD), at 90.62 mW |
+| grid current density at 1.25 times that power (own check) | technology LEF's DC average limits | at most 0.556 of the limit (Metal1) | at most 0.629 of the limit (Metal1) |
+| throughput, held bench | 115 Msym/s at 8.695 ns, 130 Msym/s at 7.692 ns | 115.01 Msym/s | 130.005 Msym/s |
+| last header symbol to its detection event | at most 12 cycles | 11 cycles | 11 cycles |
+| memory BIST on the final netlist | passes | passes | passes |
+| die area (locked goal) | at most 2,958,200 um2, the outline of release 1.0 | 2,899,157.18 um2 (1,936.80 x 1,496.88 um) | the same layout |
+| starting utilization, outline 1.3 : 1 | 52% | 51.90%, core 1,916.64 x 1,474.20 um | the same layout |
+| scan | eight chains shifted on the final netlist, with the capture step | passes | the same netlist |
+| size | about 32,000 cells | 35,025 synthesized (standard cells), 44,736 placed without fill | the same layout |
+| `test_scan_out` in operation | 0 while `test_mode` is low | testbench check in every clk_core cycle on the RTL and the netlist | proved equal to the RTL's 0 with `test_mode` held low (110 of 110 outputs) |
+
+The worst setup path at 7.692 ns runs from the clock pin of record bank 2's
+SRAM to its read register (6.749 ns from `A_CLK` to `A_DOUT[24]`), and the
+REF readback, now timed in two cycles, has +6.327 ns over its two periods
+(`make ref-readback-slack`).
 
 ### Placed cells by origin
 
-| Origin | Release 1.0 | Release 1.1 and 1.2 | Release 1.3 |
-|---|---|---|---|
-| synthesized logic still in place | 37,360 | 34,788 | 34,788 |
-| tie cells, one for up to eight pins within 100 um | 851 | 964 | 964 |
-| port buffers | 188 | 188 | 188 |
-| planned trees of the scan enable, the reset and the gate enables | 1,187 | 2,221 | 2,221 |
-| design repair (slew, load, fanout) | 1,762 | 821 | 821 |
-| setup repair | 2,503 | 107 | 107 |
-| clock-gate copies | 1,062 | 1,886 | 1,886 |
-| clock tree buffers | 1,192 | 949 | 949 |
-| hold cells, most of them on paths into SRAM pins | 1,574 | 867 | 867 |
-| antenna diodes | 1 | 4 | 4 |
-| functional ECO cells | | | 9 |
-| placed cells without fill | 47,680 | 42,795 | 42,804 |
+| Origin | Release 1.0 | Release 1.1 and 1.2 | Release 1.3 | Release 2.0 |
+|---|---|---|---|---|
+| synthesized logic still in place | 37,360 | 34,788 | 34,788 | 34,617 |
+| tie cells, one for up to eight pins within 100 um | 851 | 964 | 964 | 931 |
+| port buffers | 188 | 188 | 188 | 188 |
+| planned trees of the scan enable, the reset and the gate enables | 1,187 | 2,221 | 2,221 | 2,426 |
+| design repair (slew, load, fanout) | 1,762 | 821 | 821 | 756 |
+| setup repair | 2,503 | 107 | 107 | 1,147 |
+| clock-gate copies | 1,062 | 1,886 | 1,886 | 2,162 |
+| clock tree buffers | 1,192 | 949 | 949 | 1,246 |
+| hold cells, most of them on paths into SRAM pins | 1,574 | 867 | 867 | 1,252 |
+| antenna diodes | 1 | 4 | 4 | 2 |
+| scan output gates and their `test_mode` buffer (release 1.3: the ECO's cells) | | | 9 | 9 |
+| placed cells without fill | 47,680 | 42,795 | 42,804 | 44,736 |
 
-`make cell-count` gives this table for the final layout of release 1.2,
-`make eco1-cell-count` for the ECO's layout, and
+`make cell-count` gives this table for the final layout, and
 `make area-breakdown` the synthesized cells and area by unit and by
 correlator sub-block ([runs/10_area_breakdown.rst](runs/10_area_breakdown.rst)).
+In release 2.0 the row of scan output cells counts the eight gates and the
+buffer that scan stitching adds; the count's own row for them is "scan
+output buffers and test_mode gates", which also holds the stitch buffers
+that replace a synthesized one where none could be reused (none in this
+layout).
 
 ## Releases
 
@@ -76,9 +84,17 @@ A release is named by its commit. The repository carries no release tags.
 
 To rebuild a release, clone the repository, check out its commit, make
 `build/` empty (or a link to an empty folder) and run `make signoff`, then
-`make views` for the hand-off views (`make eco1-views` from release 1.3
-on). Every stage is rebuilt from the
+`make views` for the hand-off views. Every stage is rebuilt from the
 committed files of that commit.
+
+Release 1.3 stays buildable at its commit, b477a83: there `make signoff`
+rebuilds and signs off the release 1.2 layout, then runs the ECO and its
+own sign-off configuration, and `make eco1-views` writes the ECO's views to
+`build/eco1/views`. Its lock check compares the checkout with a lock beside
+it, if there is one: beside the lock of release 2.0, which holds another
+bench and other limits, it would fail (design review, finding S4); in a
+fresh clone with no lock beside it, `signoff lock` gives `LOCK N/A`, and
+the recorded `SIGNOFF PASS` holds ([runs/26](runs/26_release.rst)).
 
 Release 1.0 is the block as it was first handed to chip integration.
 `signoff run signoff/windhover_bha.toml --release` on its build gave
@@ -188,6 +204,45 @@ commit's build gave `SIGNOFF PASS windhover_bha_eco1: 31 passed` with
 nothing open, and `.ci/run` from a fresh clone with an empty HOME passed in
 11 minutes 46 seconds ([runs/21_release.rst](runs/21_release.rst)).
 
+Release 2.0 adds a 130 MHz speed grade in the outline of release 1.0, with
+the testbench of release 1.3 held and the same function at every port,
+cycle for cycle. One layout is signed off at 115 MHz and at 130 MHz. Its
+figures come from one `make signoff` in a fresh clone of commit 6a0bba8
+([runs/25_clean_signoff.rst](runs/25_clean_signoff.rst)). What changed:
+
+- Scan stitching gates each `test_scan_out` bit with `test_mode`, as the
+  ECO of release 1.3 did on the routed layout, and the ECO's script,
+  configuration, patches and targets are gone. The floorplan and scan
+  check, the scan shift test with its capture step and the four-state
+  check of `test_scan_out` are base checks, each seen to fail on its bad
+  input ([runs/23_gating_in_flow.rst](runs/23_gating_in_flow.rst)).
+- The functional constraints take the clk_core period from the
+  configuration: 8.695 ns in `signoff/windhover_bha.toml`, 7.692 ns in
+  `signoff/windhover_bha_130.toml`, which also holds `test_mode` low and
+  compares `test_scan_out`. Both include
+  `signoff/windhover_bha_common.toml` and judge the one layout, which the
+  flow closes at 7.692 ns. The grade's design description
+  (`make grade-design`) runs the held bench's runs with `+period_ns=7.692`.
+- The REF readback from `u_ctrl.ref_addr` to `u_ctrl.reg_rdata` is timed
+  in two cycles, as the state machine runs it, and the assertion
+  `ref_two_cycles` in `whb_ctrl` stops any simulation in which
+  `reg_rdata` takes REF data one edge after `ref_addr` changed
+  (`make ref-wait-plant` shows it failing on a copy without REF_WAIT).
+- Global placement keeps the cell density under every TopMetal1 strap at
+  40% or less. The via stack under a strap leaves three vertical tracks in
+  a gcell, and every global-route overflow since release 1.1 lay there;
+  the layout now routes with no overflow
+  ([runs/24_strap_density.rst](runs/24_strap_density.rst)).
+- No unit's logic changed: the release 1.3 RTL reached 7.692 ns by
+  placement and repair ([runs/22_grade130_start.rst](runs/22_grade130_start.rst)),
+  and the register map, whose file gained the assertion, was proved equal
+  to its release 1.3 form ([runs/25_clean_signoff.rst](runs/25_clean_signoff.rst)).
+
+Against release 1.3 the grade costs 91 synthesized and 1,932 placed cells
+(setup repair, hold cells and the clock tree), 29,058 um2 of cell area
+(+3.4%), and power: 80.23 mW at 115 MHz (75.46 mW in release 1.3) and
+90.62 mW at 130 MHz, all in the same outline.
+
 ## Using it
 
 The repository needs the IHP SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`, the
@@ -201,39 +256,40 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the sign-off command's lock, design and bench checks on the
-testbench and on the ECO's patched copy of it, the patched copy on RTL
-with `test_scan_out` planted non-zero, which it must fail, the
-correlator's compare bench against its release 1.0 form with the planted
-differences that it must report, the flow through placement (which stops on an unconstrained endpoint, a constraint
-that matches nothing, an illegal macro or an unconnected supply), the
-equivalence check of the placed netlist against the RTL, the early sign-off
-on the placed DEF, the floorplan and scan check, the memory BIST fault cases
-and the four-state reset check.
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks on the held testbench at 115 MHz and its bench runs at 130 MHz, the
+held bench on RTL copies with `test_scan_out` planted non-zero and on a
+register map without REF_WAIT, each of which it must fail, the scan
+checker's own tests, the correlator's compare bench against its release 1.0
+form with the planted differences that it must report, the flow through
+placement at 7.692 ns (which stops on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected
+supply), the equivalence check of the placed netlist against the RTL, the
+early sign-off on the placed DEF, the floorplan and scan check, the memory
+BIST fault cases and the four-state reset check.
 
     make signoff
 
-builds the layout to GDS, runs the whole sign-off
-(`signoff run signoff/windhover_bha.toml --record`, which writes the run's
-figures to runs/signoff.csv), then the cell count by origin and the
-project's own checks of what the command does not measure: the clock tree's insertion delay and
-skew, the floorplan and TopMetal2 taps, the four-state reset check on the
-RTL and on the final netlist, the scan shift of the final netlist through
-all eight chains, the BIST fault cases, the grid's current density at 1.25
-times the workload's power (`make current-density`) and the window
-activity (`make window-activity`). It then runs the ECO on the final
-database (`make eco1`), its GDS, its sign-off
-(`signoff run signoff/windhover_bha_eco1.toml --record`) and its own
-checks (`make eco1-own-checks`). `make views` writes the hand-off views
-(GDS, LEF, Liberty, netlist, SPEF, SDC) of the release 1.2 layout to
-`build/views`, and `make eco1-views` those of the ECO's layout to
-`build/eco1/views`.
+builds the layout to GDS and runs the whole sign-off of both grades on it:
+`signoff run signoff/windhover_bha.toml --record`, the cell count by origin
+and the project's own checks of what the command does not measure (the
+clock tree's insertion delay and skew, the floorplan, scan chains and
+TopMetal2 taps, the four-state reset check on the RTL and on the final
+netlist, the scan shift of the final netlist through all eight chains with
+its capture step, the BIST fault cases, the grid's current density at 1.25
+times the workload's power and the window activity), then
+`signoff run signoff/windhover_bha_130.toml --record` and the window
+activity and current density of the 130 MHz workload. Each `--record`
+writes the run's figures to runs/signoff.csv. `make views` writes the
+hand-off views (GDS, LEF, Liberty, netlist, SPEF, and the SDC of each
+grade) to `build/views`.
 
-    make eco1-own-checks-fail eco1-fail-on-base eco1-scan-out-slack
+    make own-checks-fail equiv-130-fail ref-readback-slack
 
-runs each own check of the ECO on its bad input, requires the ECO's
-configuration to fail on the release 1.2 layout, and reports the slack of
-`test_scan_out` in shift on both layouts, after a `make signoff`.
+after a `make signoff`, runs each own check on its bad input, requires the
+130 MHz configuration's equivalence and RTL checks to fail on a copy of the
+layout without one scan output gate, and reports the REF readback's worst
+setup and hold paths at each grade's period.
 
     make window-activity
 
@@ -244,15 +300,19 @@ every clk_core cycle (within 1%, and the target fails below 95%), the reads
 of the signature history, the records written and read in each bank, the
 share of cycles in which each clock gate is enabled, and the power by group
 and by unit. It writes the same figures to `build/window_activity.csv`.
+`make window-activity-130` does the same for the 130 MHz grade's run, into
+`build/window_activity_130.csv`.
 
     make own-checks-fail
 
 plants one fault for each own check (a moved macro, a moved pin, a skew
-limit below the measured skew, a tied scan input in the final netlist, a
-register without reset in the RTL, a delay-line bit left out of the
-sign-off run's activity and a grid rail segment with four times its
-current) and fails if a check does not catch it
-([runs/06_own_checks_fail.rst](runs/06_own_checks_fail.rst)).
+limit below the measured skew, a tied scan input in the final netlist, the
+scan output gates on the scan enable, one gate moved off `test_mode` in the
+placed DEF, the gates bypassed, a register without reset in the RTL, a
+delay-line bit left out of the sign-off run's activity and a grid rail
+segment with four times its current) and fails if a check does not catch
+it ([runs/06_own_checks_fail.rst](runs/06_own_checks_fail.rst),
+[runs/23_gating_in_flow.rst](runs/23_gating_in_flow.rst)).
 
 ## Documents
 
@@ -264,60 +324,57 @@ current) and fails if a check does not catch it
   [doc/scan.rst](doc/scan.rst), [doc/views.rst](doc/views.rst)
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
 - [doc/ir_report.rst](doc/ir_report.rst): the static IR drop report
-- [doc/release_notes.rst](doc/release_notes.rst): releases 1.0 to 1.3
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.0 to 2.0
 - [doc/design_review.rst](doc/design_review.rst): the review table
 
 ## Status
 
-At commit bf6a2b7 the design is signed off as release 1.3: one
-`make signoff` from a fresh clone gives SIGNOFF PASS for the release 1.2
-layout and for the ECO on it, and every own check of both passes
-([runs/20_scan_out_eco.rst](runs/20_scan_out_eco.rst)). signoff/pending is
-empty.
+At commit 6a0bba8 the design is signed off as release 2.0: one
+`make signoff` from a fresh clone gives SIGNOFF PASS for windhover_bha at
+115 MHz and for windhover_bha_130 at 130 MHz on the one layout, and every
+own check of both passes ([runs/25_clean_signoff.rst](runs/25_clean_signoff.rst)).
+The only list of open items is tb/pending, which holds the locked row alone:
+nothing that the sign-off command judges is open.
 
-Closed in release 1.3:
+Closed in release 2.0:
 
-- `test_scan_out` is 0 while `test_mode` is low, in the netlist as in the
-  RTL. The four-state reset check of the ECO's netlist judges it, and the
-  ECO's equivalence compares it. The checks of the release 1.2 layout,
-  which `make signoff` still runs first, leave it out as before, because
-  there the port is the last flop of each chain.
-- The scan case of `make own-checks-fail` plants its fault again. It had
-  tied a flop by a name that synthesis no longer gives since release 1.1,
-  so it could not plant it.
-
-Closed in release 1.2:
-
-- The workload is the power virus of the requirements, and the power and
-  the drop are those of its window.
-- The grid's current density is judged, with at least 40% margin on every
-  layer.
-- Mutants 13, 98 and 101 of the default draw and 27 of the seed-2 draw are
-  killed by tests.
-- The register write timing is checked with the request held as the APB
-  handshake holds it.
+- The layout closes at 130 MHz in the outline of release 1.0, with no RTL
+  change to any unit's logic.
+- Global route ends with no overflow. The one edge that every layout since
+  release 1.1 carried, and those that the first 130 MHz layouts added, lay
+  under TopMetal1 straps and are gone with the density cap there.
+- The test-mode side of the reset bypass and `test_scan_out` are both
+  compared by the equivalence checker on the one netlist: the base
+  configuration with `test_mode` free, the 130 MHz one with it held low.
+- The ECO's open points are gone with the ECO: no neighbouring net is moved
+  by a patch, the checks read the base layout, and the scan checker's own
+  tests are part of `make test`.
+- Two makes in one build folder no longer take each other's temporary hash
+  files.
 
 Open points, none of which the sign-off bars count as a failure:
 
-- The block has 34,934 synthesized and 42,804 placed cells against the
-  planned 32,000, and the correlator alone 22,151 against 14,500. The
+- The block has 35,025 synthesized and 44,736 placed cells against the
+  planned 32,000, and the correlator alone 22,204 against 14,500 (`make
+  area-breakdown`). The
   search is at 16 lanes, the smallest allowed. The held peak set and the
   frequency estimator's working set are the minimum that the
   specification derives, and the segments' tap selection and adder trees
-  (13,420 cells in release 1.0) carry the function itself, so the plan's
-  figure cannot be reached without cutting function. Keeping the segment
-  borders costs about 800 cells and keeps the readback out of the register
-  file.
-- Global route ends with one gcell edge one track over the capacity left
-  after the layer reserves, with free real tracks there; detailed routing
-  is clean.
-- Four mutants survive the default draw (14, 91, 95, 105) and six the
-  seed-2 draw (20, 29, 92, 93, 101, 111), and every bar passes (29 of 30
-  and 17 of 20, 28 of 30 and 16 of 20). Each is argued in
-  [runs/16_mutant_survivors.rst](runs/16_mutant_survivors.rst). Mutants 29,
-  95 and 111 change only a macro's pins, so no proof at the ports can
-  succeed. The equivalence proofs of 14, 91, 105, 20 and 92 were undecided
-  within 15 minutes each, and 93 and 101 of the seed-2 draw were not tried.
+  carry the function itself, so the plan's figure cannot be reached without
+  cutting function. Closing at 7.692 ns added 1,932 placed cells against
+  release 1.3.
+- Four mutants survive the default draw at both grades (14, 91, 95, 105),
+  and every bar passes (29 of 30 and 17 of 20). Each is argued in
+  [runs/16_mutant_survivors.rst](runs/16_mutant_survivors.rst), with the
+  six survivors of the seed-2 draw of release 1.2 (20, 29, 92, 93, 101,
+  111), which was not drawn again for this release. Mutants 29, 95 and 111
+  change only a macro's pins, so no proof at the ports can succeed. The
+  equivalence proofs of 14, 91, 105, 20 and 92 were undecided within 15
+  minutes each, and 93 and 101 of the seed-2 draw were not tried.
+- The held bench's shortest core reset is 8 clk_core and 3 pclk edges at
+  either period. At 130 MHz that is 61.5 ns, one cycle under the minimum of
+  9 clk_core cycles that the specification derives; it passes on the two
+  edges of margin of the core's request synchronizer.
 - The workload's samples all quantize to 0 or -1, so the metric is the
   same at every offset, the squares and the noncoherent sum hardly change,
   and the detector's power values stay low. About 230 cycles between
@@ -328,45 +385,42 @@ Open points, none of which the sign-off bars count as a failure:
   it passing without reaching the cycle. The held-request write check pins
   the cycle at which a THRESH write loads, which the interface document
   does not fix.
-- test_mode high is simulated on both netlists only with the core in
-  reset, and in the ECO's shift test, which lowers the scan enable with the
-  clocks stopped. The APB reset bypass is seen, the core reset bypass and
-  a capture clock edge are not.
-- The ECO's equivalence holds `test_mode` low, so the test-mode side of the
-  reset bypass is compared only by the base configuration, on the release
-  1.2 netlist. The ECO adds one load to the net that drives those
-  multiplexers and leaves them as they are.
-- The router moved two neighbouring nets (`net78` and
-  `u_search.u_lanes._0341_`) when it routed the ECO's nets. The other
-  nets were not held as special wires, so the bound on rerouted nets
-  carries an allowance for such moves.
-- The floorplan and scan check steps through AND gates
-  (`sg13g2_and2_*`) on `test_mode` only, and the ECO's own checks read
-  `build/eco1` as it stands, so `make eco1` must run first. The scan
-  checker's own tests (`tests/scan/test_check_scan_shift.py`) are not part
-  of `make test`.
-- The two last correlator changes (counts in the segments, narrower
-  squares) rest on the compare testbench, because the equivalence checker
-  did not decide them in 900 s. The search unit and the register map were
-  proved with registers free, not paired.
+- `test_mode` high is simulated on the netlist only with the core in reset
+  and in the scan shift test, which lowers the scan enable with the clocks
+  stopped. The APB reset bypass is seen, the core reset bypass and a
+  capture clock edge are not.
+- The floorplan and scan check steps through AND gates (`sg13g2_and2_*`)
+  on `test_mode` only; a gate of another kind there would end the chain
+  for the check.
+- The density cap under the straps acts in global placement only; repairs
+  and the detailed placer may move cells back under a strap (29.0% cell
+  density under the straps after placement, 44.5% elsewhere, in
+  [runs/24_strap_density.rst](runs/24_strap_density.rst)).
+- The two last correlator changes of release 1.1 (counts in the segments,
+  narrower squares) rest on the compare testbench, because the equivalence
+  checker did not decide them in 900 s. The search unit and the register
+  map were proved with registers free, not paired.
 - The test-mode reset check takes its baseline from a read in the same
   run.
 - The power analysis evaluates a macro's conditional energy as if its
-  enables were independent. `macro_mw` in the sign-off configuration makes
-  up the difference for this workload's window only, and
-  `scripts/macro_power.py` derives it again. Glitch power, dynamic drop and
-  AC current limits are not judged, and via currents are shared evenly
-  over each array.
+  enables were independent. `macro_mw` in each configuration makes up the
+  difference for its workload window only, and `scripts/macro_power.py`
+  derives it again. Glitch power, dynamic drop and AC current limits are
+  not judged, and via currents are shared evenly over each array.
 - The DRC ran without the density rules; the SRAM macros are black boxes to
   DRC and LVS.
-- The rtl check rests on random cycles for 388 of 23,314 compare points in
-  the correlator segments (719 in release 1.0).
-- The Liberty models of the hand-off views leave out the crossing bounds.
-  No chip-level router was run against the abstract.
+- The rtl check rests on random cycles for 386 to 388 of about 23,300
+  compare points in the correlator segments.
+- The Liberty models of the hand-off views leave out the crossing bounds,
+  and one model for each corner serves both grades; the grade's SDC carries
+  its period. No chip-level router was run against the abstract.
 - The own clock check measures clk_core only, and counts the driving
-  buffer in front of the clock pin.
-- The stage hash files are not safe for two makes in one build folder at
-  once.
+  buffer in front of the clock pin. pclk was not measured again.
+- `make eqcheck-unit` stops at synthesis for a unit without correlator
+  segments, because the synthesis script keeps the segment's hierarchy by
+  name; the proof of `whb_ctrl` against release 1.3 ran with a copy of the
+  script without that line
+  ([runs/25_clean_signoff.rst](runs/25_clean_signoff.rst)).
 - The planned buffer trees stay dont_touch through routing, so a real
   violation on one of those nets would not be repaired by the flow, and the
   SRAM clock lead depends on a router option of the tree builder.
