@@ -13,3 +13,11 @@ clean-signoff-1.2,18_clean_signoff,signoff,0.337,0.000,0.091,1,0,1591127,42795
 release-1.2,19_release,release,0.337,0.000,0.091,1,0,1591127,42795
 clean-signoff-1.3-eco1,20_scan_out_eco,signoff,0.337,0.000,0.091,1,0,1591208,42804
 release-1.3,21_release,release,0.337,0.000,0.091,1,0,1591208,42804
+grade130-start-1.3,22_grade130_start,place,-0.072,-0.307,,,,,
+grade130-start-1.3-groute,22_grade130_start,groute,0.164,0.000,0.100,6,,,
+gating-115,23_gating_in_flow,signoff,0.736,0.000,0.091,2,0,862720,42741
+strap-density-before,24_strap_density,groute,0.147,0.000,0.100,10,,,
+strap-density-after,24_strap_density,groute,0.165,0.000,0.100,0,,,
+strap-density-after-130,24_strap_density,signoff-timing,0.176,0.000,0.093,0,0,,
+clean-signoff-2.0-115,25_clean_signoff,signoff,1.179,0.000,0.093,0,0,891888,44736
+clean-signoff-2.0-130,25_clean_signoff,signoff,0.176,0.000,0.093,0,0,891888,44736
