@@ -10,10 +10,11 @@ release 1.3, cycle for cycle, and the testbench of release 1.3 is held. One
 layout is signed off at 115 MHz (configuration windhover_bha) and at
 130 MHz (windhover_bha_130). The layout and figures come from one ``make
 signoff`` in a fresh clone of commit 6a0bba8 with an empty build folder
-(runs/25_clean_signoff.rst). The release commit, which the README's
-release table names, adds documents, run records and a mended report script
-(``scripts/area_breakdown.py``) to that commit; ``signoff run --release``
-of both configurations on its build is recorded in runs/26_release.rst.
+(runs/25_clean_signoff.rst). The release commit, 454d22c, adds documents,
+run records and a mended report script (``scripts/area_breakdown.py``) to
+that commit, and ``signoff run --release`` on its build gave ``SIGNOFF PASS
+windhover_bha: 30 passed`` and ``SIGNOFF PASS windhover_bha_130: 30
+passed`` with nothing open (runs/26_release.rst).
 
 =================================== ============== ============== ==============
 Figure                              Release 1.3    Release 2.0,   Release 2.0,

@@ -21,3 +21,5 @@ strap-density-after,24_strap_density,groute,0.165,0.000,0.100,0,,,
 strap-density-after-130,24_strap_density,signoff-timing,0.176,0.000,0.093,0,0,,
 clean-signoff-2.0-115,25_clean_signoff,signoff,1.179,0.000,0.093,0,0,891888,44736
 clean-signoff-2.0-130,25_clean_signoff,signoff,0.176,0.000,0.093,0,0,891888,44736
+release-2.0-115,26_release,release,1.179,0.000,0.093,0,0,891888,44736
+release-2.0-130,26_release,release,0.176,0.000,0.093,0,0,891888,44736

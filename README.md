@@ -81,6 +81,7 @@ A release is named by its commit. The repository carries no release tags.
 | 1.1 | c0a2957 | `make signoff` on a fresh clone of 6f54ce4 ([runs/14](runs/14_clean_signoff.rst)) | `SIGNOFF PASS windhover_bha: 30 passed` ([runs/15](runs/15_release.rst)) |
 | 1.2 | e9ab8a7 | `make signoff` on a fresh clone of 223e760 ([runs/18](runs/18_clean_signoff.rst)) | `SIGNOFF PASS windhover_bha: 30 passed` ([runs/19](runs/19_release.rst)) |
 | 1.3 | b477a83 | `make signoff` on a fresh clone of bf6a2b7 ([runs/20](runs/20_scan_out_eco.rst)) | `SIGNOFF PASS windhover_bha_eco1: 31 passed` ([runs/21](runs/21_release.rst)) |
+| 2.0 | 454d22c | `make signoff` on a fresh clone of 6a0bba8 ([runs/25](runs/25_clean_signoff.rst)) | `SIGNOFF PASS windhover_bha: 30 passed` and `SIGNOFF PASS windhover_bha_130: 30 passed` ([runs/26](runs/26_release.rst)) |
 
 To rebuild a release, clone the repository, check out its commit, make
 `build/` empty (or a link to an empty folder) and run `make signoff`, then
@@ -237,6 +238,13 @@ figures come from one `make signoff` in a fresh clone of commit 6a0bba8
   placement and repair ([runs/22_grade130_start.rst](runs/22_grade130_start.rst)),
   and the register map, whose file gained the assertion, was proved equal
   to its release 1.3 form ([runs/25_clean_signoff.rst](runs/25_clean_signoff.rst)).
+
+Release 2.0 is commit 454d22c. `signoff run --release` of both
+configurations on its build gave `SIGNOFF PASS windhover_bha: 30 passed`
+and `SIGNOFF PASS windhover_bha_130: 30 passed` with nothing open, and
+`.ci/run` from a fresh clone with an empty HOME passed in 11 minutes 27
+seconds ([runs/26_release.rst](runs/26_release.rst)). The commits after it
+record these checks and name the release.
 
 Against release 1.3 the grade costs 91 synthesized and 1,932 placed cells
 (setup repair, hold cells and the clock tree), 29,058 um2 of cell area
