@@ -54,18 +54,15 @@ mended it gives 35,025 standard cells, 22,204 in the correlator.
 
 The only RTL change of the release is the assertion ``ref_two_cycles`` in
 ``whb_ctrl``. The register map synthesized alone from the present RTL was
-proved equal to its form at release 1.3 (``make eqcheck-unit
-UNIT=whb_ctrl UNIT_BASE=b477a83 UNIT_TIES= UNIT_REGISTERS=free
-SYNTH_SCRIPT=COPY``), with registers free from reset as in release 1.1::
-
-    Verdict: EQUIVALENT (exit 0): ... with registers free (not paired one to one), assuming the run starts from a reset, 8 ticks of clk: rst_n=0 ...
-    eqcheck-unit: whb_ctrl proved equal to its form at b477a83
-
-COPY is a copy of the synthesis script without its line that keeps the
-correlator segment's hierarchy, which stops a synthesis of any unit that
-has no segment (``no module named whb_correlator_segment to keep``). The
+proved equal to its form at release 1.3 by the equivalence checker (``make
+equivalence-unit UNIT=whb_ctrl UNIT_BASE=b477a83 UNIT_TIES=
+UNIT_REGISTERS=free SYNTH_SCRIPT=COPY``), with registers free from reset as
+in release 1.1, starting from a reset of 8 clock edges. COPY is a copy of
+the synthesis script without its line that keeps the correlator segment's
+hierarchy, which stops a synthesis of any unit that has no segment. The
 proof with registers paired by name was inconclusive on ``min_pairs``,
-which no name pairs.
+which no name pairs. The tool notes give the verdict and the command in
+full.
 
 Before and after
 ----------------

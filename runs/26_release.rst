@@ -11,7 +11,7 @@ nothing, at the first commit of this release (f43216b) and at release 1.3
 (b477a83)::
 
     $ git checkout -q b477a83 && signoff lock
-    LOCK N/A: there is no ../shared, so nothing was compared
+    LOCK N/A (no lock beside the checkout, so nothing was compared)
     exit 0
 
 So the README's recipe for release 1.3 (its commit, an empty build folder,

@@ -424,10 +424,10 @@ Open points, none of which the sign-off bars count as a failure:
   its period. No chip-level router was run against the abstract.
 - The own clock check measures clk_core only, and counts the driving
   buffer in front of the clock pin. pclk was not measured again.
-- `make eqcheck-unit` stops at synthesis for a unit without correlator
-  segments, because the synthesis script keeps the segment's hierarchy by
-  name; the proof of `whb_ctrl` against release 1.3 ran with a copy of the
-  script without that line
+- `make equivalence-unit` stops at synthesis for a unit without
+  correlator segments, because the synthesis script keeps the segment's
+  hierarchy by name; the proof of `whb_ctrl` against release 1.3 ran with
+  a copy of the script without that line
   ([runs/25_clean_signoff.rst](runs/25_clean_signoff.rst)).
 - The planned buffer trees stay dont_touch through routing, so a real
   violation on one of those nets would not be repaired by the flow, and the
