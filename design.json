@@ -57,6 +57,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=steady",
       "+test=acquire",
       "+test=records",
       "+test=search",

@@ -205,6 +205,65 @@ module windhover_bha_tb;
     end
   endtask
 
+  // Virus levels: each part alternates within one quantizer complement pair
+  // (class p against -(p + 1)), with random low bits, so every quantized
+  // bit of every tap changes in every cycle while the pair sets the sums.
+  typedef enum {STIMULUS_VIRUS, STIMULUS_RELEASE20, STIMULUS_RANDOM} stimulus_t;
+
+  typedef struct {
+    int pair_i;
+    int pair_q;
+    bit opposite_q;
+  } virus_level_t;
+
+  // Mean of I squared over a pair's band, both signs
+  function automatic real band_power(int pair);
+    real total;
+    total = 0.0;
+    for (int low = 0; low < 32; low++)
+      total += real'((32 * pair + low) ** 2 + (32 * pair + low + 1) ** 2);
+    return total / 64.0;
+  endfunction
+
+  function automatic real level_power(virus_level_t level);
+    return band_power(level.pair_i) + band_power(level.pair_q);
+  endfunction
+
+  // Successive levels differ in power by a factor of two at least, so that
+  // the short average crosses the reset margin (k = 2) well within the lead
+  function automatic void draw_virus_levels(int count, ref virus_level_t levels[$]);
+    virus_level_t level;
+    real ratio;
+    levels.delete();
+    for (int n = 0; n < count; n++) begin
+      do begin
+        level.pair_i = $urandom % 4;
+        level.pair_q = $urandom % 4;
+        level.opposite_q = $urandom % 2;
+        ratio = (n == 0) ? 4.0 : level_power(level) / level_power(levels[n - 1]);
+      end while (ratio < 2.0 && ratio > 0.5);
+      levels.push_back(level);
+    end
+  endfunction
+
+  // Random stimulus: the same bands with random signs
+  task automatic put_virus_level(int count, virus_level_t level, stimulus_t stimulus);
+    int i_value, q_value;
+    repeat (count) begin
+      virus_phase = ~virus_phase;
+      i_value = 32 * level.pair_i + $urandom % 32;
+      q_value = 32 * level.pair_q + $urandom % 32;
+      if (stimulus == STIMULUS_RANDOM) begin
+        if ($urandom % 2) i_value = ~i_value;
+        if ($urandom % 2) q_value = ~q_value;
+      end else begin
+        if (virus_phase) i_value = ~i_value;
+        if (virus_phase ^ level.opposite_q) q_value = ~q_value;
+      end
+      put(i_value, q_value);
+    end
+  endtask
+
   // ---------------------------------------------------------------------
   // Event monitor
   // ---------------------------------------------------------------------
@@ -214,6 +273,7 @@ module windhover_bha_tb;
   longint reset_idle_until = -1;
   int dwell_events_seen = 0;
   longint first_dwell_edge, last_dwell_edge;
+  longint first_dwell_due, last_dwell_due;
   longint first_dwell_time, last_dwell_time;
   int detect_seen = 0;
   int queued_seen = 0;
@@ -221,6 +281,8 @@ module windhover_bha_tb;
   int optional_skipped = 0;
   int search_events = 0;
   longint search_event_edge = 0;
+  longint idle_edge = 0;
+  longint search_idle_edge = 0;
   realtime search_event_time = 0.0;
   int overflow_events = 0;
   int max_latency = 0;
@@ -252,18 +314,22 @@ module windhover_bha_tb;
   endfunction
 
   function automatic void match_queued(bit [63:0] data, longint edge_index);
+    longint due;
     while (model.queued_events.size() > 0) begin
       if (model.queued_events[0].data == data) begin
         if (model.queued_events[0].optional) optional_seen++;
+        due = model.queued_events[0].due;
         void'(model.queued_events.pop_front());
         queued_seen++;
         if (data[63:60] == EV_OVERFLOW) overflow_events++;
         if (data[63:60] == EV_DWELL) begin
           if (dwell_events_seen == 0) begin
             first_dwell_edge = edge_index;
+            first_dwell_due = due;
             first_dwell_time = data[39:0];
           end
           last_dwell_edge = edge_index;
+          last_dwell_due = due;
           last_dwell_time = data[39:0];
           dwell_events_seen++;
         end
@@ -297,6 +363,7 @@ module windhover_bha_tb;
     string problem;
     search_events++;
     search_event_edge = edge_count;
+    search_idle_edge = idle_edge;
     search_event_time = $realtime;
     for (int s = 0; s < HISTORY_SLOTS; s++) begin
       schedule_before[s] = model.schedule_mem[s];
@@ -365,6 +432,7 @@ module windhover_bha_tb;
     end else if (evt_data != 0) begin
       fail($sformatf("evt_data %h while evt_valid is low", evt_data));
     end
+    if (!evt_valid) idle_edge = m;
   endfunction
 
   // The event bus moves only on clk_core edges
@@ -900,20 +968,26 @@ module windhover_bha_tb;
   // gives. The signature latency is not specified exactly, so every latency
   // within the record window is tried, and it must be the same for all
   // searches. The setup edge stands for the start, which shifts the latency by
-  // the crossing time.
-  function automatic void check_search_passes(int index, longint start_edge, longint end_edge);
+  // the crossing time. A result that waited behind DETECT events or other
+  // queued events ended after the last idle bus edge before it was sent, so
+  // the search may have ended anywhere from earliest_end to end_edge.
+  function automatic void check_search_passes(int index, longint start_edge, longint end_edge,
+                                              longint earliest_end);
     search_plan_t plan, fitted;
-    longint closes[$], arrivals[$], measured, excess;
+    longint closes[$], arrivals[$], measured, excess, shortest;
     int fits, first_fit, last_fit, low_valid[32], high_valid[32];
     string listing;
     measured = end_edge - start_edge;
+    shortest = earliest_end - start_edge;
+    if (earliest_end != end_edge)
+      note($sformatf("search %0d: its result waited behind %0d busy bus edges", index, end_edge - earliest_end));
     foreach (model.records[n])
       if (model.records[n].close_edge > start_edge - RECORD_WINDOW) closes.push_back(model.records[n].close_edge);
 
     // Without overwrites the search would run all 32 passes at V = 512
     plan = plan_search(start_edge, arrivals);
     excess = measured - plan.cycles;
-    if (excess >= overhead_low - 2 && excess <= overhead_high + 2)
+    if (excess >= overhead_low - 2 && shortest - plan.cycles <= overhead_high + 2)
       fail($sformatf("search %0d: its length also fits %0d passes without overwrites", index, plan.passes));
 
     fits = 0;
@@ -922,7 +996,7 @@ module windhover_bha_tb;
       foreach (closes[n]) if (closes[n] + latency > start_edge) arrivals.push_back(closes[n] + latency);
       plan = plan_search(start_edge, arrivals);
       excess = measured - plan.cycles;
-      if (excess < overhead_low - 2 || excess > overhead_high + 2) begin
+      if (excess < overhead_low - 2 || shortest - plan.cycles > overhead_high + 2) begin
         latency_fits[latency - LATENCY_LOW] = 1'b0;
         continue;
       end
@@ -958,22 +1032,89 @@ module windhover_bha_tb;
       fail($sformatf("search %0d: %0d passes, the first over %0d entries", index, fitted.passes, fitted.valid[0]));
   endfunction
 
-  // workload: power virus with minimum dwells, a bank swap per dwell with
-  // readout at the bus rate, and back-to-back searches over the full history
-  task automatic test_workload();
-    bit [31:0] data, command;
-    bit filled, searching, done;
-    bit read_bank;
-    int searches, swaps, handed, records_read, words_read, word_index, bad_dwells;
-    longint served, search_start_edge;
-    longint start_dwells, start_detects, start_swaps, start_records, start_words;
-    realtime window_start, window_end;
-    real throughput;
-    bring_up();
+  // Reference of the virus: every segment alternates (0,0) and (1,1) from
+  // its first tap, so each holds 13 negative parts in I and in Q. Against
+  // samples that alternate within a complement pair, every segment's S and
+  // T then turn into their complements on every edge.
+  localparam bit [31:0] VIRUS_REF[17] = '{
+    32'hCCCC_CCCC, 32'h330C_CCCC, 32'h3333_3333, 32'hCCCC_C333, 32'hCCCC_CCCC, 32'h3333_3330,
+    32'hCC33_3333, 32'hCCCC_CCCC, 32'h3333_0CCC, 32'h3333_3333, 32'hCCCC_CCC3, 32'h30CC_CCCC,
+    32'h3333_3333, 32'hCCCC_3333, 32'hCCCC_CCCC, 32'h3333_330C, 32'h0333_3333};
 
-    // Load a reference whose signs alternate on every symbol, I and Q alike
+  // Enough levels for the history fill and three searches
+  localparam int VIRUS_LEVELS = 1024;
+
+  // Workload state shared by the command thread's steps
+  int workload_searches;
+  bit workload_searching, workload_done, workload_figures;
+  longint workload_search_start;
+  realtime window_start, window_end;
+  longint start_dwells, start_detects, start_swaps, start_records, start_words;
+  int workload_swaps, workload_records_read, workload_words_read;
+
+  // Check a search that has ended, and end the run after the last one
+  task automatic end_workload_search(bit exact_end);
+    workload_searching = 1'b0;
+    check_search_passes(workload_searches, workload_search_start, search_event_edge,
+                        exact_end ? search_event_edge : search_idle_edge + 1);
+    scenario(!model.result[16], $sformatf("no period in search %0d", workload_searches));
+    if (workload_searches == WORKLOAD_SEARCHES) begin
+      window_end = search_event_time;
+      if (workload_figures) $display("FIGURE window_end_ns %0.1f", window_end);
+      else note($sformatf("window ends at %0.1f ns", window_end));
+      workload_done = 1'b1;
+    end
+  endtask
+
+  // Book a search whose command has just been written
+  task automatic start_workload_search();
+    workload_search_start = setup_edge;
+    workload_searching = 1'b1;
+    workload_searches++;
+    scenario(model.latched_count == HISTORY_SLOTS, $sformatf("search %0d over the full history", workload_searches));
+    if (workload_searches == 1) begin
+      window_start = setup_time;
+      if (workload_figures) $display("FIGURE window_start_ns %0.1f", window_start);
+      else note($sformatf("window starts at %0.1f ns", window_start));
+      start_dwells = model.dwell_count;
+      start_detects = detect_seen;
+      start_swaps = workload_swaps;
+      start_records = workload_records_read;
+      start_words = workload_words_read;
+    end
+    note($sformatf("search %0d started over %0d signatures", workload_searches, model.latched_count));
+  endtask
+
+  // workload: power virus with minimum dwells, a bank swap per dwell with
+  // readout at the bus rate, and back-to-back searches over the full history.
+  // The virus is the default. +stimulus=release20 runs the workload of
+  // release 2.0, and +stimulus=random the virus's levels with random signs
+  // and a random reference. The test steady is the release 2.0 workload
+  // with its own figures left out of the power window.
+  task automatic test_workload(stimulus_t stimulus, bit figures);
+    bit [31:0] data, command;
+    bit filled;
+    bit read_bank;
+    bit quick_restart;
+    int handed, word_index, bad_dwells, headers;
+    longint served;
+    real throughput;
+    virus_level_t levels[$];
+    string name;
+    name = stimulus == STIMULUS_VIRUS ? "virus" : stimulus == STIMULUS_RANDOM ? "random" : "release 2.0";
+    workload_figures = figures;
+    quick_restart = stimulus != STIMULUS_RELEASE20;
+    bring_up();
+    note($sformatf("%s stimulus", name));
+
+    // Draw the levels first, so that the virus and the random stimulus share them
+    if (stimulus != STIMULUS_RELEASE20) draw_virus_levels(VIRUS_LEVELS, levels);
     for (int w = 0; w < 17; w++) begin
-      ref_image[w] = (w == 16) ? 32'h0CCC_CCCC : 32'hCCCC_CCCC;
+      case (stimulus)
+        STIMULUS_VIRUS: ref_image[w] = VIRUS_REF[w];
+        STIMULUS_RANDOM: ref_image[w] = (w == 16) ? $urandom & 32'h0FFF_FFFF : $urandom;
+        default: ref_image[w] = (w == 16) ? 32'h0CCC_CCCC : 32'hCCCC_CCCC;
+      endcase
       config_write(A_REF + 4 * w, ref_image[w]);
     end
     config_write(A_THRESH, 32'd4096);
@@ -984,20 +1125,28 @@ module windhover_bha_tb;
     config_write(A_CTRL, 32'h3);
     spacing_last = model.timestamp;
     check_dwell_spacing = 1'b1;
-    done = 1'b0;
+    workload_done = 1'b0;
     fork
-      // Drive minimum dwells at seeded levels, never two alike in a row. The
-      // reset TOLERANCE 0 and MIN_PAIRS 16 stay, because a random history
-      // repeats at no lag.
+      // Drive minimum dwells, changing the level LEVEL_LEAD symbols before
+      // each mark. The reset TOLERANCE 0 and MIN_PAIRS 16 stay, because a
+      // random history repeats at no lag.
       begin
-        int level, previous;
-        level = $urandom % 7;
-        put_virus(MIN_DWELL - LEVEL_LEAD, virus_amplitudes[level]);
-        while (!done) begin
-          previous = level;
-          do level = $urandom % 7;
-          while (level == previous);
-          put_virus(MIN_DWELL, virus_amplitudes[level]);
+        int level, previous, dwell;
+        if (stimulus == STIMULUS_RELEASE20) begin
+          level = $urandom % 7;
+          put_virus(MIN_DWELL - LEVEL_LEAD, virus_amplitudes[level]);
+          while (!workload_done) begin
+            previous = level;
+            do level = $urandom % 7;
+            while (level == previous);
+            put_virus(MIN_DWELL, virus_amplitudes[level]);
+          end
+        end else begin
+          put_virus_level(MIN_DWELL - LEVEL_LEAD, levels[0], stimulus);
+          for (dwell = 1; !workload_done; dwell++) begin
+            if (dwell == VIRUS_LEVELS) fail("the workload ran out of levels");
+            put_virus_level(MIN_DWELL, levels[dwell % VIRUS_LEVELS], stimulus);
+          end
         end
       end
 
@@ -1005,59 +1154,36 @@ module windhover_bha_tb;
       begin
         served = 0;
         filled = 1'b0;
-        searching = 1'b0;
-        searches = 0;
-        swaps = 0;
+        workload_searching = 1'b0;
+        workload_searches = 0;
+        workload_swaps = 0;
         handed = 0;
-        records_read = 0;
-        words_read = 0;
-        while (!done) begin
+        workload_records_read = 0;
+        workload_words_read = 0;
+        while (!workload_done) begin
           wait_dwells(served + 1);
           wait_edges_until(model.last_close_edge + RECORD_WINDOW);
 
           // Check a search that has ended, then start the next one
-          if (searching && !model.search_busy) begin
-            searching = 1'b0;
-            check_search_passes(searches, search_start_edge, search_event_edge);
-            scenario(!model.result[16], $sformatf("no period in search %0d", searches));
-            if (searches == WORKLOAD_SEARCHES) begin
-              window_end = search_event_time;
-              $display("FIGURE window_end_ns %0.1f", window_end);
-              done = 1'b1;
-              break;
-            end
+          if (workload_searching && !model.search_busy) begin
+            end_workload_search(!quick_restart);
+            if (workload_done) break;
           end
           command = CMD_RELEASE | CMD_FLUSH;
-          if (filled && !searching) command |= CMD_SEARCH;
+          if (filled && !workload_searching) command |= CMD_SEARCH;
           read_bank = model.view.read_bank;
           window_command(command);
           served = model.dwell_count;
           if (model.view.read_bank != read_bank) begin
-            swaps++;
+            workload_swaps++;
             handed += model.view.read_count;
           end
-
-          if (command & CMD_SEARCH) begin
-            search_start_edge = setup_edge;
-            searching = 1'b1;
-            searches++;
-            scenario(model.latched_count == HISTORY_SLOTS, $sformatf("search %0d over the full history", searches));
-            if (searches == 1) begin
-              window_start = setup_time;
-              $display("FIGURE window_start_ns %0.1f", window_start);
-              start_dwells = model.dwell_count;
-              start_detects = detect_seen;
-              start_swaps = swaps;
-              start_records = records_read;
-              start_words = words_read;
-            end
-            note($sformatf("search %0d started over %0d signatures", searches, model.latched_count));
-          end
+          if (command & CMD_SEARCH) start_workload_search();
 
           // Read the newest signature while the history fills
           if (!filled) begin
             reg_read(A_SIGS + 4 * ((model.write_slot + HISTORY_SLOTS - 1) % HISTORY_SLOTS), data);
-            if (data[15] != 1'b1 || data[7:0] != 8'h1A)
+            if ((data[15] != 1'b1 && stimulus != STIMULUS_RANDOM) || data[7:0] != 8'h1A)
               fail($sformatf("signature %h lacks the header flag or the minimum length", data[15:0]));
             filled = model.history_count == HISTORY_SLOTS;
             if (model.dwell_count % 128 == 0 || filled)
@@ -1070,14 +1196,24 @@ module windhover_bha_tb;
               reg_read(A_RECORDS + 16 * r + 4 * w, data);
               if (w == 1 && data[31:8] != MIN_DWELL) fail($sformatf("record %0d is %0d symbols long", r, data[31:8]));
             end
-            records_read++;
+            workload_records_read++;
           end
           word_index = 0;
           while (model.view.read_count > 0 &&
                  !(model.dwell_count > served && edge_count >= model.last_close_edge + RECORD_WINDOW - 40)) begin
             reg_read(A_RECORDS + 16 * (word_index / 4 % model.view.read_count) + 4 * (word_index % 4), data);
             word_index++;
-            words_read++;
+            workload_words_read++;
+
+            // Start the next search as soon as the last one has ended, well
+            // before the next boundary
+            if (quick_restart && workload_searching && !model.search_busy &&
+                edge_count + 100 < model.last_close_edge + MIN_DWELL) begin
+              end_workload_search(1'b0);
+              if (workload_done) break;
+              reg_write(A_COMMAND, CMD_SEARCH);
+              start_workload_search();
+            end
           end
         end
       end
@@ -1088,13 +1224,23 @@ module windhover_bha_tb;
 
     // Every dwell is a minimum dwell with a header
     bad_dwells = 0;
-    foreach (model.records[n])
-      if (model.records[n].length != MIN_DWELL || !model.records[n].header_seen) bad_dwells++;
-    scenario(bad_dwells == 0, $sformatf("minimum dwells with a header (%0d are not)", bad_dwells));
+    headers = 0;
+    foreach (model.records[n]) begin
+      if (model.records[n].length != MIN_DWELL) bad_dwells++;
+      if (model.records[n].header_seen) headers++;
+    end
+    if (stimulus == STIMULUS_RANDOM) begin
+      scenario(bad_dwells == 0, $sformatf("minimum dwells (%0d are not)", bad_dwells));
+      note($sformatf("%0d of %0d dwells with a header", headers, model.records.size()));
+    end else begin
+      scenario(bad_dwells == 0 && headers == model.records.size(),
+               $sformatf("minimum dwells with a header (%0d are not minimum, %0d lack a header)", bad_dwells,
+                         model.records.size() - headers));
+    end
     scenario(spacing_checked == model.dwell_count, "a DWELL event for every dwell");
     scenario(model.drop_events == 0 && model.view.drops == 0, "every record written");
-    scenario(searches == WORKLOAD_SEARCHES, $sformatf("%0d searches over the full history", WORKLOAD_SEARCHES));
-    scenario(records_read == handed, "every record handed over was read");
+    scenario(workload_searches == WORKLOAD_SEARCHES, $sformatf("%0d searches over the full history", WORKLOAD_SEARCHES));
+    scenario(workload_records_read == handed, "every record handed over was read");
     begin
       int latencies;
       latencies = 0;
@@ -1104,11 +1250,18 @@ module windhover_bha_tb;
 
     $display("[%s] window %0.1f to %0.1f ns: %0d dwells, %0d DETECT, %0d records written and %0d read, %0d bank swaps, %0d record words read again",
              test_name, window_start, window_end, model.dwell_count - start_dwells, detect_seen - start_detects,
-             model.dwell_count - start_dwells, records_read - start_records, swaps - start_swaps,
-             words_read - start_words);
-    throughput = real'(last_dwell_time - first_dwell_time) /
-                 (real'(last_dwell_edge - first_dwell_edge) * core_period) * 1000.0;
-    $display("FIGURE throughput_msps %0.3f", throughput);
+             model.dwell_count - start_dwells, workload_records_read - start_records, workload_swaps - start_swaps,
+             workload_words_read - start_words);
+    // DETECT runs hold DWELL events in the queue, so the virus counts the
+    // edges from the boundaries that sent them
+    if (quick_restart)
+      throughput = real'(last_dwell_time - first_dwell_time) /
+                   (real'(last_dwell_due - first_dwell_due) * core_period) * 1000.0;
+    else
+      throughput = real'(last_dwell_time - first_dwell_time) /
+                   (real'(last_dwell_edge - first_dwell_edge) * core_period) * 1000.0;
+    if (figures) $display("FIGURE throughput_msps %0.3f", throughput);
+    else note($sformatf("sustained rate %0.3f Msym/s", throughput));
     if (throughput < 114.9) fail($sformatf("sustained rate %0.3f Msym/s", throughput));
   endtask
 
@@ -2534,7 +2687,7 @@ module windhover_bha_tb;
     case (name)
       "search": limit_us = 9000.0;
       "records", "events": limit_us = 5000.0;
-      "workload": limit_us = 4000.0;
+      "workload", "steady": limit_us = 4000.0;
       default: limit_us = 3000.0;
     endcase
     void'($value$plusargs("watchdog_us=%f", limit_us));
@@ -2560,7 +2713,20 @@ module windhover_bha_tb;
     join_none
 
     case (test_name)
-      "workload": test_workload();
+      "workload": begin
+        string kind;
+        if (!$value$plusargs("stimulus=%s", kind)) kind = "virus";
+        case (kind)
+          "virus": test_workload(STIMULUS_VIRUS, 1'b1);
+          "release20": test_workload(STIMULUS_RELEASE20, 1'b1);
+          "random": test_workload(STIMULUS_RANDOM, 1'b1);
+          default: begin
+            $display("BENCH FAIL: unknown stimulus %s", kind);
+            $fatal(1, "unknown stimulus");
+          end
+        endcase
+      end
+      "steady": test_workload(STIMULUS_RELEASE20, 1'b0);
       "acquire": test_acquire();
       "records": test_records();
       "search": test_search();
