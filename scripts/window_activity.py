@@ -64,6 +64,22 @@ REPORT_GROUPS = [
     ("combinational", "combinational_power_mw"), ("SRAM macros", "macro_power_mw"), ("pads", "pad_power_mw"),
 ]
 FILL_CELL = re.compile(r"sg13g2_(fill|decap|antenna|tap)\w*")
+LATCH_CELL = re.compile(r"sg13g2_dl[hl]\w*")
+# Pins that drive their net; every other pin of a cell is an input
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "A_DOUT"}
+LOGIC_OUTPUTS = {"X", "Y", "L_HI", "L_LO"}
+FLOP_DATA_PINS = {"D", "SCD"}
+# The flat netlist: statements end in ';', and an escaped name runs from its backslash to the next white space
+STATEMENT = re.compile(r"(?:[^;\\]++|\\\S+\s)*+;")
+DECLARATION = re.compile(r"\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]*?)\s*;", re.S)
+INSTANCE_STATEMENT = re.compile(r"\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*;", re.S)
+NET = r"(?:\\(\S+)\s+|([A-Za-z_][\w$]*)\s*)(\[\d+\]\s*)?|\d+'[bB][01xXzZ]+\s*"
+PIN = re.compile(r"\s*\.(\w+)\s*\(\s*(\{(?:[^}\\]++|\\\S+\s)*+\}|(?:" + NET + r"))?\s*\)\s*(,|$)", re.S)
+NET_ITEM = re.compile(r"\s*(?:" + NET + r")\s*(,|$)", re.S)
+# A flip-flop's register: its instance name without the bit indices and the synthesis suffix
+REGISTER = re.compile(r"(.*?)((?:\[\d+\])*)(\$\w+)?")
+GROUP_KEYS = {"name": (str, "a string"), "registers": (list, "a list"), "flops": (int, "an integer"),
+              "release_2_0": ((int, float), "a number"), "floor": ((int, float), "a number")}
 CLOCK_BUFFER = re.compile(r"clk(buf|load|inv)_\S+")
 SUM_TOLERANCE_MW = 0.0005
 
@@ -176,6 +192,222 @@ def pin(activity, instance, name):
     return activity[key]
 
 
+def read_groups(path):
+    """Return the register groups of the data file, each with its registers as patterns."""
+    try:
+        with open(path, "rb") as handle:
+            groups = tomllib.load(handle).get("group")
+    except (OSError, tomllib.TOMLDecodeError) as problem:
+        fail(f"{path}: {problem}")
+    if not isinstance(groups, list) or not groups:
+        fail(f"{path}: no [[group]] table")
+    names = set()
+    for number, group in enumerate(groups, 1):
+        for key, (kind, description) in GROUP_KEYS.items():
+            if key not in group:
+                fail(f"{path}: group {number} has no {key}")
+            if not isinstance(group[key], kind) or isinstance(group[key], bool):
+                fail(f"{path}: group {number}: {key} = {group[key]!r} is not {description}")
+        if unknown := sorted(set(group) - set(GROUP_KEYS)):
+            fail(f"{path}: group {number} ({group['name']}) has unknown keys {unknown}")
+        if group["name"] in names:
+            fail(f"{path}: group {group['name']} appears twice")
+        names.add(group["name"])
+        if group["flops"] <= 0 or not group["registers"]:
+            fail(f"{path}: group {group['name']} names no register or no flip-flop count")
+        if not all(math.isfinite(group[key]) and group[key] >= 0 for key in ("release_2_0", "floor")):
+            fail(f"{path}: group {group['name']}: release_2_0 and floor must be numbers of at least 0")
+        patterns = []
+        for register in group["registers"]:
+            if not isinstance(register, str) or not re.fullmatch(r"(?:[\w.]|\[\*\]|\[\d+\])+", register):
+                fail(f"{path}: group {group['name']}: register {register!r} is not a name with [*] for any index")
+            patterns.append((register, re.compile(re.escape(register).replace(r"\[\*\]", r"\[\d+\]"))))
+        group["patterns"] = patterns
+    return groups
+
+
+class Where:
+    """A place in the netlist, which counts its line only when a message shows it."""
+
+    def __init__(self, path, text, offset):
+        self.path, self.text, self.offset = path, text, offset
+
+    def __str__(self):
+        return f"{self.path}:{self.text.count(chr(10), 0, self.offset) + 1}"
+
+
+def net_names(text, where):
+    """Return the nets of one pin's connection, None for a constant bit."""
+    if text.startswith("{"):
+        body, position, nets = text.rstrip()[1:-1], 0, []
+        while position < len(body):
+            match = NET_ITEM.match(body, position)
+            if not match or match.end() == position:
+                fail(f"{where}: unparsed connection {text[:80]}")
+            nets.append(net_name(match))
+            position = match.end()
+        return nets
+    match = NET_ITEM.fullmatch(text)
+    if not match:
+        fail(f"{where}: unparsed connection {text[:80]}")
+    return [net_name(match)]
+
+
+def net_name(match):
+    name = match.group(1) or match.group(2)
+    if name is None:
+        return None
+    return name + (match.group(3) or "").strip()
+
+
+def read_connections(path):
+    """Return the instances' cells and pin connections and the output ports of the flat netlist."""
+    with open(path) as handle:
+        text = handle.read()
+    instances = {}
+    outputs = set()
+    modules = 0
+    position = 0
+    for statement in STATEMENT.finditer(text):
+        if statement.start() != position:
+            fail(f"{path}:{text.count(chr(10), 0, position) + 1}: unparsed text")
+        position = statement.end()
+        body = statement.group(0)
+        where = Where(path, text, statement.start() + len(body) - len(body.lstrip()))
+        word = re.match(r"\s*(\w*)", body).group(1)
+        if word == "module":
+            modules += 1
+            if modules > 1 or text.count("endmodule", 0, statement.start()):
+                fail(f"{where}: a second module, so the netlist is not flat")
+        elif word in ("input", "output", "inout"):
+            match = DECLARATION.fullmatch(body)
+            if not match:
+                fail(f"{where}: unparsed port declaration")
+            names = [name.strip() for name in match.group(4).split(",")]
+            if not all(re.fullmatch(r"[A-Za-z_]\w*", name) for name in names):
+                fail(f"{where}: unparsed port name")
+            if word != "input":
+                for name in names:
+                    if match.group(2) is None:
+                        outputs.add(name)
+                    else:
+                        high, low = int(match.group(2)), int(match.group(3))
+                        outputs.update(f"{name}[{bit}]" for bit in range(min(high, low), max(high, low) + 1))
+        elif word == "wire":
+            continue
+        elif word == "assign":
+            fail(f"{where}: an assign statement, which the connectivity of this check does not follow")
+        else:
+            match = INSTANCE_STATEMENT.fullmatch(body)
+            if not match:
+                fail(f"{where}: unparsed statement")
+            cell, name, pins_text = match.groups()
+            name = name[1:] if name.startswith("\\") else name
+            pins = []
+            at = 0
+            while at < len(pins_text):
+                pin_match = PIN.match(pins_text, at)
+                if not pin_match or pin_match.end() == at:
+                    fail(f"{where}: unparsed pin of {name}")
+                if pin_match.group(2) is not None:
+                    pins.append((pin_match.group(1), net_names(pin_match.group(2), where)))
+                at = pin_match.end()
+            if name in instances:
+                fail(f"{where}: instance {name} appears twice")
+            instances[name] = (cell, pins)
+    if not re.fullmatch(r"\s*endmodule\s*", text[position:]) or modules != 1:
+        fail(f"{path}: the netlist is not one module ending in endmodule")
+    return instances, outputs
+
+
+def cell_kind(cell):
+    """Return how the cone tracing treats a cell: flop, stop (other sequential cell or macro), logic or none."""
+    if FLOP_CELL.fullmatch(cell):
+        return "flop"
+    if GATE_CELL.fullmatch(cell) or LATCH_CELL.fullmatch(cell) or cell in MACRO_CELLS:
+        return "stop"
+    if FILL_CELL.fullmatch(cell):
+        return "none"
+    if cell.startswith("sg13g2_"):
+        return "logic"
+    return None
+
+
+def cone_reach(instances, outputs, label_of, other):
+    """Return, for each combinational cell, the bit mask of the labels that its output reaches.
+
+    The trace goes forward from the cell's output through combinational cells (buffers and inverters
+    too) and stops at every pin of a flip-flop, clock gate, latch or macro and at every output port.
+    A flip-flop's D or SCD pin gives the flop's label, any other stop gives other."""
+    drivers = {}
+    sinks = defaultdict(list)
+    kinds = {}
+    logic_outputs = {}
+    for name, (cell, pins) in instances.items():
+        kind = cell_kind(cell)
+        if kind is None:
+            fail(f"{name} is a {cell}, a cell this check does not know")
+        kinds[name] = kind
+        driven = []
+        for pin_name, nets in pins:
+            for net in nets:
+                if net is None:
+                    continue
+                if pin_name in OUTPUT_PINS:
+                    if net in drivers:
+                        fail(f"net {net} is driven by {drivers[net]} and {name}.{pin_name}")
+                    drivers[net] = f"{name}.{pin_name}"
+                    driven.append((pin_name, net))
+                else:
+                    sinks[net].append((name, pin_name))
+        if kind == "logic":
+            if not driven or not all(pin_name in LOGIC_OUTPUTS for pin_name, _ in driven):
+                fail(f"{name} ({cell}): outputs {sorted(pin_name for pin_name, _ in driven)}, "
+                     f"not one of {sorted(LOGIC_OUTPUTS)}")
+            logic_outputs[name] = [net for _, net in driven]
+    # depth first over the nets: a net's mask is that of the stops on it and of the outputs of the
+    # combinational cells it feeds
+    mask = {}
+    state = {}
+    reach = {}
+    for start_cell, start_nets in logic_outputs.items():
+        for start in start_nets:
+            if start in mask:
+                continue
+            stack = [start]
+            while stack:
+                net = stack[-1]
+                if state.get(net) is None:
+                    state[net] = "open"
+                    for sink, _ in sinks.get(net, ()):
+                        if kinds[sink] == "logic":
+                            for following in logic_outputs[sink]:
+                                if state.get(following) == "open":
+                                    fail(f"combinational loop through net {following}")
+                                if following not in mask:
+                                    stack.append(following)
+                    continue
+                stack.pop()
+                if net in mask or state[net] == "done":
+                    continue
+                bits = other if net in outputs else 0
+                for sink, pin_name in sinks.get(net, ()):
+                    kind = kinds[sink]
+                    if kind == "logic":
+                        for following in logic_outputs[sink]:
+                            bits |= mask[following]
+                    elif kind == "flop":
+                        bits |= label_of(sink) if pin_name in FLOP_DATA_PINS else other
+                    elif kind == "stop":
+                        bits |= other
+                mask[net] = bits
+                state[net] = "done"
+        reach[start_cell] = 0
+        for net in start_nets:
+            reach[start_cell] |= mask[net]
+    return reach
+
+
 def main():
     parser = argparse.ArgumentParser(description="Activity and power of the workload in the sign-off's power window")
     parser.add_argument("--signoff", default="build/signoff/windhover_bha", help="the sign-off's output folder")
@@ -188,6 +420,9 @@ def main():
                         help="percent below one toggle per clk_core cycle that still counts as every cycle")
     parser.add_argument("--min-delay-line-share", type=float,
                         help="fail when fewer delay-line bits (percent) toggle in every cycle")
+    parser.add_argument("--groups", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                         "register_groups.toml"),
+                        help="register groups with their flip-flop counts, release 2.0 rates and floors")
     parser.add_argument("--csv", help="write the figures here as well")
     arguments = parser.parse_args()
 
@@ -195,9 +430,10 @@ def main():
     instances_path = os.path.join(arguments.signoff, "power", "instances.tsv")
     report_path = os.path.join(arguments.signoff, "report.json")
     for path in (activity_path, instances_path, report_path, arguments.netlist, arguments.def_path, arguments.config,
-                 arguments.rtl):
+                 arguments.rtl, arguments.groups):
         if not os.path.exists(path):
             fail(f"no {path}")
+    groups = read_groups(arguments.groups)
     figures = []
 
     def keep(section, row, column, value):
@@ -471,6 +707,90 @@ def main():
         fail(f"the units add to {sums[5] * 1e3:.4f} mW, not the power_mw {total_mw:.4f}; "
              "check that macro_mw is the one the run used")
     say(f"units add to {sums[5] * 1e3:.4f} mW, power_mw {total_mw:.4f}")
+    print()
+
+    # register groups
+    members = [[] for _ in groups]
+    owner = {}
+    matched = set()
+    for name, cell in cells.items():
+        if not FLOP_CELL.fullmatch(cell):
+            continue
+        register = REGISTER.fullmatch(name).group(1)
+        for index, group in enumerate(groups):
+            for text, pattern in group["patterns"]:
+                if pattern.fullmatch(register):
+                    matched.add((index, text))
+                    if name in owner and owner[name] != index:
+                        fail(f"flip-flop {name} matches the groups {groups[owner[name]]['name']} and {group['name']}")
+                    if owner.get(name) != index:
+                        owner[name] = index
+                        members[index].append(name)
+    for index, group in enumerate(groups):
+        if not members[index]:
+            fail(f"register group {group['name']} matches no flip-flop")
+        for text, _ in group["patterns"]:
+            if (index, text) not in matched:
+                fail(f"register group {group['name']}: {text} matches no flip-flop")
+        if len(members[index]) != group["flops"]:
+            fail(f"register group {group['name']} has {len(members[index])} flip-flops in the netlist, "
+                 f"not the {group['flops']} of {arguments.groups}")
+    instances, outputs = read_connections(arguments.netlist)
+    if set(instances) != set(cells):
+        fail(f"{arguments.netlist}: the connectivity and the instance list disagree")
+    other = 1 << len(groups)
+    reach = cone_reach(instances, outputs, lambda name: 1 << owner[name] if name in owner else other, other)
+    power_w = {row[0]: row[5] for row in rows}
+    flop_w = [sum(power_w[name] for name in names) for names in members]
+    cone_w = [0.0] * len(groups)
+    cone_cells = [0] * len(groups)
+    unattributed = {"several groups": [0, 0.0], "one group and other stops": [0, 0.0], "no group": [0, 0.0]}
+    for name, bits in reach.items():
+        single = [index for index in range(len(groups)) if bits == 1 << index]
+        if single:
+            cone_w[single[0]] += power_w[name]
+            cone_cells[single[0]] += 1
+            continue
+        groups_reached = bin(bits & (other - 1)).count("1")
+        kind = "several groups" if groups_reached > 1 else "one group and other stops" if groups_reached else "no group"
+        unattributed[kind][0] += 1
+        unattributed[kind][1] += power_w[name]
+    rates = []
+    below = []
+    for index, group in enumerate(groups):
+        per_cycle = [pin(activity, name, "Q")[0] / core_hz for name in members[index]]
+        rates.append(statistics.mean(per_cycle))
+        if rates[-1] < group["floor"]:
+            below.append(f"{group['name']} {rates[-1]:.6f} < floor {group['floor']:g}")
+    say(f"register groups ({arguments.groups}): mean toggles per bit per clk_core cycle of the flip-flops' Q, "
+        "power of the flip-flops and of the combinational cells that feed only the group, in % of power_mw")
+    body = []
+    for index, group in enumerate(groups):
+        total_w = flop_w[index] + cone_w[index]
+        body.append((group["name"], len(members[index]), f"{rates[index]:.4f}", f"{group['release_2_0']:.4f}",
+                     f"{group['floor']:.4f}", f"{100 * total_w * 1e3 / total_mw:.2f}"))
+        keep("register_group", group["name"], "toggles_per_bit_cycle", rates[index])
+        keep("register_group", group["name"], "power_pct", 100 * total_w * 1e3 / total_mw)
+        keep("register_group", group["name"], "power_mw", total_w * 1e3)
+        keep("register_group", group["name"], "flops", len(members[index]))
+    table(["group", "flops", "tog/bit/cycle", "release 2.0", "floor", "power %"], body,
+          ["<", ">", ">", ">", ">", ">"])
+    say("register groups, power (cone = combinational cells whose every stop is a D or SCD pin "
+        "of the group's flip-flops):")
+
+    def power_row(label, flops, flops_w, cone_count, cones_w):
+        return (label, flops, milliwatts(flops_w, 4), f"{100 * flops_w * 1e3 / total_mw:.2f}", cone_count,
+                milliwatts(cones_w, 4), f"{100 * cones_w * 1e3 / total_mw:.2f}", milliwatts(flops_w + cones_w, 4),
+                f"{100 * (flops_w + cones_w) * 1e3 / total_mw:.2f}")
+
+    body = [power_row(group["name"], len(members[index]), flop_w[index], cone_cells[index], cone_w[index])
+            for index, group in enumerate(groups)]
+    body.append(power_row("sum", sum(len(names) for names in members), sum(flop_w), sum(cone_cells), sum(cone_w)))
+    table(["group", "flops", "flop mW", "flop %", "cone cells", "cone mW", "cone %", "total mW", "total %"], body,
+          ["<", ">", ">", ">", ">", ">", ">", ">", ">"])
+    say(f"combinational cells traced: {len(reach)}, {sum(cone_cells)} in a group's cone; not attributed: "
+        + ", ".join(f"{count} reaching {kind} ({milliwatts(watts, 4)} mW)"
+                    for kind, (count, watts) in unattributed.items()))
 
     if arguments.csv:
         with open(arguments.csv, "w", newline="") as handle:
@@ -479,8 +799,14 @@ def main():
             writer.writerows(figures)
         say(f"wrote {arguments.csv}")
 
+    problems = []
     if arguments.min_delay_line_share is not None and share < arguments.min_delay_line_share:
-        fail(f"{share:.1f}% of the delay-line bits toggle in every cycle, below {arguments.min_delay_line_share:g}%")
+        problems.append(f"{share:.1f}% of the delay-line bits toggle in every cycle, "
+                        f"below {arguments.min_delay_line_share:g}%")
+    if below:
+        problems.append("register groups below their floor in toggles per bit per clk_core cycle: " + ", ".join(below))
+    if problems:
+        fail("; ".join(problems))
     say("PASS")
 
 
