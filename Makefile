@@ -156,7 +156,7 @@ MIN_DELAY_LINE_SHARE := 95
 window-activity:
 	python3 scripts/window_activity.py --signoff $(SIGNOFF_DIR) --netlist $(LAYOUT_DIR)/6_final.v \
 	  --def $(LAYOUT_DIR)/6_final.def --config $(SIGNOFF_CONFIG) --min-delay-line-share $(MIN_DELAY_LINE_SHARE) \
-	  --csv $(BUILD)/window_activity.csv
+	  --groups scripts/register_groups.toml --csv $(BUILD)/window_activity.csv
 
 # windhover_bha_130 compares test_scan_out with test_mode held low: its
 # equivalence and RTL checks must fail on a copy of the final layout whose
@@ -198,10 +198,31 @@ IR_130_DIR := $(SIGNOFF_130_DIR)/ir
 window-activity-130: grade-design
 	python3 scripts/window_activity.py --signoff $(SIGNOFF_130_DIR) --netlist $(LAYOUT_DIR)/6_final.v \
 	  --def $(LAYOUT_DIR)/6_final.def --config $(SIGNOFF_130_CONFIG) --design $(GRADE_130_DESIGN) \
-	  --min-delay-line-share $(MIN_DELAY_LINE_SHARE) --csv $(BUILD)/window_activity_130.csv
+	  --min-delay-line-share $(MIN_DELAY_LINE_SHARE) --groups scripts/register_groups.toml \
+	  --csv $(BUILD)/window_activity_130.csv
 
 current-density-130:
 	$(MAKE) --no-print-directory current-density IR_DIR=$(IR_130_DIR)
+
+# Power and drop of the 130 MHz grade for each stimulus of the workload run,
+# on the layout in build/layout. Each configuration is the grade's own with
+# the stimulus plusarg added to its workload line, in a folder of its own so
+# that it keeps the grade's name.
+STIMULI := release20 virus random
+STIMULUS_DIR := $(BUILD)/stimulus
+STIMULUS_THREADS := 4
+.PHONY: stimulus-power $(addprefix stimulus-power-,$(STIMULI))
+
+stimulus-power: $(addprefix stimulus-power-,$(STIMULI))
+
+$(addprefix stimulus-power-,$(STIMULI)): stimulus-power-%: grade-design
+	@mkdir -p $(STIMULUS_DIR)/$*/config
+	sed 's/^workload = "test=workload,[^"]*"$$/workload = "+test=workload +stimulus=$*"/' $(SIGNOFF_130_CONFIG) \
+	  > $(STIMULUS_DIR)/$*/config/$(TOP)_130.toml
+	@grep -q '^workload = "+test=workload +stimulus=$*"$$' $(STIMULUS_DIR)/$*/config/$(TOP)_130.toml \
+	  || { echo "stimulus-power: no workload line in $(SIGNOFF_130_CONFIG)"; exit 1; }
+	signoff run $(STIMULUS_DIR)/$*/config/$(TOP)_130.toml --only power,ir --out $(STIMULUS_DIR)/$*/signoff \
+	  -j $(STIMULUS_THREADS)
 
 own-checks-130: window-activity-130 current-density-130
 
