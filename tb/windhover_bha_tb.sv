@@ -530,6 +530,11 @@ module windhover_bha_tb;
     error = 1'b0;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
+
+    // Note the setup phase here too, since a transfer that follows another
+    // in the same time step leaves no rising edge on apb_psel in every simulator
+    setup_edge = edge_count;
+    setup_time = $realtime;
     apb_pwrite = write;
     apb_paddr = 16'(address);
     apb_pwdata = write ? wdata : $urandom;
@@ -960,6 +965,12 @@ module windhover_bha_tb;
       fail($sformatf("empty search took %0d to %0d cycles", overhead_low, overhead_high));
   endtask
 
+  // Spread of the signature latency under the virus. The estimate doubles a
+  // small vector once per cycle before its 16 rotation steps, and a zero
+  // vector skips both, so a signature can follow its boundary by up to about
+  // 40 cycles more than another.
+  localparam int LATENCY_SPREAD = 48;
+
   // Signature latencies, from the boundary to the FIFO, that fit every search so far
   localparam int LATENCY_LOW = -32;
   bit latency_fits[RECORD_WINDOW - LATENCY_LOW + 1];
@@ -968,13 +979,15 @@ module windhover_bha_tb;
   // gives. The signature latency is not specified exactly, so every latency
   // within the record window is tried, and it must be the same for all
   // searches. The setup edge stands for the start, which shifts the latency by
-  // the crossing time. A result that waited behind DETECT events or other
+  // the crossing time. Where the peaks differ from dwell to dwell, so does
+  // the time that the frequency estimate takes, and each signature may
+  // arrive up to spread cycles later than the latency gives. A result that waited behind DETECT events or other
   // queued events ended after the last idle bus edge before it was sent, so
   // the search may have ended anywhere from earliest_end to end_edge.
   function automatic void check_search_passes(int index, longint start_edge, longint end_edge,
-                                              longint earliest_end);
-    search_plan_t plan, fitted;
-    longint closes[$], arrivals[$], measured, excess, shortest;
+                                              longint earliest_end, int spread = 0);
+    search_plan_t plan, late, fitted;
+    longint closes[$], arrivals[$], measured, excess, shortest, fewest, most;
     int fits, first_fit, last_fit, low_valid[32], high_valid[32];
     string listing;
     measured = end_edge - start_edge;
@@ -995,11 +1008,21 @@ module windhover_bha_tb;
       arrivals.delete();
       foreach (closes[n]) if (closes[n] + latency > start_edge) arrivals.push_back(closes[n] + latency);
       plan = plan_search(start_edge, arrivals);
-      excess = measured - plan.cycles;
-      if (excess < overhead_low - 2 || shortest - plan.cycles > overhead_high + 2) begin
+      late = plan;
+      if (spread > 0) begin
+        arrivals.delete();
+        foreach (closes[n])
+          if (closes[n] + latency + spread > start_edge) arrivals.push_back(closes[n] + latency + spread);
+        late = plan_search(start_edge, arrivals);
+      end
+      fewest = (late.cycles < plan.cycles) ? late.cycles : plan.cycles;
+      most = (late.cycles > plan.cycles) ? late.cycles : plan.cycles;
+      if (measured - fewest < overhead_low - 2 || shortest - most > overhead_high + 2) begin
         latency_fits[latency - LATENCY_LOW] = 1'b0;
         continue;
       end
+      if (late.passes != plan.passes)
+        fail($sformatf("search %0d: its length fits both %0d and %0d passes", index, plan.passes, late.passes));
       if (fits == 0) begin
         fitted = plan;
         first_fit = latency;
@@ -1056,7 +1079,7 @@ module windhover_bha_tb;
   task automatic end_workload_search(bit exact_end);
     workload_searching = 1'b0;
     check_search_passes(workload_searches, workload_search_start, search_event_edge,
-                        exact_end ? search_event_edge : search_idle_edge + 1);
+                        exact_end ? search_event_edge : search_idle_edge + 1, exact_end ? 0 : LATENCY_SPREAD);
     scenario(!model.result[16], $sformatf("no period in search %0d", workload_searches));
     if (workload_searches == WORKLOAD_SEARCHES) begin
       window_end = search_event_time;
