@@ -241,3 +241,55 @@ S5      With the ECO's configuration retired, no      medium   windhover_bha_130
                                                                                                               equiv-130-fail``,
                                                                                                               runs/25_clean_signoff)
 ======= ============================================= ======== ============================================== =========================
+
+Release 2.1 virus workload
+--------------------------
+
+The plan for release 2.1 makes the workload a virus for the correlator's
+arithmetic as well as its delay line, measures it by register group,
+compares it with two other stimuli and signs the drop and the grid's
+current density off again at both grades. It was reviewed the same way
+before the work started.
+
+======= ============================================= ======== ============================================== =========================
+ID      Failing case                                  Severity Fix                                            Covered by
+======= ============================================= ======== ============================================== =========================
+P1      Samples drawn at random over the whole range  high     The random stimulus (``+test=workload          the three stimuli's power
+        have a mean power of about 10,900 in every             +stimulus=random``) keeps the virus's levels,  runs with their windows
+        dwell. The detector sees no step at symbol             dwells and lead before each mark, and draws    and dwell checks passing
+        320, boundaries fall at random or never, the           only the reference words and each sample's     (runs/27_virus_stimuli)
+        bench stops on its dwell checks before                 signs within the dwell's level at random.
+        ``window_end_ns``, and the comparison has no
+        power window.
+P2      Rows by the stages of the latency table       high     ``make window-activity`` has one row for each  the register group rows at
+        miss the RTL's registers, which hold the               register group of the specification (Power     both grades, and the check
+        rotated sums ``sum_s`` and ``sum_t``, their            virus) with its release 2.0 rate and its       failing on the activity of
+        copies, ``power[k]`` and the metric, with no           floor. The reference keeps 13 negative parts   the release 2.0 workload
+        register for a square. The sums already                in every segment, so the sums stay at their    (runs/27_virus_stimuli,
+        toggle in every cycle under release 2.0, so            highest rate while the levels move their       runs/28_clean_signoff)
+        a row on them can't fail there, and a virus            magnitudes.
+        that shifts their magnitude can lower them.
+P3      The lock still holds the bench, so the first  medium   The lock holds only the two grades' limits,    the lock check in CI on
+        bench change fails the lock check of both              and the locked row is gone from the bench's    the changed bench
+        grades in ``make test``.                               pending list.                                  (runs/29_release)
+P4      Neither ``[power]`` table names its run, and  medium   Both grades name the run ``test=workload``.    the power run named in
+        with the release 2.0 workload kept beside              The sign-off names a run with the period it    each grade's sign-off
+        the virus two runs can match "workload". The           adds, so the tables give                       report, the bench's 12 runs
+        bench has 11 runs, so the two fill the                 ``test=workload,period_ns=8.695`` and          and their times
+        ceiling of twelve.                                     ``test=workload,period_ns=7.692``; the name    (runs/28_clean_signoff)
+                                                               alone is refused. The release 2.0 workload
+                                                               is the run ``steady``. The comparison stimuli
+                                                               are plusargs of the workload run, each in its
+                                                               own output folder.
+======= ============================================= ======== ============================================== =========================
+
+The review also found sound, without a change: the registers' widths at
+full-range samples (the metric stays below 466,560 in 20 bits, the
+detector's averages within 20 and 24 bits), the delay line's 95% floor with
+each part alternating within one complement pair, the bench's time with
+twelve runs, the event queue at one DETECT event per 270 symbols, the drop
+(about 4.5 times the power to reach 2% at 1.25 times) and the current
+density (0.629 of the limit at 130 MHz in release 2.0). The virus sends
+runs of DETECT events of up to about 270 cycles on its rising levels, which
+the review did not cover. They stay within the 960 cycles that the queue
+holds, and the workload run checks every queued event against the model.
