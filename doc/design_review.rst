@@ -273,14 +273,13 @@ P3      The lock still holds the bench, so the first  medium   The lock holds on
         bench change fails the lock check of both              and the locked row is gone from the bench's    the changed bench
         grades in ``make test``.                               pending list.                                  (runs/29_release)
 P4      Neither ``[power]`` table names its run, and  medium   Both grades name the run ``test=workload``.    the power run named in
-        with the release 2.0 workload kept beside              The sign-off names a run with the period it    each grade's sign-off
-        the virus two runs can match "workload". The           adds, so the tables give                       report, the bench's 12 runs
-        bench has 11 runs, so the two fill the                 ``test=workload,period_ns=8.695`` and          and their times
-        ceiling of twelve.                                     ``test=workload,period_ns=7.692``; the name    (runs/28_clean_signoff)
-                                                               alone is refused. The release 2.0 workload
-                                                               is the run ``steady``. The comparison stimuli
-                                                               are plusargs of the workload run, each in its
-                                                               own output folder.
+        with the release 2.0 workload kept beside              At 130 MHz the grade's design description      each grade's sign-off
+        the virus two runs can match "workload". The           adds ``+period_ns=7.692`` to every run, so     report, the bench's 12 runs
+        bench has 11 runs, so the two fill the                 the name there carries it                      and their times
+        ceiling of twelve.                                     (``test=workload,period_ns=7.692``). The       (runs/28_clean_signoff)
+                                                               release 2.0 workload is the run ``steady``.
+                                                               The comparison stimuli are plusargs of the
+                                                               workload run, each in its own output folder.
 ======= ============================================= ======== ============================================== =========================
 
 The review also found sound, without a change: the registers' widths at

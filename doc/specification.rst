@@ -428,6 +428,134 @@ the number lost since the previous OVERFLOW event is queued as soon as an
 entry is free. The queue drains at one entry per free cycle, so it is empty
 eight free cycles after a run ends.
 
+Power virus
+-----------
+
+The testbench's workload run (``+test=workload``) is the power virus under
+which the drop and the grid's current density are signed off. It keeps the
+frame of the release 2.0 workload: a sample in every cycle, minimum dwells
+of 320 symbols with the level changed 32 symbols before each mark, a
+qualified peak, a frequency estimate and a record in every dwell, a bank
+swap per dwell with the records read back at the bus rate, and searches
+over the full history of 512 signatures, back to back, with no period
+qualifying. The power window opens at the setup phase of the first search
+after the history fill and closes at the result of the third. The next
+search starts as soon as the result of the last one is seen, so about 20
+cycles between searches run no search, against about 200 in release 2.0.
+
+The release 2.0 workload stays in the testbench as the run ``steady``.
+``+stimulus=release20`` gives it under the name of the workload run, and
+``+stimulus=random`` gives the virus's levels and lead with random signs and
+a random reference. Both serve comparisons only.
+
+Stimulus
+~~~~~~~~
+
+Each dwell has a level: a quantizer complement pair for I (classes ``p``
+and ``−p − 1``, with ``p`` from 0 to 3), one for Q, and whether Q alternates
+with I or against it. On one edge a part carries ``32·p + u``, with ``u``
+drawn from 0 to 31, and on the next the complement of such a value, so all
+three quantized bits of both parts change in every cycle and the low bits
+move the detector's squares. The levels are drawn at random from the 32
+combinations before the run, with the mean power of each at least twice or
+at most half that of the one before. The short average then crosses the
+reset margin of ``G >> 2`` well within the 32 symbols of lead, and every
+dwell closes at its mark. Over the run all eight classes are used, and the
+mean powers of the levels span 683 to 25,259.
+
+The reference gives every segment the parts (0, 0) and (1, 1) in turn from
+its first tap, so each segment holds 13 negative I parts and 13 negative Q
+parts:
+
+======== ============================================================================================
+REF      Words 0 to 16, hexadecimal
+======== ============================================================================================
+virus    CCCCCCCC 330CCCCC 33333333 CCCCC333 CCCCCCCC 33333330 CC333333 CCCCCCCC 33330CCC 33333333
+         CCCCCCC3 30CCCCCC 33333333 CCCC3333 CCCCCCCC 3333330C 03333333
+======== ============================================================================================
+
+Stages
+~~~~~~
+
+The derivation follows the RTL's registers. When every tap changes to its
+complement, each picked part ``x`` becomes ``−x − 1``, so a segment's sums
+move from ``S`` to ``S' = 2·N_S − 27 − S`` and from ``T`` to
+``T' = 2·N_T − 27 − T``, with ``N_S`` and ``N_T`` the segment's negative I
+and Q parts. With 13 of each, ``S'`` is the bitwise complement of ``S`` and
+every bit of both sums changes on every edge. Any other count adds
+``2·(N − 13)`` to the complement, which changes the magnitude from edge to
+edge by ``|2·N − 27|`` but takes away toggles of the low bits, and of the sign
+bit while ``|S|`` is small. The reference of release 2.0 holds 14 negative
+parts in the odd segments, which cost one bit in eight there. Since the sums
+carry the adder trees, the largest combinational load of the block, the
+virus keeps 13 in every segment and moves the magnitudes by its levels
+instead. Because every reference symbol has equal parts, ``S`` takes the Q
+samples and ``T`` the I samples, and ``|S|`` runs from 13 to 95 as the Q pair
+goes from 0 to 3. Every new level enters the delay line one tap per edge,
+in 270 of the 320 edges of a dwell, so in that time the sums, the powers
+and the metric of the segment it crosses change on every edge.
+
+In the steady state of one level, ``P' − P = 2·(S + T + 1)`` for each
+segment's power ``P = S² + T²``. Its bit 0 never changes, and its other bits
+change by far less than its value, which holds ``power[k]`` near a third of
+its bits per edge whatever the reference. A reference offset would raise it
+only by taking more from the sums. What the virus adds there is the range:
+``power[k]`` runs from 338 to 18,050 of its 23,328 and the metric from 6,760
+to 361,000 of its 466,560 over the levels, where release 2.0 held them at
+338 to 392 and at 7,300.
+
+The table gives each register group's toggles per bit per clk_core cycle:
+the highest rate that the group's function allows, the rate of the release
+2.0 workload, and the rate of the virus. The last two were measured in the
+power windows of the 130 MHz grade (runs/27_virus_stimuli).
+
+========================= ================================ ===== ======= ====== =====
+Group                     Registers                        Bits  Highest 2.0    Virus
+========================= ================================ ===== ======= ====== =====
+delay line                ``tap_i``, ``tap_q``             1,620 1       1.000  0.999
+segment sums              ``sum_s``, ``sum_t``             160   1       0.938  0.979
+sum copies                ``late_s``, ``late_t``           160   1       0.938  0.979
+segment powers            ``power[k]``                     150   0.93    0.333  0.280
+metric                    ``metric``                       20    0.90    0      0.232
+peak hold metric          ``held_metric``                  20    0.6     0      0.087
+peak hold sums            ``held_s``, ``held_t``           160   1       0      0.295
+frequency working set     ``work_s``, ``work_t``           160   0.003   0      0.002
+frequency multiplier      ``product``                      16    0.11    0.002  0.065
+frequency angle steps     ``x``, ``y``, ``angle``          63    0.11    0.044  0.037
+detector squares          ``i_square``, ``q_square``       30    1       0.279  0.330
+detector short average    ``short_average``                20    1       0.184  0.332
+detector long average     ``long_average``                 24    1       0.182  0.281
+========================= ================================ ===== ======= ====== =====
+
+The highest rates follow from each group's function. The delay line shifts
+once per symbol. A segment power keeps bit 0 when its sums are complemented
+and the metric holds its bits 0 and 19 at zero. The peak hold loads only on
+a new maximum within a dwell, and an 18-bit value that rises on every one
+of 320 edges changes its upper bits at most a few times, which leaves
+about 0.6, while the held sums can take a new value at every load. The
+working set loads once per dwell (1/320), the multiplier forms 36 products
+per dwell, and the angle steps take at most about 20 normalization and 16
+rotation cycles per dwell. The detector's registers take a new value for
+every symbol.
+
+The virus raises the arithmetic behind the sums above release 2.0 in every
+group but two. ``power[k]`` stays near its steady-state rate, as derived
+above. The angle steps move as little as in release 2.0, because they run
+for the same number of cycles per dwell and only their values change. The
+sums' rate is above that of release 2.0, and the delay line loses at most
+one toggle per bit and dwell to the level changes.
+
+Floors
+~~~~~~
+
+``make window-activity`` fails where a group falls below its floor. The
+floor of the delay line is 0.99, the rate at which a bit may miss three
+toggles per dwell, and 95% of its bits must reach it. The sums and their
+copies must keep 0.9, within a tenth of their highest rate. Every other
+floor is 80% of the virus's rate in the table, rounded down, because
+another draw of the levels moves these rates. The workload of release 2.0
+falls below seven of the floors.
+
 Number formats
 --------------
 

@@ -24,9 +24,8 @@ reason = "the scan flops are swapped in after the floorplan and stitched by loca
 # Workload power, over the phase in which logging, readout and searches over
 # the full history run together
 [power]
-# The virus of the specification, not the release 2.0 workload (test=steady).
-# A run is named with the period that the sign-off adds to its plusargs
-workload = "test=workload,period_ns=8.695"
+# The virus of the specification, not the release 2.0 workload (test=steady)
+workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 # The analysis takes the duty of a macro's when condition as the product of

@@ -29,7 +29,8 @@ reason = "the scan flops are swapped in after the floorplan and stitched by loca
 # the full history run together
 [power]
 # The virus of the specification, not the release 2.0 workload (test=steady).
-# A run is named with the period that the sign-off adds to its plusargs
+# The grade's design description adds +period_ns=7.692 to every run, so the
+# run's name carries it
 workload = "test=workload,period_ns=7.692"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
@@ -39,8 +40,7 @@ to_ns = "window_end_ns"
 # from the workload's counted accesses in the power window and the kit's
 # typical clock-pin energies
 # (scripts/macro_power.py on the power run's activity and instance table).
-# The workload is the same cycle for cycle at 7.692 ns, so the accesses are
-# those of the 115 MHz grade in a window of 352.9 us instead of 398.9 us:
-# 0.0280 and 0.0034 mW per instance.
+# The virus's window at 7.692 ns gives 0.0280 and 0.0035 mW per instance
+# (runs/27_virus_stimuli).
 macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 0.028
-macro_mw.RM_IHPSG13_1P_512x16_c2_bm_bist = 0.003
+macro_mw.RM_IHPSG13_1P_512x16_c2_bm_bist = 0.0035
