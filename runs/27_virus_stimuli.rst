@@ -121,9 +121,9 @@ Both the drop (0.445% of the 2% limit at 1.25 times) and the current
 density (0.631 of the limit) leave the grid of release 2.0 as it is, so
 the layout does not change.
 
-What was not run here: the 115 MHz grade's comparisons (its virus power
-comes from the clean sign-off, runs/28_clean_signoff), and another draw of
-the virus's levels.
+What was not run here: the 115 MHz grade's comparison stimuli (its virus
+power is in the section below and in runs/28_clean_signoff), and another
+draw of the virus's levels on the netlist.
 
 Macro power
 -----------
@@ -135,3 +135,12 @@ the 130 MHz grade's ``macro_mw`` now holds::
 
     macro_power: RM_IHPSG13_1P_512x32_c2_bm_bist x8: analysis 0.0101 mW, counted 0.2344 mW, short 0.0280 mW per instance
     macro_power: RM_IHPSG13_1P_512x16_c2_bm_bist x2: analysis 2.5493 mW, counted 2.5562 mW, short 0.0035 mW per instance
+
+A power check of the 115 MHz grade on the same layout (``--only power``,
+4 threads, with the ``macro_mw`` of release 2.0) gave 81.143 mW for the
+virus, and the script gives 0.0265 and 0.0031 mW per instance there
+(release 2.0: 0.0266 and 0.0030), which that grade's ``macro_mw`` now
+holds::
+
+    macro_power: RM_IHPSG13_1P_512x32_c2_bm_bist x8: analysis 0.0095 mW, counted 0.2218 mW, short 0.0265 mW per instance
+    macro_power: RM_IHPSG13_1P_512x16_c2_bm_bist x2: analysis 2.2553 mW, counted 2.2614 mW, short 0.0031 mW per instance

@@ -34,5 +34,7 @@ to_ns = "window_end_ns"
 # from the workload's counted accesses in the power window and the kit's
 # typical clock-pin energies
 # (scripts/macro_power.py on the power run's activity and instance table).
-macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 0.027
-macro_mw.RM_IHPSG13_1P_512x16_c2_bm_bist = 0.003
+# The virus's window at 8.695 ns gives 0.0265 and 0.0031 mW per instance
+# (runs/27_virus_stimuli).
+macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 0.0265
+macro_mw.RM_IHPSG13_1P_512x16_c2_bm_bist = 0.0031
