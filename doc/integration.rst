@@ -227,17 +227,17 @@ The block's static IR drop target is 2% per rail at 1.25 times the power
 of its power-virus workload, which is 1.6% at the workload's own power.
 The chip grid down to the taps adds its own drop, so your budget for the
 chip grid is the chip's allowance less this 2%. The power follows the
-grade (release 2.0, runs/25_clean_signoff.rst):
+grade (release 2.1, runs/28_clean_signoff.rst):
 
-============================ ============== ==============
-Figure                       115 MHz        130 MHz
-============================ ============== ==============
-workload power               80.23 mW       90.62 mW
-worst static drop, VSS       0.314%         0.355%
-at 1.25 times the power      0.393%         0.444%
-worst current density at     0.556 of the   0.629 of the
-1.25 times                   DC limit       DC limit
-============================ ============== ==============
+======================== ============ ============
+Figure                   115 MHz      130 MHz
+======================== ============ ============
+workload power           81.14 mW     91.56 mW
+worst static drop, VSS   0.315%       0.356%
+at 1.25 times the power  0.394%       0.445%
+worst current density at 0.559 of the 0.631 of the
+1.25 times               DC limit     DC limit
+======================== ============ ============
 
 Size the chip grid for the grade you run. The IR drop report gives the
 details.
@@ -285,9 +285,9 @@ again after the reset. The run destroys every memory's contents.
 Hand-off views
 --------------
 
-======================================== =================================================
+======================================== ========================================================
 File in build/views                      Contents
-======================================== =================================================
+======================================== ========================================================
 windhover_bha.gds                        layout with the standard cells and the ten macros merged
 windhover_bha.lef                        abstract with the signal pins, the ten TopMetal2
                                          taps and obstructions on every layer it uses
@@ -297,7 +297,7 @@ windhover_bha.v                          final Verilog netlist with the scan cha
 windhover_bha_<corner>.spef              extracted parasitics at each corner
 func_115.sdc, func_130.sdc, shift.sdc    constraints of the functional mode for each
                                          speed grade, and of scan shift
-======================================== =================================================
+======================================== ========================================================
 
 ``make views`` writes them to ``build/views`` from the final layout. (The
 views of release 1.3 came from its ECO's layout, through ``make

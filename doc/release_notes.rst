@@ -1,6 +1,51 @@
 Windhover-BHA releases
 ======================
 
+Release 2.1
+-----------
+
+Release 2.1 makes the testbench's workload a power virus for the
+correlator's arithmetic as well as its delay line, and signs the static
+drop and the grid's current density off again under it at both grades. The
+RTL, the constraints and the layout are those of release 2.0: the final DEF
+and netlist are byte for byte those of release 2.0, and its GDS differs
+only in the date stamps of its library and structure headers, so the
+hand-off views of release 2.0 stand. The figures come from one ``make
+signoff`` in a fresh clone of commit db95d41 with an empty build folder
+(runs/28_clean_signoff.rst), and ``signoff run --release`` on the release
+commit's build gave SIGNOFF PASS for windhover_bha and for windhover_bha_130 with nothing open
+(runs/29_release.rst).
+
+=================================== ============= ============= ============== ==============
+Figure                              2.0, 115 MHz  2.1, 115 MHz  2.0, 130 MHz   2.1, 130 MHz
+=================================== ============= ============= ============== ==============
+workload power                      80.23 mW      81.14 mW      90.62 mW       91.56 mW
+correlator power                    47.90 mW      48.57 mW      54.14 mW       54.84 mW
+worst static drop at 1.25 times     0.393%        0.394%        0.444%         0.445%
+worst current density at 1.25 times 0.556         0.559         0.629          0.631
+throughput                          115.01 Msym/s 115.01 Msym/s 130.005 Msym/s 130.005 Msym/s
+=================================== ============= ============= ============== ==============
+
+What changed:
+
+* The workload run drives each sample part within one quantizer complement
+  pair that changes from dwell to dwell over all eight classes, with a
+  reference that holds 13 negative parts in every segment. The
+  specification derives it stage by stage by the RTL's registers (section
+  Power virus). Searches restart as soon as the last one ends.
+* The release 2.0 workload stays as the run ``steady`` with every check
+  that it makes, and both grades take their power from the run
+  ``test=workload`` by name. The bench has twelve runs.
+* ``make window-activity`` gives each register group's toggle rate beside
+  that of release 2.0 and its share of the power, and fails below the
+  specification's floors, as it does on the release 2.0 workload's activity
+  (runs/27_virus_stimuli.rst).
+* ``macro_mw`` comes from the virus's window at each grade.
+
+For chip integration nothing changes: the views, the timing, the pins and
+the supply taps are those of release 2.0. The workload power that the
+integration notes give for the supply budget rises by about 1%.
+
 Release 2.0
 -----------
 

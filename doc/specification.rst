@@ -1161,3 +1161,14 @@ An RTL change for the grade could have added at most 4.5% to the
 synthesized cell area, scan flip-flops counted, before the outline had to
 grow beyond that of release 1.0. None was made.
 
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 changes no RTL and no layout. The workload run of the
+testbench is the virus of section Power virus, which drives the segment
+powers, the metric, the peak hold, the frequency estimator and the
+detector's averages as well as the delay line and the sums. The release
+2.0 workload stays as the run ``steady``. The drop and the grid's current
+density are signed off again at both grades under the virus (IR drop
+report).

@@ -14,11 +14,11 @@ and a March memory BIST.
 
 ## Targets and results
 
-Every figure is that of release 2.0, one layout signed off at 115 MHz by
-the configuration windhover_bha and at 130 MHz by windhover_bha_130, and
-comes from the clean run of
-[runs/25_clean_signoff.rst](runs/25_clean_signoff.rst) unless another
-record is named. That record also gives the figures of release 1.3 beside
+Every figure is that of release 2.1, one layout (that of release 2.0)
+signed off at 115 MHz by the configuration windhover_bha and at 130 MHz by
+windhover_bha_130, and comes from the clean run of
+[runs/28_clean_signoff.rst](runs/28_clean_signoff.rst) unless another
+record is named. That record also gives the figures of release 2.0 beside
 them.
 
 | Target | Limit | 115 MHz grade | 130 MHz grade |
@@ -29,9 +29,9 @@ them.
 | I/O budgets: samples 3.5 ns in, events 4.3 ns out, APB 9 ns | as specified | met (sdc, slack) | met (sdc, slack) |
 | clk_core insertion delay, every corner (own check) | at most 3.0 ns | 1.566 ns (slow) | the same layout |
 | clk_core skew, every corner, macro clock pins included (own check) | at most 0.6 ns | 0.406 ns (slow) | the same layout |
-| static IR drop at 1.25 times the workload's power | at most 2% per rail | 0.393% (VSS), 0.325% (VDD), at 80.23 mW | 0.444% (VSS), 0.367% (VDD), at 90.62 mW |
-| grid current density at 1.25 times that power (own check) | technology LEF's DC average limits | at most 0.556 of the limit (Metal1) | at most 0.629 of the limit (Metal1) |
-| throughput, held bench | 115 Msym/s at 8.695 ns, 130 Msym/s at 7.692 ns | 115.01 Msym/s | 130.005 Msym/s |
+| static IR drop at 1.25 times the power-virus workload's power | at most 2% per rail | 0.394% (VSS), 0.326% (VDD), at 81.14 mW | 0.445% (VSS), 0.368% (VDD), at 91.56 mW |
+| grid current density at 1.25 times that power (own check) | technology LEF's DC average limits | at most 0.559 of the limit (Metal1) | at most 0.631 of the limit (Metal1) |
+| throughput, workload run | 115 Msym/s at 8.695 ns, 130 Msym/s at 7.692 ns | 115.01 Msym/s | 130.005 Msym/s |
 | last header symbol to its detection event | at most 12 cycles | 11 cycles | 11 cycles |
 | memory BIST on the final netlist | passes | passes | passes |
 | die area (locked goal) | at most 2,958,200 um2, the outline of release 1.0 | 2,899,157.18 um2 (1,936.80 x 1,496.88 um) | the same layout |
@@ -82,6 +82,7 @@ A release is named by its commit. The repository carries no release tags.
 | 1.2 | e9ab8a7 | `make signoff` on a fresh clone of 223e760 ([runs/18](runs/18_clean_signoff.rst)) | `SIGNOFF PASS windhover_bha: 30 passed` ([runs/19](runs/19_release.rst)) |
 | 1.3 | b477a83 | `make signoff` on a fresh clone of bf6a2b7 ([runs/20](runs/20_scan_out_eco.rst)) | `SIGNOFF PASS windhover_bha_eco1: 31 passed` ([runs/21](runs/21_release.rst)) |
 | 2.0 | 454d22c | `make signoff` on a fresh clone of 6a0bba8 ([runs/25](runs/25_clean_signoff.rst)) | `SIGNOFF PASS windhover_bha: 30 passed` and `SIGNOFF PASS windhover_bha_130: 30 passed` ([runs/26](runs/26_release.rst)) |
+| 2.1 | see [runs/29](runs/29_release.rst) | `make signoff` on a fresh clone of db95d41 ([runs/28](runs/28_clean_signoff.rst)); the layout of release 2.0 | `signoff run --release` of both configurations ([runs/29](runs/29_release.rst)) |
 
 To rebuild a release, clone the repository, check out its commit, make
 `build/` empty (or a link to an empty folder) and run `make signoff`, then
@@ -251,6 +252,37 @@ Against release 1.3 the grade costs 91 synthesized and 1,932 placed cells
 (+3.4%), and power: 80.23 mW at 115 MHz (75.46 mW in release 1.3) and
 90.62 mW at 130 MHz, all in the same outline.
 
+Release 2.1 makes the workload a power virus for the correlator's
+arithmetic as well as its delay line, and signs the drop and the grid's
+current density off again under it at both grades. The RTL, constraints and
+layout are those of release 2.0: the final DEF and netlist are byte for byte
+those of release 2.0, so its hand-off views stand. Its figures come from one
+`make signoff` in a fresh clone of commit db95d41
+([runs/28_clean_signoff.rst](runs/28_clean_signoff.rst)). What changed:
+
+- The workload run drives each part of every sample within one quantizer
+  complement pair, which changes from dwell to dwell over all eight
+  classes, against a reference with 13 negative parts in every segment.
+  The specification derives it from the arithmetic, register group by
+  register group (section Power virus), and searches restart as soon as
+  the last one ends (about 20 idle cycles between searches instead of 200).
+- The release 2.0 workload stays as the run `steady` with every check it
+  makes. `+stimulus=release20` and `+stimulus=random` select comparison
+  stimuli in the workload run, and `make stimulus-power` runs the 130 MHz
+  power and drop checks for each in its own folder. The virus gives the
+  highest total and correlator power of the three: 91.56 mW against 90.62
+  and 73.36 mW ([runs/27_virus_stimuli.rst](runs/27_virus_stimuli.rst)).
+- Both grades' `[power]` tables name the run `test=workload`. The lock holds
+  only the two grades' limits, and the bench has no pending list.
+- `make window-activity` has a row for each register group with its rate,
+  release 2.0's rate and its share of the power, and fails below the
+  specification's floors, as it does on release 2.0's activity.
+- `macro_mw` is derived again from the virus's window at each grade.
+
+The power rose by about 1% at both grades, to 81.14 and 91.56 mW, and
+the drop at 1.25 times it to 0.394% and 0.445%, so the grid is
+unchanged. The release checks and CI are recorded in [runs/29_release.rst](runs/29_release.rst).
+
 ## Using it
 
 The repository needs the IHP SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`, the
@@ -265,8 +297,8 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks on the held testbench at 115 MHz and its bench runs at 130 MHz, the
-held bench on RTL copies with `test_scan_out` planted non-zero and on a
+checks on the testbench at 115 MHz and its bench runs at 130 MHz, the
+bench on RTL copies with `test_scan_out` planted non-zero and on a
 register map without REF_WAIT, each of which it must fail, the scan
 checker's own tests, the correlator's compare bench against its release 1.0
 form with the planted differences that it must report, the flow through
@@ -307,9 +339,20 @@ window: the share of the correlator's 1,620 delay-line bits that toggle in
 every clk_core cycle (within 1%, and the target fails below 95%), the reads
 of the signature history, the records written and read in each bank, the
 share of cycles in which each clock gate is enabled, and the power by group
-and by unit. It writes the same figures to `build/window_activity.csv`.
+and by unit, and one row for each register group of the correlator and
+the detector with its mean toggles per bit and cycle, the rate of release
+2.0 and its share of the power. It fails below the floors of
+`scripts/register_groups.toml`, which the specification derives. It writes
+the same figures to `build/window_activity.csv`.
 `make window-activity-130` does the same for the 130 MHz grade's run, into
 `build/window_activity_130.csv`.
+
+    make stimulus-power
+
+runs the 130 MHz grade's power and drop checks on the layout in
+`build/layout` for the three stimuli of the workload run (`release20`,
+`virus`, `random`), each with a copy of the grade's configuration whose
+workload line carries `+stimulus=NAME`, into `build/stimulus/NAME`.
 
     make own-checks-fail
 
@@ -332,33 +375,27 @@ it ([runs/06_own_checks_fail.rst](runs/06_own_checks_fail.rst),
   [doc/scan.rst](doc/scan.rst), [doc/views.rst](doc/views.rst)
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
 - [doc/ir_report.rst](doc/ir_report.rst): the static IR drop report
-- [doc/release_notes.rst](doc/release_notes.rst): releases 1.0 to 2.0
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.0 to 2.1
 - [doc/design_review.rst](doc/design_review.rst): the review table
 
 ## Status
 
-At commit 6a0bba8 the design is signed off as release 2.0: one
+At commit db95d41 the design is signed off as release 2.1: one
 `make signoff` from a fresh clone gives SIGNOFF PASS for windhover_bha at
 115 MHz and for windhover_bha_130 at 130 MHz on the one layout, and every
-own check of both passes ([runs/25_clean_signoff.rst](runs/25_clean_signoff.rst)).
-The only list of open items is tb/pending, which holds the locked row alone:
-nothing that the sign-off command judges is open.
+own check of both passes, the window activity's register groups among them
+([runs/28_clean_signoff.rst](runs/28_clean_signoff.rst)). Neither the bench
+nor the sign-off has a pending list: nothing that the sign-off command
+judges is open.
 
-Closed in release 2.0:
+Closed in release 2.1:
 
-- The layout closes at 130 MHz in the outline of release 1.0, with no RTL
-  change to any unit's logic.
-- Global route ends with no overflow. The one edge that every layout since
-  release 1.1 carried, and those that the first 130 MHz layouts added, lay
-  under TopMetal1 straps and are gone with the density cap there.
-- The test-mode side of the reset bypass and `test_scan_out` are both
-  compared by the equivalence checker on the one netlist: the base
-  configuration with `test_mode` free, the 130 MHz one with it held low.
-- The ECO's open points are gone with the ECO: no neighbouring net is moved
-  by a patch, the checks read the base layout, and the scan checker's own
-  tests are part of `make test`.
-- Two makes in one build folder no longer take each other's temporary hash
-  files.
+- The workload is a virus for the arithmetic: all eight quantizer classes,
+  the segment powers from 338 to 18,050 and the metric from 6,760 to
+  361,000 over the levels, a new peak and frequency estimate in every dwell,
+  and the detector's levels over the samples' range. About 20 cycles
+  between searches run no search.
+- The signed-off power can come only from the run `test=workload`.
 
 Open points, none of which the sign-off bars count as a failure:
 
@@ -379,15 +416,27 @@ Open points, none of which the sign-off bars count as a failure:
   change only a macro's pins, so no proof at the ports can succeed. The
   equivalence proofs of 14, 91, 105, 20 and 92 were undecided within 15
   minutes each, and 93 and 101 of the seed-2 draw were not tried.
-- The held bench's shortest core reset is 8 clk_core and 3 pclk edges at
+- The bench's shortest core reset is 8 clk_core and 3 pclk edges at
   either period. At 130 MHz that is 61.5 ns, one cycle under the minimum of
   9 clk_core cycles that the specification derives; it passes on the two
   edges of margin of the core's request synchronizer.
-- The workload's samples all quantize to 0 or -1, so the metric is the
-  same at every offset, the squares and the noncoherent sum hardly change,
-  and the detector's power values stay low. About 230 cycles between
-  searches run no search. The testbench infers each pass's V from the
-  search's length, so four passes keep a range of one.
+- What is left of the workload's samples: the virus gives only 1% more
+  power than the release 2.0 workload, because the delay line and the sum
+  adder trees, 45% of the block's power, already ran at their highest rate
+  there. `power[k]` toggles 0.28 of its bits per cycle against 0.33 in
+  release 2.0, since a reference that moved the sums' magnitude on every
+  edge would cost the sums more toggles than it gives the powers
+  (specification, Power virus). The frequency estimator's angle steps stay
+  at release 2.0's rate, and its working set loads once per dwell. Only
+  one draw of the levels was run on the netlist.
+- Under the virus, searches end during runs of DETECT events of up to about
+  270 cycles, so the testbench takes a search's end anywhere from the last
+  idle bus edge to the result, and each signature's latency within 48
+  cycles, since the frequency estimate's length follows the peak. In those
+  runs the pass check fits more latencies than under the steady run, which
+  keeps the exact check of release 2.0. The testbench infers each pass's V
+  from the search's length, so four passes keep a range of one.
+- The comparison stimuli ran at 130 MHz only, on the release 2.0 build.
 - The test of mutant 27 aims at the search's finishing cycle from the
   event's timing, which no port shows, so a change of that path would leave
   it passing without reaching the cycle. The held-request write check pins
