@@ -12,9 +12,10 @@ and netlist are byte for byte those of release 2.0, and its GDS differs
 only in the date stamps of its library and structure headers, so the
 hand-off views of release 2.0 stand. The figures come from one ``make
 signoff`` in a fresh clone of commit db95d41 with an empty build folder
-(runs/28_clean_signoff.rst), and ``signoff run --release`` on the release
-commit's build gave SIGNOFF PASS for windhover_bha and for windhover_bha_130 with nothing open
-(runs/29_release.rst).
+(runs/28_clean_signoff.rst). The release commit, 4ee976a, adds documents
+and run records to that commit, and ``signoff run --release`` on its build
+gave ``SIGNOFF PASS windhover_bha: 30 passed`` and ``SIGNOFF PASS
+windhover_bha_130: 30 passed`` with nothing open (runs/29_release.rst).
 
 =================================== ============= ============= ============== ==============
 Figure                              2.0, 115 MHz  2.1, 115 MHz  2.0, 130 MHz   2.1, 130 MHz

@@ -82,7 +82,7 @@ A release is named by its commit. The repository carries no release tags.
 | 1.2 | e9ab8a7 | `make signoff` on a fresh clone of 223e760 ([runs/18](runs/18_clean_signoff.rst)) | `SIGNOFF PASS windhover_bha: 30 passed` ([runs/19](runs/19_release.rst)) |
 | 1.3 | b477a83 | `make signoff` on a fresh clone of bf6a2b7 ([runs/20](runs/20_scan_out_eco.rst)) | `SIGNOFF PASS windhover_bha_eco1: 31 passed` ([runs/21](runs/21_release.rst)) |
 | 2.0 | 454d22c | `make signoff` on a fresh clone of 6a0bba8 ([runs/25](runs/25_clean_signoff.rst)) | `SIGNOFF PASS windhover_bha: 30 passed` and `SIGNOFF PASS windhover_bha_130: 30 passed` ([runs/26](runs/26_release.rst)) |
-| 2.1 | see [runs/29](runs/29_release.rst) | `make signoff` on a fresh clone of db95d41 ([runs/28](runs/28_clean_signoff.rst)); the layout of release 2.0 | `signoff run --release` of both configurations ([runs/29](runs/29_release.rst)) |
+| 2.1 | 4ee976a | `make signoff` on a fresh clone of db95d41 ([runs/28](runs/28_clean_signoff.rst)); the layout of release 2.0 | `SIGNOFF PASS windhover_bha: 30 passed` and `SIGNOFF PASS windhover_bha_130: 30 passed` ([runs/29](runs/29_release.rst)) |
 
 To rebuild a release, clone the repository, check out its commit, make
 `build/` empty (or a link to an empty folder) and run `make signoff`, then
@@ -281,7 +281,14 @@ those of release 2.0, so its hand-off views stand. Its figures come from one
 
 The power rose by about 1% at both grades, to 81.14 and 91.56 mW, and
 the drop at 1.25 times it to 0.394% and 0.445%, so the grid is
-unchanged. The release checks and CI are recorded in [runs/29_release.rst](runs/29_release.rst).
+unchanged.
+
+Release 2.1 is commit 4ee976a. `signoff run --release` of both
+configurations on its build gave `SIGNOFF PASS windhover_bha: 30 passed`
+and `SIGNOFF PASS windhover_bha_130: 30 passed` with nothing open, and
+`.ci/run` from a fresh clone with an empty HOME passed in 10 minutes 50
+seconds ([runs/29_release.rst](runs/29_release.rst)). The commits after it
+record these checks and name the release.
 
 ## Using it
 
