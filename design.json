@@ -9,6 +9,7 @@
     "rtl/whb_sram_512x16.sv",
     "rtl/whb_float12.sv",
     "rtl/whb_apb.sv",
+    "rtl/whb_revision_bit.sv",
     "rtl/whb_ctrl.sv",
     "rtl/whb_detector.sv",
     "rtl/whb_correlator_segment.sv",

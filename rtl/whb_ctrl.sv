@@ -75,7 +75,23 @@ module whb_ctrl (
   output logic        irq_core
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5748_0001;
+  // ID fields: design code, major revision, base-layer revision and metal
+  // revision. The metal revision bits come from tie cells that a metal-only
+  // change can reconnect.
+  localparam logic [15:0] ID_DESIGN = 16'h5748;
+  localparam logic [7:0]  ID_MAJOR = 8'h00;
+  localparam logic [3:0]  ID_BASE_REVISION = 4'h0;
+  localparam logic [3:0]  ID_METAL_REVISION = 4'h1;
+
+  logic [3:0] metal_revision;
+
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_revision
+    whb_revision_bit #(
+      .VALUE(ID_METAL_REVISION[bit_index])
+    ) u_bit (
+      .bit_out(metal_revision[bit_index])
+    );
+  end
 
   // Register the samples at the pins
   always_ff @(posedge clk or negedge rst_n) begin
@@ -258,7 +274,7 @@ module whb_ctrl (
   always_comb begin
     local_rdata = '0;
     case (1'b1)
-      sel_id:      local_rdata = ID_VALUE;
+      sel_id:      local_rdata = {ID_DESIGN, ID_MAJOR, ID_BASE_REVISION, metal_revision};
       sel_ctrl:    local_rdata = {30'd0, corr_enable, enable};
       sel_status:  local_rdata = {23'd0, flush_pending, contents_lost, bist_fail, bist_done,
                                   bist_busy, read_bank, read_held, schedule_valid, search_busy};
