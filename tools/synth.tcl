@@ -46,6 +46,10 @@ set_keep_hierarchy -all -across
 # register file
 set_keep_hierarchy whb_correlator_segment
 
+# Close the borders of the metal revision bits, so that each bit stays a
+# net on a tie cell of its own and is not folded into the read multiplexer
+set_keep_hierarchy -ports whb_revision_bit
+
 # read design
 puts "synth: reading [llength $rtl_files] RTL files"
 read_rtl -top $top {*}$rtl_files
