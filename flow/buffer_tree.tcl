@@ -187,7 +187,7 @@ proc share_tie_cells {fanout span} {
   set tie_nets {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![string match sg13g2_tie* [$master getName]]} continue
+    if {![string match sg13g2_tie* [$master getName]] || [$inst isDoNotTouch]} continue
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] == 0} {
         dict lappend tie_nets [$master getName] [list $inst [$iterm getNet] [[$iterm getMTerm] getName]]

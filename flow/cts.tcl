@@ -13,9 +13,12 @@ foreach {layer adjustment} $global_route_adjustments {
 }
 set report_dir [file dirname $::env(OUT_DB)]
 
-# Free the planned trees for the gate copies and the new plan
+# Free the planned trees for the gate copies and the new plan, and the
+# spare flops for the trees that reach them
 source [file join $flow_dir buffer_tree.tcl]
+source [file join $flow_dir spares.tcl]
 puts "cts: [mark_planned_trees 0] planned tree buffers freed"
+hold_spares 0
 
 # Copy every clock gate so that each copy drives a few nearby
 # registers with no tree below it. A gate's clock pin counts as a sink of
@@ -143,13 +146,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair slew and load on nets that the tree moved, then setup
+hold_spares 1
 repair_design_where_needed
 repair_setup_where_needed 0.05
 
 # Repair hold at both corners. The SRAM inputs need 0.85 ns of hold at the
 # slow corner, and 0.1 ns of margin covers the later wires on them.
 set hold_margin 0.1
+hold_spares 0
 repair_hold $hold_margin
+hold_spares 1
 detailed_placement
 check_placement -verbose
 

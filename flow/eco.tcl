@@ -17,6 +17,8 @@ set setup_margin 0.02
 set hold_margin 0.05
 set block [ord::get_db_block]
 
+source [file join $flow_dir spares.tcl]
+
 set layout_stage eco
 if {[info exists ::env(LAYOUT_HOOK)]} {
   source $::env(LAYOUT_HOOK)
@@ -66,7 +68,9 @@ if {$misses} {
   global_route -start_incremental
   repair_design_where_needed
   repair_setup_where_needed $setup_margin
+  hold_spares 0
   repair_hold $hold_margin
+  hold_spares 1
   detailed_placement
   check_placement -verbose
 

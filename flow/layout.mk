@@ -1,6 +1,6 @@
 # Layout stages
 
-LAYOUT_SCRIPTS := flow/settings.tcl flow/buffer_tree.tcl
+LAYOUT_SCRIPTS := flow/settings.tcl flow/buffer_tree.tcl flow/spares.tcl
 LAYOUT_SDC := $(wildcard constraints/*.sdc)
 OPENROAD ?= openroad -no_init -exit
 

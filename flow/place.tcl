@@ -42,6 +42,11 @@ foreach net_name [list $power_net $ground_net] {
 }
 puts "placement: cell density at most $strap_cell_density% under [llength $strap_blockages] TopMetal1 straps"
 
+# Fix the regular grid of spare clusters in the gaps between the straps
+source [file join $flow_dir spares.tcl]
+source [file join $flow_dir buffer_tree.tcl]
+insert_spare_grid
+
 # Spread the cells. Timing-driven placement gained 0.2 to 0.4 ns but left over
 # 800 tracks of routing overflow on three of six netlists, so it stays off.
 set placement_options [list -density $place_density]
@@ -56,7 +61,12 @@ foreach blockage $strap_blockages {
   odb::dbBlockage_destroy $blockage
 }
 
-# Stitch the scan chains by location
+# Fix the u_ctrl clusters and the revision ties where the interrupt and
+# read-data registers came to lie, before legalization
+place_ctrl_spares
+report_spare_area
+
+# Stitch the scan chains by location, spare flops included
 source [file join $flow_dir scan_stitch.tcl]
 require_constrained_endpoints
 
@@ -67,13 +77,13 @@ buffer_ports -inputs -outputs
 # the resets and other wide nets. Repair splits tie cells down to four pins
 # or so each, and builds wide nets for slew from the smallest buffer, with
 # about twice the cells of a tree planned for the fanout limit.
-source [file join $flow_dir buffer_tree.tcl]
 lassign [share_tie_cells $tree_fanout $tie_span] ties_before ties_after
 puts "tie cells: $ties_after in place of $ties_before"
 lassign [plan_high_fanout_trees $tree_min_loads $tree_fanout $tree_leaf_span] tree_nets tree_buffers
 puts "planned trees: $tree_buffers buffers on $tree_nets nets"
 
 # Repair slew, load and setup on placement wires
+puts "spares: [hold_spares 1] spare and revision cells held"
 estimate_parasitics -placement
 repair_design_where_needed
 repair_setup_where_needed 0.0

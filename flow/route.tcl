@@ -17,6 +17,8 @@ set route_step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "gl
 set hold_margin 0.1
 set antenna_diode sg13g2_antennanp
 
+source [file join $flow_dir spares.tcl]
+
 set layout_stage route_$route_step
 if {[info exists ::env(LAYOUT_HOOK)]} {
   source $::env(LAYOUT_HOOK)
@@ -46,7 +48,9 @@ if {$route_step eq "global"} {
   global_route -start_incremental
   repair_design_where_needed
   repair_setup_where_needed 0.0
+  hold_spares 0
   repair_hold $hold_margin
+  hold_spares 1
   detailed_placement
   global_route -end_incremental -congestion_report_file [file join $report_dir groute_congestion.rpt]
 

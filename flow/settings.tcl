@@ -74,8 +74,10 @@ set min_global_route_layer Metal2
 set global_route_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.1 Metal5 0.15}
 
 # Cell density under the TopMetal1 straps' via stacks (percent), and how far
-# past each strap's edge it holds (um)
-set strap_cell_density 40
+# past each strap's edge it holds (um). The spare clusters, fixed before
+# global placement, pushed the density under the straps from 29.0% to 29.8%
+# at a cap of 40% and left one edge over by a track; 38% brings it back.
+set strap_cell_density 38
 set strap_blockage_margin 1.2
 
 # Power grid
@@ -102,6 +104,49 @@ set tree_fanout 8
 set tree_min_loads 64
 set tree_leaf_span 100.0
 set tie_span 100.0
+
+# Spare cells: grid pitch and the keep-out along the pin edges (um), the
+# contents of a grid cluster and of a u_ctrl cluster as kind, cell and count,
+# and the rows and width that a cluster may take around its grid point (um)
+set spare_pitch 150.0
+set spare_edge_keepout 30.0
+set spare_cluster_height 20.0
+set spare_window 45.0
+set spare_tie_master sg13g2_tielo
+set spare_cluster {
+  dff   sg13g2_sdfrbp_1      2
+  nand2 sg13g2_nand2_1       2
+  nor2  sg13g2_nor2_1        2
+  inv   sg13g2_inv_1         2
+  aoi21 sg13g2_a21oi_1       1
+  oai21 sg13g2_o21ai_1       1
+  mux2  sg13g2_mux2_1        1
+  xor2  sg13g2_xor2_1        1
+  and2  sg13g2_and2_1        1
+  or2   sg13g2_or2_1         1
+  buf4  sg13g2_buf_4         1
+  delay sg13g2_dlygate4sd3_1 1
+  diode sg13g2_antennanp     1
+}
+set spare_ctrl_clusters 2
+set spare_ctrl_cluster {
+  dff   sg13g2_sdfrbp_1      2
+  nand2 sg13g2_nand2_1       4
+  nor2  sg13g2_nor2_1        2
+  inv   sg13g2_inv_1         2
+  aoi21 sg13g2_a21oi_1       2
+  oai21 sg13g2_o21ai_1       2
+  mux2  sg13g2_mux2_1        2
+  xor2  sg13g2_xor2_1        1
+  and2  sg13g2_and2_1        3
+  or2   sg13g2_or2_1         3
+  buf4  sg13g2_buf_4         1
+  delay sg13g2_dlygate4sd3_1 3
+  diode sg13g2_antennanp     2
+}
+set spare_ctrl_pattern {u_ctrl.irq_* u_ctrl.reg_rdata*}
+set spare_reset_reference u_ctrl.irq_core*
+set spare_revision_pattern u_ctrl.g_revision*
 
 # Order the logger macros by bank, then word
 proc macro_sort_key {name} {
