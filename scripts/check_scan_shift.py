@@ -6,7 +6,7 @@ import re
 import sys
 
 CHAINS = 8
-START = re.compile(r"^scan_shift: start chains=(\d+) cycles=(\d+) period=([\d.]+)$")
+START = re.compile(r"^scan_shift: start chains=(\d+) cycles=(\d+) ones=(\d+) period=([\d.]+)$")
 CYCLE = re.compile(r"^scan_shift: cycle (\d+) in ([01xz]{%d}) out ([01xzXZ]{%d})$" % (CHAINS, CHAINS))
 DONE = re.compile(r"^scan_shift: done cycles=(\d+)$")
 HOLD = re.compile(r"^scan_shift: (stopped|capture) scan_en=([01xz]) test_mode=([01xz]) out ([01xzXZ]{%d})$" % CHAINS)
@@ -32,6 +32,7 @@ def read_chains(path):
 
 def read_log(path):
     started = None
+    ones = None
     finished = None
     inputs = []
     outputs = []
@@ -49,6 +50,7 @@ def read_log(path):
                 if started is not None:
                     raise ValueError(f"{path}:{number}: a second start line")
                 started = int(match.group(2))
+                ones = int(match.group(3))
                 if int(match.group(1)) != CHAINS:
                     raise ValueError(f"{path}:{number}: bench drives {match.group(1)} chains")
             elif match := CYCLE.match(line):
@@ -84,7 +86,7 @@ def read_log(path):
     if len(held) != len(HOLD_STEPS):
         raise ValueError(f"{path}: no {' and '.join(step for step in HOLD_STEPS if step not in held)} line: "
                          "the bench must stop the clocks and lower scan enable after the last shift")
-    return inputs, outputs, held
+    return inputs, outputs, held, ones
 
 
 def matches(sent, seen, lag):
@@ -101,13 +103,15 @@ def main():
 
     try:
         chains = read_chains(arguments.chains)
-        inputs, outputs, held = read_log(arguments.log)
+        inputs, outputs, held, ones = read_log(arguments.log)
     except (OSError, ValueError) as problem:
         print(f"scan shift: FAIL: {problem}")
         return 1
 
     cycles = len(inputs)
-    print(f"scan shift: {cycles} cycles logged, {CHAINS} chains")
+    longest = max(chain["length"] for chain in chains.values())
+    print(f"scan shift: {cycles} cycles logged, {CHAINS} chains, the last {ones} load ones, "
+          f"longest chain {longest}")
     print(f"{'chain':>5} {'domain':<8} {'length':>6} {'seen':>6} {'compared':>8}  result")
     failures = 0
     for index in range(CHAINS):
@@ -149,6 +153,8 @@ def main():
         captured = held["capture"][index]
         if last == "-":
             result = "too few cycles"
+        elif last != "1":
+            result = "ends on 0: the ones fill is shorter than the chain"
         elif stopped != last:
             result = "wrong bit with the clocks stopped"
         elif captured != last:
@@ -159,6 +165,10 @@ def main():
             lost += 1
         print(f"{index:>5} {last:>6} {stopped:>8} {captured:>8}  {result}")
 
+    # Every chain must end on a 1, or a gate on the scan enable hides on it
+    if ones < longest:
+        print(f"scan shift: FAIL: the ones fill of {ones} shifts is shorter than the longest chain ({longest})")
+        return 1
     if failures or lost:
         parts = [f"{failures} of {CHAINS} chains"] if failures else []
         if lost:

@@ -328,7 +328,7 @@ def run_checks():
                                 [r"^ +7 pclk .* broken", r"^scan shift: FAIL: 1 of 8 chains"])
 
     # Scan output gates on the buffered scan enable: the capture step, with
-    # scan enable lowered, must show each port losing its last bit
+    # scan enable lowered, must show all eight ports losing their last bit
     if "scan-gate" in chosen:
         netlist = Path(arguments.final_netlist)
         scan_enable = netlist_port_buffer_net(netlist.read_text(), "test_scan_en")
@@ -342,7 +342,7 @@ def run_checks():
                             {}, out / "scan_gate.log", r"^scan shift:|^chain |^ +\d+ +[01] +[01x] +[01x]  ", most=8)
         results["scan-gate"] = judge("scan-gate", status, lines,
                                      [r"^ +\d+ +1 +1 +0  lost when scan enable fell$",
-                                      r"^scan shift: FAIL: \d+ of 8 ports lose their last bit$"])
+                                      r"^scan shift: FAIL: 8 of 8 ports lose their last bit$"])
 
     # One gate's other input moved from test_mode to the scan enable
     if "gate-moved" in chosen:

@@ -42,27 +42,29 @@ module tb;
     forever #(Period / 2) pclk = clocks_run & ~pclk;
   end
 
-  // Shift a different LFSR sequence into each chain. The last OnesCycles
+  // Shift a different LFSR sequence into each chain. The last ones_cycles
   // shifts, more than any chain holds, load ones, so that every chain ends
   // on a 1 when scan enable falls and a gate that follows the scan enable
-  // shows on every port.
-  localparam int OnesCycles = 1100;
-
+  // shows on every port. The fill follows the chain report, so it has no
+  // default.
   initial begin
     int cycles;
+    int ones_cycles;
     logic [15:0] lfsr [Chains];
 
     cycles = 4096;
     void'($value$plusargs("shift_cycles=%d", cycles));
+    if (!$value$plusargs("ones_cycles=%d", ones_cycles))
+      $fatal(1, "scan_shift: no +ones_cycles given");
     for (int chain = 0; chain < Chains; chain++)
       lfsr[chain] = 16'hACE1 ^ (16'h1F35 * (chain + 1));
-    $display("scan_shift: start chains=%0d cycles=%0d period=%0.1f", Chains, cycles, Period);
+    $display("scan_shift: start chains=%0d cycles=%0d ones=%0d period=%0.1f", Chains, cycles, ones_cycles, Period);
 
     // Change the inputs well clear of both clock edges and sample just before clk_core rises
     #(Period / 8);
     for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int chain = 0; chain < Chains; chain++) begin
-        test_scan_in[chain] = cycle < cycles - OnesCycles ? lfsr[chain][0] : 1'b1;
+        test_scan_in[chain] = cycle < cycles - ones_cycles ? lfsr[chain][0] : 1'b1;
         lfsr[chain] = {lfsr[chain][0] ^ lfsr[chain][2] ^ lfsr[chain][3] ^ lfsr[chain][5],
                        lfsr[chain][15:1]};
       end

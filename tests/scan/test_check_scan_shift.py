@@ -20,14 +20,14 @@ def chain_report(lengths):
     return "\n".join(lines) + "\n"
 
 
-def shift_log(lengths, cycles=100, corrupt=None, steps=("stopped", "capture"), flipped=None):
+def shift_log(lengths, cycles=100, corrupt=None, steps=("stopped", "capture"), flipped=None, ones=10):
     state = [[None] * length for length in lengths]
     lfsr = [0xACE1 ^ (0x1F35 * (chain + 1)) & 0xFFFF for chain in range(8)]
-    lines = [f"scan_shift: start chains=8 cycles={cycles} period=40.0"]
+    lines = [f"scan_shift: start chains=8 cycles={cycles} ones={ones} period=40.0"]
     for cycle in range(cycles):
         inputs, outputs = [], []
         for chain in range(8):
-            bit = lfsr[chain] & 1
+            bit = lfsr[chain] & 1 if cycle < cycles - ones else 1
             feedback = (lfsr[chain] ^ (lfsr[chain] >> 2) ^ (lfsr[chain] >> 3) ^ (lfsr[chain] >> 5)) & 1
             lfsr[chain] = (lfsr[chain] >> 1) | (feedback << 15)
             out = state[chain][-1]
@@ -102,6 +102,9 @@ class CheckScanShift(unittest.TestCase):
 
     def test_stop_without_capture_fails(self):
         self.assertEqual(self.run_checker(shift_log(LENGTHS, steps=("stopped",))), 1)
+
+    def test_short_ones_fill_fails(self):
+        self.assertEqual(self.run_checker(shift_log(LENGTHS, ones=5)), 1)
 
     def test_bad_report_fails(self):
         self.assertEqual(self.run_checker(shift_log(LENGTHS), chain_report(LENGTHS[:7])), 1)
