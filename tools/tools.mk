@@ -241,6 +241,9 @@ xcheck-netlist: $(XCHECK_NETLIST)
 # database (.odb) to write and shift an earlier stage instead
 SCAN_DIR = $(BUILD)/scan
 SCAN_NETLIST ?= $(LAYOUT_DIR)/6_final.v
+SCAN_CHAINS = $(LAYOUT_DIR)/scan_chains.txt
+# ones loaded at the end of the shift: the longest chain and a margin
+SCAN_ONES_MARGIN = 64
 
 scan-shift: $(SCAN_NETLIST)
 	@mkdir -p $(SCAN_DIR)
@@ -251,6 +254,9 @@ else
 	cp $(SCAN_NETLIST) $(SCAN_DIR)/windhover_bha.v
 endif
 	@echo "scan-shift: $(SCAN_NETLIST), $$(grep -c sg13g2_sdf $(SCAN_DIR)/windhover_bha.v) scan flops"
-	$(SIM_RUN) tests/scan/scan_shift_tb.sv $(SCAN_DIR)/windhover_bha.v -f tests/scan/kit.f --top tb \
-	  > $(SCAN_DIR)/shift.log 2>&1; echo "simulator exit $$?" >> $(SCAN_DIR)/shift.log
-	python3 scripts/check_scan_shift.py $(SCAN_DIR)/shift.log $(LAYOUT_DIR)/scan_chains.txt
+	@longest=$$(awk '!/^#/ && NF == 7 { if ($$3 > n) n = $$3 } END { print n + 0 }' $(SCAN_CHAINS)); \
+	  test $$longest -gt 0 || { echo "scan-shift: no chain lengths in $(SCAN_CHAINS)"; exit 1; }; \
+	  ones=$$((longest + $(SCAN_ONES_MARGIN))); echo "scan-shift: longest chain $$longest, $$ones ones at the end"; \
+	  $(SIM_RUN) tests/scan/scan_shift_tb.sv $(SCAN_DIR)/windhover_bha.v -f tests/scan/kit.f --top tb +ones_cycles=$$ones \
+	    > $(SCAN_DIR)/shift.log 2>&1; echo "simulator exit $$?" >> $(SCAN_DIR)/shift.log
+	python3 scripts/check_scan_shift.py $(SCAN_DIR)/shift.log $(SCAN_CHAINS)
