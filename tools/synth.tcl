@@ -46,10 +46,6 @@ set_keep_hierarchy -all -across
 # register file
 set_keep_hierarchy whb_correlator_segment
 
-# Close the borders of the metal revision bits, so that each bit stays a
-# net on a tie cell of its own and is not folded into the read multiplexer
-set_keep_hierarchy -ports whb_revision_bit
-
 # read design
 puts "synth: reading [llength $rtl_files] RTL files"
 read_rtl -top $top {*}$rtl_files
@@ -57,6 +53,15 @@ link_design $top
 
 # constraints
 read_sdc -read_dir /opt/signoff $sdc_file
+
+# Keep the metal revision ties
+set revision_ties [concat [get_cells -hierarchical -filter "ref_name == sg13g2_tiehi" *u_cell] \
+  [get_cells -hierarchical -filter "ref_name == sg13g2_tielo" *u_cell]]
+puts "synth: [llength $revision_ties] revision ties kept"
+if {[llength $revision_ties] != 4} {
+    error "synth: expected 4 metal revision ties, found [llength $revision_ties]"
+}
+set_dont_touch $revision_ties
 
 # Keep the instantiated clock gates, including any whose enable is constant
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *u_cell]
