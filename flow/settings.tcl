@@ -105,10 +105,12 @@ set tree_min_loads 64
 set tree_leaf_span 100.0
 set tie_span 100.0
 
-# Spare cells: grid pitch and the keep-out along the pin edges (um), the
+# Spare cells: grid pitch, the farthest that a row may lie from a cluster
+# and the keep-out along the pin edges (um), the
 # contents of a grid cluster and of a u_ctrl cluster as kind, cell and count,
 # and the rows and width that a cluster may take around its grid point (um)
-set spare_pitch 150.0
+set spare_pitch 140.0
+set spare_grid_reach 140.0
 set spare_edge_keepout 30.0
 set spare_cluster_height 20.0
 set spare_window 45.0
@@ -128,23 +130,25 @@ set spare_cluster {
   delay sg13g2_dlygate4sd3_1 1
   diode sg13g2_antennanp     1
 }
-set spare_ctrl_clusters 2
 set spare_ctrl_cluster {
-  dff   sg13g2_sdfrbp_1      2
+  dff   sg13g2_sdfrbp_1      4
   nand2 sg13g2_nand2_1       4
   nor2  sg13g2_nor2_1        2
-  inv   sg13g2_inv_1         2
+  inv   sg13g2_inv_1         4
   aoi21 sg13g2_a21oi_1       2
   oai21 sg13g2_o21ai_1       2
   mux2  sg13g2_mux2_1        2
   xor2  sg13g2_xor2_1        1
-  and2  sg13g2_and2_1        3
-  or2   sg13g2_or2_1         3
+  and2  sg13g2_and2_1        6
+  or2   sg13g2_or2_1         4
   buf4  sg13g2_buf_4         1
-  delay sg13g2_dlygate4sd3_1 3
-  diode sg13g2_antennanp     2
+  delay sg13g2_dlygate4sd3_1 4
+  diode sg13g2_antennanp     3
 }
-set spare_ctrl_pattern {u_ctrl.irq_* u_ctrl.reg_rdata*}
+set spare_ctrl_groups {
+  interrupt {u_ctrl.irq_*}
+  read-data {u_ctrl.reg_rdata*}
+}
 set spare_reset_reference u_ctrl.irq_core*
 set spare_revision_pattern u_ctrl.g_revision*
 

@@ -155,8 +155,10 @@ proc place_cluster {name contents x0 x1 y} {
   set db [ord::get_db]
   set cells [cluster_cells $contents]
   set ties [expr {([cluster_tied_pins $contents] + $tree_fanout - 1) / $tree_fanout}]
-  for {set index 0} {$index < $ties} {incr index} {
-    lappend cells [list tie $spare_tie_master $index]
+  # Spread the ties through the cells, so that each row gets its own
+  set count [llength $cells]
+  for {set index [expr {$ties - 1}]} {$index >= 0} {incr index -1} {
+    set cells [linsert $cells [expr {($index * $count + $count / 2) / $ties}] [list tie $spare_tie_master $index]]
   }
 
   set gaps [window_gaps $x0 $x1]
@@ -226,10 +228,14 @@ proc connect_cluster {name insts ties clock_net enable_net reset_net} {
     lappend tie_nets $net
     incr index
   }
-  set pin 0
+  # Each tied pin goes to the nearest tie with a free place, so that the
+  # tie nets stay inside a few rows
+  set tie_loads [lrepeat [llength $ties] 0]
+  set pins 0
   foreach entry $insts {
     lassign $entry kind inst
     if {$kind eq "diode"} continue
+    lassign [$inst getLocation] x y
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
@@ -239,14 +245,27 @@ proc connect_cluster {name insts ties clock_net enable_net reset_net} {
         RESET_B { $iterm connect $reset_net }
         SCD { }
         default {
-          $iterm connect [lindex $tie_nets [expr {$pin / $tree_fanout}]]
-          incr pin
+          set best -1
+          set best_distance Inf
+          set index 0
+          foreach tie $ties {
+            lassign [$tie getLocation] tie_x tie_y
+            set distance [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
+            if {[lindex $tie_loads $index] < $tree_fanout && $distance < $best_distance} {
+              set best $index
+              set best_distance $distance
+            }
+            incr index
+          }
+          if {$best < 0} {
+            error "spares: cluster $name has more tied pins than its ties take"
+          }
+          $iterm connect [lindex $tie_nets $best]
+          lset tie_loads $best [expr {[lindex $tie_loads $best] + 1}]
+          incr pins
         }
       }
     }
-  }
-  if {$pin > [llength $tie_nets] * $tree_fanout} {
-    error "spares: cluster $name has $pin tied pins for [llength $tie_nets] ties"
   }
   foreach net $tie_nets {
     $net setDoNotTouch 1
@@ -258,12 +277,13 @@ proc connect_cluster {name insts ties clock_net enable_net reset_net} {
   }
 }
 
-# Net at the root of a repeater chain above a pin
-proc repeater_root {iterm} {
+# Net at the root of a buffer chain above a pin. Inverters end it, since the
+# reset comes in both polarities.
+proc buffer_root {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} break
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
     set net [[[$driver getInst] findITerm A] getNet]
   }
   return $net
@@ -285,7 +305,7 @@ proc spare_flop_nets {} {
   if {$reference eq "NULL"} {
     error "spares: no flop $spare_reset_reference to take the core reset from"
   }
-  set reset_net [repeater_root [$reference findITerm RESET_B]]
+  set reset_net [buffer_root [$reference findITerm RESET_B]]
   foreach {what net} [list clock $clock_net "scan enable" $enable_net reset $reset_net] {
     if {$net eq "NULL"} {
       error "spares: no $what net"
@@ -295,10 +315,12 @@ proc spare_flop_nets {} {
 }
 
 # Regular grid of clusters over the standard-cell area, fixed before global
-# placement. Each cluster stands in the gap between strap zones nearest its
-# grid point.
+# placement. Each cluster stands around its grid point, its cells in the gaps
+# between strap zones. Grid points inside the macros and their halos get no
+# cluster, so clusters are then added at the points of the rows farthest from
+# any cluster until every point is within the grid's reach.
 proc insert_spare_grid {} {
-  global spare_pitch spare_edge_keepout spare_cluster spare_rows spare_free spare_window
+  global spare_pitch spare_edge_keepout spare_cluster spare_rows spare_free spare_window spare_grid_reach
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -310,103 +332,182 @@ proc insert_spare_grid {} {
   set window [expr {round($spare_window * $dbu)}]
   lassign [spare_flop_nets] clock_net enable_net reset_net
 
-  set columns [expr {int(([$core xMax] - [$core xMin]) / $pitch)}]
-  set rows [expr {int(([$core yMax] - [$core yMin]) / $pitch)}]
-  set x_start [expr {[$core xMin] + (([$core xMax] - [$core xMin]) - ($columns - 1) * $pitch) / 2}]
-  set y_start [expr {[$core yMin] + (([$core yMax] - [$core yMin]) - ($rows - 1) * $pitch) / 2}]
-  set placed 0
+  # Grid points
+  set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
+  set rows [expr {int(ceil(double([$core dy]) / $pitch))}]
+  set x_start [expr {[$core xMin] + ([$core dx] - ($columns - 1) * $pitch) / 2}]
+  set y_start [expr {[$core yMin] + ([$core dy] - ($rows - 1) * $pitch) / 2}]
+  set centers {}
   set skipped 0
   for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
       set x [expr {$x_start + $column * $pitch}]
       set y [expr {$y_start + $row * $pitch}]
       set name [format "g%02d_%02d" $column $row]
-
-      # Keep clear of the west and north edges, where the pins stand
-      if {$x - [$core xMin] < $keepout || [$core yMax] - $y < $keepout} {
+      if {[spare_cluster_at $name $x $y $clock_net $enable_net $reset_net]} {
+        lappend centers [list $x $y]
+      } else {
         incr skipped
-        continue
       }
-
-      set g0 [expr {$x - $window / 2}]
-      set g1 [expr {$x + $window / 2}]
-
-      # Only where rows stand at the grid point
-      set covered 0
-      foreach entry $spare_rows {
-        lassign $entry row_y row_x0 row_x1
-        if {abs($row_y - $y) < 20 * $dbu && $row_x0 <= $g1 && $row_x1 >= $g0} {
-          set covered 1
-          break
-        }
-      }
-      if {!$covered} {
-        incr skipped
-        continue
-      }
-      set result [place_cluster $name $spare_cluster $g0 $g1 $y]
-      if {$result eq ""} {
-        puts "spares: no room for cluster $name at [expr {$x / $dbu}] [expr {$y / $dbu}]"
-        incr skipped
-        continue
-      }
-      lassign $result insts ties
-      connect_cluster $name $insts $ties $clock_net $enable_net $reset_net
-      incr placed
     }
   }
-  puts "spares: $placed grid clusters at a pitch of $spare_pitch um, $skipped grid points without one"
-  return $placed
+  puts "spares: [llength $centers] grid clusters at a pitch of $spare_pitch um, $skipped grid points without one"
+
+  # Sample the rows every 15 um and add clusters where the grid leaves a
+  # point out of reach
+  set step [expr {round(15.0 * $dbu)}]
+  set sampled_rows [dict create]
+  set last_y ""
+  foreach entry $spare_rows {
+    set y [lindex $entry 0]
+    if {$last_y eq "" || $y - $last_y >= $step} {
+      dict set sampled_rows $y 1
+      set last_y $y
+    }
+  }
+  set samples {}
+  foreach entry $spare_rows {
+    lassign $entry y x0 x1
+    if {![dict exists $sampled_rows $y]} continue
+    for {set x [expr {$x0 + $step / 2}]} {$x < $x1} {incr x $step} {
+      lappend samples [list $x $y]
+    }
+  }
+  set distances {}
+  foreach sample $samples {
+    lassign $sample sx sy
+    set best Inf
+    foreach center $centers {
+      lassign $center cx cy
+      set best [expr {min($best, abs($sx - $cx) + abs($sy - $cy))}]
+    }
+    lappend distances $best
+  }
+  set reach [expr {round($spare_grid_reach * $dbu)}]
+  set added 0
+  set refused {}
+  while {1} {
+    set worst -1
+    set worst_index -1
+    set index 0
+    foreach distance $distances {
+      if {$distance > $worst && [lsearch -exact -integer $refused $index] < 0} {
+        set worst $distance
+        set worst_index $index
+      }
+      incr index
+    }
+    if {$worst <= $reach} break
+    lassign [lindex $samples $worst_index] x y
+
+    # Keep the new cluster's window clear of the pin edges
+    set x [expr {max($x, [$core xMin] + $keepout + $window / 2)}]
+    set y [expr {min($y, [$core yMax] - $keepout)}]
+    set name [format "f%02d" $added]
+    if {![spare_cluster_at $name $x $y $clock_net $enable_net $reset_net]} {
+      lappend refused $worst_index
+      continue
+    }
+    incr added
+    set index 0
+    foreach sample $samples {
+      lassign $sample sx sy
+      lset distances $index [expr {min([lindex $distances $index], abs($sx - $x) + abs($sy - $y))}]
+      incr index
+    }
+  }
+  set worst [tcl::mathfunc::max {*}$distances]
+  puts [format "spares: %d clusters added where the grid left rows out of reach, farthest row point %.1f um from a cluster" \
+    $added [expr {$worst / double($dbu)}]]
+  return [expr {[llength $centers] + $added}]
+}
+
+# Place and connect a grid cluster around a point, unless it lies in the
+# keep-out along the pin edges, away from the rows or without room
+proc spare_cluster_at {name x y clock_net enable_net reset_net} {
+  global spare_edge_keepout spare_cluster spare_rows spare_window
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set keepout [expr {round($spare_edge_keepout * $dbu)}]
+  set window [expr {round($spare_window * $dbu)}]
+  if {$x - [$core xMin] < $keepout || [$core yMax] - $y < $keepout} {
+    return 0
+  }
+  set g0 [expr {$x - $window / 2}]
+  set g1 [expr {$x + $window / 2}]
+  set covered 0
+  foreach entry $spare_rows {
+    lassign $entry row_y row_x0 row_x1
+    if {abs($row_y - $y) < 20 * $dbu && $row_x0 <= $x && $row_x1 >= $x} {
+      set covered 1
+      break
+    }
+  }
+  if {!$covered} {
+    return 0
+  }
+  set result [place_cluster $name $spare_cluster $g0 $g1 $y]
+  if {$result eq ""} {
+    return 0
+  }
+  lassign $result insts ties
+  connect_cluster $name $insts $ties $clock_net $enable_net $reset_net
+  return 1
 }
 
 # Clusters for the register map and interrupt, and the revision ties, at the
 # placed centroid of the interrupt and read-data registers of u_ctrl
 proc place_ctrl_spares {} {
-  global spare_ctrl_pattern spare_ctrl_clusters spare_ctrl_cluster spare_rows spare_free
+  global spare_ctrl_groups spare_ctrl_cluster spare_rows spare_free
   global spare_revision_pattern spare_window
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set xs {}
-  set ys {}
-  foreach inst [$block getInsts] {
-    foreach pattern $spare_ctrl_pattern {
-      if {[string match $pattern [$inst getName]]} {
-        lassign [$inst getLocation] x y
-        lappend xs $x
-        lappend ys $y
-        break
-      }
-    }
-  }
-  if {[llength $xs] == 0} {
-    error "spares: no cell matches $spare_ctrl_pattern"
-  }
-  set center_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-  set center_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-  puts [format "spares: centroid of %d u_ctrl interrupt and read-data registers at %.1f %.1f um" \
-    [llength $xs] [expr {$center_x / double($dbu)}] [expr {$center_y / double($dbu)}]]
 
   # Free stretches with the grid clusters taken
   set spare_free [dict create]
   set spare_rows [spare_rows]
   spare_occupy_fixed
   lassign [spare_flop_nets] clock_net enable_net reset_net
-
-  # Windows at the centroid and then beside it, one cluster each
   set window [expr {round($spare_window * $dbu)}]
-  set placed 0
-  foreach shift {0 1 -1 2 -2 3 -3} {
-    if {$placed == $spare_ctrl_clusters} break
-    set g0 [expr {$center_x + $shift * $window - $window / 2}]
-    set g1 [expr {$g0 + $window}]
-    set result [place_cluster "ctrl$placed" $spare_ctrl_cluster $g0 $g1 $center_y]
-    if {$result eq ""} continue
-    lassign $result insts ties
-    connect_cluster "ctrl$placed" $insts $ties $clock_net $enable_net $reset_net
-    incr placed
-  }
-  if {$placed < $spare_ctrl_clusters} {
-    error "spares: only $placed of $spare_ctrl_clusters u_ctrl clusters found room"
+
+  # One cluster at the centroid of each register group, or in a window
+  # beside it where the centroid has no room
+  set index 0
+  foreach {group patterns} $spare_ctrl_groups {
+    set xs {}
+    set ys {}
+    foreach inst [$block getInsts] {
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          lassign [$inst getLocation] x y
+          lappend xs $x
+          lappend ys $y
+          break
+        }
+      }
+    }
+    if {[llength $xs] == 0} {
+      error "spares: no cell matches $patterns"
+    }
+    set center_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set center_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    puts [format "spares: centroid of %d u_ctrl %s registers at %.1f %.1f um" \
+      [llength $xs] $group [expr {$center_x / double($dbu)}] [expr {$center_y / double($dbu)}]]
+    set placed 0
+    foreach shift {0 1 -1 2 -2 3 -3} {
+      set g0 [expr {$center_x + $shift * $window - $window / 2}]
+      set result [place_cluster "ctrl$index" $spare_ctrl_cluster $g0 [expr {$g0 + $window}] $center_y]
+      if {$result eq ""} continue
+      lassign $result insts ties
+      connect_cluster "ctrl$index" $insts $ties $clock_net $enable_net $reset_net
+      set placed 1
+      break
+    }
+    if {!$placed} {
+      error "spares: no room for the u_ctrl $group cluster"
+    }
+    incr index
   }
 
   # Each revision bit straight on its tie, with a tie of the other kind beside it
@@ -464,7 +565,7 @@ proc place_ctrl_spares {} {
     puts "spares: revision bit $bit on [$tie getName] ($master), [llength $loads] loads, [$other getName] beside it"
     incr bit
   }
-  return $placed
+  return $index
 }
 
 # Hold or free the spare cells. The flops are freed while the tree builder
