@@ -15,6 +15,16 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@grep '^synth:' $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/cells_by_unit.txt
 
+# Synthesis of a patched copy of the RTL into a folder of its own, with the
+# block's script and flow constraints: $(call synth_copy,FOLDER,RTL FILES,THREADS)
+define synth_copy
+	@echo "synth: $(words $(2)) RTL files into $(1), $(FLOW_SDC)"
+	@rm -rf $(1)/stages && mkdir -p $(1)
+	THREADS=$(3) $(SYNTH_RUN) $(1) $(FLOW_SDC) $(TOP) $(2) > $(1)/synth.log 2>&1 \
+	  || { tail -20 $(1)/synth.log; exit 1; }
+	@grep '^synth:' $(1)/synth.log
+endef
+
 # place and route; the layout rules call $(PNR_RUN) SCRIPT with IN_DB and OUT_DB set
 PNR_RUN = laypnr -exit -no_init -no_splash -threads $(THREADS)
 
