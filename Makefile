@@ -66,8 +66,9 @@ endef
 include tools/tools.mk
 include tools/mutants.mk
 include flow/layout.mk
+include eco/trial.mk
 
-.PHONY: all synth area-breakdown floorplan pdn place equivalence early early-synth bench check test signoff own-checks own-checks-fail window-activity current-density clean FORCE
+.PHONY: all synth area-breakdown floorplan pdn place equivalence early early-synth bench check test signoff own-checks own-checks-fail window-activity current-density spare-check clean FORCE
 
 all: place
 
@@ -138,15 +139,24 @@ current-density:
 	python3 scripts/check_current_density.py $(IR_DIR)/VDD.current.csv $(IR_DIR)/VSS.current.csv \
 	  --def $(LAYOUT_DIR)/6_final.def $(addprefix --lef ,$(PLATFORM_LEFS) $(MACRO_LEFS)) --scale $(CURRENT_SCALE)
 
+# spare cells and metal revision ties of the final layout, against the cells
+# and reach that the planned metal ECO needs
+SPARE_PLAN := scripts/spare_plan.toml
+
+spare-check:
+	python3 scripts/check_spares.py --place-def $(LAYOUT_DIR)/3_place.def --final-def $(LAYOUT_DIR)/6_final.def \
+	  --final-netlist $(LAYOUT_DIR)/6_final.v $(addprefix --lef ,$(PLATFORM_LEFS) $(MACRO_LEFS)) --plan $(SPARE_PLAN)
+
 # full sign-off: the layout to GDS, the sign-off command, then the project's
 # own checks of what the command does not measure
-own-checks: check clock-check xcheck xcheck-netlist scan-shift bist-faults current-density window-activity
+own-checks: check clock-check xcheck xcheck-netlist scan-shift bist-faults current-density window-activity spare-check
 
 # each own check on a bad input, which it must fail
 own-checks-fail: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/3_place.def $(CLOCK_CHECK_DEF) $(LAYOUT_DIR)/6_final.v
 	OPENROAD="$(OPENROAD)" MAKE="$(MAKE)" python3 scripts/own_checks_fail.py --out $(BUILD)/own_checks_fail \
 	  --floorplan-def $(LAYOUT_DIR)/1_floorplan.def --place-def $(LAYOUT_DIR)/3_place.def \
-	  --final-def $(CLOCK_CHECK_DEF) --final-netlist $(LAYOUT_DIR)/6_final.v --signoff $(SIGNOFF_DIR) --ir-dir $(IR_DIR) $(RTL_FILES)
+	  --final-def $(CLOCK_CHECK_DEF) --final-netlist $(LAYOUT_DIR)/6_final.v --signoff $(SIGNOFF_DIR) --ir-dir $(IR_DIR) \
+	  $(addprefix --lef ,$(PLATFORM_LEFS) $(MACRO_LEFS)) --spare-plan $(SPARE_PLAN) $(RTL_FILES)
 
 # activity and power of the workload in the power window of the last
 # sign-off run, where the release needs 95% of the delay-line bits to

@@ -292,3 +292,64 @@ density (0.629 of the limit at 130 MHz in release 2.0). The virus sends
 runs of DETECT events of up to about 270 cycles on its rising levels, which
 the review did not cover. They stay within the 960 cycles that the queue
 holds, and the workload run checks every queued event against the model.
+
+Release 2.2 spare cells
+-----------------------
+
+The plan for release 2.2 puts spare-cell clusters and a metal revision into
+the base layout, with every port behaving as in release 2.1, as the base
+for a metal-only change that adds a DETECT interrupt. It was reviewed from
+the requirements, the plan, the flow and scan scripts and the sign-off
+command's rules before the work started.
+
+======= ============================================= ======== ============================================== =========================
+ID      Failing case                                  Severity Fix                                            Covered by
+======= ============================================= ======== ============================================== =========================
+M1      Every spare input tied and every output       high     A pin table for the spare flip-flop (D on the  the floorplan and scan
+        open, with the spare flip-flops on the clock           cluster's tie, CLK on clk_core before the      check with every scan
+        tree and in the chains. A flip-flop with CLK           tree, SCE and RESET_B on ``test_scan_en`` and  flip-flop on a chain, the
+        tied stops stitching, one with SCE tied loads          the core reset before the planned trees, SCD   scan shift test at the new
+        its D in shift and breaks its chain, and one           and Q by stitching, Q_N open), ``dont_touch``  lengths, shift hold at
+        with RESET_B tied leaves a change to hang              on the spare and revision cells and the tie    the fast corner, and the
+        two flip-flops on a reset tree at its fanout           and revision nets only, and a spare check pin  spare check failing on SCE
+        limit. ``dont_touch`` on their nets would              by pin                                         on a tie and on RESET_B
+        also hold the clock, scan enable, reset and                                                           off the core reset
+        chain nets from hold repair.                                                                          (runs/32_clean_signoff)
+M2      ``u_ctrl`` has no region, so clusters fixed   high     The u_ctrl clusters and the revision ties are  the spare check's
+        before global placement "near u_ctrl" would            placed after global placement at the placed    distances from
+        stand far from its interrupt and read-data             centroids of the interrupt and read-data       ``irq_core``,
+        registers and move it in each rebuild.                 registers and fixed before legalization. The   ``irq_status`` and
+                                                               change is mapped from the final DEF.           ``reg_rdata[5]``
+                                                                                                              (runs/32_clean_signoff)
+M3      Nothing shows that the base can take a        high     Each cluster has a delay cell and an antenna   the trial of the planned
+        metal-only change. Hold and antenna repair             diode, and a trial of the planned change runs  change (runs/31_eco_trial)
+        need cells, and ``[frozen]`` with base                 once as a metal-only script on a copy of the
+        layers kept rejects every new one. A new               final database, judged with ``[frozen]``
+        flip-flop feeding ``irq_core`` through two             keeping the base layers, outline and pins.
+        gates can fail hold at the fast corner.
+M4      The doubled TopMetal1 straps cap the cell     medium   The clusters' cells stand in the gaps between  the strap density report
+        density under them at 40%, clusters fixed              strap zones where they fit one, the flip-flops and the global route
+        before global placement escape the cap, and            under the doubled straps span one zone, and    (runs/30_spare_cells,
+        a 150 µm grid at one phase to the straps               spare cells count in the density under the     runs/32_clean_signoff)
+        would put every correlator cluster under a             straps.
+        strap's via stack.
+M5      The shift test loads ones for its last 1,100  medium   The ones fill is the longest chain of the      the scan shift test with a
+        shifts, and the spares take the chains past            chain report and 64 more, the checker fails a  1 last on all eight chains
+        that, so a chain could end on a 0 and hide a           chain that ends on 0, and the planted case     and the planted case at 8
+        gate on the scan enable. The planted case              requires 8 of 8 ports.                         of 8 ports
+        accepted any count of ports.                                                                          (runs/30_spare_cells)
+======= ============================================= ======== ============================================== =========================
+
+The review also found sound without a change: the size check reads the
+synthesized netlist, the structure check judges constant outputs only at
+ports and takes tie-driven inputs as driven, the equivalence and RTL
+checks see a spare flip-flop as a register that reaches no compare point
+with the scan enable at 0, a constant D in one domain gives the crossings
+check nothing, the spares fit the outline, and their clock pins add well
+under 1 mW. The base layers are compared by cell and place, so a change may
+rename a spare. The review did not foresee two things that the layout
+showed. A 150 µm grid that skips the points in the macros leaves cells in
+the channels and along the edges up to 340 µm from a spare, so clusters
+are added there and the pitch is 140 µm. And the core reset reaches the
+registers in both polarities, so the spare flip-flops' reset must be
+traced through buffers alone.

@@ -136,9 +136,10 @@ Placement
 ---------
 
 Global placement is wirelength-driven at a target density of 0.55, and no
-cells are padded. From release 2.0 on it also keeps the cell density at 40%
-or less under each TopMetal1 strap, through blockages with a density cap
-that are removed once global placement is done. The via stack of a strap
+cells are padded. From release 2.0 on it also keeps the cell density at 38%
+or less under each TopMetal1 strap (40% until release 2.1), through
+blockages with a density cap that are removed once global placement is
+done. The via stack of a strap
 leaves three vertical tracks in a gcell beneath it, and every global-route
 overflow of releases 1.1 to 1.3, and of the first 130 MHz layouts, lay
 under a strap of the dense part of the grid; the release 2.0 layout routes
@@ -181,6 +182,55 @@ works with the scan flops in place. Over the six netlists synthesized while
 the flow was built it gained 0.2 to 0.4 ns, but three times left over 800
 tracks of overflow, where wirelength-driven placement never left more than
 129.
+
+Spare cells
+-----------
+
+The base layout carries 122 clusters of spare cells and the metal revision
+ties (specification, section Spare cells and revision). The placement
+stage puts them in, in two steps, before the scan chains are stitched:
+
+1. Before global placement, a grid of clusters at a pitch of 140 µm is
+   placed and fixed over the rows (``insert_spare_grid`` in
+   ``flow/spares.tcl``). A grid point in a macro, its halo or the 30 µm
+   band along the west and north core edges gets no cluster. Clusters are
+   then added where a point of the rows, sampled every 15 µm, lies more
+   than 140 µm from every cluster. In the release 2.2 layout that gives
+   98 grid clusters and 22 added ones, mostly in the channels between the
+   macros and along the south and east edges, and no point of the rows
+   lies more than 138 µm from a cluster.
+2. After global placement, one cluster is placed at the centroid of the
+   interrupt registers of ``u_ctrl`` and one at that of its read-data
+   registers, with the revision ties and their alternates beside the
+   second, and all are fixed before legalization (``place_ctrl_spares``).
+   ``u_ctrl`` has no region, so its registers are only known once global
+   placement has put them.
+
+A cluster takes the rows within 20 µm of its point and 22.5 µm on either
+side, and puts each cell into a gap between TopMetal1 strap zones where
+the cell fits one. Under the doubled straps of the west side the gaps are
+7.6 µm wide, so the flip-flops there span a zone. Spare cells count in the
+density under the straps like any other cell. With them, the density under
+the straps rose from 29.0% to 29.8% at the cap of 40%, and one gcell edge
+overflowed by a track, so the cap is 38%.
+
+================================== ============================
+Figure (release 2.2 layout)        Value
+================================== ============================
+Clusters                           98 on the grid, 22 added,
+                                   2 at ``u_ctrl``
+Spare cells and ties               2,616
+Revision ties and alternates       8
+Spare area                         38,839 µm² (1.37% of the core)
+Starting utilization               51.97% without spares,
+                                   53.34% with them
+Farthest row point from a cluster  137.6 µm
+================================== ============================
+
+The starting utilization is the design's, measured as before from the
+synthesized cells with scan flip-flops and the macros, and the spares add
+1.37 points to it. The outline is unchanged since release 1.1, within the
+die-area goal that release 1.0 set.
 
 Checks
 ------

@@ -297,6 +297,9 @@ windhover_bha.v                          final Verilog netlist with the scan cha
 windhover_bha_<corner>.spef              extracted parasitics at each corner
 func_115.sdc, func_130.sdc, shift.sdc    constraints of the functional mode for each
                                          speed grade, and of scan shift
+windhover_bha_spares.csv                 spare-cell map: cluster, instance, cell, kind, place
+                                         and orientation of every spare cell, and the metal
+                                         revision ties with their alternates
 ======================================== ========================================================
 
 ``make views`` writes them to ``build/views`` from the final layout. (The
@@ -316,12 +319,36 @@ on TopMetal2). The TopMetal2 obstruction also covers the gaps between the
 taps, so the top-level grid must join the taps on their own shapes. The
 Hand-off views document gives the details.
 
+Metal ECO
+---------
+
+The base layers hold 122 clusters of spare cells, one within 180 µm of
+every cell of the block, and the four metal revision bits of ID[3:0] on tie
+cells of their own (specification, section Spare cells and revision).
+``windhover_bha_spares.csv`` lists them with their places. A fault found
+after the base layers are made can then be fixed in metal alone, and you
+can tell the fixed parts by their metal revision.
+
+A metal ECO works on a copy of the final database and changes connections
+only. It takes spare gates of the nearest clusters and moves their inputs
+from the cluster's tie to the nets of the change, and it connects their
+outputs. A spare flip-flop is already on the clk_core tree, the core reset
+and a scan chain, so the change moves only its D pin and its Q loads, and
+the chain stays whole. A hold miss on a new path takes a spare delay cell,
+and an antenna fault a spare diode, since no cell may be added. Each
+revision bit that changes moves its net's driver pin from its tie to the
+tie of the other kind beside it. The touched nets are routed again, and the
+sign-off compares the base layers with the released layout (cells, places
+and fill). A trial of the planned first change (the DETECT interrupt,
+IRQ_ST[5] and IRQ_EN[5], and metal revision 2) ran this way on the
+release 2.2 layout (runs/31_eco_trial); it is not released.
+
 Software
 --------
 
 At start-up software must:
 
-#. Read ID, which returns 0x57480001.
+#. Read ID, which returns 0x57480001 in release 2.2 (metal revision 1).
 #. Write the start sequence to REF words 0 to 16.
 #. Set THRESH, DETCFG, SRCHCFG and IRQ_EN.
 #. Set CTRL.ENABLE and CTRL.CORR_ENABLE. Detection starts 270 symbols after

@@ -127,6 +127,8 @@ environment variable ``SCAN_SYNC_PATTERNS``), by a D pin fed from the other
 domain and by a D pin that is tied off. Each synchronizer's stages are kept
 together in their own order, so that its first stage feeds only its second,
 and the last place of every chain goes to a flop that is no synchronizer.
+The spare flip-flops of release 2.2 have their D pin on a tie, so they are
+stitched as such stages too and never end a chain.
 
 The script leaves ``test_scan_en`` as one net, and the design repair that
 follows in the placement stage builds its buffer tree. In the current
@@ -239,8 +241,12 @@ input is on the ``test_mode`` net or behind buffers from it, and requires
 that every chain reaches its port through exactly one such gate.
 
 The shift test (``tests/scan/scan_shift_tb.sv``, ``make scan-shift``)
-shifts ones into every chain over its last 1,100 cycles, stops both clocks,
-and then lowers ``test_scan_en`` with ``test_mode`` still high. Each port
+shifts ones into every chain over its last cycles, stops both clocks,
+and then lowers ``test_scan_en`` with ``test_mode`` still high. The ones
+fill is the longest chain of the chain report and 64 more (1,124 cycles
+with the spare flip-flops of release 2.2 in the chains), and the checker
+fails if it is shorter than a chain or if any chain ends on a 0, since a
+gate on the scan enable would then hide on that port. Each port
 must show its chain's last bit with the clocks stopped and again after the
 scan enable has fallen, and the checker requires both lines. The four-state
 check of the netlist (``make xcheck-netlist``) judges ``test_scan_out``

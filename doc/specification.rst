@@ -809,8 +809,9 @@ output per chain on the north edge. Every chain holds flip-flops of one
 clock domain only, and no chain ends on the first stage of a synchronizer.
 Flip-flops are replaced by scan flip-flops after the floorplan and are
 stitched by location after the first global placement. Seven chains hold
-the 7,169 clk_core flip-flops (1,024 or 1,025 each) and one holds the 93
-pclk flip-flops, so a full load takes 1,025 shift cycles (41 µs at 25 MHz).
+the 7,169 clk_core flip-flops and the 248 spare flip-flops (1,059 or 1,060
+each), and one holds the 93 pclk flip-flops, so a full load takes 1,060
+shift cycles (42.4 µs at 25 MHz).
 Within a chain the flip-flops behind each clock gate come first, so that
 the one step from a gated branch to a free one goes from a late launch to
 an early capture. The scan document gives the swap, the stitching rules and
@@ -854,6 +855,172 @@ standard cells, so the core is 3.6% wider and taller. The outline is
 accepted because the north row of three macros (1,329.9 µm with its
 channels) and a pin window of at least 400 µm still fit: the window is
 566.7 µm.
+
+Spare cells and revision
+------------------------
+
+From release 2.2 on, the base layers carry spare cells and a revision
+that metal can change, so that a fault found after the base layers are made
+can be fixed with new metal masks alone. Nothing in the function changes
+for them: ID reads 0x57480001, and every port behaves as in release 2.1.
+
+Clusters
+~~~~~~~~
+
+Spare cells stand in clusters. A metal-only change can use only cells that
+are already placed, so each cluster holds flip-flops and gates for new
+logic, and a delay cell and an antenna diode for the hold and antenna
+repairs that a new net may need.
+
+================= ======================== ===== ======== =====================================
+Kind              Cell                     Grid  u_ctrl   Use
+================= ======================== ===== ======== =====================================
+flip-flop         sg13g2_sdfrbp_1          2     4        a register with reset, already
+                                                          clocked, reset and scanned
+NAND2, NOR2       sg13g2_nand2_1, nor2_1   2, 2  4, 2     logic of either polarity
+INV               sg13g2_inv_1             2     4
+AOI21, OAI21      sg13g2_a21oi_1, o21ai_1  1, 1  2, 2     set, clear and enable terms
+MUX2              sg13g2_mux2_1            1     2        a load enable
+XOR2              sg13g2_xor2_1            1     1        a compare or a polarity change
+AND2, OR2         sg13g2_and2_1, or2_1     1, 1  6, 4     read-data and interrupt terms
+BUF_4             sg13g2_buf_4             1     1        a long new net or a fanout
+delay cell        sg13g2_dlygate4sd3_1     1     4        hold repair of a new path
+antenna diode     sg13g2_antennanp         1     3        antenna repair of a new net
+tie               sg13g2_tielo             4     9        the inputs, at most 8 pins each
+================= ======================== ===== ======== =====================================
+
+A grid cluster holds 21 cells in about 312 µm², a u_ctrl cluster 48. The
+ties follow the Liberty fanout limit of 8.
+
+Reach and grid pitch
+~~~~~~~~~~~~~~~~~~~~
+
+A change that puts a spare gate into a path adds the gate and two wires, to
+the cluster and back. At the slow corner a spare sg13g2_nand2_1 takes
+0.22 ns with a short load and 4.4 ps more for each fF, which is 0.76 ps for
+each µm of wire at 0.173 fF/µm. If such a change may spend 0.5 ns of a
+path's slack at 7.692 ns, the gate leaves (0.5 − 0.22) ns / 0.76 ps/µm, about
+370 µm of wire, half of it each way, so a spare of each kind must lie
+within 180 µm of every cell of the design. That is the reach.
+
+On a square grid of pitch p, no point is farther than p from the nearest
+grid point (p/2 in x and in y), and a cluster's cells spread about 25 µm
+around its point. A pitch of 140 µm keeps the nearest spare of each kind
+within about 165 µm in the open. The grid starts half a pitch from the core
+edges (14 columns and 11 rows). Points in a macro, its halo or the
+30 µm band along the west and north core edges get no cluster, since the
+pins, their buffers and the scan output gates stand in that band. Clusters
+are then added where a point of the rows, sampled every 15 µm, still lies
+farther than 140 µm from every cluster, which is mostly in the channels
+between macros and along the south and east edges.
+
+Each cluster takes the rows within 20 µm of its grid point and 22.5 µm on
+either side of it. Its cells stand in the gaps between the TopMetal1 strap
+zones (a strap and 1.2 µm on each side), where the via stacks leave Metal2
+and Metal4 free, so the grid's phase follows the straps cluster by
+cluster. East of x = 1,229 µm the gaps are 22.6 µm wide and a whole
+cluster fits them. West of it the straps are doubled and the gaps are
+7.6 µm wide, narrower than a flip-flop (18.24 µm), so there the gates and
+ties stand in the gaps and each flip-flop spans one zone. Spare cells count
+in the cell density under the straps, which placement caps at 38%.
+
+Connections
+~~~~~~~~~~~
+
+A spare gate's inputs are held by a tie of its own cluster, never a
+functional tie, and its output is open, so it draws no current but leakage.
+The antenna diode's pin is open. A spare flip-flop is a sink like any other
+scan flip-flop, so one that a change takes is already clocked, reset and
+scanned.
+
+======== ==============================================================
+Pin      Connection
+======== ==============================================================
+D        the cluster's tie
+CLK      clk_core, before the clock tree is built
+SCE      ``test_scan_en``, before the planned trees
+SCD, Q   scan stitching, in clk_core's chains
+RESET_B  the core reset, before the planned reset tree
+Q_N      open
+======== ==============================================================
+
+The spare and revision cells and the nets of the cluster ties and revision
+bits are held ``dont_touch``, so that tie sharing, buffering, sizing and
+removal leave them as placed. The clock, scan enable, reset and chain nets
+are not held, since the trees and hold repair must still serve them (shift
+hold on the links into and out of a spare flip-flop included). The tree
+builder and hold repair rewire the flip-flops' clock and scan pins, so the
+flow frees the spare flip-flops for those two steps and stops if one of
+them has changed its cell when it holds them again.
+
+Placement
+~~~~~~~~~
+
+The grid clusters are placed and fixed before global placement. The flow
+gives ``u_ctrl`` no region, so its registers come to lie where global
+placement puts them. The two u_ctrl clusters are therefore placed after
+global placement, one at the placed centroid of the interrupt registers
+(``irq_status``, ``irq_enable``, ``irq_core``) and one at that of the read
+data registers (``reg_rdata``), and fixed before legalization. Each holds
+twice the cells that the planned first change needs. The revision ties
+stand at the read-data centroid.
+
+Revision
+~~~~~~~~
+
+ID's low byte gives the base-layer revision and the metal revision.
+
+======= ========================== =====================
+Bits    Field                      Value in release 2.2
+======= ========================== =====================
+[31:16] design code                0x5748
+[15:8]  major revision             0x00
+[7:4]   base-layer revision        0x0
+[3:0]   metal revision             0x1
+======= ========================== =====================
+
+Each metal revision bit is the output net of a tie cell of its own,
+sg13g2_tiehi for a 1 and sg13g2_tielo for a 0, with a tie of the other kind
+placed beside it and left open. Both are fixed, never shared and never
+removed or resized. A change of the bit moves the net's driver pin from one
+tie to the other, which is one connection in metal and no cell.
+
+The RTL instantiates each tie as a library cell in ``whb_revision_bit``,
+the wrapper of one bit. Synthesis treats an instantiated cell as a driver
+whose output it does not know, so the bits stay nets into the read
+multiplexer, and the synthesis script keeps the four ties ``dont_touch``
+and stops if it does not find them. Closing the wrapper's borders instead
+kept the bits too, but changed how synthesis built the whole design
+(35,370 cells against 35,035). The layout fixes the ties beside their
+alternates and keeps them out of tie sharing.
+
+How the sign-off sees them
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare cells enter the netlist in the placement step, so the
+synthesized netlist holds the revision ties but no spare cell. No
+exception, ``[[allow]]``, ``[[inserted]]`` or ``except`` entry names them.
+
+=========== ===============================================================
+Check       What it sees
+=========== ===============================================================
+size        the synthesized netlist: the four revision ties, no spare cell
+structure   open gate outputs drive no net, and tie-driven inputs count as
+            driven; constant outputs are judged at ports alone
+equiv, rtl  each spare flip-flop is a register with no partner, whose Q
+            reaches only the next scan input, so with ``test_scan_en`` at 0
+            it reaches no compare point; the revision ties give the same
+            constants as the RTL
+gatesim     the spare flip-flops load their tie's 0 and touch no port
+crossings   a constant D in clk_core's domain, which crosses nothing
+clocks      the spare flip-flops are clk_core sinks, in its insertion delay
+            and skew
+slack       the chain links through the spares are timed in shift mode,
+            with hold at the fast corner
+power       the spare flip-flops' clock pins and every spare cell's leakage
+            count in the block's power
+placement   fixed cells on the rows, like any other
+=========== ===============================================================
 
 RTL freeze
 ----------

@@ -22,6 +22,11 @@ File                                     Content
 ``shift.sdc``                            grade (``func.sdc`` behind the grade's
                                          ``set CLK_CORE_PERIOD``) and those of
                                          scan shift
+``windhover_bha_spares.csv``             spare-cell map for a metal ECO, one line a
+                                         cell: cluster, instance, cell, kind, x and
+                                         y of its origin (µm) and orientation, with
+                                         the revision ties and their alternates
+                                         (``scripts/spare_map.py`` on the final DEF)
 ======================================== ==========================================
 
 The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The SRAMs

@@ -45,6 +45,13 @@ layout-check: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/3_place.def
 	FLOORPLAN_DEF=$(abspath $(LAYOUT_DIR)/1_floorplan.def) PLACE_DEF=$(abspath $(LAYOUT_DIR)/3_place.def) \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
+# cell density under the TopMetal1 straps on the placed layout
+.PHONY: strap-density
+strap-density: $(LAYOUT_DIR)/3_place.odb
+	IN_DB=$(abspath $<) $(PNR_RUN) scripts/report_strap_density.tcl > $(LAYOUT_DIR)/strap_density.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/strap_density.log; exit 1; }
+	@grep '^strap density:' $(LAYOUT_DIR)/strap_density.log
+
 # picture of the latest layout for the README
 LAYOUT_PICTURE_DEF ?= $(LAYOUT_DIR)/3_place.def
 
@@ -127,7 +134,7 @@ VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_SDC := $(VIEW_DIR)/func_115.sdc $(VIEW_DIR)/func_130.sdc $(VIEW_DIR)/shift.sdc
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).spef)
 VIEW_LIBS := $(VIEW_SPEFS:.spef=.lib)
-VIEW_FILES := $(addprefix $(VIEW_DIR)/$(TOP).,gds lef v) $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDC)
+VIEW_FILES := $(addprefix $(VIEW_DIR)/$(TOP).,gds lef v) $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDC) $(VIEW_DIR)/$(TOP)_spares.csv
 MODEL_SDC := $(VIEW_DIR)/work/func_model.sdc
 CLOSED_LEF := $(VIEW_DIR)/work/$(TOP)_closed.lef
 TECH_LEF := $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -170,6 +177,11 @@ $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/$(TOP)_%.spef $(VIEW_DIR)/model.sha256
 $(VIEW_DIR)/$(TOP).gds: $(LAYOUT_DIR)/6_final.gds
 	@mkdir -p $(dir $@)
 	cp $< $@
+
+# Spare cells and revision ties for a metal ECO: cluster, instance, cell and place
+$(VIEW_DIR)/$(TOP)_spares.csv: $(LAYOUT_DIR)/6_final.def scripts/spare_map.py
+	@mkdir -p $(dir $@)
+	python3 scripts/spare_map.py $< $@
 
 $(VIEW_DIR)/shift.sdc: constraints/shift.sdc
 	@mkdir -p $(dir $@)

@@ -107,7 +107,8 @@ set tie_span 100.0
 
 # Spare cells: grid pitch, the farthest that a row may lie from a cluster
 # and the keep-out along the pin edges (um), the
-# contents of a grid cluster and of a u_ctrl cluster as kind, cell and count,
+# contents of a grid cluster and of a u_ctrl cluster (each u_ctrl cluster
+# alone holds twice the cells of the planned first ECO) as kind, cell and count,
 # and the rows and width that a cluster may take around its grid point (um)
 set spare_pitch 140.0
 set spare_grid_reach 140.0
@@ -132,15 +133,15 @@ set spare_cluster {
 }
 set spare_ctrl_cluster {
   dff   sg13g2_sdfrbp_1      4
-  nand2 sg13g2_nand2_1       4
+  nand2 sg13g2_nand2_1       6
   nor2  sg13g2_nor2_1        2
   inv   sg13g2_inv_1         4
   aoi21 sg13g2_a21oi_1       2
   oai21 sg13g2_o21ai_1       2
-  mux2  sg13g2_mux2_1        2
+  mux2  sg13g2_mux2_1        6
   xor2  sg13g2_xor2_1        1
   and2  sg13g2_and2_1        6
-  or2   sg13g2_or2_1         4
+  or2   sg13g2_or2_1         6
   buf4  sg13g2_buf_4         1
   delay sg13g2_dlygate4sd3_1 4
   diode sg13g2_antennanp     3

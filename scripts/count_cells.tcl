@@ -29,13 +29,19 @@ set origins {
   hold         "hold buffers"
   antenna      "antenna diodes"
   scan         "scan output buffers and test_mode gates"
+  spare_flop   "spare flops"
+  spare_gate   "spare gates"
+  spare_diode  "spare antenna diodes"
+  spare_tie    "spare cluster ties"
+  revision     "metal revision ties"
+  revision_alt "revision ties of the other kind, open"
 }
 set count [dict create]
 foreach {key label} $origins {
   dict set count $key 0
 }
 set fill 0
-set kept 0
+set present 0
 set unknown {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
@@ -44,7 +50,23 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr fill
     continue
   }
-  if {[string match RM_* $master]} {
+  if {[dict exists $synthesized $name]} {
+    incr present
+  }
+
+  # Spare and revision cells ahead of the tie and diode masters they share
+  if {[regexp {^spare_(?:g\d+_\d+|f\d+|ctrl\d+)_([a-z0-9]+)_\d+$} $name -> kind]} {
+    switch -- $kind {
+      dff { set origin spare_flop }
+      tie { set origin spare_tie }
+      diode { set origin spare_diode }
+      default { set origin spare_gate }
+    }
+  } elseif {[regexp {^u_ctrl\.g_revision\[\d+\]\.u_bit\.} $name] && [string match sg13g2_tie* $master]} {
+    set origin revision
+  } elseif {[regexp {^revision_alt_\d+$} $name]} {
+    set origin revision_alt
+  } elseif {[string match RM_* $master]} {
     set origin macro
   } elseif {[string match sg13g2_tie* $master]} {
     set origin tie
@@ -87,7 +109,7 @@ puts $report [format "%-52s %7d" "placed cells without fill" $total]
 puts $report [format "%-52s %7d" "SRAM macros" [dict get $count macro]]
 puts $report [format "%-52s %7d" "fill and decap cells" $fill]
 puts $report [format "%-52s %7d" "synthesized cells that repair removed or rebuilt" \
-  [expr {[dict size $synthesized] - [dict get $count synthesized] - [dict get $count macro]}]]
+  [expr {[dict size $synthesized] - $present}]]
 close $report
 puts [exec cat $report_path]
 

@@ -26,8 +26,26 @@ CHAINS = 8
 GATE = "scan_out_gate_{}"
 MODE_NET = "scan_out_test_mode"
 MOVED_GATE = 3
-CASES = ["macro", "pin", "skew", "scan", "scan-gate", "gate-moved", "scan-out-x", "reset", "window", "current"]
+SPARE_CLUSTER = "g05_04"
+SPARE_GATE = ("spare_g05_04_nand2_0", "A")
+# Registers whose pins the spare cases borrow, by their RTL names; synthesis
+# adds a suffix by the reset's polarity
+FUNCTIONAL_REGISTER = "u_ctrl.irq_core"
+APB_RESET_REGISTER = "u_apb.u_irq_sync.meta"
+SPARE_FLOP = "spare_g05_04_dff_{}"
+SPARE_TIE = ("spare_g05_04_tie_0", "L_LO")
+MOVED_BIT = 1
+SHARED_BIT = 2
+CASES = ["macro", "pin", "skew", "scan", "scan-gate", "gate-moved", "scan-out-x", "reset", "window", "current",
+         "spare-input", "spare-sce", "spare-reset", "cluster-removed", "revision-shared"]
 
+
+
+def register_instance(netlist, register):
+    names = sorted(set(re.findall(r"\\(" + re.escape(register) + r"\$_DFF_\w+) ", netlist.read_text())))
+    if len(names) != 1:
+        raise ValueError(f"{len(names)} flops of register {register} in {netlist}, expected one")
+    return names[0]
 
 def def_units(lines):
     for line in lines:
@@ -222,6 +240,147 @@ def bypass_gates(source, target):
     target.write_text(text)
 
 
+def verilog_reference(name):
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else f"\\{name} "
+
+
+def def_reference(name):
+    return re.sub(r"([\[\]])", r"\\\1", name)
+
+
+def netlist_instance(text, name):
+    """Start, opening bracket and end of one instance statement."""
+    found = list(re.finditer(r"^ *\w+ +" + re.escape(verilog_reference(name)) + r" *\(", text, re.M))
+    if len(found) != 1:
+        raise ValueError(f"instance {name} found {len(found)} times in the netlist")
+    return found[0].start(), found[0].end() - 1, text.index(";", found[0].end()) + 1
+
+
+def netlist_pin(text, name, pin):
+    start, _, end = netlist_instance(text, name)
+    match = re.search(r"\." + pin + r"\((\\\S+ |[^()]*)\)", text[start:end])
+    if not match or not match.group(1):
+        raise ValueError(f"{name} {pin} is open in the netlist")
+    return match.group(1)
+
+
+def netlist_connect(text, name, pin, net):
+    """Put one pin of an instance on the net written as net."""
+    start, bracket, end = netlist_instance(text, name)
+    cell, count = re.subn(r"\." + pin + r"\((?:\\\S+ |[^()]*)\)", lambda match: f".{pin}({net})", text[start:end])
+    if count == 0:
+        offset = bracket - start + 1
+        rest = cell[offset:].lstrip()
+        cell = cell[:offset] + f".{pin}({net})" + (")" + rest[1:] if rest.startswith(")") else ",\n    " + rest)
+    return text[:start] + cell + text[end:]
+
+
+def def_connections(pins):
+    return re.findall(r"\( (\S+) (\S+) \)", pins)
+
+
+def def_connect(text, instance, pin, net):
+    """Move one pin of a DEF's NETS section onto a net, or onto it from nothing."""
+    nets = def_nets(text)
+    connection = f"( {def_reference(instance)} {pin} )"
+    if net not in nets:
+        raise ValueError(f"no net {net} in the DEF")
+    edits = []
+    old_nets = [name for name, (_, _, pins) in nets.items() if connection in pins]
+    if len(old_nets) > 1:
+        raise ValueError(f"{connection} is on {len(old_nets)} nets")
+    for name in old_nets:
+        old_start, old_end, _ = nets[name]
+        old, count = re.subn(re.escape(connection) + r"\s*", "", text[old_start:old_end], count=1)
+        edits.append((old_start, old_end, old))
+    new_start = nets[net][0]
+    head = re.match(r" *- \S+ ", text[new_start:])
+    edits.append((new_start + head.end(), new_start + head.end(), connection + " "))
+    for begin, finish, replacement in sorted(edits, reverse=True):
+        text = text[:begin] + replacement + text[finish:]
+    return text
+
+
+def def_net_with(text, instance, pin):
+    return def_net_of(def_nets(text), f"( {def_reference(instance)} {pin} )")
+
+
+def move_spare_pin(netlist_source, def_source, netlist_target, def_target, instance, pin, onto):
+    """Move a pin onto the net of another pin, in both the netlist and the DEF."""
+    netlist = netlist_source.read_text()
+    layout = def_source.read_text()
+    old_net = netlist_pin(netlist, instance, pin)
+    netlist = netlist_connect(netlist, instance, pin, netlist_pin(netlist, *onto))
+    layout = def_connect(layout, instance, pin, def_net_with(layout, *onto))
+    netlist_target.parent.mkdir(parents=True, exist_ok=True)
+    netlist_target.write_text(netlist)
+    def_target.write_text(layout)
+    return old_net.strip().lstrip("\\"), netlist_pin(netlist, instance, pin).strip().lstrip("\\")
+
+
+def remove_cluster(netlist_source, def_source, netlist_target, def_target, cluster):
+    """Take every cell of a spare cluster out of the netlist and the DEF."""
+    prefix = re.escape(f"spare_{cluster}_")
+    netlist, removed = re.subn(r"^ *\w+ +" + prefix + r"\w+ *\([^;]*\);\n", "", netlist_source.read_text(),
+                               flags=re.M)
+    layout = def_source.read_text()
+    start = re.search(r"^COMPONENTS (\d+) ;\n", layout, re.M)
+    end = layout.index("\nEND COMPONENTS", start.end()) + 1
+    components, dropped = re.subn(r"^ *- " + prefix + r"\S+ \S+ [^;]*;\n", "", layout[start.end():end], flags=re.M)
+    if removed == 0 or removed != dropped:
+        raise ValueError(f"cluster {cluster}: {removed} cells in the netlist, {dropped} in the DEF")
+    layout = (layout[:start.start()] + f"COMPONENTS {int(start.group(1)) - dropped} ;\n" + components
+              + re.sub(r"\( " + prefix + r"\S+ \S+ \) ?", "", layout[end:]))
+    netlist_target.parent.mkdir(parents=True, exist_ok=True)
+    netlist_target.write_text(netlist)
+    def_target.write_text(layout)
+    return removed
+
+
+def share_revision_bits(netlist_source, def_source, netlist_target, def_target, moved_bit, shared_bit):
+    """Move one revision bit's loads onto a functional tie of its kind, and put
+    another bit's alternate tie on that bit's net."""
+    netlist = netlist_source.read_text()
+    layout = def_source.read_text()
+    nets = def_nets(layout)
+
+    def revision_tie(bit):
+        found = re.findall(r"^ *(sg13g2_tie(?:hi|lo)) +\\(u_ctrl\.g_revision\[" + str(bit) + r"\]\.u_bit\.\S+) ",
+                           netlist, re.M)
+        if len(found) != 1:
+            raise ValueError(f"{len(found)} revision ties for bit {bit}")
+        master, name = found[0]
+        return master, name, "L_HI" if master == "sg13g2_tiehi" else "L_LO"
+
+    master, tie, pin = revision_tie(moved_bit)
+    bit_net = def_net_with(layout, tie, pin)
+    loads = [(re.sub(r"\\(.)", r"\1", instance), load) for instance, load in def_connections(nets[bit_net][2])
+             if re.sub(r"\\(.)", r"\1", instance) != tie]
+    shared = None
+    for name, token in re.findall(r"^ *" + master + r" +(\S+) +\(\." + pin + r"\(([^()]+)\)\);", netlist, re.M):
+        if name.startswith(("spare_", "revision_alt_", "\\")):
+            continue
+        net = def_net_with(layout, name, pin)
+        if len(def_connections(nets[net][2])) >= 3:
+            shared = (name, token, net)
+            break
+    if not loads or shared is None:
+        raise ValueError(f"revision bit {moved_bit}: {len(loads)} loads, and no {master} with two loads to share")
+    for instance, load in loads:
+        netlist = netlist_connect(netlist, instance, load, shared[1])
+        layout = def_connect(layout, instance, load, shared[2])
+
+    master, tie, pin = revision_tie(shared_bit)
+    alternate = f"revision_alt_{shared_bit}"
+    alternate_pin = "L_LO" if master == "sg13g2_tiehi" else "L_HI"
+    netlist = netlist_connect(netlist, alternate, alternate_pin, netlist_pin(netlist, tie, pin))
+    layout = def_connect(layout, alternate, alternate_pin, def_net_with(layout, tie, pin))
+    netlist_target.parent.mkdir(parents=True, exist_ok=True)
+    netlist_target.write_text(netlist)
+    def_target.write_text(layout)
+    return loads, shared[0], f"{alternate} {alternate_pin}"
+
+
 def show(lines, pattern, most=5):
     picked = [line for line in lines if re.search(pattern, line)]
     details = 0
@@ -271,6 +430,8 @@ def run_checks():
     parser.add_argument("--final-netlist", required=True)
     parser.add_argument("--signoff", required=True, help="output folder of a sign-off run")
     parser.add_argument("--ir-dir", required=True, help="folder of the static analysis' NET.current.csv files")
+    parser.add_argument("--lef", action="append", required=True, help="LEF files of the cells and macros")
+    parser.add_argument("--spare-plan", required=True)
     parser.add_argument("--only", nargs="*", choices=CASES)
     parser.add_argument("rtl", nargs="+", help="RTL files of the design")
     arguments = parser.parse_args()
@@ -426,6 +587,78 @@ def run_checks():
         results["current"] = judge("current", status, lines,
                                    [rf"^  Metal1 {RAIL_NET} .*\(rail\): .* of the limit$",
                                     r"^current density: FAIL: 1 over the limit"])
+
+    # Spare check on bad copies of the final netlist and DEF
+    final_netlist = Path(arguments.final_netlist)
+    final_def = Path(arguments.final_def)
+
+    def spare_check(name, netlist, layout, wanted):
+        command = ["python3", "scripts/check_spares.py", "--place-def", os.path.abspath(arguments.place_def),
+                   "--final-def", str(layout), "--final-netlist", str(netlist), "--plan", arguments.spare_plan]
+        command += [argument for lef in arguments.lef for argument in ("--lef", lef)]
+        status, lines = run(name, command, {}, out / f"{name}.log",
+                            "|".join([r"^\w[\w ]*: (PASS|FAIL)", r"^spare check: FAIL"] + wanted))
+        results[name] = judge(name, status, lines, wanted)
+
+    # Spare gate input on a functional net
+    if "spare-input" in chosen:
+        bad_netlist, bad_def = out / "6_final_spare_input.v", out / "6_final_spare_input.def"
+        instance, pin = SPARE_GATE
+        FUNCTIONAL_PIN = (register_instance(final_netlist, FUNCTIONAL_REGISTER), "Q")
+        old, new = move_spare_pin(final_netlist, final_def, bad_netlist, bad_def, instance, pin, FUNCTIONAL_PIN)
+        print(f"own-checks-fail: spare-input: {instance} {pin} moved from {old} to {new} "
+              f"({' '.join(FUNCTIONAL_PIN)}) in {relative(bad_netlist)} and {relative(bad_def)}")
+        spare_check("spare-input", bad_netlist, bad_def,
+                    [rf"^  {instance} {pin} is on {re.escape(new)}, driven by {re.escape(FUNCTIONAL_PIN[0])} "
+                     rf"\(\S+\), not by a tie of {SPARE_CLUSTER}$", r"^connections: FAIL"])
+
+    # Spare flop scan enable on its cluster's tie
+    if "spare-sce" in chosen:
+        bad_netlist, bad_def = out / "6_final_spare_sce.v", out / "6_final_spare_sce.def"
+        instance = SPARE_FLOP.format(0)
+        old, new = move_spare_pin(final_netlist, final_def, bad_netlist, bad_def, instance, "SCE", SPARE_TIE)
+        print(f"own-checks-fail: spare-sce: {instance} SCE moved from {old} to {new} in {relative(bad_netlist)} "
+              f"and {relative(bad_def)}")
+        spare_check("spare-sce", bad_netlist, bad_def,
+                    [rf"^  {instance} SCE on {re.escape(new)} reaches {SPARE_TIE[0]} \(sg13g2_tielo\), "
+                     r"not the port test_scan_en$", r"^connections: FAIL"])
+
+    # Spare flop reset on the APB reset tree
+    if "spare-reset" in chosen:
+        bad_netlist, bad_def = out / "6_final_spare_reset.v", out / "6_final_spare_reset.def"
+        instance = SPARE_FLOP.format(1)
+        APB_RESET_PIN = (register_instance(final_netlist, APB_RESET_REGISTER), "RESET_B")
+        old, new = move_spare_pin(final_netlist, final_def, bad_netlist, bad_def, instance, "RESET_B", APB_RESET_PIN)
+        print(f"own-checks-fail: spare-reset: {instance} RESET_B moved from {old} to {new} "
+              f"({' '.join(APB_RESET_PIN)}) in {relative(bad_netlist)} and {relative(bad_def)}")
+        spare_check("spare-reset", bad_netlist, bad_def,
+                    [rf"^  {instance} RESET_B on {re.escape(new)} reaches \S+, driven by .*, not the core reset \S+$",
+                     r"^connections: FAIL"])
+
+    # Whole spare cluster removed
+    if "cluster-removed" in chosen:
+        bad_netlist, bad_def = out / "6_final_cluster_removed.v", out / "6_final_cluster_removed.def"
+        removed = remove_cluster(final_netlist, final_def, bad_netlist, bad_def, SPARE_CLUSTER)
+        print(f"own-checks-fail: cluster-removed: the {removed} cells of cluster {SPARE_CLUSTER} removed from "
+              f"{relative(bad_netlist)} and {relative(bad_def)}")
+        spare_check("cluster-removed", bad_netlist, bad_def,
+                    [rf"^  cluster {SPARE_CLUSTER}: {removed} cells missing from the final DEF ",
+                     r"^placement: FAIL"])
+
+    # Revision bit on a shared tie, and an alternate tie on another bit
+    if "revision-shared" in chosen:
+        bad_netlist, bad_def = out / "6_final_revision_shared.v", out / "6_final_revision_shared.def"
+        loads, tie, alternate = share_revision_bits(final_netlist, final_def, bad_netlist, bad_def,
+                                                    MOVED_BIT, SHARED_BIT)
+        print(f"own-checks-fail: revision-shared: revision bit {MOVED_BIT} loads "
+              f"{', '.join(' '.join(load) for load in loads)} moved onto the net of {tie}, and {alternate} "
+              f"put on revision bit {SHARED_BIT}, in {relative(bad_netlist)} and {relative(bad_def)}")
+        spare_check("revision-shared", bad_netlist, bad_def,
+                    [rf"^  revision bit {MOVED_BIT}: \S+ \S+ is on \S+, driven by {re.escape(tie)} "
+                     r"\(sg13g2_tie(hi|lo)\) with [1-9]\d* other loads, not on \S+$",
+                     rf"^  revision bit {SHARED_BIT}: \S+ is driven by 2 cells ",
+                     rf"^  revision bit {SHARED_BIT}: {re.escape(alternate)} is on \S+, not open$",
+                     r"^revision ties: FAIL"])
 
     return results
 

@@ -84,6 +84,9 @@ CLOCK_BUFFER = re.compile(r"clk(buf|load|inv)_\S+")
 SUM_TOLERANCE_MW = 0.0005
 
 
+# Spare cells and the revision ties of the other kind
+SPARE_CELL = re.compile(r"spare_\w+|revision_alt_\d+")
+
 def fail(message):
     print(f"window_activity: FAIL {message}")
     sys.exit(1)
@@ -360,6 +363,10 @@ def cone_reach(instances, outputs, label_of, other):
                     driven.append((pin_name, net))
                 else:
                     sinks[net].append((name, pin_name))
+        # Spare gates and the revision ties of the other kind are open by design
+        if kind == "logic" and not driven and SPARE_CELL.fullmatch(name):
+            logic_outputs[name] = []
+            continue
         if kind == "logic":
             if not driven or not all(pin_name in LOGIC_OUTPUTS for pin_name, _ in driven):
                 fail(f"{name} ({cell}): outputs {sorted(pin_name for pin_name, _ in driven)}, "
@@ -672,6 +679,8 @@ def main():
     for name, cell, internal, switching, leakage, total in rows:
         if name.startswith("u_"):
             unit = name.split(".")[0]
+        elif SPARE_CELL.fullmatch(name):
+            unit = "spare cells"
         elif FILL_CELL.fullmatch(cell):
             unit = "fill, tap, antenna"
         elif CLOCK_BUFFER.fullmatch(name):
@@ -687,7 +696,7 @@ def main():
         if not any(row[1] == cell for row in rows):
             fail(f"{arguments.config}: macro_mw names {cell}, which has no instance")
     order = sorted((unit for unit in units if unit.startswith("u_")), key=lambda unit: -units[unit][5])
-    order += [unit for unit in ("clock tree buffers", "top level", "fill, tap, antenna") if unit in units]
+    order += [unit for unit in ("clock tree buffers", "spare cells", "top level", "fill, tap, antenna") if unit in units]
     body = []
     for unit in order:
         count, internal, switching, leakage, extra, total = units[unit]
