@@ -219,17 +219,17 @@ Figure (release 2.2 layout)        Value
 ================================== ============================
 Clusters                           98 on the grid, 22 added,
                                    2 at ``u_ctrl``
-Spare cells and ties               2,616
+Spare cells and ties               2,636
 Revision ties and alternates       8
-Spare area                         38,839 µm² (1.37% of the core)
+Spare area                         39,079 µm² (1.38% of the core)
 Starting utilization               51.97% without spares,
-                                   53.34% with them
+                                   53.35% with them
 Farthest row point from a cluster  137.6 µm
 ================================== ============================
 
 The starting utilization is the design's, measured as before from the
 synthesized cells with scan flip-flops and the macros, and the spares add
-1.37 points to it. The outline is unchanged since release 1.1, within the
+1.38 points to it. The outline is unchanged since release 1.1, within the
 die-area goal that release 1.0 set.
 
 Checks

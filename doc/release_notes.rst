@@ -1,6 +1,53 @@
 Windhover-BHA releases
 ======================
 
+Release 2.2
+-----------
+
+Release 2.2 puts spare cells and a metal revision into the base layout, so
+that a fault found after the base layers are made can be fixed with metal
+masks alone. The function is that of release 2.1 at every port, cycle for
+cycle, ID still reads 0x57480001, and the bench is that of release 2.1. The
+layout is new and is signed off again at both grades. The figures come
+from one ``make signoff`` in a fresh clone of commit 3fe0739 with an empty
+build folder (runs/32_clean_signoff.rst). The release commit adds documents and
+run records to that commit.
+
+=================================== ============= ============= ============== ==============
+Figure                              2.1, 115 MHz  2.2, 115 MHz  2.1, 130 MHz   2.2, 130 MHz
+=================================== ============= ============= ============== ==============
+worst setup slack                   +1.179 ns     +1.213 ns     +0.176 ns      +0.210 ns
+worst hold slack (fast)             +0.093 ns     +0.088 ns     +0.093 ns      +0.088 ns
+workload power                      81.14 mW      83.56 mW      91.56 mW       94.29 mW
+worst static drop at 1.25 times     0.394%        0.408%        0.445%         0.461%
+worst current density at 1.25 times 0.559         0.640         0.631          0.724
+=================================== ============= ============= ============== ==============
+
+What changed:
+
+* 122 clusters of spare cells (2,636 cells with their ties, 39,079 µm²,
+  1.38% of the core): 98 on a 140 µm grid, 22 where the grid leaves rows
+  out of reach and one at each of the interrupt and read-data registers of
+  ``u_ctrl``. Every cell of the block has a spare of each kind within
+  180 µm. The spare flip-flops are clocked, reset and scanned, so the
+  seven clk_core chains hold 1,059 or 1,060 flip-flops.
+* ID's metal revision (ID[3:0]) comes from four tie cells, each with a tie
+  of the other kind beside it, so a metal change moves a bit with one
+  connection.
+* ``make spare-check`` checks the spares pin by pin and is part of ``make
+  signoff``. The scan shift test takes its ones fill from the chain report.
+* A trial of the planned first ECO, the DETECT interrupt and metal
+  revision 2, passed its logic, timing, layout and deck checks at 7.692 ns
+  in metal alone (``make eco-trial``, runs/31_eco_trial.rst). It is not
+  released.
+
+For chip integration, the pins, the outline and the supply taps do not
+change. The views are new: the timing models' clock tree paths, the
+netlist and the parasitics follow the new layout, and
+``windhover_bha_spares.csv`` lists the spare cells for a metal ECO (see
+the integration notes, section Metal ECO). The workload power that the
+integration notes give for the supply budget rises by 3%.
+
 Release 2.1
 -----------
 

@@ -877,19 +877,19 @@ Kind              Cell                     Grid  u_ctrl   Use
 ================= ======================== ===== ======== =====================================
 flip-flop         sg13g2_sdfrbp_1          2     4        a register with reset, already
                                                           clocked, reset and scanned
-NAND2, NOR2       sg13g2_nand2_1, nor2_1   2, 2  4, 2     logic of either polarity
+NAND2, NOR2       sg13g2_nand2_1, nor2_1   2, 2  6, 2     logic of either polarity
 INV               sg13g2_inv_1             2     4
 AOI21, OAI21      sg13g2_a21oi_1, o21ai_1  1, 1  2, 2     set, clear and enable terms
-MUX2              sg13g2_mux2_1            1     2        a load enable
+MUX2              sg13g2_mux2_1            1     6        a load enable
 XOR2              sg13g2_xor2_1            1     1        a compare or a polarity change
-AND2, OR2         sg13g2_and2_1, or2_1     1, 1  6, 4     read-data and interrupt terms
+AND2, OR2         sg13g2_and2_1, or2_1     1, 1  6, 6     read-data and interrupt terms
 BUF_4             sg13g2_buf_4             1     1        a long new net or a fanout
 delay cell        sg13g2_dlygate4sd3_1     1     4        hold repair of a new path
 antenna diode     sg13g2_antennanp         1     3        antenna repair of a new net
-tie               sg13g2_tielo             4     9        the inputs, at most 8 pins each
+tie               sg13g2_tielo             4     11       the inputs, at most 8 pins each
 ================= ======================== ===== ======== =====================================
 
-A grid cluster holds 21 cells in about 312 µm², a u_ctrl cluster 48. The
+A grid cluster holds 21 cells in about 312 µm², a u_ctrl cluster 58. The
 ties follow the Liberty fanout limit of 8.
 
 Reach and grid pitch
@@ -923,6 +923,13 @@ cluster fits them. West of it the straps are doubled and the gaps are
 7.6 µm wide, narrower than a flip-flop (18.24 µm), so there the gates and
 ties stand in the gaps and each flip-flop spans one zone. Spare cells count
 in the cell density under the straps, which placement caps at 38%.
+
+.. image:: spare_map.png
+   :width: 70%
+
+The map shows the clusters of release 2.2 (red, cells drawn larger than
+they are), the revision ties (green) and the macros, north up. It is drawn
+from the final DEF by ``scripts/spare_picture.py``.
 
 Connections
 ~~~~~~~~~~~
@@ -993,6 +1000,47 @@ and stops if it does not find them. Closing the wrapper's borders instead
 kept the bits too, but changed how synthesis built the whole design
 (35,370 cells against 35,035). The layout fixes the ties beside their
 alternates and keeps them out of tie sharing.
+
+Planned first change
+~~~~~~~~~~~~~~~~~~~~
+
+The first metal change planned adds the DETECT interrupt: IRQ_ST[5], set
+in the clk_core cycle in which the correlator queues a DETECT event
+(``det_valid``) and cleared by writing 1, IRQ_EN[5], their product ORed into
+``irq_core``, both bits readable, and the metal revision raised to 2. In
+the RTL's terms that is two flip-flops with reset in clk_core's domain,
+their next-state logic, the read-data bits and the OR term. Its trial on
+the release 2.2 layout (runs/31_eco_trial) took these spare cells, all but
+one from the interrupt cluster ``ctrl0``. The distance is from the cell to
+the farthest pin of the nets that it joins, in the final DEF.
+
+================ ===================== ===================== ========
+New logic        Function              Spare cell            Distance
+================ ===================== ===================== ========
+IRQ_ST[5]        register              spare_ctrl0_dff_1     30 µm
+IRQ_EN[5]        register              spare_ctrl0_dff_3     12 µm
+status_cleared   clear strobe and bit  spare_ctrl0_and2_1    33 µm
+status_kept      hold or clear         spare_ctrl0_mux2_4    33 µm
+status_next      set by ``det_valid``  spare_ctrl0_or2_1     800 µm
+enable_pick      write data or hold    spare_ctrl0_mux2_5    31 µm
+enable_next      bank write strobe     spare_ctrl0_mux2_0    20 µm
+interrupt        IRQ_ST[5] · IRQ_EN[5] spare_ctrl0_and2_3    37 µm
+irq_next         OR into ``irq_core``  spare_ctrl0_or2_2     250 µm
+read_status_n    IRQ_ST read term      spare_ctrl0_nand2_5   44 µm
+read_enable_n    IRQ_EN read term      spare_ctrl0_nand2_0   16 µm
+read_bit         both read terms       spare_ctrl0_nand2_1   44 µm
+read_term        local read answer     spare_ctrl0_and2_5    204 µm
+read_next        OR into reg_rdata[5]  spare_ctrl1_or2_3     204 µm
+================ ===================== ===================== ========
+
+Both flip-flops hang on the clock leaf ``clknet_leaf_839_clk_core`` and on
+the core reset net ``tree__0925__net_0_13``, and the first of them follows
+``irq_status[4]`` in its scan chain. The 800 µm is the ``det_valid``
+register's own output wire from the correlator, which the DETECT event
+also takes to the event queue. Revision bits 0 and 1 move one load each to
+their alternates. The change needs 2 flip-flops, 3 NAND2, 3 MUX2, 3 AND2
+and 3 OR2 (``scripts/spare_plan.toml``), and each u_ctrl cluster alone
+holds twice that.
 
 How the sign-off sees them
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1339,3 +1387,14 @@ detector's averages as well as the delay line and the sums. The release
 2.0 workload stays as the run ``steady``. The drop and the grid's current
 density are signed off again at both grades under the virus (IR drop
 report).
+
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 puts spare cells and a metal revision into the base layout
+(section Spare cells and revision) and changes no function: ID reads
+0x57480001 and every port behaves as in release 2.1, cycle for cycle. The
+RTL takes the metal revision bits from library tie cells in a wrapper of
+their own, and the flow places 122 spare clusters and fixes them, so the
+layout is new and is closed again at 7.692 ns and signed off at both
+grades. The bench and its workload are those of release 2.1.

@@ -14,53 +14,58 @@ and a March memory BIST.
 
 ## Targets and results
 
-Every figure is that of release 2.1, one layout (that of release 2.0)
-signed off at 115 MHz by the configuration windhover_bha and at 130 MHz by
-windhover_bha_130, and comes from the clean run of
-[runs/28_clean_signoff.rst](runs/28_clean_signoff.rst) unless another
-record is named. That record also gives the figures of release 2.0 beside
+Every figure is that of release 2.2, one layout with spare cells and a
+metal revision, signed off at 115 MHz by the configuration windhover_bha
+and at 130 MHz by windhover_bha_130, and comes from the clean run of
+[runs/32_clean_signoff.rst](runs/32_clean_signoff.rst) unless another
+record is named. That record also gives the figures of release 2.1 beside
 them.
 
 | Target | Limit | 115 MHz grade | 130 MHz grade |
 |---|---|---|---|
-| clk_core at slow, 1.08 V, 125 C, 250 ps setup uncertainty, 5% OCV | slack >= 0 at 8.695 ns, and at 7.692 ns | +1.179 ns | +0.176 ns |
-| hold, 50 ps uncertainty, every corner and mode | slack >= 0 | +0.093 ns (fast) | +0.093 ns (fast) |
+| clk_core at slow, 1.08 V, 125 C, 250 ps setup uncertainty, 5% OCV | slack >= 0 at 8.695 ns, and at 7.692 ns | +1.213 ns | +0.210 ns |
+| hold, 50 ps uncertainty, every corner and mode | slack >= 0 | +0.088 ns (fast) | +0.088 ns (fast) |
 | pclk 50 MHz asynchronous, scan shift 25 MHz | met in func and shift | met | met |
 | I/O budgets: samples 3.5 ns in, events 4.3 ns out, APB 9 ns | as specified | met (sdc, slack) | met (sdc, slack) |
-| clk_core insertion delay, every corner (own check) | at most 3.0 ns | 1.566 ns (slow) | the same layout |
-| clk_core skew, every corner, macro clock pins included (own check) | at most 0.6 ns | 0.406 ns (slow) | the same layout |
-| static IR drop at 1.25 times the power-virus workload's power | at most 2% per rail | 0.394% (VSS), 0.326% (VDD), at 81.14 mW | 0.445% (VSS), 0.368% (VDD), at 91.56 mW |
-| grid current density at 1.25 times that power (own check) | technology LEF's DC average limits | at most 0.559 of the limit (Metal1) | at most 0.631 of the limit (Metal1) |
+| clk_core insertion delay, every corner (own check) | at most 3.0 ns | 1.585 ns (slow) | the same layout |
+| clk_core skew, every corner, macro clock pins included (own check) | at most 0.6 ns | 0.434 ns (slow) | the same layout |
+| static IR drop at 1.25 times the power-virus workload's power | at most 2% per rail | 0.408% (VSS), 0.348% (VDD), at 83.56 mW | 0.461% (VSS), 0.393% (VDD), at 94.29 mW |
+| grid current density at 1.25 times that power (own check) | technology LEF's DC average limits | at most 0.640 of the limit (Metal1) | at most 0.724 of the limit (Metal1) |
 | throughput, workload run | 115 Msym/s at 8.695 ns, 130 Msym/s at 7.692 ns | 115.01 Msym/s | 130.005 Msym/s |
 | last header symbol to its detection event | at most 12 cycles | 11 cycles | 11 cycles |
 | memory BIST on the final netlist | passes | passes | passes |
 | die area (locked goal) | at most 2,958,200 um2, the outline of release 1.0 | 2,899,157.18 um2 (1,936.80 x 1,496.88 um) | the same layout |
-| starting utilization, outline 1.3 : 1 | 52% | 51.90%, core 1,916.64 x 1,474.20 um | the same layout |
+| starting utilization, outline 1.3 : 1 | 52% | 51.97% (53.35% with the spare cells), core 1,916.64 x 1,474.20 um | the same layout |
 | scan | eight chains shifted on the final netlist, with the capture step | passes | the same netlist |
-| size | about 32,000 cells | 35,025 synthesized (standard cells), 44,736 placed without fill | the same layout |
+| size | about 32,000 cells | 35,164 synthesized (standard cells), 47,466 placed without fill, 2,644 of them spare cells and revision ties | the same layout |
+| spare cells for a metal ECO (own check) | a spare of each kind within the reach of every cell, twice the planned ECO at its registers | 122 clusters, at most 158 um from a cell (reach 180 um); the planned ECO's trial in metal alone passes ([runs/31](runs/31_eco_trial.rst)) | the same layout |
 | `test_scan_out` in operation | 0 while `test_mode` is low | testbench check in every clk_core cycle on the RTL and the netlist | proved equal to the RTL's 0 with `test_mode` held low (110 of 110 outputs) |
 
-The worst setup path at 7.692 ns runs from the clock pin of record bank 2's
-SRAM to its read register (6.749 ns from `A_CLK` to `A_DOUT[24]`), and the
-REF readback, now timed in two cycles, has +6.327 ns over its two periods
-(`make ref-readback-slack`).
+The worst setup path at 7.692 ns runs from the clock pin of record bank 0
+word 0's SRAM to its read register (6.779 ns from `A_CLK` to `A_DOUT[4]`),
+as in release 2.1 (bank 2, 6.749 ns), and the REF readback, timed in two
+cycles, has +6.097 ns over its two periods (`make ref-readback-slack`).
 
 ### Placed cells by origin
 
-| Origin | Release 1.0 | Release 1.1 and 1.2 | Release 1.3 | Release 2.0 |
-|---|---|---|---|---|
-| synthesized logic still in place | 37,360 | 34,788 | 34,788 | 34,617 |
-| tie cells, one for up to eight pins within 100 um | 851 | 964 | 964 | 931 |
-| port buffers | 188 | 188 | 188 | 188 |
-| planned trees of the scan enable, the reset and the gate enables | 1,187 | 2,221 | 2,221 | 2,426 |
-| design repair (slew, load, fanout) | 1,762 | 821 | 821 | 756 |
-| setup repair | 2,503 | 107 | 107 | 1,147 |
-| clock-gate copies | 1,062 | 1,886 | 1,886 | 2,162 |
-| clock tree buffers | 1,192 | 949 | 949 | 1,246 |
-| hold cells, most of them on paths into SRAM pins | 1,574 | 867 | 867 | 1,252 |
-| antenna diodes | 1 | 4 | 4 | 2 |
-| scan output gates and their `test_mode` buffer (release 1.3: the ECO's cells) | | | 9 | 9 |
-| placed cells without fill | 47,680 | 42,795 | 42,804 | 44,736 |
+| Origin | Release 1.0 | Release 1.1 and 1.2 | Release 1.3 | Release 2.0 and 2.1 | Release 2.2 |
+|---|---|---|---|---|---|
+| synthesized logic still in place | 37,360 | 34,788 | 34,788 | 34,617 | 34,870 |
+| tie cells, one for up to eight pins within 100 um | 851 | 964 | 964 | 931 | 948 |
+| port buffers | 188 | 188 | 188 | 188 | 188 |
+| planned trees of the scan enable, the reset and the gate enables | 1,187 | 2,221 | 2,221 | 2,426 | 2,651 |
+| design repair (slew, load, fanout) | 1,762 | 821 | 821 | 756 | 753 |
+| setup repair | 2,503 | 107 | 107 | 1,147 | 802 |
+| clock-gate copies | 1,062 | 1,886 | 1,886 | 2,162 | 2,201 |
+| clock tree buffers | 1,192 | 949 | 949 | 1,246 | 1,428 |
+| hold cells, most of them on paths into SRAM pins | 1,574 | 867 | 867 | 1,252 | 972 |
+| antenna diodes | 1 | 4 | 4 | 2 | 0 |
+| scan output gates and their `test_mode` buffer (release 1.3: the ECO's cells) | | | 9 | 9 | 9 |
+| spare flip-flops | | | | | 248 |
+| spare gates, delay cells and diodes | | | | | 1,886 |
+| spare cluster ties | | | | | 502 |
+| metal revision ties and their alternates | | | | | 8 |
+| placed cells without fill | 47,680 | 42,795 | 42,804 | 44,736 | 47,466 |
 
 `make cell-count` gives this table for the final layout, and
 `make area-breakdown` the synthesized cells and area by unit and by
@@ -290,6 +295,34 @@ and `SIGNOFF PASS windhover_bha_130: 30 passed` with nothing open, and
 seconds ([runs/29_release.rst](runs/29_release.rst)). The commits after it
 record these checks and name the release.
 
+Release 2.2 puts spare cells and a metal revision into the base layout,
+so that a fault found after the base layers are made can be fixed with
+metal masks alone. The function at every port and the bench are those of
+release 2.1, and ID still reads 0x57480001. Its figures come from one
+`make signoff` in a fresh clone of commit 3fe0739
+([runs/32_clean_signoff.rst](runs/32_clean_signoff.rst)). What changed:
+
+- 122 clusters of spare flip-flops, gates, delay cells and antenna diodes
+  (2,636 cells with their ties, 1.38% of the core), on a 140 µm grid in the
+  gaps between the TopMetal1 straps, where the grid leaves rows out of
+  reach, and at the interrupt and read-data registers of `u_ctrl`
+  (specification, section Spare cells and revision;
+  [runs/30_spare_cells.rst](runs/30_spare_cells.rst)). The spare
+  flip-flops are clocked, reset and stitched into the chains.
+- ID's metal revision bits come from tie cells with a tie of the other kind
+  beside each, so a metal change moves a bit with one connection.
+- `make spare-check`, part of `make signoff`, checks the spares pin by
+  pin, their reach and the revision ties, and is seen to fail on five bad
+  layouts. The scan shift test takes its ones fill from the chain report.
+- A trial of the planned first ECO (the DETECT interrupt and metal revision
+  2) ran as a metal-only script on a copy of the final database and passed
+  its logic, timing, layout and deck checks at 7.692 ns with no cell added
+  or moved (`make eco-trial`, [runs/31_eco_trial.rst](runs/31_eco_trial.rst)).
+  It is a trial, not a release.
+
+The power rose by 3%, to 83.56 and 94.29 mW, about half of it in the spare
+flip-flops' clock pins, and setup slack at 7.692 ns by 0.034 ns.
+
 ## Using it
 
 The repository needs the IHP SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`, the
@@ -382,32 +415,32 @@ it ([runs/06_own_checks_fail.rst](runs/06_own_checks_fail.rst),
   [doc/scan.rst](doc/scan.rst), [doc/views.rst](doc/views.rst)
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
 - [doc/ir_report.rst](doc/ir_report.rst): the static IR drop report
-- [doc/release_notes.rst](doc/release_notes.rst): releases 1.0 to 2.1
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.0 to 2.2
 - [doc/design_review.rst](doc/design_review.rst): the review table
 
 ## Status
 
-At commit db95d41 the design is signed off as release 2.1: one
+At commit 3fe0739 the design is signed off as release 2.2: one
 `make signoff` from a fresh clone gives SIGNOFF PASS for windhover_bha at
 115 MHz and for windhover_bha_130 at 130 MHz on the one layout, and every
-own check of both passes, the window activity's register groups among them
-([runs/28_clean_signoff.rst](runs/28_clean_signoff.rst)). Neither the bench
+own check of both passes, the spare check among them
+([runs/32_clean_signoff.rst](runs/32_clean_signoff.rst)). Neither the bench
 nor the sign-off has a pending list: nothing that the sign-off command
 judges is open.
 
-Closed in release 2.1:
+Closed in release 2.2:
 
-- The workload is a virus for the arithmetic: all eight quantizer classes,
-  the segment powers from 338 to 18,050 and the metric from 6,760 to
-  361,000 over the levels, a new peak and frequency estimate in every dwell,
-  and the detector's levels over the samples' range. About 20 cycles
-  between searches run no search.
-- The signed-off power can come only from the run `test=workload`.
+- The base layout has spare cells within 180 µm of every cell and twice
+  the planned first ECO at its registers, and a metal revision, and a
+  trial shows the planned ECO fitting in metal alone.
+- The scan shift test's ones fill follows the chain lengths, and its
+  planted scan-enable case must show all eight ports.
 
 Open points, none of which the sign-off bars count as a failure:
 
-- The block has 35,025 synthesized and 44,736 placed cells against the
-  planned 32,000, and the correlator alone 22,204 against 14,500 (`make
+- The block has 35,164 synthesized and 47,466 placed cells (2,644
+  of them spare cells and revision ties) against the planned 32,000, and
+  the correlator alone about 22,000 against 14,500 (`make
   area-breakdown`). The
   search is at 16 lanes, the smallest allowed. The held peak set and the
   frequency estimator's working set are the minimum that the
@@ -456,10 +489,31 @@ Open points, none of which the sign-off bars count as a failure:
 - The floorplan and scan check steps through AND gates (`sg13g2_and2_*`)
   on `test_mode` only; a gate of another kind there would end the chain
   for the check.
-- The density cap under the straps acts in global placement only; repairs
-  and the detailed placer may move cells back under a strap (29.0% cell
-  density under the straps after placement, 44.5% elsewhere, in
-  [runs/24_strap_density.rst](runs/24_strap_density.rst)).
+- The density cap under the straps (38% from release 2.2) acts in global
+  placement only; repairs and the detailed placer may move cells back under
+  a strap (29.3% cell density under the straps after placement, 47.4%
+  elsewhere, `make strap-density`).
+- The global route of release 2.2 ends with 3 gcell edges one track over
+  the adjusted capacity, each under a TopMetal1 strap, where the router
+  stops because every such edge has free tracks; none is short of tracks,
+  and detailed routing leaves no violation. Release 2.1 ended with none.
+  A cap of 36%, a Metal2 reserve of 0.33 and a wider margin around the
+  straps each left one or two such edges
+  ([runs/30_spare_cells.rst](runs/30_spare_cells.rst)).
+- The spare flip-flops' clock pins take 1.27 mW at 115 MHz and 1.43 mW at
+  130 MHz (1.5% of the block), more than the plan's estimate of well under
+  1 mW, and the worst grid current density rose to 0.724 of the limit at
+  130 MHz.
+- The ECO trial counts 4 cells added where the DEF and the netlists differ
+  only in the two renamed spare flip-flops, at the same master and place;
+  what the other two are was not found. Its bench, gate simulation, power
+  and drop were not run, since the bench of the next release will carry
+  the new bits.
+- The trial's ECO script finds the nets of the change by tracing the
+  cones of the existing interrupt bits in the routed database; it was run
+  on the release 2.2 layout only. The 130 MHz sign-off's electrical check
+  of an earlier layout of this release failed once by 2.6 fF on the buffer
+  of `test_scan_in[3]` (300 fF limit); the released layout passes it.
 - The two last correlator changes of release 1.1 (counts in the segments,
   narrower squares) rest on the compare testbench, because the equivalence
   checker did not decide them in 900 s. The search unit and the register
