@@ -10,8 +10,10 @@ masks alone. The function is that of release 2.1 at every port, cycle for
 cycle, ID still reads 0x57480001, and the bench is that of release 2.1. The
 layout is new and is signed off again at both grades. The figures come
 from one ``make signoff`` in a fresh clone of commit 3fe0739 with an empty
-build folder (runs/32_clean_signoff.rst). The release commit adds documents and
-run records to that commit.
+build folder (runs/32_clean_signoff.rst). The release commit, cd3d99a, adds
+documents and run records to that commit, and ``signoff run --release`` on
+the clean run's build gave ``SIGNOFF PASS windhover_bha: 30 passed`` and ``SIGNOFF PASS windhover_bha_130: 30 passed`` with nothing
+open (runs/33_release.rst).
 
 =================================== ============= ============= ============== ==============
 Figure                              2.1, 115 MHz  2.2, 115 MHz  2.1, 130 MHz   2.2, 130 MHz

@@ -1066,7 +1066,8 @@ clocks      the spare flip-flops are clk_core sinks, in its insertion delay
 slack       the chain links through the spares are timed in shift mode,
             with hold at the fast corner
 power       the spare flip-flops' clock pins and every spare cell's leakage
-            count in the block's power
+            count in the block's power (1.27 mW at 115 MHz and 1.43 mW at
+            130 MHz, 1.5%, in release 2.2)
 placement   fixed cells on the rows, like any other
 =========== ===============================================================
 

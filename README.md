@@ -88,6 +88,7 @@ A release is named by its commit. The repository carries no release tags.
 | 1.3 | b477a83 | `make signoff` on a fresh clone of bf6a2b7 ([runs/20](runs/20_scan_out_eco.rst)) | `SIGNOFF PASS windhover_bha_eco1: 31 passed` ([runs/21](runs/21_release.rst)) |
 | 2.0 | 454d22c | `make signoff` on a fresh clone of 6a0bba8 ([runs/25](runs/25_clean_signoff.rst)) | `SIGNOFF PASS windhover_bha: 30 passed` and `SIGNOFF PASS windhover_bha_130: 30 passed` ([runs/26](runs/26_release.rst)) |
 | 2.1 | 4ee976a | `make signoff` on a fresh clone of db95d41 ([runs/28](runs/28_clean_signoff.rst)); the layout of release 2.0 | `SIGNOFF PASS windhover_bha: 30 passed` and `SIGNOFF PASS windhover_bha_130: 30 passed` ([runs/29](runs/29_release.rst)) |
+| 2.2 | cd3d99a | `make signoff` on a fresh clone of 3fe0739 ([runs/32](runs/32_clean_signoff.rst)) | `SIGNOFF PASS windhover_bha: 30 passed` and `SIGNOFF PASS windhover_bha_130: 30 passed` ([runs/33](runs/33_release.rst)) |
 
 To rebuild a release, clone the repository, check out its commit, make
 `build/` empty (or a link to an empty folder) and run `make signoff`, then
@@ -322,6 +323,12 @@ release 2.1, and ID still reads 0x57480001. Its figures come from one
 
 The power rose by 3%, to 83.56 and 94.29 mW, about half of it in the spare
 flip-flops' clock pins, and setup slack at 7.692 ns by 0.034 ns.
+
+Release 2.2 is commit cd3d99a. `signoff run --release` of both
+configurations on the build of its clean run gave `SIGNOFF PASS windhover_bha: 30 passed` and
+`SIGNOFF PASS windhover_bha_130: 30 passed` with nothing open, and `.ci/run` from a fresh clone with an
+empty HOME passed in 867 s ([runs/33_release.rst](runs/33_release.rst)).
+The commits after it record these checks and name the release.
 
 ## Using it
 
