@@ -142,9 +142,18 @@ Port budgets
 ------------
 
 The budgets below are the delays outside the block that the block is built
-to meet. The constraints count them from the mean clock arrival of the
-block's own tree, which is the edge at the demodulator's registers when the
-two trees are balanced.
+to meet. They count from the clock edge as it arrives at the block's
+registers, which is the edge at the demodulator's registers when the two
+trees are balanced. Each hand-off SDC therefore gives every budget with
+``-clock`` and ``-reference_pin`` on one register clock pin of the block,
+one for clk_core and one for pclk. That register is the one whose clock
+arrival lies nearest the mean arrival of the block's registers at all
+three corners. An input budget of 3.5 ns thus means that the sample may
+change up to 3.5 ns after the clock edge reaches that register, and your
+timer takes the pin's arrival from the netlist and the SPEF. The pins are
+named in the files, and ``make views`` prints them. Use the files as they
+are, since a budget written with ``-clock`` alone would count from the
+edge at the ``clk_core`` pin, about one insertion delay earlier.
 
 =================================== ====== ====================================== ========
 Ports                               Mode   External delay                         Clock
@@ -304,10 +313,15 @@ windhover_bha_spares.csv                 spare-cell map: cluster, instance, cell
 
 ``make views`` writes them to ``build/views`` from the final layout. (The
 views of release 1.3 came from its ECO's layout, through ``make
-eco1-views`` at that release's commit.) Each functional SDC is the block's
-``constraints/func.sdc`` behind the grade's ``set CLK_CORE_PERIOD``. The
-rules fail if a view is missing or empty, or if a model's clock tree
-paths differ from the block's own register arrivals. Each Liberty model is written in a session with only its
+eco1-views`` at that release's commit.) Each SDC is the block's
+constraints of its mode (``constraints/func.sdc`` behind the grade's ``set
+CLK_CORE_PERIOD``, or ``constraints/shift.sdc``) with every clock
+reference written out as a plain ``-clock`` and ``-reference_pin`` for the
+final layout, so it needs no file of the block's flow. The rules fail if a
+view is missing or empty, if a model's clock tree paths differ from the
+block's own register arrivals, or if an SDC, read with the final netlist
+alone, sources a file, names an object that the netlist lacks, or leaves
+a port other than the clocks without a budget from a reference pin. Each Liberty model is written in a session with only its
 own corner loaded, from a copy of the functional constraints without the
 driving cells, so that the fast model carries fast delays. The models keep
 the 5% derates in their arcs, so the top level should not derate the block

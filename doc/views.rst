@@ -19,9 +19,9 @@ File                                     Content
 ``windhover_bha_<corner>.lib``           timing model of the func mode at one corner
 ``windhover_bha_<corner>.spef``          parasitics of the final wires at one corner
 ``func_115.sdc``, ``func_130.sdc``,      the functional constraints of each speed
-``shift.sdc``                            grade (``func.sdc`` behind the grade's
-                                         ``set CLK_CORE_PERIOD``) and those of
-                                         scan shift
+``shift.sdc``                            grade and those of scan shift, which
+                                         read without any other file (see
+                                         Constraints)
 ``windhover_bha_spares.csv``             spare-cell map for a metal ECO, one line a
                                          cell: cluster, instance, cell, kind, x and
                                          y of its origin (µm) and orientation, with
@@ -68,6 +68,29 @@ into the router and lists its pins and obstructions by layer.
 Note that the block has no TopMetal2 metal besides the taps. The
 obstruction between the windows still keeps your TopMetal2 wires off the
 block.
+
+Constraints
+-----------
+
+The block's own constraints take the clock reference of each port budget
+from a procedure of the sign-off command, which picks the register whose
+clock arrival lies nearest the mean on the layout at hand. Chip
+integration does not have that procedure, so ``make views`` writes the
+hand-off SDC files with its answer in place (``flow/handoff_sdc.tcl``). It
+loads the final layout with all three corners and their SPEF files, reads
+the mode's constraints as the sign-off does, and writes every
+``set_input_delay`` and ``set_output_delay`` with a plain ``-clock`` and
+``-reference_pin``. The line that sources the procedure is dropped, and
+everything else stays as written. ``func_115.sdc`` and ``func_130.sdc``
+set ``CLK_CORE_PERIOD`` to 8.695 ns and 7.692 ns in their first line.
+
+``make views`` then reads each file back with the kit's slow Liberty, the
+LEF files and the final netlist alone (``scripts/check_handoff_sdc.tcl``).
+It stops if the file sources another file, if an object query matches
+nothing, or if, in the constraints as the timer writes them back, a port
+other than the clocks has no budget or a budget has no reference pin.
+``make handoff-sdc-check HANDOFF_SDCS=FILE`` runs the same check on any
+file.
 
 Parasitics
 ----------

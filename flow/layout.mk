@@ -183,18 +183,46 @@ $(VIEW_DIR)/$(TOP)_spares.csv: $(LAYOUT_DIR)/6_final.def scripts/spare_map.py
 	@mkdir -p $(dir $@)
 	python3 scripts/spare_map.py $< $@
 
-$(VIEW_DIR)/shift.sdc: constraints/shift.sdc
-	@mkdir -p $(dir $@)
-	cp $< $@
+# Hand-off constraints of each mode and grade: the mode's SDC with every
+# clock reference written out for the final layout, so that chip
+# integration reads it without the block's own helper
+HANDOFF_SCRIPT := flow/handoff_sdc.tcl
 
-# The functional constraints of each speed grade: func.sdc behind the
-# grade's clk_core period
-$(VIEW_DIR)/func_%.sdc: constraints/func.sdc
-	@mkdir -p $(dir $@)
+$(VIEW_DIR)/handoff.sha256: $(LAYOUT_DIR)/6_final.odb FORCE
+	$(call update_hash,$@,$(LAYOUT_DIR)/6_final.odb constraints/func.sdc constraints/shift.sdc $(LAYOUT_SCRIPTS) $(HANDOFF_SCRIPT),$(PNR_RUN) $(PERIOD_115) $(PERIOD_130))
+
+define write_handoff_sdc
+	@echo "views: hand-off constraints $(notdir $(2))"
+	$(3) MODE_SDC=$(abspath $(1)) OUT_SDC=$(abspath $(2)) IN_DB=$(abspath $(LAYOUT_DIR)/6_final.odb) \
+	  SPEFS="$(abspath $(VIEW_SPEFS))" $(PNR_RUN) $(HANDOFF_SCRIPT) > $(basename $(2)).log 2>&1 \
+	  || { tail -30 $(basename $(2)).log; echo "views: hand-off constraints $(notdir $(2)) failed"; exit 1; }
+	@grep '^handoff sdc:' $(basename $(2)).log
+endef
+
+$(VIEW_DIR)/shift.sdc: $(VIEW_DIR)/handoff.sha256 $(VIEW_SPEFS)
+	$(call write_handoff_sdc,constraints/shift.sdc,$@,)
+
+$(VIEW_DIR)/func_%.sdc: $(VIEW_DIR)/handoff.sha256 $(VIEW_SPEFS)
 	@test -n "$(PERIOD_$*)" || { echo "views: no clk_core period for grade $*"; exit 1; }
-	{ echo "# Windhover-BHA functional constraints, $* MHz grade; written by make views"; \
-	  echo "# from constraints/func.sdc with the grade's clk_core period"; \
-	  echo "set CLK_CORE_PERIOD $(PERIOD_$*)"; echo; cat $<; } > $@
+	$(call write_handoff_sdc,constraints/func.sdc,$@,PERIOD=$(PERIOD_$*))
+
+# Read each hand-off SDC with the final netlist alone, where nothing may be
+# sourced, and require a budget from a reference pin at every port
+HANDOFF_SDCS ?= $(VIEW_SDC)
+HANDOFF_NETLIST ?= $(VIEW_DIR)/$(TOP).v
+
+.PHONY: handoff-sdc-check
+
+handoff-sdc-check:
+	@mkdir -p $(VIEW_DIR)/work
+	@status=0; for sdc in $(HANDOFF_SDCS); do \
+	  log=$(VIEW_DIR)/work/check_$$(basename $$sdc .sdc).log; \
+	  HANDOFF_SDC=$$sdc NETLIST=$(abspath $(HANDOFF_NETLIST)) WORK_DIR=$(abspath $(VIEW_DIR)/work) \
+	    $(PNR_RUN) scripts/check_handoff_sdc.tcl > $$log 2>&1; code=$$?; \
+	  grep '^handoff sdc check:' $$log || tail -20 $$log; \
+	  if [ $$code -ne 0 ] || ! grep -q '^handoff sdc check: pass' $$log; then \
+	    echo "views: hand-off constraints $$sdc failed their check"; status=1; fi; \
+	done; exit $$status
 
 # Compare each model's clock tree paths with the block's own register
 # arrivals at that corner, and list the derated and driven arrivals beside them
@@ -217,6 +245,7 @@ views: $(VIEW_FILES)
 	done
 	python3 scripts/check_abstract_pins.py $(VIEW_DIR)/$(TOP).lef
 	$(check_model_clocks)
+	$(MAKE) --no-print-directory handoff-sdc-check
 
 views-clock: $(VIEW_LIBS)
 	$(check_model_clocks)

@@ -37,7 +37,9 @@ SPARE_TIE = ("spare_g05_04_tie_0", "L_LO")
 MOVED_BIT = 1
 SHARED_BIT = 2
 CASES = ["macro", "pin", "skew", "scan", "scan-gate", "gate-moved", "scan-out-x", "reset", "window", "current",
-         "spare-input", "spare-sce", "spare-reset", "cluster-removed", "revision-shared"]
+         "spare-input", "spare-sce", "spare-reset", "cluster-removed", "revision-shared", "handoff-sdc"]
+# Grade whose functional constraints the hand-off case copies
+HANDOFF_PERIOD_NS = "8.695"
 
 
 
@@ -659,6 +661,20 @@ def run_checks():
                      rf"^  revision bit {SHARED_BIT}: \S+ is driven by 2 cells ",
                      rf"^  revision bit {SHARED_BIT}: {re.escape(alternate)} is on \S+, not open$",
                      r"^revision ties: FAIL"])
+
+    # Functional constraints handed off as they stand, behind the grade's
+    # period: they source the block's helper for every budget
+    if "handoff-sdc" in chosen:
+        bad_sdc = out / "func_115_as_written.sdc"
+        bad_sdc.write_text(f"set CLK_CORE_PERIOD {HANDOFF_PERIOD_NS}\n\n" + (ROOT / "constraints/func.sdc").read_text())
+        print(f"own-checks-fail: handoff-sdc: constraints/func.sdc behind its period in {relative(bad_sdc)}")
+        status, lines = run("handoff-sdc", make + ["--no-print-directory", "handoff-sdc-check",
+                                                   f"HANDOFF_SDCS={bad_sdc}",
+                                                   f"HANDOFF_NETLIST={os.path.abspath(arguments.final_netlist)}"],
+                            {}, out / "handoff_sdc.log", r"^handoff sdc check:|^views:")
+        results["handoff-sdc"] = judge("handoff-sdc", status, lines,
+                                       [r"^handoff sdc check: FAIL: .*the constraints source \S+$",
+                                        r"^views: hand-off constraints \S+ failed their check$"])
 
     return results
 
