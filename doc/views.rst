@@ -81,14 +81,18 @@ loads the final layout with all three corners and their SPEF files, reads
 the mode's constraints as the sign-off does, and writes every
 ``set_input_delay`` and ``set_output_delay`` with a plain ``-clock`` and
 ``-reference_pin``. The line that sources the procedure is dropped, and
-everything else stays as written. ``func_115.sdc`` and ``func_130.sdc``
-set ``CLK_CORE_PERIOD`` to 8.695 ns and 7.692 ns in their first line.
+everything else stays as written. Because the procedure also propagates
+the clocks once the tree is built, each file ends with
+``set_propagated_clock [all_clocks]``. ``func_115.sdc`` and
+``func_130.sdc`` set ``CLK_CORE_PERIOD`` to 8.695 ns and 7.692 ns ahead of
+the constraints.
 
 ``make views`` then reads each file back with the kit's slow Liberty, the
 LEF files and the final netlist alone (``scripts/check_handoff_sdc.tcl``).
 It stops if the file sources another file, if an object query matches
-nothing, or if, in the constraints as the timer writes them back, a port
-other than the clocks has no budget or a budget has no reference pin.
+nothing, or if, in the constraints as the timer writes them back, the
+clocks are ideal, a port other than the clocks has no budget, or a budget
+has no reference pin.
 ``make handoff-sdc-check HANDOFF_SDCS=FILE`` runs the same check on any
 file.
 

@@ -52,8 +52,10 @@ foreach {line name clock} $references {
 }
 set text [string map $replacements $text]
 
-# Drop the sign-off helper
+# Drop the sign-off helper. With the tree built it also propagates every
+# clock, so the hand-off says that itself.
 set text [regsub -all -line {^source .*sdc\.tcl\n} $text {}]
+append text "\n# clocks through the block's own tree, as at sign-off\nset_propagated_clock \[all_clocks\]\n"
 foreach word {at_mean_arrival mean_clock_arrival source} {
   if {[regexp -line "(^|\[\[ \])$word " $text]} {
     error "handoff sdc: $word still stands in the hand-off constraints"

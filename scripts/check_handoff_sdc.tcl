@@ -70,7 +70,11 @@ set file [open $written]
 set lines [split [regsub -all {\\\n\s*} [read $file] { }] "\n"]
 close $file
 set budgeted {}
+set propagated 0
 foreach line $lines {
+  if {[regexp {^set_propagated_clock } $line]} {
+    incr propagated
+  }
   if {![regexp {^set_(input|output)_delay } $line]} {
     continue
   }
@@ -83,6 +87,9 @@ foreach line $lines {
   foreach name $names {
     dict set budgeted $name 1
   }
+}
+if {$propagated == 0} {
+  fail "[file tail $handoff] leaves the clocks ideal"
 }
 set missing {}
 foreach port [get_ports *] {
