@@ -66,7 +66,6 @@ endef
 include tools/tools.mk
 include tools/mutants.mk
 include flow/layout.mk
-include eco/trial.mk
 
 .PHONY: all synth area-breakdown floorplan pdn place equivalence early early-synth bench check test signoff own-checks own-checks-fail window-activity current-density spare-check clean FORCE
 

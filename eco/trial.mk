@@ -1,5 +1,8 @@
 # DETECT interrupt ECO trial
 
+# The trial runs on the release 2.2 base layout, at commit cd3d99a, whose
+# Makefile includes this file. Later bases are laid out anew and leave it out.
+
 # The trial's RTL copy, synthesis, layout and sign-off stay in a build
 # folder of their own. The base layout in $(LAYOUT_DIR) is only read: a
 # missing one stops the trial and is never built here, because the base's
