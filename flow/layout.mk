@@ -263,3 +263,13 @@ views-readback: $(VIEW_DIR)/$(TOP).lef
 cell-count: $(LAYOUT_DIR)/6_final.odb $(SYNTH_NETLIST)
 	IN_DB=$(abspath $(LAYOUT_DIR)/6_final.odb) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
 	  REPORT=$(abspath $(LAYOUT_DIR)/cell_origins.rpt) $(PNR_RUN) scripts/count_cells.tcl
+
+# Port path slack with each hand-off SDC on the hand-off netlist, against
+# the block's own constraints on the final DEF, one corner a session
+.PHONY: handoff-sdc-compare
+
+handoff-sdc-compare: $(VIEW_SDC) $(VIEW_DIR)/$(TOP).v $(VIEW_SPEFS) $(LAYOUT_DIR)/6_final.def
+	OPENROAD="$(OPENROAD)" python3 scripts/compare_handoff_timing.py --views $(VIEW_DIR) \
+	  --def $(LAYOUT_DIR)/6_final.def --out $(VIEW_DIR)/work/compare --jobs 4 \
+	  --view func_115:constraints/func.sdc:$(PERIOD_115) --view func_130:constraints/func.sdc:$(PERIOD_130) \
+	  --view shift:constraints/shift.sdc: $(addprefix --corner ,$(VIEW_CORNERS))
