@@ -176,6 +176,16 @@ bist-faults:
 	python3 scripts/run_cases.py tests/bist/cases.txt --out $(BUILD)/bist_faults --jobs $(THREADS) -- \
 	  $(SIM_RUN) -f tests/bist/bist.f $(RTL_FILES) --top bist_fault_tb
 
+# memory test exit cases of the top-level bench, run outside the sign-off's
+# twelve bench runs, which have no room for 2 million more cycles
+BIST_EXIT_DIR ?= $(BUILD)/bist_exit
+
+.PHONY: bist-exit
+
+bist-exit:
+	python3 scripts/run_cases.py tests/bist/exit_cases.txt --out $(BIST_EXIT_DIR) --jobs 2 -- \
+	  $(SIM_RUN) -f tests/scan/kit.f $(RTL_FILES) $(BENCH_FILES) --top $(TOP)_tb
+
 XCHECK_DIR ?= $(BUILD)/xcheck
 
 xcheck:
