@@ -125,7 +125,7 @@ scan-check-tests:
 	python3 tests/scan/test_check_scan_shift.py
 
 # continuous integration
-test: bench bench-130 scan-out-plant ref-wait-plant scan-check-tests unit-compare unit-compare-plant place equivalence early check bist-faults xcheck
+test: bench bench-130 bist-exit scan-out-plant ref-wait-plant scan-check-tests unit-compare unit-compare-plant place equivalence early check bist-faults xcheck
 
 # grid current density at 1.25 times the workload's power, from the sign-off
 # command's static analysis

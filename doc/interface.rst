@@ -224,6 +224,15 @@ a run starts and rises when it ends. ``test_bist_fail`` holds the result of
 the last run. A search that was running when BIST started is abandoned with
 no result and no event.
 
+For logging and the search, the run lasts up to and including the first
+clk_core cycle after ``test_bist_done`` rises. A record that completes in
+that cycle or earlier is dropped like any record of the run (DROPS, a DROP
+event and IRQ_ST.DROP), and its signature does not reach the history. A
+record that completes later is written to the empty write bank, and its
+signature to the first slot of the history. A record window or signature
+window read that arrives in that cycle waits one cycle, and a
+SEARCH_START that reaches the core in that cycle is ignored.
+
 Where two requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -646,22 +646,29 @@ this order:
 
 #. Raise ``bist_stop``. The logger and the search unit issue no new access,
    a running search is abandoned, and reads of the memory windows answer
-   with ``apb_pslverr``.
+   with ``apb_pslverr``. The logger drops every record and sends no
+   signature, so the signature FIFO takes at most the one signature that
+   is already on its way.
 #. Wait until every ``busy`` (the registered A_MEN) has been low for one
    cycle.
 #. Raise ``bist_en`` (A_BIST_EN), then leave one idle cycle.
 #. Run March C- for the six backgrounds, then the retention test.
 #. Wait for the compare of the last read, then leave one idle cycle.
 #. Lower ``bist_en``, then leave one idle cycle.
-#. Pulse ``bist_clear`` and lower ``bist_stop``. Both banks and the
+#. Pulse ``bist_clear`` with ``bist_stop`` still high, and lower
+   ``bist_stop`` on the next edge. Both banks, the signature FIFO and the
    signature history are empty, the schedule is invalid,
    STATUS.CONTENTS_LOST is set, and the dwells that ended during the run
-   are added to DROPS.
+   are added to DROPS. Because ``bist_stop`` is still high in the cycle in
+   which ``bist_clear`` empties the units, a record that completes in that
+   cycle is dropped and counted, and no access or FIFO write can land in a
+   unit that is being cleared.
 
-The results are then latched in BISTST, ``test_bist_done`` rises,
-``test_bist_fail`` shows whether any macro failed, and IRQ_ST.BIST_DONE is
-set. FIRST_ADDR and FIRST_MACRO hold the first failing compare in time. If
-several macros fail in that cycle, the lowest macro index is kept.
+On the edge that raises ``bist_clear``, the results are latched in BISTST,
+``test_bist_done`` rises, ``test_bist_fail`` shows whether any macro
+failed, and IRQ_ST.BIST_DONE is set. FIRST_ADDR and FIRST_MACRO hold the
+first failing compare in time. If several macros fail in that cycle, the
+lowest macro index is kept.
 
 Backgrounds
 ~~~~~~~~~~~

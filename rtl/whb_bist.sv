@@ -148,9 +148,11 @@ module whb_bist (
       bist_clear <= 1'b0;
       done_pulse <= 1'b0;
       case (state)
+        // bist_stop falls one edge after bist_clear, so that the units
+        // empty their memories in a cycle in which they still accept nothing
         IDLE: begin
+          bist_stop <= start;
           if (start) begin
-            bist_stop <= 1'b1;
             done      <= 1'b0;
             quiet     <= '0;
             state     <= QUIESCE;
@@ -210,7 +212,6 @@ module whb_bist (
             bist_en <= 1'b0;
           end
           if (leave_count == 3'd6) begin
-            bist_stop  <= 1'b0;
             bist_clear <= 1'b1;
             done_pulse <= 1'b1;
             done       <= 1'b1;

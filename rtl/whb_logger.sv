@@ -124,7 +124,8 @@ module whb_logger (
   logic [23:0] drops_next;
 
   // Hold the banks while BIST owns the memories, so that no bank under test
-  // is handed over. Every record of that time is dropped.
+  // is handed over. Every record of that time is dropped, and its signature
+  // is not sent.
   assign swap = !bist_stop && !read_held &&
                 ((write_count == 10'd512) || (flush_pending && (write_count != 10'd0)));
   assign accept = peak_valid && !bist_stop && (swap || (write_count != 10'd512));
@@ -184,7 +185,7 @@ module whb_logger (
       drops          <= drops_next;
       drop_pulse     <= drop;
       evt_drop_valid <= drop;
-      sig_valid      <= peak_valid;
+      sig_valid      <= peak_valid && !bist_stop;
     end
   end
 

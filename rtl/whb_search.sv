@@ -81,11 +81,11 @@ module whb_search #(
   logic                 fifo_push;
   logic                 fifo_pop;
 
-  // Signatures that arrive during BIST may fill the FIFO, which bist_clear
-  // empties at the end. Outside BIST the depth covers the longest pass.
+  // The depth covers the longest pass. During BIST the logger sends no
+  // signatures, and bist_clear empties the FIFO at the end.
   assign fifo_push = sig_valid && (fifo_count != FIFO_BITS'(FIFO_DEPTH));
 
-  fifo_room : assert property (@(posedge clk) disable iff (!rst_n || bist_stop)
+  fifo_room : assert property (@(posedge clk) disable iff (!rst_n)
                                sig_valid |-> (fifo_count != FIFO_BITS'(FIFO_DEPTH)));
 
   // move the FIFO pointers

@@ -443,6 +443,16 @@ package whb_model_pkg;
     bit contents_lost;
     int bist_drops;
 
+    // The last dwell of a run may close so near its end that its record
+    // completes after the memories are handed back, and is then written like
+    // any other. Reads accept both outcomes until settle_bist_tail, which must
+    // come before the next record or bank command.
+    bit last_in_bist;
+    bit last_bist_counted;
+    bit bist_tail_open;
+    bit bist_tail_counted;
+    whb_record bist_tail_record;
+
     function new();
       detector = new();
       correlator = new();
@@ -514,6 +524,8 @@ package whb_model_pkg;
       bist_done = 0;
       bist_fail = 0;
       contents_lost = 0;
+      last_in_bist = 0;
+      bist_tail_open = 0;
     endfunction
 
     // Called once for every clk_core edge, before the symbol of that edge
@@ -584,12 +596,14 @@ package whb_model_pkg;
       view_before_until = edge_index + RECORD_WINDOW;
       last_close_edge = edge_index;
       last_record = rec;
+      last_in_bist = bist_busy;
       records.push_back(rec);
       if (records.size() > 2048) void'(records.pop_front());
 
       if (bist_busy) begin
         bist_drops++;
-        if (view.drops < 24'hFF_FFFF) view.drops++;
+        last_bist_counted = view.drops < 24'hFF_FFFF;
+        if (last_bist_counted) view.drops++;
         queued_events.push_back('{{EV_DROP, 20'(view.drops), rec.start_time[39:0]}, 1, edge_index});
         return;
       end
@@ -811,7 +825,7 @@ package whb_model_pkg;
       end
     endfunction
 
-    function void bist_end();
+    function void bist_end(longint edge_index);
       bist_busy = 0;
       bist_done = 1;
       bist_fail = 0;
@@ -828,6 +842,12 @@ package whb_model_pkg;
       write_slot_known = 0;
       schedule_valid = 0;
       since_bist_sigs.delete();
+      bist_tail_open = last_in_bist && edge_index - last_close_edge < RECORD_WINDOW;
+      if (bist_tail_open) begin
+        bist_tail_record = last_record;
+        bist_tail_counted = last_bist_counted;
+        since_bist_sigs.push_back(last_record.signature());
+      end
       for (int b = 0; b < 2; b++)
         for (int a = 0; a < BANK_RECORDS * 4; a++) begin
           bank_mem[b][a] = 32'hFFFF_FFFF;
@@ -839,6 +859,41 @@ package whb_model_pkg;
         schedule_mem[s] = 16'hFFFF;
         schedule_known[s] = 1;
       end
+    endfunction
+
+    // State if the last record of the run was written after all
+    function bank_view_t bist_tail_view();
+      bank_view_t v;
+      v = view;
+      v.write_count++;
+      if (bist_tail_counted) v.drops--;
+      return v;
+    endfunction
+
+    // Take the outcome that the bench has read back for that record
+    function void settle_bist_tail(bit written);
+      int write_bank;
+      bit [15:0] value;
+      if (!bist_tail_open) return;
+      bist_tail_open = 0;
+      value = bist_tail_record.signature();
+      if (!written) begin
+        foreach (since_bist_sigs[n])
+          if (since_bist_sigs[n] == value) begin
+            since_bist_sigs.delete(n);
+            break;
+          end
+        return;
+      end
+      view = bist_tail_view();
+      view_before = view;
+      write_bank = !view.read_bank;
+      for (int w = 0; w < 4; w++) begin
+        bank_mem[write_bank][4 * (view.write_count - 1) + w] = bist_tail_record.word(w);
+        bank_known[write_bank][4 * (view.write_count - 1) + w] = 1;
+      end
+      write_signature(value);
+      try_swap();
     endfunction
 
     // Register writes, applied once the transfer has been answered
@@ -870,6 +925,7 @@ package whb_model_pkg;
         A_DROPS: begin
           view.drops = 0;
           view_before.drops = 0;
+          bist_tail_counted = 0;
         end
         A_BISTCFG: bistcfg = data & 32'hFFFF;
         default: begin
@@ -904,15 +960,16 @@ package whb_model_pkg;
 
     // Expected read data: candidates with a compare mask
     function void expect_read(int address, longint edge_index, ref expect_t cands[$]);
-      bank_view_t v;
+      bank_view_t v, views[$];
       bit [31:0] mask, value;
       int word_index, slot, base;
-      bit uncertain;
       address = address & 'hFFFC;
       cands.delete();
-      uncertain = edge_index <= view_before_until;
-      for (int pass = 0; pass < (uncertain ? 2 : 1); pass++) begin
-        v = (pass == 0) ? view : view_before;
+      views.push_back(view);
+      if (edge_index <= view_before_until) views.push_back(view_before);
+      if (bist_tail_open) views.push_back(bist_tail_view());
+      foreach (views[pass]) begin
+        v = views[pass];
         mask = 32'hFFFF_FFFF;
         value = 0;
         case (address)

@@ -64,6 +64,7 @@ module windhover_bha_tb;
 
   whb_model model;
   string test_name;
+  string case_name = "";
   int seed;
   real core_period;
   int errors;
@@ -96,6 +97,13 @@ module windhover_bha_tb;
       $display("BENCH FAIL: %0d errors, stopping", errors);
       $fatal(1, "too many errors");
     end
+  endfunction
+
+  // Verdict line for the case runner, given +case
+  function automatic void verdict(string reason);
+    if (case_name == "") return;
+    if (reason == "") $display("windhover_bha_tb: RESULT PASS case=%s", case_name);
+    else $display("windhover_bha_tb: RESULT FAIL case=%s checks=%0d reason=%s", case_name, errors, reason);
   endfunction
 
   function automatic void note(string message);
@@ -447,6 +455,7 @@ module windhover_bha_tb;
   bit bist_expected = 1'b0;
   bit bist_low_seen = 1'b0;
   longint bist_start_edge = 0;
+  longint bist_end_edge = 0;
   longint bist_length = 0;
   int bist_runs = 0;
 
@@ -468,7 +477,8 @@ module windhover_bha_tb;
       if (test_bist_done === 1'b0) bist_low_seen = 1'b1;
       else if (bist_low_seen) begin
         bist_length = edge_count - bist_start_edge;
-        model.bist_end();
+        bist_end_edge = edge_count;
+        model.bist_end(edge_count);
         bist_runs++;
         note($sformatf("memory test ended after %0d cycles", bist_length));
       end
@@ -849,9 +859,12 @@ module windhover_bha_tb;
     $display("[%s] summary: %0d symbols, %0d dwells, %0d DETECT, %0d queued and %0d search events, %0d transfers, %0d wait states at least",
              test_name, model.symbols_seen, model.dwell_count, detect_seen, queued_seen, search_events,
              apb_transfers, min_waits);
-    if (errors == 0) $display("BENCH PASS");
-    else begin
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      verdict("");
+    end else begin
       $display("BENCH FAIL: %0d errors", errors);
+      verdict($sformatf("%0d errors", errors));
       $fatal(1, "bench failed");
     end
     $finish;
@@ -2701,6 +2714,344 @@ module windhover_bha_tb;
     for (int w = 0; w < 17; w++) reg_read(A_REF + 4 * w, data);
   endtask
 
+  // Memory test exit with paced levels and boundaries placed on edges
+  localparam int STEP_LEAD = 64;
+  localparam int EXIT_CHECK_DELAY = 400;
+
+  typedef struct {
+    longint edge_index;
+    int amplitude;
+  } level_step_t;
+
+  level_step_t level_plan[$];
+  int base_amplitude = 0;
+  bit paced = 1'b0;
+  bit collect_drops = 1'b0;
+  bit [63:0] drop_seen[$];
+  longint exit_length = 0;
+
+  always @(negedge clk_core)
+    if (collect_drops && evt_valid === 1'b1 && evt_data[63:60] == EV_DROP) drop_seen.push_back(evt_data);
+
+  function automatic int planned_amplitude(longint edge_index);
+    int amplitude;
+    amplitude = base_amplitude;
+    foreach (level_plan[n]) if (level_plan[n].edge_index <= edge_index) amplitude = level_plan[n].amplitude;
+    return amplitude;
+  endfunction
+
+  // Keep four symbols queued, each at the level planned for the edge that
+  // registers it. The mapping holds only while nothing holds the stream.
+  task automatic pace_stream();
+    forever begin
+      @(negedge clk_core);
+      #0.1;
+      while (paced && stream.size() < 4)
+        put_qpsk(planned_amplitude(edge_count + 2 + stream.size()), $urandom % 2, $urandom % 2, 0.0);
+    end
+  endtask
+
+  // First boundary on a copy of the detector, from first_edge to last_edge,
+  // with the level stepping from old_level to new_level at step_edge
+  function automatic longint first_boundary(whb_detector start, longint first_edge, longint last_edge,
+                                            longint step_edge, int old_level, int new_level,
+                                            output whb_detector probe);
+    int amplitude;
+    probe = new start;
+    for (longint e = first_edge; e <= last_edge; e++) begin
+      amplitude = (e >= step_edge) ? new_level : old_level;
+      probe.step(amplitude, amplitude, e);
+      if (probe.closed) return e;
+    end
+    return -1;
+  endfunction
+
+  // Plan the level steps that make the model's detector mark a boundary at
+  // each given edge. Call it 0.2 ns after a falling edge, when the detector
+  // has taken the symbol of the next edge and the stream holds the four after it.
+  function automatic bit plan_boundaries(longint marks[$], int amplitudes[$]);
+    whb_detector probe, trial;
+    longint edge_index, found;
+    int amplitude;
+    bit placed;
+    probe = new model.detector;
+    edge_index = edge_count + 2;
+    amplitude = base_amplitude;
+    level_plan.delete();
+    foreach (marks[j]) begin
+      // run up to the earliest step for this boundary
+      if (marks[j] - STEP_LEAD > edge_index) begin
+        found = first_boundary(probe, edge_index, marks[j] - STEP_LEAD - 1, marks[j], amplitude, amplitude, trial);
+        if (found >= 0) return 1'b0;
+        probe = trial;
+        edge_index = marks[j] - STEP_LEAD;
+      end
+
+      // take the shortest lead that hits the edge
+      placed = 1'b0;
+      for (int lead = 0; lead <= STEP_LEAD && !placed && marks[j] - lead >= edge_index; lead++) begin
+        found = first_boundary(probe, edge_index, marks[j], marks[j] - lead, amplitude, amplitudes[j], trial);
+        if (found == marks[j]) begin
+          level_plan.push_back('{marks[j] - lead, amplitudes[j]});
+          placed = 1'b1;
+        end
+      end
+      if (!placed) return 1'b0;
+      probe = trial;
+      edge_index = marks[j] + 1;
+      amplitude = amplitudes[j];
+    end
+    return 1'b1;
+  endfunction
+
+  // One memory test from APB with boundaries after the fall of
+  // test_bist_done and before its rise, each followed by its level
+  task automatic exit_run(longint after_fall[$], longint before_rise[$], int levels[$], output longint rise_edge);
+    longint fall_edge, marks[$];
+    bit measured;
+    whb_record rec;
+    measured = test_bist_done === 1'b1;
+    drop_seen.delete();
+    collect_drops = 1'b1;
+    bist_expected = 1'b1;
+    fork
+      reg_write(A_COMMAND, CMD_BIST);
+      begin
+        @(negedge clk_core);
+        while (test_bist_done !== 1'b0) @(negedge clk_core);
+        fall_edge = edge_count;
+        #0.2;
+        foreach (after_fall[n]) marks.push_back(fall_edge + after_fall[n]);
+        foreach (before_rise[n]) marks.push_back(fall_edge + exit_length - before_rise[n]);
+        if (!plan_boundaries(marks, levels)) fail("no level steps place the boundaries of the run");
+      end
+    join
+    bist_started();
+
+    // Clear IRQ_ST.DROP after the records of the earlier dwells, so that only the last one can set it
+    if (before_rise.size() > 0 && marks.size() > 1) begin
+      wait_edges_until(marks[marks.size() - 2] + RECORD_WINDOW);
+      reg_write(A_IRQ_ST, 32'h2);
+      scenario(edge_count < marks[marks.size() - 1], "IRQ_ST.DROP cleared before the last boundary");
+    end
+
+    while (model.bist_busy) @(negedge clk_core);
+    rise_edge = bist_end_edge;
+    if (measured && exit_length == 0) begin
+      exit_length = rise_edge - fall_edge;
+      note($sformatf("memory test with BISTCFG 0: %0d cycles from the fall of test_bist_done to its rise", exit_length));
+    end else if (measured && rise_edge - fall_edge != exit_length) begin
+      fail($sformatf("memory test took %0d cycles from the fall of test_bist_done, the first one %0d",
+                     rise_edge - fall_edge, exit_length));
+    end
+
+    // check that every boundary fell where it was planned
+    scenario(model.bist_drops == marks.size(), $sformatf("%0d dwells ended in the run", marks.size()));
+    foreach (marks[n]) begin
+      rec = model.records[model.records.size() - marks.size() + n];
+      scenario(rec.close_edge == marks[n], $sformatf("boundary at edge %0d (model %0d)", marks[n], rec.close_edge));
+    end
+  endtask
+
+  // Find the record of the last dwell in exactly one place: the write bank
+  // with its signature in slot 0, or DROPS with a DROP event and IRQ_ST.DROP
+  task automatic exit_check(int interior, whb_record tail, longint rise_edge, output string outcome);
+    int count_registers[4] = '{A_STATUS, A_WRCOUNT, A_DROPS, A_IRQ_ST};
+    int restore_registers[3] = '{A_DROPS, A_IRQ_ST, A_COMMAND};
+    bit [31:0] restore_values[3] = '{32'd0, 32'h1F, CMD_CLEAR_LOST};
+    bit [31:0] counts[4], slot_data, data, expected;
+    bit [9:0] write_count;
+    bit [23:0] drops;
+    bit written, counted;
+    int events, offset;
+    bit [63:0] event_data;
+    bit [15:0] signature;
+    wait_edges_until(rise_edge + EXIT_CHECK_DELAY);
+    collect_drops = 1'b0;
+    foreach (count_registers[n]) reg_read(count_registers[n], counts[n]);
+    write_count = counts[1][9:0];
+    drops = counts[2][23:0];
+    outcome = "";
+
+    if (tail == null) begin
+      if (write_count != 0 || drops != interior)
+        fail($sformatf("WRCOUNT %0d and DROPS %0d after a run in which %0d dwells ended", write_count, drops, interior));
+    end else begin
+      offset = int'(rise_edge - tail.close_edge);
+      written = write_count == 1;
+      counted = drops == interior + 1;
+      if (write_count > 1) fail($sformatf("WRCOUNT %0d after the run", write_count));
+      if (!counted && drops != interior)
+        fail($sformatf("DROPS %0d after a run in which %0d dwells ended", drops, interior + 1));
+      outcome = written ? (counted ? "in both places" : "written") : (counted ? "dropped" : "lost");
+      model.settle_bist_tail(written);
+
+      // compare the DROP events, IRQ_ST.DROP and signature slot 0 with the outcome
+      events = 0;
+      foreach (drop_seen[n])
+        if (drop_seen[n][39:0] == tail.start_time[39:0]) begin
+          events++;
+          event_data = drop_seen[n];
+        end
+      signature = tail.signature();
+      reg_read(A_SIGS, slot_data);
+      if (written && counted)
+        fail($sformatf("record of the dwell that closed %0d cycles before test_bist_done rose is in the write bank and in DROPS (%0d)",
+                       offset, drops));
+      else if (!written && !counted)
+        fail($sformatf("record of the dwell that closed %0d cycles before test_bist_done rose is lost: WRCOUNT 0, DROPS %0d, %0d DROP events, signature slot 0 %h",
+                       offset, drops, events, slot_data[15:0]));
+      else if (counted) begin
+        if (events != 1) fail($sformatf("%0d DROP events for the dropped record of the dwell from %0d", events, tail.start_time));
+        else if (event_data[59:40] != 20'(interior + 1))
+          fail($sformatf("DROP event %h gives DROPS %0d, expected %0d", event_data, event_data[59:40], interior + 1));
+        if (!counts[3][IRQ_DROP]) fail("IRQ_ST.DROP clear after the last record was dropped");
+        if (slot_data[15:0] == signature) fail($sformatf("signature %h of the dropped record in slot 0", signature));
+      end else begin
+        if (events != 0) fail($sformatf("%0d DROP events for the written record of the dwell from %0d", events, tail.start_time));
+        if (counts[3][IRQ_DROP]) fail("IRQ_ST.DROP set although the last record was written");
+        if (slot_data[15:0] != signature)
+          fail($sformatf("signature slot 0 holds %h, expected %h from the written record", slot_data[15:0], signature));
+      end
+
+      // hand the written record over and read it back
+      if (written) begin
+        reg_write(A_COMMAND, CMD_FLUSH);
+        for (int w = 0; w < 4; w++) begin
+          reg_read(A_RECORDS + 4 * w, data);
+          expected = tail.word(w);
+          if (w < 3 ? data != expected : (data[15:0] != expected[15:0] || !frequency_close(data[31:16], tail.frequency)))
+            fail($sformatf("word %0d of the written record reads %h, expected %h", w, data, expected));
+        end
+        reg_write(A_COMMAND, CMD_RELEASE);
+      end
+    end
+
+    // restore the state for the next run
+    foreach (restore_registers[n]) reg_write(restore_registers[n], restore_values[n]);
+    if (level_plan.size() > 0) base_amplitude = level_plan[level_plan.size() - 1].amplitude;
+    level_plan.delete();
+  endtask
+
+  // One run of the test. Dwells early in the run toggle the level, ending on
+  // the low one, and a step to the high level closes the last dwell at the
+  // offset (none for offset 0). The six-dwell run instead closes six dwells
+  // at the end of the run, the last at the offset.
+  task automatic exit_case(int offset, bit six_dwells, int low, int high, output whb_record tail,
+                           output string outcome);
+    int spacing[5] = '{323, 351, 327, 330, 330};
+    longint after_fall[$], before_rise[$], rise_edge;
+    int levels[$], level;
+    level = base_amplitude;
+    if (six_dwells) begin
+      before_rise.push_back(offset);
+      foreach (spacing[n]) before_rise.push_front(before_rise[0] + spacing[4 - n]);
+      foreach (before_rise[n]) levels.push_back((n % 2) ? low : high);
+    end else begin
+      repeat ((level == low) ? 4 : 3) begin
+        level = (level == low) ? high : low;
+        after_fall.push_back(2000 + 1000 * after_fall.size());
+        levels.push_back(level);
+      end
+      if (offset > 0) begin
+        before_rise.push_back(offset);
+        levels.push_back(high);
+      end
+    end
+    exit_run(after_fall, before_rise, levels, rise_edge);
+    tail = (offset > 0) ? model.records[model.records.size() - 1] : null;
+    exit_check(levels.size() - ((offset > 0) ? 1 : 0), tail, rise_edge, outcome);
+  endtask
+
+  // Offsets of one outcome as ranges
+  function automatic string offset_ranges(string outcomes[int], string wanted);
+    string text;
+    int first, lowest, highest;
+    text = "";
+    first = -1;
+    void'(outcomes.first(lowest));
+    void'(outcomes.last(highest));
+    for (int k = lowest; k <= highest + 1; k++) begin
+      if (outcomes.exists(k) && outcomes[k] == wanted) begin
+        if (first < 0) first = k;
+      end else if (first >= 0) begin
+        text = {text, (text == "") ? "" : ", ", (first == k - 1) ? $sformatf("%0d", first) : $sformatf("%0d-%0d", first, k - 1)};
+        first = -1;
+      end
+    end
+    return (text == "") ? "none" : text;
+  endfunction
+
+  // bist_exit: where the record of a dwell that closes just before the end
+  // of a memory test goes. An offset counts the edges from the one that
+  // registers the boundary symbol to the one at which test_bist_done rises.
+  // The default sweeps the offset from +first_offset to +last_offset.
+  // +input=six_dwells closes five dwells late in the run and a sixth at
+  // offset 48, whose record completes in the last cycle of the run, while
+  // the signatures of the five would fill the search unit's FIFO.
+  task automatic test_bist_exit();
+    int setup_registers[4] = '{A_DETCFG, A_BISTCFG, A_DROPS, A_CTRL};
+    bit [31:0] setup_values[4] = '{32'd7, 32'd0, 32'd0, 32'h1};
+    string input_name, outcome;
+    string outcomes[int];
+    int offsets[$];
+    int first_offset, last_offset, low, high;
+    bit six_dwells;
+    bit [31:0] data;
+    whb_record tail;
+    if (!$value$plusargs("input=%s", input_name)) input_name = "sweep";
+    if (!$value$plusargs("first_offset=%d", first_offset)) first_offset = 1;
+    if (!$value$plusargs("last_offset=%d", last_offset)) last_offset = 60;
+    if (input_name != "sweep" && input_name != "six_dwells") begin
+      fail($sformatf("unknown input %s", input_name));
+      return;
+    end
+    six_dwells = input_name == "six_dwells";
+    low = six_dwells ? 30 : 40;
+    high = six_dwells ? 100 : 110;
+
+    bring_up();
+    foreach (setup_registers[n]) config_write(setup_registers[n], setup_values[n]);
+    base_amplitude = low;
+    paced = 1'b1;
+    fork
+      pace_stream();
+    join_none
+    core_cycles(1000);
+
+    // Test_bist_done is low after the reset, so the second run measures the length
+    offsets = '{0, 0};
+    if (six_dwells) offsets.push_back(48);
+    else for (int k = first_offset; k <= last_offset; k++) offsets.push_back(k);
+    foreach (offsets[n]) begin
+      if (n < 2) note((n == 0) ? "first run, from test_bist_done low after the reset" : "second run, which measures the run length");
+      exit_case(offsets[n], six_dwells && n == 2, low, high, tail, outcome);
+      if (n >= 2) begin
+        outcomes[offsets[n]] = outcome;
+        note($sformatf("offset %0d: boundary symbol at edge %0d, test_bist_done rose at edge %0d, record %s",
+                       offsets[n], tail.close_edge, bist_end_edge, outcome));
+      end
+    end
+
+    // Sum up the sweep
+    if (!six_dwells)
+      note($sformatf("offsets %0d to %0d: dropped %s; written %s; lost %s; in both places %s", first_offset, last_offset,
+                     offset_ranges(outcomes, "dropped"), offset_ranges(outcomes, "written"),
+                     offset_ranges(outcomes, "lost"), offset_ranges(outcomes, "in both places")));
+
+    // Search the whole history, where only a written last record may leave a signature, in slot 0
+    if (six_dwells) begin
+      bit [15:0] run_signatures[$];
+      for (int n = 6; n > 0; n--) run_signatures.push_back(model.records[model.records.size() - n].signature());
+      for (int slot = 0; slot < HISTORY_SLOTS; slot++) begin
+        reg_read(A_SIGS + 4 * slot, data);
+        foreach (run_signatures[n])
+          if (data[15:0] == run_signatures[n] && !(slot == 0 && outcome == "written" && data[15:0] == tail.signature()))
+            fail($sformatf("signature slot %0d holds %h from a dwell of the run", slot, data[15:0]));
+      end
+    end
+    paced = 1'b0;
+  endtask
 
   // Watchdog
   initial begin
@@ -2711,11 +3062,20 @@ module windhover_bha_tb;
       "search": limit_us = 9000.0;
       "records", "events": limit_us = 5000.0;
       "workload", "steady": limit_us = 4000.0;
+      "bist_exit": begin
+        string input_name;
+        int first_offset, last_offset;
+        if (!$value$plusargs("first_offset=%d", first_offset)) first_offset = 1;
+        if (!$value$plusargs("last_offset=%d", last_offset)) last_offset = 60;
+        if ($value$plusargs("input=%s", input_name) && input_name == "six_dwells") limit_us = 1500.0;
+        else limit_us = 1000.0 + 400.0 * (last_offset - first_offset + 1);
+      end
       default: limit_us = 3000.0;
     endcase
     void'($value$plusargs("watchdog_us=%f", limit_us));
     #(limit_us * 1000.0);
     $display("BENCH FAIL: watchdog after %0.0f us", limit_us);
+    verdict("watchdog");
     $fatal(1, "watchdog");
   end
 
@@ -2723,6 +3083,7 @@ module windhover_bha_tb;
     errors = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($value$plusargs("case=%s", case_name));
     void'($urandom(seed));
     model = new();
     $display("[%s] seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);
@@ -2758,6 +3119,7 @@ module windhover_bha_tb;
       "resets": test_resets();
       "events": test_events();
       "random": test_random();
+      "bist_exit": test_bist_exit();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $fatal(1, "unknown test");
