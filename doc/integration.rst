@@ -362,7 +362,7 @@ Software
 
 At start-up software must:
 
-#. Read ID, which returns 0x57480001 in release 2.2 (metal revision 1).
+#. Read ID, which returns 0x57480011 (base-layer revision 1, metal revision 1).
 #. Write the start sequence to REF words 0 to 16.
 #. Set THRESH, DETCFG, SRCHCFG and IRQ_EN.
 #. Set CTRL.ENABLE and CTRL.CORR_ENABLE. Detection starts 270 symbols after

@@ -134,7 +134,7 @@ Register map
 =============== ======= ====== =========================================================
 Address         Name    Access Fields
 =============== ======= ====== =========================================================
-0x0000          ID      RO     0x57480001: [31:16] design code 0x5748, [15:8] major
+0x0000          ID      RO     0x57480011: [31:16] design code 0x5748, [15:8] major
                                revision, [7:4] base-layer revision, [3:0] metal revision
 0x0004          CTRL    RW     [0] ENABLE, [1] CORR_ENABLE
 0x0008          COMMAND WO     [0] SEARCH_START, [1] FLUSH, [2] RELEASE, [3] BIST_START,

@@ -868,8 +868,8 @@ Spare cells and revision
 
 From release 2.2 on, the base layers carry spare cells and a revision
 that metal can change, so that a fault found after the base layers are made
-can be fixed with new metal masks alone. Nothing in the function changes
-for them: ID reads 0x57480001, and every port behaves as in release 2.1.
+can be fixed with new metal masks alone. The spare cells change nothing in
+the function.
 
 Clusters
 ~~~~~~~~
@@ -982,14 +982,17 @@ stand at the read-data centroid.
 Revision
 ~~~~~~~~
 
-ID's low byte gives the base-layer revision and the metal revision.
+ID's low byte gives the base-layer revision and the metal revision. A
+new layout of the base layers raises the base-layer revision and starts
+the metal revision again at 1, and a metal-only change raises the metal
+revision. ID reads 0x57480011.
 
 ======= ========================== =====================
-Bits    Field                      Value in release 2.2
+Bits    Field                      Value
 ======= ========================== =====================
 [31:16] design code                0x5748
 [15:8]  major revision             0x00
-[7:4]   base-layer revision        0x0
+[7:4]   base-layer revision        0x1 (0x0 in release 2.2)
 [3:0]   metal revision             0x1
 ======= ========================== =====================
 

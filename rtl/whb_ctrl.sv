@@ -80,7 +80,7 @@ module whb_ctrl (
   // change can reconnect.
   localparam logic [15:0] ID_DESIGN = 16'h5748;
   localparam logic [7:0]  ID_MAJOR = 8'h00;
-  localparam logic [3:0]  ID_BASE_REVISION = 4'h0;
+  localparam logic [3:0]  ID_BASE_REVISION = 4'h1;
   localparam logic [3:0]  ID_METAL_REVISION = 4'h1;
 
   logic [3:0] metal_revision;

@@ -17,7 +17,7 @@ package whb_model_pkg;
   // bank command is only issued outside this window.
   localparam int RECORD_WINDOW = 260;
 
-  localparam bit [31:0] ID_VALUE = 32'h5748_0001;
+  localparam bit [31:0] ID_VALUE = 32'h5748_0011;
 
   // Register addresses
   localparam int A_ID      = 'h0000;

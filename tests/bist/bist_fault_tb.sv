@@ -348,7 +348,7 @@ module bist_fault_tb;
 
     // Configure
     apb_read(AddrId, data);
-    if (data !== 32'h5748_0001) fail($sformatf("id 0x%08h", data));
+    if (data !== 32'h5748_0011) fail($sformatf("id 0x%08h", data));
     if (pause >= 0) begin
       apb_write(AddrBistCfg, pause);
       apb_read(AddrBistCfg, data);

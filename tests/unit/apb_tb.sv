@@ -266,7 +266,7 @@ module apb_tb;
     repeat (4) @(posedge pclk);
 
     $display("apb_tb: reset values and access time");
-    check_read(16'h0000, 32'h5748_0001, 1'b0);
+    check_read(16'h0000, 32'h5748_0011, 1'b0);
     $display("apb_tb: a register read took %0d pclk cycles from setup to the ready cycle", last_cycles);
     check_read(16'h0018, 32'h0001_0000, 1'b0);
     check_read(16'h001C, 32'h0000_0002, 1'b0);
@@ -292,7 +292,7 @@ module apb_tb;
       errors++;
     end
     check_write(16'h0000, 32'h1234_5678, 1'b0);
-    check_read(16'h0000, 32'h5748_0001, 1'b0);
+    check_read(16'h0000, 32'h5748_0011, 1'b0);
     check_read(16'h0008, 32'h0000_0000, 1'b0);
     check_write(16'h0140, 32'hFFFF_FFFF, 1'b0);
     check_read(16'h0140, 32'h0FFF_FFFF, 1'b0);
@@ -325,7 +325,7 @@ module apb_tb;
     check_write(16'h0018, 32'h0000_0123, 1'b0);
     check_read(16'h001C, 32'h0000_0000, 1'b0);
     check_read(16'h0018, 32'h0000_0123, 1'b0);
-    check_read(16'h0000, 32'h5748_0001, 1'b0);
+    check_read(16'h0000, 32'h5748_0011, 1'b0);
     check_write(16'h0038, 32'h0000_0009, 1'b0);
     check_read(16'h0038, 32'h0000_0009, 1'b0);
     check_read(16'h0034, 32'h0000_0042, 1'b0);
@@ -337,7 +337,7 @@ module apb_tb;
     check_write(16'h0018, 32'h0000_0456, 1'b0);
     check_read(16'h001C, 32'h0000_0000, 1'b0);
     check_read(16'h0018, 32'h0000_0456, 1'b0);
-    check_read(16'h0000, 32'h5748_0001, 1'b0);
+    check_read(16'h0000, 32'h5748_0011, 1'b0);
     clk_half = 4.3475ns;
     chained = 1'b0;
 
