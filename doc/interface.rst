@@ -218,8 +218,8 @@ COMMAND.BIST_START or a rising edge of ``test_bist_start`` starts a BIST run
 unless one is running. The run stops logging and the search, tests all ten
 memories and destroys their contents. At the end both banks are empty, the
 signature history is empty, the schedule is invalid, STATUS.CONTENTS_LOST is
-set (COMMAND.CLEAR_LOST clears it), every dwell that ended during the run is
-counted in DROPS, and IRQ_ST.BIST_DONE is set. ``test_bist_done`` falls when
+set (COMMAND.CLEAR_LOST clears it), every record that completed during the
+run is counted in DROPS, and IRQ_ST.BIST_DONE is set. ``test_bist_done`` falls when
 a run starts and rises when it ends. ``test_bist_fail`` holds the result of
 the last run. A search that was running when BIST started is abandoned with
 no result and no event.
@@ -229,7 +229,9 @@ clk_core cycle after ``test_bist_done`` rises. A record that completes in
 that cycle or earlier is dropped like any record of the run (DROPS, a DROP
 event and IRQ_ST.DROP), and its signature does not reach the history. A
 record that completes later is written to the empty write bank, and its
-signature to the first slot of the history. A record window or signature
+signature to the first slot of the history. A record completes up to 200
+cycles after its dwell's boundary, so the record of a dwell that ends in
+the last cycles of a run can take either way. A record window or signature
 window read that arrives in that cycle waits one cycle, and a
 SEARCH_START that reaches the core in that cycle is ignored.
 
@@ -313,7 +315,8 @@ Signatures
 ----------
 
 Each completed dwell also gives a 16-bit signature, written to the history
-whether or not its record was dropped.
+whether or not its record was dropped because the banks were full. A
+record that a BIST run drops gives no signature (see `Memory BIST`_).
 
 ======= ======================================
 Bits    Field

@@ -23,3 +23,12 @@ clean-signoff-2.0-115,25_clean_signoff,signoff,1.179,0.000,0.093,0,0,891888,4473
 clean-signoff-2.0-130,25_clean_signoff,signoff,0.176,0.000,0.093,0,0,891888,44736
 release-2.0-115,26_release,release,1.179,0.000,0.093,0,0,891888,44736
 release-2.0-130,26_release,release,0.176,0.000,0.093,0,0,891888,44736
+clean-signoff-2.1-115,28_clean_signoff,signoff,1.179,0.000,0.093,0,0,891888,44736
+clean-signoff-2.1-130,28_clean_signoff,signoff,0.176,0.000,0.093,0,0,891888,44736
+release-2.1-115,29_release,release,1.179,0.000,0.093,0,0,891888,44736
+release-2.1-130,29_release,release,0.176,0.000,0.093,0,0,891888,44736
+eco-trial-2.2-130,31_eco_trial,eco,0.210,0.000,0.088,,0,,
+clean-signoff-2.2-115,32_clean_signoff,signoff,1.213,0.000,0.088,3,0,933527,47466
+clean-signoff-2.2-130,32_clean_signoff,signoff,0.210,0.000,0.088,3,0,933527,47466
+release-2.2-115,33_release,release,1.213,0.000,0.088,3,0,933527,47466
+release-2.2-130,33_release,release,0.210,0.000,0.088,3,0,933527,47466
