@@ -1409,3 +1409,17 @@ RTL takes the metal revision bits from library tie cells in a wrapper of
 their own, and the flow places 122 spare clusters and fixes them, so the
 layout is new and is closed again at 7.692 ns and signed off at both
 grades. The bench and its workload are those of release 2.1.
+
+Release 2.3
+~~~~~~~~~~~
+
+Release 2.3 mends the exit cycle of a memory BIST run (section Entry and
+exit). ``bist_stop`` falls one edge after ``bist_clear``, and the logger
+sends no signature for a record that BIST drops. A record that completes
+in the first cycle after ``test_bist_done`` rises is therefore dropped and
+counted like every other record of the run, and the signature FIFO takes
+no signature during a run. The base layers are laid out again, so ID's
+base-layer revision is 1 and ID reads 0x57480011. Apart from the exit
+cycle and ID, every port behaves as in release 2.2, cycle for cycle. The
+hand-off SDC files name the reference register of every port budget and
+read without any file of the block's flow.

@@ -161,8 +161,8 @@ u_bist
 
 Inputs: ``start_cmd`` (COMMAND.BIST_START), ``test_bist_start`` (the port,
 synchronized inside), ``pause[15:0]``, the ten ``busy`` and ``bist_error``
-bits. Outputs: ``bist_stop`` (level, from the start until the memories are
-handed back), ``bist_clear`` (pulse at the end), the BIST buses to the
+bits. Outputs: ``bist_stop`` (level, from the start to one cycle after
+``bist_clear``), ``bist_clear`` (pulse at the end), the BIST buses to the
 wrappers (``bist_en``, ``bist_men``, ``bist_wen``, ``bist_ren``,
 ``bist_addr[8:0]``, ``bist_wdata[31:0]``, ``bist_expect[31:0]``,
 ``bist_compare``; the 16-bit wrappers take bits [15:0]), ``busy``,
