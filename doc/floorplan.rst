@@ -195,7 +195,7 @@ stage puts them in, in two steps, before the scan chains are stitched:
    ``flow/spares.tcl``). A grid point in a macro, its halo or the 30 µm
    band along the west and north core edges gets no cluster. Clusters are
    then added where a point of the rows, sampled every 15 µm, lies more
-   than 140 µm from every cluster. In the release 2.2 layout that gives
+   than 140 µm from every cluster. In the release 2.3 layout that gives
    98 grid clusters and 22 added ones, mostly in the channels between the
    macros and along the south and east edges, and no point of the rows
    lies more than 138 µm from a cluster.
@@ -215,15 +215,15 @@ the straps rose from 29.0% to 29.8% at the cap of 40%, and one gcell edge
 overflowed by a track, so the cap is 38%.
 
 ================================== ============================
-Figure (release 2.2 layout)        Value
+Figure (release 2.3 layout)        Value
 ================================== ============================
 Clusters                           98 on the grid, 22 added,
                                    2 at ``u_ctrl``
 Spare cells and ties               2,636
 Revision ties and alternates       8
 Spare area                         39,079 µm² (1.38% of the core)
-Starting utilization               51.97% without spares,
-                                   53.35% with them
+Starting utilization               51.93% without spares,
+                                   53.31% with them
 Farthest row point from a cluster  137.6 µm
 ================================== ============================
 

@@ -29,34 +29,34 @@ at every corner.
 
 Balance the demodulator's tree against the clock tree paths of the block's
 timing model, ``max_clock_tree_path`` and ``min_clock_tree_path`` on
-``clk_core`` (1.358 ns and 0.895 ns at the slow corner and zero slew). Your
+``clk_core`` (1.526 ns and 1.094 ns at the slow corner and zero slew). Your
 tree builder and timer read them at the slew that your tree delivers at the
 pin. They give the latest and earliest arrival at a register of the block,
 counted from the ``clk_core`` pin without derates, which is the basis on
 which a tree builder balances. The model's arcs carry the block's derates,
 and your timer still checks the sample and event paths in full with them.
 
-Do not balance against the measured insertion in the table below (1.585 ns
+Do not balance against the measured insertion in the table below (1.658 ns
 at slow). It is the block's own limit check and also counts the 5% late
-derate (0.068 ns at slow) and the sg13g2_buf_4 that the constraints put in
-front of the pin (0.189 ns), less 0.030 ns from the check's own extraction.
+derate (0.077 ns at slow) and the sg13g2_buf_4 that the constraints put in
+front of the pin (0.060 ns), less 0.005 ns from the check's own extraction.
 Your tree takes the place of that driver. Note that the port budgets count
-from the mean register arrival, 1.254 ns at slow without derates, so a tree
-balanced to the latest register clocks the demodulator up to 0.104 ns after
+from the mean register arrival, 1.454 ns at slow without derates, so a tree
+balanced to the latest register clocks the demodulator up to 0.072 ns after
 the edge that the budgets assume.
 
 =================================== ======== ======== ========
 Figure (ns)                         slow     typ      fast
 =================================== ======== ======== ========
-clk_core insertion, model           1.358    0.842    0.567
-clk_core earliest register, model   0.895    0.569    0.379
-pclk insertion, model               0.892    0.569    0.393
-clk_core insertion, measured        1.585    1.036    0.743
-clk_core skew, measured             0.434    0.283    0.231
+clk_core insertion, model           1.526    0.957    0.639
+clk_core earliest register, model   1.094    0.687    0.459
+pclk insertion, model               0.757    0.483    0.330
+clk_core insertion, measured        1.658    1.097    0.776
+clk_core skew, measured             0.417    0.277    0.200
 =================================== ======== ======== ========
 
-The figures come from the final layout of release 2.2
-(runs/32_clean_signoff.rst), with the models of its ``make views``; they are the same for both speed
+The figures come from the final layout of release 2.3
+(runs/36_clean_signoff.rst), with the models of its ``make views``; they are the same for both speed
 grades, since the grades share the layout and the models. The model rows
 are the ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of the
 clock pins in each corner's Liberty model, at zero input slew. Registers
@@ -69,9 +69,9 @@ is the latest less the earliest. The run record Model clock insertion
 splits the difference between the two by cause for release 1.0. The clock
 check measures clk_core only, and pclk, which has no limit of its own, is
 given by the models alone. At the slow corner the earliest clk_core sink is
-an SRAM clock pin (``A_BIST_CLK`` of record bank 0, word 0), which the tree
-clocks early for hold, and the latest a register of the register map
-(``u_ctrl.pause[6]``).
+an SRAM clock pin (``A_CLK`` of record bank 1, word 3), which the tree
+clocks early for hold, and the latest a register of the search unit
+(``u_search.qualify_q[10]``).
 
 In scan shift both clock ports take the tester clock at 25 MHz (40 ns).
 
@@ -236,15 +236,15 @@ The block's static IR drop target is 2% per rail at 1.25 times the power
 of its power-virus workload, which is 1.6% at the workload's own power.
 The chip grid down to the taps adds its own drop, so your budget for the
 chip grid is the chip's allowance less this 2%. The power follows the
-grade (release 2.2, runs/32_clean_signoff.rst):
+grade (release 2.3, runs/36_clean_signoff.rst):
 
 ======================== ============ ============
 Figure                   115 MHz      130 MHz
 ======================== ============ ============
-workload power           83.56 mW     94.29 mW
-worst static drop, VSS   0.326%       0.369%
-at 1.25 times the power  0.408%       0.461%
-worst current density at 0.640 of the 0.724 of the
+workload power           83.49 mW     94.21 mW
+worst static drop, VSS   0.327%       0.369%
+at 1.25 times the power  0.409%       0.462%
+worst current density at 0.616 of the 0.696 of the
 1.25 times               DC limit     DC limit
 ======================== ============ ============
 

@@ -6,32 +6,32 @@ block's horizontal center line, five for VDD and five for VSS (see the
 integration notes, section Power). This report gives the block's own static
 drop from those taps to every cell pin, and the grid's current density, at
 the power of its power-virus workload, for both speed grades of release
-2.2. The figures come from the release 2.2 clean sign-off run
-(runs/32_clean_signoff.rst) unless another record is named.
+2.3. The figures come from the release 2.3 clean sign-off run
+(runs/36_clean_signoff.rst) unless another record is named.
 
-Release 2.2 adds 122 clusters of spare cells to the layout, whose 248
-spare flip-flops are clocked like every other register, and the layout is
-new. The power rose by 3% at both grades, about half of it in the spare
-flip-flops' clock pins, and the drop and the current density with it. The
-drop at 1.25 times the power stays under a quarter of the 2% limit and the
-current density under three quarters of the technology LEF's limit, so the
-grid is unchanged.
+Release 2.3 lays the base layers out again with the BIST exit mend, the
+same grid and the same spare clusters. The power and the drop stay within
+0.1% of release 2.2, and the worst current density fell, since the worst
+Metal1 rail pin is now that of a spare gate with a wider pin. The drop at
+1.25 times the power stays under a quarter of the 2% limit and the current
+density under three quarters of the technology LEF's limit, so the grid is
+unchanged.
 
 ============================= ======== ======== ======== ========
-Figure                        2.1,     2.2,     2.1,     2.2,
+Figure                        2.2,     2.3,     2.2,     2.3,
                               115 MHz  115 MHz  130 MHz  130 MHz
 ============================= ======== ======== ======== ========
-workload power                81.14 mW 83.56 mW 91.56 mW 94.29 mW
-of it in the clock network    22.51 mW 23.71 mW 25.42 mW 26.75 mW
-sequential                    41.80 mW 43.03 mW 47.16 mW 48.55 mW
-combinational                 14.34 mW 14.34 mW 16.19 mW 16.19 mW
-macros                        2.49 mW  2.49 mW  2.79 mW  2.79 mW
-spare cells                   none     1.27 mW  none     1.43 mW 
-worst drop VSS at the power   0.315%   0.326%   0.356%   0.369%
-worst drop VDD at the power   0.261%   0.278%   0.295%   0.314%
-worst drop VSS at 1.25 times  0.394%   0.408%   0.445%   0.461%
-worst drop VDD at 1.25 times  0.326%   0.348%   0.368%   0.393%
-worst current density at 1.25 0.559    0.640    0.631    0.724
+workload power                83.56 mW 83.49 mW 94.29 mW 94.21 mW
+of it in the clock network    23.71 mW 23.85 mW 26.75 mW 26.92 mW
+sequential                    43.03 mW 42.88 mW 48.55 mW 48.39 mW
+combinational                 14.34 mW 14.27 mW 16.19 mW 16.10 mW
+macros                        2.49 mW  2.49 mW  2.79 mW  2.80 mW
+spare cells                   1.27 mW  1.26 mW  1.43 mW  1.43 mW
+worst drop VSS at the power   0.326%   0.327%   0.369%   0.369%
+worst drop VDD at the power   0.278%   0.277%   0.314%   0.313%
+worst drop VSS at 1.25 times  0.408%   0.409%   0.461%   0.462%
+worst drop VDD at 1.25 times  0.348%   0.347%   0.393%   0.392%
+worst current density at 1.25 0.640    0.616    0.724    0.696
 times, share of the limit
 ============================= ======== ======== ======== ========
 
@@ -82,34 +82,35 @@ Power
 ================================ ============ ============
 Group                            115 MHz      130 MHz
 ================================ ============ ============
-sequential cells                 43.03 mW     48.55 mW 
-clock network                    23.71 mW     26.75 mW 
-combinational cells              14.34 mW     16.19 mW 
-SRAM macros                      2.49 mW      2.79 mW 
-total                            83.56 mW     94.29 mW 
+sequential cells                 42.88 mW     48.39 mW
+clock network                    23.85 mW     26.92 mW
+combinational cells              14.27 mW     16.10 mW
+SRAM macros                      2.49 mW      2.80 mW
+total                            83.49 mW     94.21 mW
 ================================ ============ ============
 
 ================================ ============ ============
 Unit                             115 MHz      130 MHz
 ================================ ============ ============
-correlator                       48.59 mW     54.86 mW 
-clock tree buffers               16.18 mW     18.25 mW 
-period search                    6.42 mW      7.24 mW 
-logger                           5.41 mW      6.09 mW 
-detector                         2.30 mW      2.60 mW 
-event queue                      1.45 mW      1.64 mW 
-spare cells                      1.27 mW      1.43 mW
-register map                     0.73 mW      0.81 mW 
-APB                              0.36 mW      0.39 mW 
-top-level cells                  0.67 mW      0.75 mW 
-BIST and reset sequencers        0.21 mW      0.23 mW 
+correlator                       48.20 mW     54.42 mW
+clock tree buffers               16.38 mW     18.49 mW
+period search                    6.44 mW      7.27 mW
+logger                           5.39 mW      6.07 mW
+detector                         2.31 mW      2.61 mW
+event queue                      1.48 mW      1.67 mW
+spare cells                      1.26 mW      1.43 mW
+register map                     0.73 mW      0.81 mW
+APB                              0.36 mW      0.38 mW
+top-level cells                  0.72 mW      0.81 mW
+BIST and reset sequencers        0.22 mW      0.25 mW
 ================================ ============ ============
 
 The correlator takes three fifths of the power. Its delay line and the
 segment adder trees behind it take about 45% of the block between them.
 The spare cells draw power only at the 248 spare flip-flops' clock pins,
 1.5% of the block, and the clock tree that reaches them adds about as much
-again (the clock tree buffers rose from 15.05 to 16.18 mW at 115 MHz). The
+again (the clock tree buffers rose from 15.05 mW in release 2.1 to 16.38 mW
+at 115 MHz). The
 power analysis evaluates an SRAM's conditional clock-pin energy as if its
 enables switched independently, which loses most accesses of the record
 banks. From the window's counted accesses and the kit's typical energies
@@ -139,15 +140,15 @@ Hot spots
 ---------
 
 Both nets are worst at the west edge of correlator segment 7, the
-farthest of the correlator's logic from the taps, as in release 2.1.
+farthest of the correlator's logic from the taps, as in release 2.2.
 
 ======= === ========= ============= ===================== ======
 Grade   Net Drop (mV) Place (µm)    Cells there           Margin
 ======= === ========= ============= ===================== ======
-115 MHz VSS 3.916     19.0, 1,357.0 fill beside segment 7 1.27%
-115 MHz VDD 3.338     18.2, 1,353.2 fill beside segment 7 1.32%
-130 MHz VSS 4.423     25.9, 1,357.0 fill beside segment 7 1.23%
-130 MHz VDD 3.771     22.5, 1,353.7 clock leaf buffer     1.29%
+115 MHz VSS 3.923     24.0, 1,417.5 fill beside segment 7 1.27%
+115 MHz VDD 3.329     25.0, 1,375.9 fill beside segment 7 1.32%
+130 MHz VSS 4.431     18.2, 1,380.0 segment 7 delay line  1.23%
+130 MHz VDD 3.761     25.0, 1,375.9 fill beside segment 7 1.29%
 ======= === ========= ============= ===================== ======
 
 The margin is the limit of 1.6% at the workload's power less the drop.
@@ -184,28 +185,29 @@ one:
 =========== ============ ========= ================ ==================== =====
 Layer       Limit        Worst     Current          Place (µm), net      Ratio
 =========== ============ ========= ================ ==================== =====
-Metal1      1 mA/µm      rail pin  0.134 mA, 0.185  171.8, 586.4, VSS    0.72
+Metal1      1 mA/µm      rail pin  0.181 mA, 0.26   213.0, 752.2, VSS    0.70
                                    µm wide
-Metal2      2 mA/µm      via stack 0.018 mA, 0.29   142.8, 782.5, VSS    0.03
+Metal2      2 mA/µm      via stack 0.021 mA, 0.29   172.8, 748.4, VDD    0.04
                                    µm wide
-Metal3      2 mA/µm      via stack 0.002 mA, 0.20   142.8, 782.5, VSS    0.004
+Metal3      2 mA/µm      via stack 0.002 mA, 0.20   172.8, 748.4, VDD    0.005
                                    µm wide
-Metal4      2 mA/µm      SRAM pin  0.365 mA, 2.81   1,673.1, 823.6, VDD  0.07
+Metal4      2 mA/µm      SRAM pin  0.363 mA, 2.81   1,673.1, 823.6, VDD  0.07
                                    µm wide
-Metal5      2 mA/µm      strap     0.668 mA, 2 µm   205.9, 780.6, VSS    0.17
+Metal5      2 mA/µm      strap     0.679 mA, 2 µm   205.9, 780.6, VSS    0.17
                                    wide
-TopMetal1   15 mA/µm     strap     4.55 mA, 5 µm    1,675.1, 747.7, VDD  0.06
+TopMetal1   15 mA/µm     strap     4.51 mA, 5 µm    1,675.1, 747.7, VDD  0.06
                                    wide
-TopMetal2   16 mA/µm     tap       28.6 mA, 10 µm   215.5 to 365.5, VSS  0.18
+TopMetal2   16 mA/µm     tap       27.8 mA, 10 µm   215.5 to 365.5, VSS  0.17
                                    wide
-Via1 to 4   0.4 mA/cut   array     0.0112 mA/cut    220.1, 767.3, VSS    0.03
+Via1 to 4   0.4 mA/cut   array     0.0108 mA/cut    1,195.1, 756.0, VDD  0.03
 TopVia1     1.4 mA/cut   array     0.089 mA/cut     220.1, 780.6, VSS    0.06
-TopVia2     10 mA/cut    array     0.761 mA/cut     1,615.1, 748.4, VDD  0.08
+TopVia2     10 mA/cut    array     0.758 mA/cut     1,615.1, 748.4, VDD  0.08
 =========== ============ ========= ================ ==================== =====
 
-The worst segment is a Metal1 rail beside the first VSS tap, where the
-event queue's clock-gate copies sit. The Metal4 figure is a signature
-memory array supply pin, which the searches load in nearly every cycle.
+The worst segment is a Metal1 rail segment near the first VSS tap that
+lies on the VSS pin of a spare NOR2 of cluster g01_05, so it is judged at
+the pin's width of 0.26 µm. The Metal4 figure is the
+array supply pin of record bank 0, word 3.
 The grid carries the workload at 1.25 times its power with more than a
 quarter of the limit in hand on every layer, so no strap or width was
 changed.

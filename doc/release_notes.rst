@@ -1,6 +1,49 @@
 Windhover-BHA releases
 ======================
 
+Release 2.3
+-----------
+
+Release 2.3 mends a fault in the exit cycle of a memory BIST run and makes
+the hand-off SDC files stand alone. The base layers are laid out again and
+signed off at both grades. The figures come from one ``make signoff`` in a
+fresh clone of commit eb4970e with an empty build folder
+(runs/36_clean_signoff.rst).
+
+=================================== ============= ============= ============== ==============
+Figure                              2.2, 115 MHz  2.3, 115 MHz  2.2, 130 MHz   2.3, 130 MHz
+=================================== ============= ============= ============== ==============
+worst setup slack                   +1.213 ns     +1.218 ns     +0.210 ns      +0.215 ns
+worst hold slack (fast)             +0.088 ns     +0.088 ns     +0.088 ns      +0.088 ns
+workload power                      83.56 mW      83.49 mW      94.29 mW       94.21 mW
+worst static drop at 1.25 times     0.408%        0.409%        0.461%         0.462%
+worst current density at 1.25 times 0.640         0.616         0.724          0.696
+=================================== ============= ============= ============== ==============
+
+What changed:
+
+* In release 2.2 a record that completed in the first clk_core cycle after
+  ``test_bist_done`` rose was lost, in neither bank nor DROPS, and a run
+  with five or more dwells could leave a signature of the run in the
+  history and fire the signature FIFO's assertion. ``bist_stop`` now falls
+  one edge after ``bist_clear``, and a record that BIST drops sends no
+  signature. Such a record is now dropped, counted in DROPS and reported by
+  a DROP event and IRQ_ST.DROP, and the history is empty after every run
+  (interface, section Memory BIST).
+* ID reads 0x57480011: base-layer revision 1, metal revision 1.
+* The testbench has a memory test exit test (``make bist-exit``, in ``make
+  test``), which fails on the RTL of release 2.2.
+
+For chip integration, the pins, the outline and the supply taps do not
+change, and the views are new. Each hand-off SDC names the register clock
+pin from which its port budgets count (``-reference_pin``), propagates the
+clocks itself, and reads without any file of the block's flow. The SDC
+files of release 2.2 source a helper of the block's flow and cannot be
+read at chip level: use those of release 2.3 (integration notes, section
+Port budgets). The clock tree's insertion at slow rose from 1.585 to
+1.658 ns (model: 1.358 to 1.526 ns), so balance the demodulator's tree
+against the new models.
+
 Release 2.2
 -----------
 

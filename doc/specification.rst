@@ -934,7 +934,7 @@ in the cell density under the straps, which placement caps at 38%.
 .. image:: spare_map.png
    :width: 70%
 
-The map shows the clusters of release 2.2 (red, cells drawn larger than
+The map shows the clusters of release 2.3 (red, cells drawn larger than
 they are), the revision ties (green) and the macros, north up. It is drawn
 from the final DEF by ``scripts/spare_picture.py``.
 
@@ -1076,8 +1076,8 @@ clocks      the spare flip-flops are clk_core sinks, in its insertion delay
 slack       the chain links through the spares are timed in shift mode,
             with hold at the fast corner
 power       the spare flip-flops' clock pins and every spare cell's leakage
-            count in the block's power (1.27 mW at 115 MHz and 1.43 mW at
-            130 MHz, 1.5%, in release 2.2)
+            count in the block's power (1.26 mW at 115 MHz and 1.43 mW at
+            130 MHz, 1.5%, in release 2.3, runs/36_clean_signoff)
 placement   fixed cells on the rows, like any other
 =========== ===============================================================
 

@@ -96,6 +96,14 @@ has no reference pin.
 ``make handoff-sdc-check HANDOFF_SDCS=FILE`` runs the same check on any
 file.
 
+``make handoff-sdc-compare`` times the paths from and to each group of
+ports at every corner, once with each hand-off SDC on the hand-off netlist
+and SPEF, and once with the block's own constraints on the final DEF, one
+corner a session as at sign-off. On the release 2.3 layout the worst
+slacks agree within 0.003 ns (runs/36_clean_signoff.rst). The small
+difference comes from the reference register, which the sign-off picks
+for the one corner that it has loaded.
+
 Parasitics
 ----------
 

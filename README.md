@@ -14,58 +14,58 @@ and a March memory BIST.
 
 ## Targets and results
 
-Every figure is that of release 2.2, one layout with spare cells and a
+Every figure is that of release 2.3, one layout with spare cells and a
 metal revision, signed off at 115 MHz by the configuration windhover_bha
 and at 130 MHz by windhover_bha_130, and comes from the clean run of
-[runs/32_clean_signoff.rst](runs/32_clean_signoff.rst) unless another
-record is named. That record also gives the figures of release 2.1 beside
+[runs/36_clean_signoff.rst](runs/36_clean_signoff.rst) unless another
+record is named. That record also gives the figures of release 2.2 beside
 them.
 
 | Target | Limit | 115 MHz grade | 130 MHz grade |
 |---|---|---|---|
-| clk_core at slow, 1.08 V, 125 C, 250 ps setup uncertainty, 5% OCV | slack >= 0 at 8.695 ns, and at 7.692 ns | +1.213 ns | +0.210 ns |
+| clk_core at slow, 1.08 V, 125 C, 250 ps setup uncertainty, 5% OCV | slack >= 0 at 8.695 ns, and at 7.692 ns | +1.218 ns | +0.215 ns |
 | hold, 50 ps uncertainty, every corner and mode | slack >= 0 | +0.088 ns (fast) | +0.088 ns (fast) |
 | pclk 50 MHz asynchronous, scan shift 25 MHz | met in func and shift | met | met |
 | I/O budgets: samples 3.5 ns in, events 4.3 ns out, APB 9 ns | as specified | met (sdc, slack) | met (sdc, slack) |
-| clk_core insertion delay, every corner (own check) | at most 3.0 ns | 1.585 ns (slow) | the same layout |
-| clk_core skew, every corner, macro clock pins included (own check) | at most 0.6 ns | 0.434 ns (slow) | the same layout |
-| static IR drop at 1.25 times the power-virus workload's power | at most 2% per rail | 0.408% (VSS), 0.348% (VDD), at 83.56 mW | 0.461% (VSS), 0.393% (VDD), at 94.29 mW |
-| grid current density at 1.25 times that power (own check) | technology LEF's DC average limits | at most 0.640 of the limit (Metal1) | at most 0.724 of the limit (Metal1) |
+| clk_core insertion delay, every corner (own check) | at most 3.0 ns | 1.658 ns (slow) | the same layout |
+| clk_core skew, every corner, macro clock pins included (own check) | at most 0.6 ns | 0.417 ns (slow) | the same layout |
+| static IR drop at 1.25 times the power-virus workload's power | at most 2% per rail | 0.409% (VSS), 0.347% (VDD), at 83.49 mW | 0.462% (VSS), 0.392% (VDD), at 94.21 mW |
+| grid current density at 1.25 times that power (own check) | technology LEF's DC average limits | at most 0.616 of the limit (Metal1) | at most 0.696 of the limit (Metal1) |
 | throughput, workload run | 115 Msym/s at 8.695 ns, 130 Msym/s at 7.692 ns | 115.01 Msym/s | 130.005 Msym/s |
 | last header symbol to its detection event | at most 12 cycles | 11 cycles | 11 cycles |
 | memory BIST on the final netlist | passes | passes | passes |
 | die area (locked goal) | at most 2,958,200 um2, the outline of release 1.0 | 2,899,157.18 um2 (1,936.80 x 1,496.88 um) | the same layout |
-| starting utilization, outline 1.3 : 1 | 52% | 51.97% (53.35% with the spare cells), core 1,916.64 x 1,474.20 um | the same layout |
+| starting utilization, outline 1.3 : 1 | 52% | 51.93% (53.31% with the spare cells), core 1,916.64 x 1,474.20 um | the same layout |
 | scan | eight chains shifted on the final netlist, with the capture step | passes | the same netlist |
-| size | about 32,000 cells | 35,164 synthesized (standard cells), 47,466 placed without fill, 2,644 of them spare cells and revision ties | the same layout |
-| spare cells for a metal ECO (own check) | a spare of each kind within the reach of every cell, twice the planned ECO at its registers | 122 clusters, at most 158 um from a cell (reach 180 um); the planned ECO's trial in metal alone passes ([runs/31](runs/31_eco_trial.rst)) | the same layout |
+| size | about 32,000 cells | 34,980 synthesized (standard cells), 47,416 placed without fill, 2,644 of them spare cells and revision ties | the same layout |
+| spare cells for a metal ECO (own check) | a spare of each kind within the reach of every cell, twice the planned ECO at its registers | 122 clusters, at most 158 um from a cell (reach 180 um); the planned ECO's trial in metal alone passed on the release 2.2 layout ([runs/31](runs/31_eco_trial.rst)) | the same layout |
 | `test_scan_out` in operation | 0 while `test_mode` is low | testbench check in every clk_core cycle on the RTL and the netlist | proved equal to the RTL's 0 with `test_mode` held low (110 of 110 outputs) |
 
 The worst setup path at 7.692 ns runs from the clock pin of record bank 0
-word 0's SRAM to its read register (6.779 ns from `A_CLK` to `A_DOUT[4]`),
-as in release 2.1 (bank 2, 6.749 ns), and the REF readback, timed in two
-cycles, has +6.097 ns over its two periods (`make ref-readback-slack`).
+word 0's SRAM to its read register (6.780 ns from `A_CLK` to `A_DOUT[0]`),
+as in release 2.2, and the REF readback, timed in two cycles, has
++6.733 ns over its two periods (`make ref-readback-slack`).
 
 ### Placed cells by origin
 
-| Origin | Release 1.0 | Release 1.1 and 1.2 | Release 1.3 | Release 2.0 and 2.1 | Release 2.2 |
-|---|---|---|---|---|---|
-| synthesized logic still in place | 37,360 | 34,788 | 34,788 | 34,617 | 34,870 |
-| tie cells, one for up to eight pins within 100 um | 851 | 964 | 964 | 931 | 948 |
-| port buffers | 188 | 188 | 188 | 188 | 188 |
-| planned trees of the scan enable, the reset and the gate enables | 1,187 | 2,221 | 2,221 | 2,426 | 2,651 |
-| design repair (slew, load, fanout) | 1,762 | 821 | 821 | 756 | 753 |
-| setup repair | 2,503 | 107 | 107 | 1,147 | 802 |
-| clock-gate copies | 1,062 | 1,886 | 1,886 | 2,162 | 2,201 |
-| clock tree buffers | 1,192 | 949 | 949 | 1,246 | 1,428 |
-| hold cells, most of them on paths into SRAM pins | 1,574 | 867 | 867 | 1,252 | 972 |
-| antenna diodes | 1 | 4 | 4 | 2 | 0 |
-| scan output gates and their `test_mode` buffer (release 1.3: the ECO's cells) | | | 9 | 9 | 9 |
-| spare flip-flops | | | | | 248 |
-| spare gates, delay cells and diodes | | | | | 1,886 |
-| spare cluster ties | | | | | 502 |
-| metal revision ties and their alternates | | | | | 8 |
-| placed cells without fill | 47,680 | 42,795 | 42,804 | 44,736 | 47,466 |
+| Origin | Release 1.0 | Release 1.1 and 1.2 | Release 1.3 | Release 2.0 and 2.1 | Release 2.2 | Release 2.3 |
+|---|---|---|---|---|---|---|
+| synthesized logic still in place | 37,360 | 34,788 | 34,788 | 34,617 | 34,870 | 34,450 |
+| tie cells, one for up to eight pins within 100 um | 851 | 964 | 964 | 931 | 948 | 953 |
+| port buffers | 188 | 188 | 188 | 188 | 188 | 188 |
+| planned trees of the scan enable, the reset and the gate enables | 1,187 | 2,221 | 2,221 | 2,426 | 2,651 | 2,614 |
+| design repair (slew, load, fanout) | 1,762 | 821 | 821 | 756 | 753 | 777 |
+| setup repair | 2,503 | 107 | 107 | 1,147 | 802 | 1,371 |
+| clock-gate copies | 1,062 | 1,886 | 1,886 | 2,162 | 2,201 | 2,176 |
+| clock tree buffers | 1,192 | 949 | 949 | 1,246 | 1,428 | 1,340 |
+| hold cells, most of them on paths into SRAM pins | 1,574 | 867 | 867 | 1,252 | 972 | 894 |
+| antenna diodes | 1 | 4 | 4 | 2 | 0 | 0 |
+| scan output gates and their `test_mode` buffer (release 1.3: the ECO's cells) | | | 9 | 9 | 9 | 9 |
+| spare flip-flops | | | | | 248 | 248 |
+| spare gates, delay cells and diodes | | | | | 1,886 | 1,886 |
+| spare cluster ties | | | | | 502 | 502 |
+| metal revision ties and their alternates | | | | | 8 | 8 |
+| placed cells without fill | 47,680 | 42,795 | 42,804 | 44,736 | 47,466 | 47,416 |
 
 `make cell-count` gives this table for the final layout, and
 `make area-breakdown` the synthesized cells and area by unit and by
@@ -330,6 +330,42 @@ configurations on the build of its clean run gave `SIGNOFF PASS windhover_bha: 3
 empty HOME passed in 867 s ([runs/33_release.rst](runs/33_release.rst)).
 The commits after it record these checks and name the release.
 
+Release 2.3 mends the exit cycle of a memory BIST run and makes the
+hand-off SDC files stand alone, on a new base layout. Its figures come
+from one `make signoff` in a fresh clone of commit eb4970e
+([runs/36_clean_signoff.rst](runs/36_clean_signoff.rst)). What changed:
+
+- `bist_stop` now falls one edge after `bist_clear`, and the logger sends
+  no signature for a record that BIST drops. A record that completes in
+  the first cycle after `test_bist_done` rises was written to the old bank
+  while the clear emptied it, and was neither kept nor counted; it is now
+  dropped, counted and reported like every record of the run. The search
+  unit no longer writes a signature of the run into the history in that
+  cycle, and its `fifo_room` assertion holds in every cycle. The
+  testbench's `bist_exit` test (`make bist-exit`, in `make test`) puts the
+  last boundary at each of the 60 offsets before the end of a run and runs
+  six dwells under the assertions; it fails on the RTL of release 2.2 and
+  passes now ([runs/34_bist_exit.rst](runs/34_bist_exit.rst)).
+- ID's base-layer revision is 1, so ID reads 0x57480011.
+- `make views` writes each hand-off SDC with the reference register of
+  every port budget written out as `-clock` and `-reference_pin`, and with
+  `set_propagated_clock`, and reads it back with the final netlist alone,
+  where the files of release 2.2 fail at their `source` line. `make
+  handoff-sdc-compare` finds the port path slacks under the hand-off files
+  within 0.003 ns of the block's own constraints at every corner
+  ([runs/35_handoff_sdc.rst](runs/35_handoff_sdc.rst)).
+- The DETECT interrupt ECO trial (`eco/`, with `eco/trial.mk` and
+  `signoff/windhover_bha_eco_trial.toml`) stays in the tree outside the
+  build and CI. It runs on the release 2.2 base: check out commit cd3d99a,
+  whose Makefile includes `eco/trial.mk`, build that base's final layout
+  (`make final`), then run `make eco-trial`.
+- `signoff/windhover_bha_eco2.limits.toml` and its 130 MHz twin, limits
+  for a DETECT interrupt ECO on the release 2.2 base, are held as locked;
+  no configuration reads them yet.
+
+Setup slack and power moved by less than 0.01 ns and 0.1 mW, and the worst
+current density fell to 0.696 of the limit at 130 MHz.
+
 ## Using it
 
 The repository needs the IHP SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`, the
@@ -345,7 +381,9 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks on the testbench at 115 MHz and its bench runs at 130 MHz, the
-bench on RTL copies with `test_scan_out` planted non-zero and on a
+testbench's memory test exit cases outside the sign-off's runs (`make
+bist-exit`: a boundary at each of the last 60 cycles of a run, and a run
+with six dwells under the assertions), the bench on RTL copies with `test_scan_out` planted non-zero and on a
 register map without REF_WAIT, each of which it must fail, the scan
 checker's own tests, the correlator's compare bench against its release 1.0
 form with the planted differences that it must report, the flow through
@@ -369,7 +407,11 @@ times the workload's power and the window activity), then
 activity and current density of the 130 MHz workload. Each `--record`
 writes the run's figures to runs/signoff.csv. `make views` writes the
 hand-off views (GDS, LEF, Liberty, netlist, SPEF, and the SDC of each
-grade) to `build/views`.
+grade and of scan shift) to `build/views`, and reads each SDC back with
+the final netlist alone, where it may source no file and must give every
+port a budget from a reference pin. `make handoff-sdc-compare` then times
+the port paths at every corner with each hand-off SDC beside the block's
+own constraints.
 
     make own-checks-fail equiv-130-fail ref-readback-slack
 
@@ -407,9 +449,10 @@ plants one fault for each own check (a moved macro, a moved pin, a skew
 limit below the measured skew, a tied scan input in the final netlist, the
 scan output gates on the scan enable, one gate moved off `test_mode` in the
 placed DEF, the gates bypassed, a register without reset in the RTL, a
-delay-line bit left out of the sign-off run's activity and a grid rail
-segment with four times its current) and fails if a check does not catch
-it ([runs/06_own_checks_fail.rst](runs/06_own_checks_fail.rst),
+delay-line bit left out of the sign-off run's activity, a grid rail
+segment with four times its current, five spare-cell faults and the
+functional constraints handed off as they stand) and fails if a check
+does not catch it ([runs/06_own_checks_fail.rst](runs/06_own_checks_fail.rst),
 [runs/23_gating_in_flow.rst](runs/23_gating_in_flow.rst)).
 
 ## Documents
@@ -422,30 +465,30 @@ it ([runs/06_own_checks_fail.rst](runs/06_own_checks_fail.rst),
   [doc/scan.rst](doc/scan.rst), [doc/views.rst](doc/views.rst)
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
 - [doc/ir_report.rst](doc/ir_report.rst): the static IR drop report
-- [doc/release_notes.rst](doc/release_notes.rst): releases 1.0 to 2.2
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.0 to 2.3
 - [doc/design_review.rst](doc/design_review.rst): the review table
 
 ## Status
 
-At commit 3fe0739 the design is signed off as release 2.2: one
+At commit eb4970e the design is signed off as release 2.3: one
 `make signoff` from a fresh clone gives SIGNOFF PASS for windhover_bha at
 115 MHz and for windhover_bha_130 at 130 MHz on the one layout, and every
-own check of both passes, the spare check among them
-([runs/32_clean_signoff.rst](runs/32_clean_signoff.rst)). Neither the bench
+own check of both passes
+([runs/36_clean_signoff.rst](runs/36_clean_signoff.rst)). Neither the bench
 nor the sign-off has a pending list: nothing that the sign-off command
 judges is open.
 
-Closed in release 2.2:
+Closed in release 2.3:
 
-- The base layout has spare cells within 180 µm of every cell and twice
-  the planned first ECO at its registers, and a metal revision, and a
-  trial shows the planned ECO fitting in metal alone.
-- The scan shift test's ones fill follows the chain lengths, and its
-  planted scan-enable case must show all eight ports.
+- A record whose dwell ends in the last cycles of a BIST run is either
+  written to the write bank or dropped, counted and reported, at every
+  offset, and the signature FIFO's assertion holds through a run's end.
+- The hand-off SDC files read without any file of the block's flow and give
+  every port budget from a named reference register.
 
 Open points, none of which the sign-off bars count as a failure:
 
-- The block has 35,164 synthesized and 47,466 placed cells (2,644
+- The block has 34,980 synthesized and 47,416 placed cells (2,644
   of them spare cells and revision ties) against the planned 32,000, and
   the correlator alone about 22,000 against 14,500 (`make
   area-breakdown`). The
@@ -500,17 +543,16 @@ Open points, none of which the sign-off bars count as a failure:
   placement only; repairs and the detailed placer may move cells back under
   a strap (29.3% cell density under the straps after placement, 47.4%
   elsewhere, `make strap-density`).
-- The global route of release 2.2 ends with 3 gcell edges one track over
-  the adjusted capacity, each under a TopMetal1 strap, where the router
-  stops because every such edge has free tracks; none is short of tracks,
-  and detailed routing leaves no violation. Release 2.1 ended with none.
-  A cap of 36%, a Metal2 reserve of 0.33 and a wider margin around the
-  straps each left one or two such edges
+- The global route of release 2.3 ends with 1 gcell edge one track over
+  the adjusted capacity (3 in release 2.2), where the router stops because
+  the edge has free tracks; it is short of none, and detailed routing
+  leaves no violation. Release 2.1 ended with none. A cap of 36%, a Metal2
+  reserve of 0.33 and a wider margin around the straps each left one or
+  two such edges on the release 2.2 layout
   ([runs/30_spare_cells.rst](runs/30_spare_cells.rst)).
-- The spare flip-flops' clock pins take 1.27 mW at 115 MHz and 1.43 mW at
+- The spare flip-flops' clock pins take 1.26 mW at 115 MHz and 1.43 mW at
   130 MHz (1.5% of the block), more than the plan's estimate of well under
-  1 mW, and the worst grid current density rose to 0.724 of the limit at
-  130 MHz.
+  1 mW.
 - The ECO trial counts 4 cells added where the DEF and the netlists differ
   only in the two renamed spare flip-flops, at the same master and place;
   what the other two are was not found. Its bench, gate simulation, power
@@ -518,9 +560,20 @@ Open points, none of which the sign-off bars count as a failure:
   the new bits.
 - The trial's ECO script finds the nets of the change by tracing the
   cones of the existing interrupt bits in the routed database; it was run
-  on the release 2.2 layout only. The 130 MHz sign-off's electrical check
-  of an earlier layout of this release failed once by 2.6 fF on the buffer
-  of `test_scan_in[3]` (300 fF limit); the released layout passes it.
+  on the release 2.2 layout only, and it was not run on the release 2.3
+  layout, whose RTL its patch no longer fits (the base-layer revision
+  line). The 130 MHz sign-off's electrical check of an earlier layout of
+  release 2.2 failed once by 2.6 fF on the buffer of `test_scan_in[3]`
+  (300 fF limit); the released layouts pass it.
+- The memory test exit cases (`make bist-exit`) run at 115 MHz only, and
+  outside the sign-off's bench, so its coverage and mutants do not count
+  them. The bench's model cannot tell on which side of a run's start a
+  record that completes just after `bist_stop` rises lands, and no test
+  puts a boundary there.
+- A FLUSH that reaches the core during a BIST run sets FLUSH_PENDING, and
+  the run's end clears it with the banks; the interface document does not
+  say so, and the bench's model keeps it pending. No test issues a FLUSH
+  during a run.
 - The two last correlator changes of release 1.1 (counts in the segments,
   narrower squares) rest on the compare testbench, because the equivalence
   checker did not decide them in 900 s. The search unit and the register
@@ -534,7 +587,7 @@ Open points, none of which the sign-off bars count as a failure:
   not judged, and via currents are shared evenly over each array.
 - The DRC ran without the density rules; the SRAM macros are black boxes to
   DRC and LVS.
-- The rtl check rests on random cycles for 386 to 388 of about 23,300
+- The rtl check rests on random cycles for 384 of about 23,300
   compare points in the correlator segments.
 - The Liberty models of the hand-off views leave out the crossing bounds,
   and one model for each corner serves both grades; the grade's SDC carries
