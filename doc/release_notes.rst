@@ -38,7 +38,7 @@ For chip integration, the pins, the outline and the supply taps do not
 change, and the views are new. Each hand-off SDC names the register clock
 pin from which its port budgets count (``-reference_pin``), propagates the
 clocks itself, and reads without any file of the block's flow. The SDC
-files of release 2.2 source a helper of the block's flow and cannot be
+files of release 2.2 source a file of the sign-off command and cannot be
 read at chip level: use those of release 2.3 (integration notes, section
 Port budgets). The clock tree's insertion at slow rose from 1.585 to
 1.658 ns (model: 1.358 to 1.526 ns), so balance the demodulator's tree

@@ -52,8 +52,8 @@ foreach {line name clock} $references {
 }
 set text [string map $replacements $text]
 
-# Drop the sign-off helper. With the tree built it also propagates every
-# clock, so the hand-off says that itself.
+# Drop the sign-off command's procedures. With the tree built they also
+# propagate every clock, so the hand-off says that itself.
 set text [regsub -all -line {^source .*sdc\.tcl\n} $text {}]
 append text "\n# clocks through the block's own tree, as at sign-off\nset_propagated_clock \[all_clocks\]\n"
 foreach word {at_mean_arrival mean_clock_arrival source} {

@@ -185,7 +185,7 @@ $(VIEW_DIR)/$(TOP)_spares.csv: $(LAYOUT_DIR)/6_final.def scripts/spare_map.py
 
 # Hand-off constraints of each mode and grade: the mode's SDC with every
 # clock reference written out for the final layout, so that chip
-# integration reads it without the block's own helper
+# integration reads it without the sign-off command's procedures
 HANDOFF_SCRIPT := flow/handoff_sdc.tcl
 
 $(VIEW_DIR)/handoff.sha256: $(LAYOUT_DIR)/6_final.odb FORCE

@@ -82,5 +82,7 @@ The bench's reference model takes the outcome of the last record of a run
 from what the bench reads back, because the specification leaves it to the
 record's completion cycle, which the model does not follow. Every other
 record of the run must be in DROPS. The sign-off bench (twelve runs) and
-``make bist-faults`` pass on the fixed RTL. The two cases ran at 115 MHz
-only.
+``make bist-faults`` pass on the fixed RTL. ``make bist-exit`` runs the two
+cases at 115 MHz. Run by hand with ``+period_ns=7.692`` in the clone of the
+release's clean run (runs/36_clean_signoff.rst), both passed as well, with
+the same outcome for every offset (written 1 to 46, dropped 47 to 60).

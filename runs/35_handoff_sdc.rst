@@ -4,7 +4,7 @@ Hand-off SDC files that read alone
 ``make views`` used to copy ``constraints/func.sdc`` behind the grade's
 ``set CLK_CORE_PERIOD`` into ``func_115.sdc`` and ``func_130.sdc``, and
 ``constraints/shift.sdc`` unchanged into ``shift.sdc``. Both source the
-sign-off command's SDC helper and take every port budget from its procedure
+sign-off command's SDC procedures and take every port budget from
 ``at_mean_arrival``, which chip integration does not have. Its STA or P&R
 session stops at the source line, and without that line every
 ``set_input_delay`` and ``set_output_delay`` fails, so the block would have
@@ -16,14 +16,14 @@ Fix
 ``make views`` now writes each hand-off SDC with ``flow/handoff_sdc.tcl``.
 In one session with the final database, all three corners and the three
 SPEF files of the views, it reads the mode's constraints as the sign-off
-does (tree built, helper sourced), asks the helper for each clock's
-reference, and writes the constraints with every ``{*}$core_clock`` and
+does (tree built, the procedures sourced), asks ``at_mean_arrival`` for
+each clock's reference, and writes the constraints with every ``{*}$core_clock`` and
 ``{*}$apb_clock`` replaced by plain words, for example::
 
     set_input_delay -clock clk_core -reference_pin [get_pins {u_correlator.g_segment\[1\].u_segment.tap_q\[8\]\[1\]$_DFF_P_/CLK}] -max 3.5 [get_ports s_axis_*]
 
-The source line is dropped. Because the helper also propagates every clock
-once the tree is built, each file ends with ``set_propagated_clock
+The source line is dropped. Because the procedures also propagate every
+clock once the tree is built, each file ends with ``set_propagated_clock
 [all_clocks]``. Everything else, comments included, stays as written.
 
 ``make views`` then reads each file back (``make handoff-sdc-check``,
@@ -65,7 +65,7 @@ Same budgets as the block's own constraints
 
 ``make handoff-sdc-compare`` times the port paths with each hand-off SDC on
 the hand-off netlist and SPEF, and with the block's own constraints and the
-helper on the final DEF, one corner a session as at sign-off, and lists the
+sign-off command's procedures on the final DEF, one corner a session as at sign-off, and lists the
 worst setup and hold slack of the paths from or to each port group. On the
 same layout, the largest difference over the two functional grades and
 shift at all three corners was 0.002 ns, for example::

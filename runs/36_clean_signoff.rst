@@ -125,4 +125,5 @@ Cells by origin (``make cell-count``)::
     placed cells without fill                              47416
 
 Not run here: the ECO trial, whose scripts run on the release 2.2 base at
-commit cd3d99a; the memory test exit cases at 130 MHz.
+commit cd3d99a. The memory test exit cases ran at 130 MHz by hand in the
+same clone (runs/34_bist_exit.rst).

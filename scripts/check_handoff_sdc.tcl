@@ -29,7 +29,7 @@ read_verilog $netlist
 link_design $top_module
 
 # Refuse every file that the constraints source, because chip integration
-# has no helper of the block's own flow
+# has no file of the block's own flow
 rename ::source ::handoff_check_source
 proc ::source {args} {
   set path [file normalize [lindex $args end]]

@@ -356,7 +356,7 @@ class Netlist:
         return reached
 
 
-# Placement helpers
+# Placement functions
 
 def centre(component, masters):
     width, height = masters[component["master"]]["size"]

@@ -28,7 +28,8 @@ foreach master $macro_masters {
   read_liberty [file join $kit_dir sg13g2_sram lib ${master}_[string map {m40C m55C} $corner].lib]
 }
 
-# The block with its helper, or the hand-off netlist with its SDC alone
+# The block with the sign-off command's procedures, or the hand-off netlist
+# with its SDC alone
 if {$::env(SIDE) eq "block"} {
   read_def $::env(DEF)
   read_spef $::env(SPEF)

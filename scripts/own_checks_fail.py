@@ -663,7 +663,7 @@ def run_checks():
                      r"^revision ties: FAIL"])
 
     # Functional constraints handed off as they stand, behind the grade's
-    # period: they source the block's helper for every budget
+    # period: they source the sign-off command's procedures for every budget
     if "handoff-sdc" in chosen:
         bad_sdc = out / "func_115_as_written.sdc"
         bad_sdc.write_text(f"set CLK_CORE_PERIOD {HANDOFF_PERIOD_NS}\n\n" + (ROOT / "constraints/func.sdc").read_text())

@@ -191,7 +191,7 @@ module detector_tb;
     end
   end
 
-  // Scenario helpers
+  // Scenario tasks
 
   int marks_before;
 

@@ -565,9 +565,10 @@ Open points, none of which the sign-off bars count as a failure:
   line). The 130 MHz sign-off's electrical check of an earlier layout of
   release 2.2 failed once by 2.6 fF on the buffer of `test_scan_in[3]`
   (300 fF limit); the released layouts pass it.
-- The memory test exit cases (`make bist-exit`) run at 115 MHz only, and
+- The memory test exit cases (`make bist-exit`) run at 115 MHz, and
   outside the sign-off's bench, so its coverage and mutants do not count
-  them. The bench's model cannot tell on which side of a run's start a
+  them; at 130 MHz they were run once by hand
+  ([runs/34_bist_exit.rst](runs/34_bist_exit.rst)). The bench's model cannot tell on which side of a run's start a
   record that completes just after `bist_stop` rises lands, and no test
   puts a boundary there.
 - A FLUSH that reaches the core during a BIST run sets FLUSH_PENDING, and
