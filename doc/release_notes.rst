@@ -8,7 +8,12 @@ Release 2.3 mends a fault in the exit cycle of a memory BIST run and makes
 the hand-off SDC files stand alone. The base layers are laid out again and
 signed off at both grades. The figures come from one ``make signoff`` in a
 fresh clone of commit eb4970e with an empty build folder
-(runs/36_clean_signoff.rst).
+(runs/36_clean_signoff.rst). The release commit, 634576a, adds documents,
+run records and comments to that commit, and ``signoff run --release`` on
+the clean
+run's build gave ``SIGNOFF PASS windhover_bha: 30 passed`` and
+``SIGNOFF PASS windhover_bha_130: 30 passed`` with nothing open
+(runs/37_release.rst).
 
 =================================== ============= ============= ============== ==============
 Figure                              2.2, 115 MHz  2.3, 115 MHz  2.2, 130 MHz   2.3, 130 MHz

@@ -34,3 +34,5 @@ release-2.2-115,33_release,release,1.213,0.000,0.088,3,0,933527,47466
 release-2.2-130,33_release,release,0.210,0.000,0.088,3,0,933527,47466
 clean-signoff-2.3-115,36_clean_signoff,signoff,1.218,0.000,0.088,1,0,931680,47416
 clean-signoff-2.3-130,36_clean_signoff,signoff,0.215,0.000,0.088,1,0,931680,47416
+release-2.3-115,37_release,release,1.218,0.000,0.088,1,0,931680,47416
+release-2.3-130,37_release,release,0.215,0.000,0.088,1,0,931680,47416

@@ -89,6 +89,7 @@ A release is named by its commit. The repository carries no release tags.
 | 2.0 | 454d22c | `make signoff` on a fresh clone of 6a0bba8 ([runs/25](runs/25_clean_signoff.rst)) | `SIGNOFF PASS windhover_bha: 30 passed` and `SIGNOFF PASS windhover_bha_130: 30 passed` ([runs/26](runs/26_release.rst)) |
 | 2.1 | 4ee976a | `make signoff` on a fresh clone of db95d41 ([runs/28](runs/28_clean_signoff.rst)); the layout of release 2.0 | `SIGNOFF PASS windhover_bha: 30 passed` and `SIGNOFF PASS windhover_bha_130: 30 passed` ([runs/29](runs/29_release.rst)) |
 | 2.2 | cd3d99a | `make signoff` on a fresh clone of 3fe0739 ([runs/32](runs/32_clean_signoff.rst)) | `SIGNOFF PASS windhover_bha: 30 passed` and `SIGNOFF PASS windhover_bha_130: 30 passed` ([runs/33](runs/33_release.rst)) |
+| 2.3 | 634576a | `make signoff` on a fresh clone of eb4970e ([runs/36](runs/36_clean_signoff.rst)) | `SIGNOFF PASS windhover_bha: 30 passed` and `SIGNOFF PASS windhover_bha_130: 30 passed` ([runs/37](runs/37_release.rst)) |
 
 To rebuild a release, clone the repository, check out its commit, make
 `build/` empty (or a link to an empty folder) and run `make signoff`, then
@@ -365,6 +366,12 @@ from one `make signoff` in a fresh clone of commit eb4970e
 
 Setup slack and power moved by less than 0.01 ns and 0.1 mW, and the worst
 current density fell to 0.696 of the limit at 130 MHz.
+
+Release 2.3 is commit 634576a. `signoff run --release` of both
+configurations on the build of its clean run gave `SIGNOFF PASS windhover_bha: 30 passed` and
+`SIGNOFF PASS windhover_bha_130: 30 passed` with nothing open, and `.ci/run` from a fresh clone with an
+empty HOME passed in 996 s ([runs/37_release.rst](runs/37_release.rst)).
+The commits after it record these checks and name the release.
 
 ## Using it
 
