@@ -283,13 +283,15 @@ chain's last flop, in the capture cycle as well, so the tester can strobe
 it with ``test_scan_en`` low. Keep ``test_mode`` high for the whole test.
 
 The memory BIST can be started from the test port without APB. Raise
-``test_bist_start`` and hold it until ``test_bist_done`` falls, which marks
-the start of the run. The run ends when ``test_bist_done`` rises, and
-``test_bist_fail`` then holds its result. With BISTCFG at its reset value
-a run takes 34,816 clk_core cycles plus a few for entry and exit (about
-303 µs), and each further unit of BISTCFG adds 2,048 cycles. A pin that is
-held high through a core reset starts no run, so lower it and raise it
-again after the reset. The run destroys every memory's contents.
+``test_bist_start`` and hold it high for at least two clk_core cycles, and
+keep it low for at least two clk_core cycles before the next rise. A rise
+during a run is ignored. ``test_bist_done`` falls when the run starts,
+unless it is still low from a core reset, and rises when the run ends.
+``test_bist_fail`` then holds the run's result. With BISTCFG at its reset
+value a run takes 34,816 clk_core cycles plus a few for entry and exit
+(about 303 µs), and each further unit of BISTCFG adds 2,048 cycles. A pin
+that is held high through a core reset starts no run, so lower it and
+raise it again after the reset. The run destroys every memory's contents.
 
 Hand-off views
 --------------
@@ -368,13 +370,17 @@ At start-up software must:
 #. Set CTRL.ENABLE and CTRL.CORR_ENABLE. Detection starts 270 symbols after
    the later of the last REF write and the rise of CORR_ENABLE.
 
-Records are handed over by bank. On IRQ_ST.BANK_READY, read RDCOUNT
-records from the record window, write COMMAND.RELEASE, and clear the
-interrupt bit by writing 1 to it. The next bank can be ready as soon as
-512 more dwells have closed, which at the minimum dwell of 320 symbols is
-1.42 ms. A bank that is not released by then causes dropped records, each
-counted in DROPS and reported by a DROP event and IRQ_ST.DROP. Write
-COMMAND.FLUSH to hand over a bank that is not yet full.
+Records are handed over by bank. On IRQ_ST.BANK_READY, clear the
+interrupt bit by writing 1 to it, read RDCOUNT records from the record
+window, and then write COMMAND.RELEASE. Keep this order. When the write
+bank is full or a flush is pending, the release swaps the banks in the
+next cycle and sets BANK_READY again, and a clear written after the
+release would remove that notice. No swap can happen while the bank is
+held, so the clear that comes first loses none. The next bank can be ready
+as soon as 512 more dwells have closed, which at the minimum dwell of 320
+symbols is 1.42 ms. A bank that is not released by then causes dropped
+records, each counted in DROPS and reported by a DROP event and
+IRQ_ST.DROP. Write COMMAND.FLUSH to hand over a bank that is not yet full.
 
 To find the hopping period, write COMMAND.SEARCH_START and wait for
 IRQ_ST.SEARCH_DONE. RESULT then holds the period, and the schedule window

@@ -92,9 +92,16 @@ partial event. Samples that arrive while the core is in reset, and in the
 first three clk_core cycles after the release, are ignored.
 
 An APB transfer that needs the core while the core is in reset ends with
-``apb_pslverr`` high. A transfer that is in progress when ``rst_core_n``
-asserts ends with ``apb_pslverr`` high too. A write that is cut in this way
-has taken effect once or not at all. A read that is cut returns no data.
+``apb_pslverr`` high. The core enters reset at the third clk_core edge
+after ``rst_core_n`` falls. A transfer in progress at that edge ends
+normally, with read data from before the reset, if the pclk side sampled
+its answer before that edge. Its ``apb_pready`` then rises no later than
+the second pclk edge after that clk_core edge. Every other transfer in
+progress ends with ``apb_pslverr`` high, and ``apb_pready`` rises at the
+third pclk edge after it. Either way ``apb_pready`` rises within 3 clk_core
+and 3 pclk cycles of the assertion. A write that ends with the error has
+taken effect once or not at all, and a read that ends with it returns no
+data.
 
 A reset of the APB side alone leaves the core running. An access that the
 core had not yet started is dropped, and one that it had started completes
@@ -112,6 +119,13 @@ answer crosses back. Reads of the signature and schedule windows can wait
 up to one search pass (about 10 µs) while a search is running. Every
 register is in the clk_core domain, so it keeps its value over a reset of
 the APB side.
+
+A register write takes effect in the core at the fourth clk_core edge after
+the pclk edge that samples the setup phase, or later when the transfer
+closely follows another one, and ``apb_pready`` rises at the third or
+fourth pclk edge after it. A REF word is stored one clk_core edge later.
+Because the clocks are asynchronous, the symbol at which a write takes
+effect is free within the transfer.
 
 ``apb_pslverr`` is high in the last cycle of a transfer when the address is
 not mapped, when a memory window is read during a BIST run, or when the core
@@ -160,14 +174,21 @@ Address         Name    Access Fields
                                [22:19] FIRST_MACRO, [30] DONE, [31] BUSY
 0x0100 - 0x0140 REF     RW     reference words 0 to 16, see `Reference`_
 0x4000 - 0x5FFC RECORDS RO     record window: 0x4000 + 16·record + 4·word
-0x8000 - 0x87FC SIGS    RO     signature window: 0x8000 + 4·slot, [15:0]
+0x8000 - 0x87FC SIGS    RO     signature window: 0x8000 + 4·slot, [15:0]. The first
+                               signature after a core reset or a BIST run goes to slot 0
 0x8800 - 0x8FFC SCHED   RO     schedule window: 0x8800 + 4·slot, [15:0]
 =============== ======= ====== =========================================================
 
-Every other address answers with ``apb_pslverr``. Writing 1 to a COMMAND
-bit starts its action in the core, and writing 0 does nothing. Macro indices
-in BISTST are 0 to 3 for bank 0 words 0 to 3, 4 to 7 for bank 1 words 0 to
-3, 8 for the signature history and 9 for the schedule.
+Every other address answers with ``apb_pslverr``. Bits that the map does
+not list read as 0, and writes to them are ignored. Writing 1 to a COMMAND
+bit starts its action in the core, and writing 0 does nothing. Macro
+indices in BISTST are 0 to 3 for bank 0 words 0 to 3, 4 to 7 for bank 1
+words 0 to 3, 8 for the signature history and 9 for the schedule.
+
+STATUS.READ_BANK reads 1 after a core reset and after a BIST run. SRCHCFG
+must not be written while STATUS.SEARCH_BUSY is 1. The search reads it
+during its passes, so a write during a search can give the smallest
+qualifying period under neither setting.
 
 Operation
 ~~~~~~~~~
@@ -206,34 +227,41 @@ Period search
 ~~~~~~~~~~~~~
 
 COMMAND.SEARCH_START starts a search over the signature history unless one
-is running. When it ends, RESULT holds the smallest qualifying period (or
-FOUND = 0), the schedule window holds that period's newest signatures,
-oldest first, a PERIOD or NO_PERIOD event is sent, and IRQ_ST.SEARCH_DONE is
-set. STATUS.SCHEDULE_VALID is set only after a search that found a period.
+is running, and clears RESULT and STATUS.SCHEDULE_VALID. When the search
+ends, RESULT.DONE is set and RESULT holds the smallest qualifying period
+(or FOUND = 0, with PERIOD 0), the schedule window holds that period's
+newest signatures, oldest first, a PERIOD or NO_PERIOD event is sent, and
+IRQ_ST.SEARCH_DONE is set. STATUS.SCHEDULE_VALID is set only after a search
+that found a period. A search that a BIST run abandons leaves RESULT at 0.
 
 Memory BIST
 ~~~~~~~~~~~
 
 COMMAND.BIST_START or a rising edge of ``test_bist_start`` starts a BIST run
 unless one is running. The run stops logging and the search, tests all ten
-memories and destroys their contents. At the end both banks are empty, the
-signature history is empty, the schedule is invalid, STATUS.CONTENTS_LOST is
-set (COMMAND.CLEAR_LOST clears it), every record that completed during the
-run is counted in DROPS, and IRQ_ST.BIST_DONE is set. ``test_bist_done`` falls when
-a run starts and rises when it ends. ``test_bist_fail`` holds the result of
-the last run. A search that was running when BIST started is abandoned with
-no result and no event.
+memories and destroys their contents. At the end both banks are empty
+(READ_HELD, FLUSH_PENDING, RDCOUNT and WRCOUNT are 0), the signature
+history is empty, the schedule is invalid, STATUS.CONTENTS_LOST is set
+(COMMAND.CLEAR_LOST clears it), and IRQ_ST.BIST_DONE is set. The banks
+never swap during a run, so RELEASE and FLUSH written during it have no
+lasting effect. STATUS.BIST_BUSY rises and ``test_bist_done`` falls when a
+run starts, and both change back when it ends. ``test_bist_done`` is also
+low from a core reset until the first run ends. ``test_bist_fail`` holds
+the result of the last run. A search that was running when BIST started is
+abandoned with no result and no event.
 
-For logging and the search, the run lasts up to and including the first
-clk_core cycle after ``test_bist_done`` rises. A record that completes in
-that cycle or earlier is dropped like any record of the run (DROPS, a DROP
-event and IRQ_ST.DROP), and its signature does not reach the history. A
-record that completes later is written to the empty write bank, and its
-signature to the first slot of the history. A record completes up to 200
-cycles after its dwell's boundary, so the record of a dwell that ends in
-the last cycles of a run can take either way. A record window or signature
-window read that arrives in that cycle waits one cycle, and a
-SEARCH_START that reaches the core in that cycle is ignored.
+For logging and the search, the run lasts from the clk_core edge at which
+STATUS.BIST_BUSY rises up to and including the first clk_core cycle after
+``test_bist_done`` rises (the exit cycle). Whether a record is dropped depends on the cycle
+in which it completes, up to 200 cycles after its dwell's boundary. A
+record that completes during the run, its exit cycle included, is dropped
+as when both banks are held: it is counted in DROPS, a DROP event is sent
+and IRQ_ST.DROP is set. Its signature is discarded. A dwell that ended
+before the run and whose record completes during it is dropped in the same
+way. A record that completes after the run is written to the empty write
+bank and its signature to the empty history, even when its dwell ended
+during the run. A record window or signature window read that arrives in
+the exit cycle waits one cycle.
 
 Where two requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -252,9 +280,17 @@ Signature or schedule window read during         The read waits until the curren
 a search
 Two writes to one register                       Each APB transfer completes before the next one starts, so
                                                  the later one wins.
-REF write while the correlator runs              Detection is held off for the next 270 symbols.
-THRESH write while the correlator runs           The new threshold applies from the next symbol.
+REF write while the correlator runs              Up to eight symbols registered before the word is stored,
+                                                 whose metrics are still being computed, are discarded,
+                                                 since their sums would mix two references. Detection is
+                                                 then held off until 270 more symbols have entered.
+THRESH write, or a change of CTRL.CORR_ENABLE,   The new value decides every symbol that has not reached
+while the correlator runs                        the threshold compare, including up to eight symbols
+                                                 registered before the write takes effect. The dwell peak
+                                                 takes CORR_ENABLE one edge earlier, so up to seven.
 SEARCH_START during a search                     Ignored.
+SEARCH_START during a BIST run, its exit cycle   Ignored.
+included
 BIST_START from APB and test_bist_start          One run starts; a request during a run is ignored.
 together
 BIST start during a search                       The search is abandoned with no result and no event.
@@ -290,7 +326,8 @@ DETECT event sent for the previous 269 symbols. A later DETECT event
 therefore replaces any earlier one in that window: it marks a stronger
 match of the same header. DETECT events leave at most 12 cycles after the
 last header symbol is sampled, and take the bus ahead of every other event.
-The other events wait in an eight-entry queue.
+The other events wait in an eight-entry queue. IRQ_ST.EVT_OVERFLOW is set
+when an event is lost.
 
 Records
 -------

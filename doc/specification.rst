@@ -267,24 +267,35 @@ than the metric of the last one that was. The event is launched on
 ``evt_valid`` at the eleventh clk_core edge after the edge that registers
 symbol ``t`` at the west pins.
 
+THRESH and CORR_ENABLE are applied at the threshold compare, edge 9 of the
+latency table below. A new value therefore also decides the symbols that
+are in edges 1 to 8 at the clk_core edge at which it takes effect, up to
+eight symbols registered before it. A REF write clears the qualification of
+the symbols in edges 1 to 8 at the edge that stores the word, since their
+sums would mix two references, and restarts the fill count.
+
 Peak and frequency
 ~~~~~~~~~~~~~~~~~~
 
 Within each dwell the correlator keeps the largest metric (the first one on
 a tie) among the symbols whose metric was computed while it was enabled and
-filled, with that symbol's timestamp and its ten values ``z[k]``. When the
+filled, with that symbol's timestamp and its ten values ``z[k]``. The peak
+tracker applies CORR_ENABLE at edge 8 of the latency table, one edge ahead
+of the compare, so a change decides the symbols in edges 1 to 7. When the
 dwell closes, these are copied to a working set, the next dwell starts from
 an empty peak, and the frequency of the copy is estimated:
 
 ``w = Σ z[k]·conj(z[k−1])`` for k = 1 to 9,
 
-``peak_freq = round(angle(w) · 32768 / π)``, a signed 16-bit value, with
-``peak_freq = 0`` for ``w = 0``. The hardware computes the products on one
-real multiplier and the angle with a shift-and-add CORDIC, and must be
-within ±4 of the exact value. The record then takes the metric, the index
-``peak_time − dwell_start`` (saturating at 24 bits) and the frequency. A
-dwell without a peak has metric 0, index 0 and frequency 0, and its header
-flag is set only if a DETECT event was sent for one of its symbols.
+``peak_freq = round(angle(w) · 32768 / π)`` modulo 2\ :sup:`16`, a signed
+16-bit value, with ``peak_freq = 0`` for ``w = 0``. An angle of π (32,768)
+therefore reads as 0x8000. The hardware computes the products on one real
+multiplier and the angle with a shift-and-add CORDIC, and must be within
+±4 of the exact value, a tolerance that wraps modulo 2\ :sup:`16` too.
+The record then takes the metric, the index ``peak_time − dwell_start``
+(saturating at 24 bits) and the frequency. A dwell without a peak has
+metric 0, index 0 and frequency 0, and its header flag is set only if a
+DETECT event was sent for one of its symbols.
 
 Detection latency
 ~~~~~~~~~~~~~~~~~
@@ -318,7 +329,8 @@ History
 Every closed dwell writes its signature into a ring of 512 slots in the
 signature memory. ``wp`` is the slot of the next write and ``N`` the number
 of valid entries (up to 512). The entry of age ``a`` (0 the newest) is in
-slot ``(wp − 1 − a) mod 512``.
+slot ``(wp − 1 − a) mod 512``. ``wp`` is 0 after a core reset and after a
+BIST run, so the first signature goes to slot 0.
 
 Pairs and lanes
 ~~~~~~~~~~~~~~~
@@ -620,7 +632,8 @@ each data background ``D`` of 0x00000000, 0x55555555, 0x33333333,
 
 with ⇑ from address 0 to 511 and ⇓ from 511 to 0. A retention test follows:
 ``⇑(w 0x00000000)``, a pause, ``⇑(r 0x00000000, w 0xFFFFFFFF)``, a pause,
-``⇑(r 0xFFFFFFFF)``. The pause is BISTCFG × 1,024 cycles.
+``⇑(r 0xFFFFFFFF)``. Each pause is BISTCFG × 1,024 cycles, with BISTCFG as
+it stands when the pause starts.
 
 The six March C- elements are called M0 to M5 below, in the order written
 above. Each element applies its operations at one address before it moves
@@ -657,12 +670,12 @@ this order:
 #. Lower ``bist_en``, then leave one idle cycle.
 #. Pulse ``bist_clear`` with ``bist_stop`` still high, and lower
    ``bist_stop`` on the next edge. Both banks, the signature FIFO and the
-   signature history are empty, the schedule is invalid,
-   STATUS.CONTENTS_LOST is set, and the dwells that ended during the run
-   are added to DROPS. Because ``bist_stop`` is still high in the cycle in
-   which ``bist_clear`` empties the units, a record that completes in that
-   cycle is dropped and counted, and no access or FIFO write can land in a
-   unit that is being cleared.
+   signature history are empty, the schedule is invalid, and
+   STATUS.CONTENTS_LOST is set. Because ``bist_stop`` is still high in the
+   cycle in which ``bist_clear`` empties the units, a record that completes
+   in that cycle is dropped like every record that completed during the run
+   (Windhover-BHA interface, section Memory BIST), and no access or FIFO
+   write can land in a unit that is being cleared.
 
 On the edge that raises ``bist_clear``, the results are latched in BISTST,
 ``test_bist_done`` rises, ``test_bist_fail`` shows whether any macro

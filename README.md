@@ -578,10 +578,20 @@ Open points, none of which the sign-off bars count as a failure:
   ([runs/34_bist_exit.rst](runs/34_bist_exit.rst)). The bench's model cannot tell on which side of a run's start a
   record that completes just after `bist_stop` rises lands, and no test
   puts a boundary there.
-- A FLUSH that reaches the core during a BIST run sets FLUSH_PENDING, and
-  the run's end clears it with the banks; the interface document does not
-  say so, and the bench's model keeps it pending. No test issues a FLUSH
-  during a run.
+- A FLUSH that reaches the core during a BIST run has no lasting effect,
+  as the interface document states (the run's end clears FLUSH_PENDING
+  with the banks). The bench's model keeps such a FLUSH pending, and no
+  test issues one during a run.
+- Several rules of the interface document rest on reading the RTL and
+  are tested by no bench: the symbols in flight that a THRESH, CTRL or
+  REF write decides or discards, the order of the bank handler, the
+  pulse widths on `test_bist_start`, and RESULT, READ_BANK and the slot of
+  the first signature after a BIST run, which the bench's model learns
+  from the design instead of predicting. The window of a transfer cut by the core reset (normal end up to
+  the second pclk edge after the core enters reset, else an error at the
+  third) and the clk_core edge at which a write takes effect were also
+  seen in one simulation run by hand at 115 MHz (260 reset offsets, 36
+  writes), which is not kept as a test.
 - The two last correlator changes of release 1.1 (counts in the segments,
   narrower squares) rest on the compare testbench, because the equivalence
   checker did not decide them in 900 s. The search unit and the register
