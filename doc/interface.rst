@@ -123,9 +123,10 @@ the APB side.
 A register write takes effect in the core at the fourth clk_core edge after
 the pclk edge that samples the setup phase, or later when the transfer
 closely follows another one, and ``apb_pready`` rises at the third or
-fourth pclk edge after it. A REF word is stored one clk_core edge later.
-Because the clocks are asynchronous, the symbol at which a write takes
-effect is free within the transfer.
+fourth pclk edge after it. A REF word is stored, and the units act on
+COMMAND bits 0 to 3 and on a DROPS write, one clk_core edge later. Because
+the clocks are asynchronous, the symbol at which a write takes effect is
+free within the transfer.
 
 ``apb_pslverr`` is high in the last cycle of a transfer when the address is
 not mapped, when a memory window is read during a BIST run, or when the core
