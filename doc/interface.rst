@@ -282,9 +282,11 @@ a search
 Two writes to one register                       Each APB transfer completes before the next one starts, so
                                                  the later one wins.
 REF write while the correlator runs              Up to eight symbols registered before the word is stored,
-                                                 whose metrics are still being computed, are discarded,
-                                                 since their sums would mix two references. Detection is
-                                                 then held off until 270 more symbols have entered.
+                                                 whose metrics are still being computed, are discarded
+                                                 (seven for the dwell peak, which takes the symbol in edge 8
+                                                 on the storing edge itself), since their sums would mix
+                                                 two references. Detection is then held off until 270 more
+                                                 symbols have entered.
 THRESH write, or a change of CTRL.CORR_ENABLE,   The new value decides every symbol that has not reached
 while the correlator runs                        the threshold compare, including up to eight symbols
                                                  registered before the write takes effect. The dwell peak

@@ -281,8 +281,10 @@ Within each dwell the correlator keeps the largest metric (the first one on
 a tie) among the symbols whose metric was computed while it was enabled and
 filled, with that symbol's timestamp and its ten values ``z[k]``. The peak
 tracker applies CORR_ENABLE at edge 8 of the latency table, one edge ahead
-of the compare, so a change decides the symbols in edges 1 to 7. When the
-dwell closes, these are copied to a working set, the next dwell starts from
+of the compare, so a change decides the symbols in edges 1 to 7. For the
+same reason it has already taken the symbol that is in edge 8 when a REF
+word is stored, so a REF write discards the symbols in edges 1 to 7 from
+the peak. When the dwell closes, these are copied to a working set, the next dwell starts from
 an empty peak, and the frequency of the copy is estimated:
 
 ``w = Σ z[k]·conj(z[k−1])`` for k = 1 to 9,
